@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+CONFIG := signoff/aubisque.toml
+SIGNOFF_OUT := build/signoff
+PYTHON ?= python3
+
+.PHONY: all ci bench mutants coverage model-test cases early check-floorplan signoff clean
+
+all: ci
+
+# FUNCTION
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/generate_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# FLOW
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci_steps.sh
+
+clean:
+	rm -rf build/*
