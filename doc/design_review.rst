@@ -43,7 +43,7 @@ Serious findings
    * - L1
      - A segment-port reset clears only the write side of the FIFO, a reset released mid-record reframes data as a header, and a soft reset ends with half a record written.
      - serious
-     - The port reset clears both FIFO sides and the partial record and releases after the ``seg_clk`` side acknowledges. Framing restarts on a rising edge of ``seg_valid``. Records are kept or dropped whole and counted.
+     - The port reset stops the ``seg_clk`` side, empties the FIFO by dropping and counting what it holds, clears the partial record, and releases after the ``seg_clk`` side acknowledges. No Gray pointer is ever cleared, so none can jump. Framing restarts on a rising edge of ``seg_valid``. Records are kept or dropped whole and counted.
      - ``resets``
    * - L4
      - A reset synchronizer on ``spi_sclk`` releases only on clock edges, so the first frame after reset loses two bits.

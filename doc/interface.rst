@@ -95,7 +95,7 @@ A reset of one domain alone, and what is kept:
      - head N's estimator, stepper, solver, queue, gate, arm bit, ring pointers, log pointers and its counters
      - the other head, both ports, registers of head N that the host wrote, the reset drop counter
    * - segment-port reset (``CONTROL.seg_reset``)
-     - the ``seg_clk`` side, the FIFO on both sides and a partly received record
+     - the ``seg_clk`` side and a partly received record; records still in the FIFO are dropped and counted
      - both heads, the ring pointers, the reset drop counter
 
 Soft resets are level bits. A head leaves reset in the cycle after ``CONTROL.headN_reset`` is written 0. The segment port leaves reset only after its ``seg_clk`` side has acknowledged the release. ``STATUS.seg_reset_active`` reads 1 from the write of 1 until that acknowledge reaches the ``clk`` domain, at most 8 ``seg_clk`` plus 4 ``clk`` cycles after the write of 0.

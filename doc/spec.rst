@@ -73,9 +73,29 @@ The memories are behind ``sram_512x64`` (three a head, segment records) and ``sr
 Feedback receiver
 -----------------
 
-The line passes a two-flop synchronizer. Outside a frame, a falling edge starts one. The bit timer counts in sixteenths of a cycle: a bit lasts 94/16 cycles (5.875), so it adds 16 each cycle and samples a bit when the count reaches 94, then subtracts 94. Each edge seen inside a frame sets the count to 47, so the next sample falls in the middle of the bit. The first sample must read the start bit as 0, or the receiver returns to idle. It then takes 24 position bits, 8 CRC bits and the stop bit.
+The line passes a two-flop synchronizer, and an edge is seen in the cycle in which the synchronizer's output differs from its value in the cycle before. Both synchronizer flops and the edge flop reset low, so a line held low through reset starts no frame. Outside a frame, a falling edge starts one.
 
-The time stamp of a frame is the time base value in the cycle the synchronized falling edge of its start bit is seen, less 2. The position is taken as sampled at that time. The receiver reports the frame when it samples the stop bit. The CRC is computed serially over the 24 position bits and compared with the received one.
+The time stamp of a frame is the time base value in the cycle the synchronized falling edge of its start bit is seen, less 2. For a line that does not change at a clock edge, this is the time base value of the cycle in which the line fell at the pin. The drive samples the position at that edge, so the position is taken as sampled at the stamp. The receiver gives a one-cycle start pulse with the stamp in the cycle after the edge is seen.
+
+The bit timer counts in sixteenths of a cycle, and a bit lasts 94 sixteenths (5.875 cycles). In each cycle of a frame the count becomes the previous count plus 16, or 47 plus 16 in a cycle that sees an edge, the start edge included. When the count reaches 94, the synchronized line is sampled and 94 is subtracted. The start bit is therefore sampled 2 cycles after its edge is seen, and every bit is sampled within one cycle of its centre at the nominal rate. The longest run without an edge is 33 bits (a zero position and its zero CRC), and at a rate 1% off it still leaves 0.1 cycle of margin to the bit boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - bit
+   * - 0
+     - start bit, must read 0, or the receiver returns to idle without a report
+   * - 1 to 24
+     - position, most significant bit first
+   * - 25 to 32
+     - CRC, most significant bit first
+   * - 33
+     - stop bit
+
+The CRC register starts at 0 with each frame and takes every position and CRC bit, most significant first, with polynomial 0x07. The frame is good when the register is 0 after the 32 bits and the stop bit reads 1. This is the same as comparing the CRC of the position with the received one. In the cycle after the stop bit is sampled, the receiver gives a one-cycle pulse for a good frame, and then holds its position until the next good frame, or a one-cycle pulse for a bad one. It is then idle. A frame whose stop bit reads 0 is bad, and because a frame starts only on a falling edge, the receiver waits for the line to go high again.
+
+A soft reset returns the receiver to idle but leaves the synchronizer running. If a frame is on the line when the soft reset ends, a later falling edge inside it starts a frame, which is then reported as bad.
 
 State estimator
 ---------------
@@ -98,7 +118,7 @@ Each axis has its own state, referred to its own time stamp t:
      - 32 bits, LSB 2^-44
      - counts a cycle squared
 
-At the start bit of a frame with stamp t_new, if the state is valid, it is predicted to t_new with d = min((t_new - t) mod 2^26, 4095):
+An axis is invalid after reset and after a soft reset. Each start pulse from the receiver sets t to the new stamp t_new. If the state is valid, it is first predicted to t_new with d = min((t_new - t) mod 2^26, 4095), which is 12 bits unsigned:
 
 .. code-block:: text
 
@@ -109,7 +129,7 @@ At the start bit of a frame with stamp t_new, if the state is valid, it is predi
    v = sat32(v + (ha >> 20))
    t = t_new
 
-The predicted position p_pred = p is kept for the correction. When the frame ends with a good CRC and stop bit, with position m:
+The predicted state is kept for the correction as p_pred = p. When the frame ends with a good CRC and stop bit, with m the received position read as a signed 24-bit number:
 
 .. code-block:: text
 
@@ -120,86 +140,301 @@ The predicted position p_pred = p is kept for the correction. When the frame end
      v = sat32(v + ((r * GAIN_V) >> 8))
      a = sat32(a + r * GAIN_A)
 
-A bad frame leaves the predicted state, so the estimator coasts. Each product uses a radix-4 serial multiplier over the 16-bit or 12-bit operand. The three correction products run in parallel and take 8 cycles. The estimate given to the solver is P = p >> 8 (s24.8), V = sat24(v >> 8) (s8.16) and A = sat24(a >> 8) (LSB 2^-36), with the stamp t. It is updated as a whole, at most 12 cycles after the stop bit is sampled.
+The gains are unsigned 16-bit numbers. A bad frame leaves the predicted state, so the estimator coasts.
+
+The products are formed by three radix-4 serial multipliers an axis (``serial_multiplier``). A multiplier takes its unsigned operand two bits a cycle, least significant first. A pass with an operand of up to 16 bits takes nine digits, and the pass with the 24-bit d * d takes 13. The two bits that leave the accumulator at each digit are final product bits, and they are kept in the operand register as its digits leave it, so the accumulator holds only the upper part of the product. The state is added with the multipliers' own adders. The products are exact, and so are the results above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - multiplier
+     - correction
+     - prediction
+   * - first
+     - r * GAIN_P, then p plus that product >> 8
+     - hv, then p + (hv >> 8), then that sum plus hh >> 29
+   * - second
+     - r * GAIN_V, then v plus that product >> 8
+     - ha, then v + (ha >> 20)
+   * - third
+     - a + r * GAIN_A, with a as its initial value
+     - d * d, then hh as a * (d * d)
+
+The residual r is registered in the cycle of the good-frame pulse, and the correction's multiplier passes start in the cycle after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - prediction, from taking the start pulse to the predicted state
+     - 24
+   * - correction, from the good-frame pulse to the corrected state
+     - 11
+   * - first good frame, from the good-frame pulse to the initial state
+     - 1
+
+The estimate given to the solver is P = p >> 8 (s24.8, 32 bits), V = v >> 8 (s8.16) and A = a >> 8 (LSB 2^-36), each 24 bits so that no saturation is needed, with the stamp t. These are bits of the state registers themselves. Each update writes all the state it changes, and t with a prediction, in one cycle, so the estimate always shows a whole state with its own stamp. It changes after the first good frame, after each correction and after each prediction of a valid axis. The estimate update pulse is high in the cycle the new values are first seen. For a correction this is 12 cycles after the stop bit is sampled, the figure used in the latency budget, and for the first good frame it is 2 cycles after. For a prediction it is 24 cycles after the cycle in which the start pulse is taken. A prediction moves the state and the stamp along the same trajectory, so publishing it changes no crossing. Since every start pulse, of a good or a bad frame, leads to a published stamp, the stamps of the two axes seen by the solver lie no more than one frame period and one prediction apart. While an axis is invalid, a start pulse sets t at once and nothing is published. The estimate is valid once both axes have had a good frame.
+
+An axis does one prediction or correction at a time. A start pulse that comes while the axis is busy is held and taken in the first cycle the axis is free, with the newest stamp, and a later start pulse before then replaces it. A correction is never held, because a frame ends at least 190 cycles after its start pulse and an axis is busy for at most 48 cycles after its last start pulse, a prediction in progress and the held one. This holds for any line input, since the receiver gives no start pulse inside a frame. When a start pulse and a good-frame pulse come in the same cycle, the correction goes first.
 
 Path stepper
 ------------
 
-The stepper holds the current record, decoded and corrected, and prefetches the next one. Each record is read as three words in one cycle. A single error is corrected and counted, and a double error stops the head. A read that meets a segment write in the same cycle is retried in the next.
+The stepper holds the current record, decoded and corrected, and one prefetched record. A record is read as three words in one cycle at the read pointer, which then advances. The words are registered beside the macros in the next cycle and corrected by three (64,57) decoders in the cycle after. A single error is corrected and counted (one count for each corrected word), and a double error stops the head with a record error. A read that meets an accepted segment write in the same cycle waits, and is issued in a later cycle. A record marked last ends the prefetch.
 
-The stepper keeps s, the path length into the record of the next target (s24, counts). The first record of a path starts with s = 0. While s is at most the record's length L it gives a target and adds ``PITCH`` to s. When s exceeds L, it moves to the next record with s = s - L; a last record ends the path instead. The start of a record is its start point, so no error carries from one record to the next.
+The stepper keeps s, the path length into the current record of the next target (unsigned, 22 bits, counts). The first record of a path starts with s = 0. While s is at most the record's length L it gives a target and then adds ``PITCH`` to s. When s exceeds L, the prefetched record becomes current with s = s - L, and a last record ends the path instead. If the next record is needed and none is held, in flight or in the ring (read pointer equal to write pointer), the head stops with an underrun error. The start of a record is its start point, so no error carries from one record to the next.
 
-A line target is computed from the start point, so errors do not build up along a line. With u the 24-bit direction (s1.22):
+Targets are computed on a fixed plan in each solve interval, with cycles counted as in the solve schedule. In cycle 5 the stepper chooses one of the plans below if it holds no unused target and the current record has s at most L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plan
+     - when
+     - multiplier passes
+     - result
+   * - line
+     - line record
+     - 4, in cycles 15 and 16
+     - target
+   * - arc start
+     - first target of an arc record, s = 0
+     - none
+     - target
+   * - arc entry
+     - first target of an arc record, s > 0
+     - 5, in cycles 6, 10, 13 and 15
+     - entry sine and versine, no target
+   * - arc step
+     - further targets of an arc record, and the target after an arc entry
+     - 6, in cycles 15, 16 and 17
+     - target
+
+A target is ready at the end of cycle 22 and is handed to the solver in cycle 23. An arc entry therefore delays the stepper by one interval.
+
+Line targets
+~~~~~~~~~~~~
+
+A line target is computed from the start point, so errors do not build up along a line. With x0 the start coordinate and u the 24-bit direction (value / 2^22), for each axis:
 
 .. code-block:: text
 
-   T = (x0 << 8) + ((s * u) >> 14)          s24.8, for each axis
+   T = ((x0 << 22) + s * u) >> 14          s24.8, 32 bits
 
-The product s * u takes two passes of a multiplier (u[23:8] signed and u[7:0] unsigned). The tangent is u[23:8] (s1.15).
+The product s * u is exact and takes two passes: s * u[23:8] (signed) and s * u[7:0] (unsigned). The tangent is u[23:8], 16 bits signed, for each axis.
 
-An arc keeps the radius vector d = T - centre in s24.8. At the record's first target d is set to the start point less the centre, rotated by the entry angle phi = s * curvature when s is not 0 (the leftover). Each further target rotates d by the step angle. A rotation by (sine, versine) for a counter-clockwise arc is
+Arc targets
+~~~~~~~~~~~
 
-.. code-block:: text
-
-   dx' = dx - versine * dx - sine * dy
-   dy' = dy - versine * dy + sine * dx
-
-and with the signs of the sine terms reversed for a clockwise arc. For the step angle the products are
+An arc keeps the radius vector d = T - centre in s24.8 (32 bits per axis, arithmetic modulo 2^32). At the first target of an arc record d is set to ((start - centre) mod 2^24) << 8. Each further target rotates d by the step angle with the record's S, C and k:
 
 .. code-block:: text
 
-   sdx = (dx * S) >> (16 + k)          two passes, d in s24.8
+   sdx = (dx * S) >> (16 + k)            two passes, dx[31:8] * S and dx[7:0] * S, exact
    sdy = (dy * S) >> (16 + k)
-   cdx = ((dx >> 8) * C) >> (9 + 2k)   one pass, integer part of d
+   cdx = ((dx >> 8) * C) >> (9 + 2k)     one pass
    cdy = ((dy >> 8) * C) >> (9 + 2k)
 
-The entry rotation uses a short series on the multipliers. With phi in units of 2^-30 rad (phi = s * K * 2^(10 - e), truncated, with s below one pitch):
+   counter-clockwise:  dx' = dx - cdx - sdy     dy' = dy - cdy + sdx
+   clockwise:          dx' = dx - cdx + sdy     dy' = dy - cdy - sdx
+
+The target is T = (centre << 8) + d'. The tangent is t = (-dy', dx') for a counter-clockwise arc and (dy', -dx') for a clockwise one, as 32-bit values. Let h be the highest bit position from 0 to 30 at which either component differs from its own sign bit, and n = 30 - h (n = 30 when there is none). Each tangent component is (t << n) >> 17, with the left shift taken modulo 2^32, so the larger component has 14 significant bits and no component reaches -2^15. The length of the tangent does not move the crossing.
+
+Each rotation step rounds d by at most 2^-8 counts a component, so an arc record of at most 256 steps ends within one count of the true arc. The interface limits arc records to 256 pitches for that reason.
+
+Arc entry
+~~~~~~~~~
+
+When an arc record is entered with s > 0 (the leftover of the previous record), d is first rotated by phi = s / R. The stepper computes a sine and versine of phi in the same mantissa and shift format as a record's step, and the next interval applies them with the rotation above. All values are unsigned.
 
 .. code-block:: text
 
-   sine    = phi - phi^3 / 6
-   versine = phi^2 / 2 - phi^4 / 24
+   p    = s * K                                   one pass
+   phi  = min(p << (10 - e), 2^27 - 1)            e <= 10, else p >> (e - 10); units 2^-30 rad
+   z    = min(12, 26 - h)                         h the highest set bit of phi (z = 12 if phi < 2^14)
+   pn   = phi << z                                27 bits
+   ke   = z + 3                                   the entry's shift k
+   S0   = pn >> 11                                16 bits
+   sq   = (pn >> 4) * S0                          one pass
+   C0   = sq >> 23                                16 bits
+   ph   = sq >> (23 + 2z)                         phi^2 * 2^22, 16 bits
+   h6   = (10923 * ph) >> 16                      phi^2 / 6 * 2^22, one pass
+   Se   = S0 - ((S0 * h6) >> 22)                  sin(phi) * 2^(16 + ke), one pass
+   Ce   = C0 - ((C0 * h6) >> 23)                  (1 - cos(phi)) * 2^(17 + 2ke), one pass
 
-each rounded toward minus infinity to 2^-30 rad, and applied to d as above with full-width products. The series error is below 2^-30 for phi up to 1/8 rad. The entry rotation takes two solve intervals of multiplier slots, so an arc entered with a leftover delays the stepper by one interval.
-
-The arc tangent is (-dy, dx) for a counter-clockwise arc and (dy, -dx) for a clockwise one, shifted left until its larger component has 15 significant bits and cut to s1.15. Its length is not 1, which does not move the crossing. The target is T = centre + d.
-
-Each rotation step rounds d by at most 2^-8 counts a component, so an arc record of at most 256 steps ends within one count of the true arc. The interface limits arc records to 256 pitches for that reason.
+These are the series sin(phi) = phi (1 - phi^2 / 6) and 1 - cos(phi) = phi^2 / 2 (1 - phi^2 / 12), whose next terms are below 2^-15 of the result for phi up to 1/8 rad. With 16-bit mantissas the entry angle is held to about 2^-15 of phi, so the first target of the arc lies within s / 2^15 counts, less than ``PITCH`` / 2^15, of the true point.
 
 Crossing solver
 ---------------
 
-The solver takes a queue entry (target T in s24.8 and tangent u in s1.15 for each axis) and the newest estimate of both axes. It finds the time at which the spot crosses the line through T normal to u, that is the first root of f(tau) = u . (P(tau) - T), with tau counted from the X stamp t_x.
+The solver takes a target (T in s24.8 and tangent u, 16 bits signed, for each axis) and the newest estimate of both axes. It finds the time at which the spot crosses the line through T normal to u, that is the first root of f(tau) = u . (P(tau) - T), with tau counted from the X stamp t_x. The result does not depend on the length of u.
 
-The Y estimate is referred to its own stamp t_y, so the solver shifts it by delta = sat9(t_y - t_x). With w = (u_y * delta) >> 8 (s8.7):
+Projections
+~~~~~~~~~~~
+
+The Y estimate is referred to its own stamp t_y, so the solver shifts it by delta = sat9(t_y - t_x), with the difference taken modulo 2^26 as a signed 26-bit number. All products are exact.
 
 .. code-block:: text
 
-   ex = sat32(P_x - T_x)            ey = sat32(P_y - T_y)
-   c0 = u_x * ex + u_y * ey - V_y * w                         LSB 2^-23
-   c1 = u_x * V_x + u_y * V_y - ((A_y * w) >> 12)             LSB 2^-31
-   c2 = u_x * A_x + u_y * A_y                                 LSB 2^-51
+   ex  = sat32(T_x - P_x)           ey = sat32(T_y - P_y)
+   w   = (u_y * delta) >> 8                                  16 bits
+   An  = sat24(-A_y)
+   c0n = u_x * ex + u_y * ey + V_y * w                       -c0, LSB 2^-23
+   c1  = u_x * V_x + u_y * V_y + ((An * w) >> 12)            LSB 2^-31
+   c2  = u_x * A_x + u_y * A_y                               LSB 2^-51
 
-The delta squared term is left out. It is below 0.4 counts at the largest acceleration the estimator format holds and a delta of one frame period.
+Each of u_x * ex and u_y * ey takes two passes, e[31:8] * u shifted left by 8 and e[7:0] * u. The delta squared term is left out. It is below 0.4 counts at the largest acceleration the estimator format holds and a delta of one frame period.
 
-The solve then goes:
+Divider
+~~~~~~~
 
-1. If c0 >= 0, the spot is past the target: the pulse is late.
+The divider takes an unsigned dividend N and divisor D of up to 50 bits and a signed exponent limit. Let bn and bd be their bit lengths (0 for a zero value).
+
+.. code-block:: text
+
+   Nw   = (N << (50 - bn)) >> 10          40 bits
+   Dw   = (D << (50 - bd)) >> 27          23 bits, the divisor mantissa
+   nm   = Nw >> 24                        16 bits
+   dm   = Dw >> 7                         16 bits
+   g    = 1 if nm >= dm, else 0
+   q    = floor(nm * 2^16 / dm) >> g      16 bits, q >= 2^15 unless N = 0
+   E    = bn - bd + g
+   saturated = (D = 0) or (E > limit)
+
+so N / D is q * 2^(E - 16) within 2^-14. The quotient is formed by digit recurrence: the integer digit g in the first iteration cycle, then two radix-4 digits a cycle, each chosen by comparing four times the remainder with dm, 2 dm and 3 dm. The divider takes its operands in cycle c, normalizes them in c, gives Nw, Dw and bd from c + 1, g and E from c + 2, and q and the saturation flag from c + 5.
+
+Solve
+~~~~~
+
+1. If c0n <= 0, the spot is past the target: the pulse is late.
 2. If c1 <= 0, there is no forward crossing yet: the entry stays unscheduled.
-3. tau0 = -c0 / c1 by the divider. A saturated quotient leaves the entry unscheduled.
-4. One Newton step on the quadratic: f0 = c0 + c1 * tau0 + c2 * tau0^2 / 2, f1 = c1 + c2 * tau0. If f1 <= 0 the entry stays unscheduled. Otherwise tau1 = tau0 - f0 / f1 by the divider.
-5. tau1 is held in 1/64 cycles. The pulse time is t_x + tau1. If its cycle has already come, the pulse is late. If tau1 is 2^25 cycles or more, the entry stays unscheduled.
+3. Divide c0n by c1 with limit 18, giving q0 and E1, so that tau0 = q0 * 2^(E1 - 8) cycles. A saturated quotient (tau0 of 2^26 cycles or more) leaves the entry unscheduled.
+4. One Newton step on the quadratic, in frames scaled by the first division's normalization, so that every product has a fixed alignment. With Nw and the divisor mantissa c1m = Dw of the first division:
 
-The divider normalizes the magnitudes of dividend and divisor to 16 significant bits, by truncation, and forms a 16-bit quotient mantissa in radix 4, two digits a cycle. The quotient saturates when the divisor is 0 or the result does not fit. Its relative error is below 2^-14, and the Newton step brings the crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration.
+   .. code-block:: text
+
+      c2s = sat24(c2 << (E1 - bd + 10))          right shift when negative, rounding down
+      P1  = c1m * q0                              unsigned 16-bit q0
+      P2  = c2s * q0
+      P3  = (P2 >> 16) * q0
+      f1f = c1m + (P2 >> 15)                      f1 = c1 + c2 tau0, scaled by 2^(23 - bd)
+      f0f = P1 + P3 - (Nw >> (1 + g))             f0 = c0 + c1 tau0 + c2 tau0^2 / 2, scaled
+
+   If f1f <= 0 the entry stays unscheduled. Otherwise the magnitude of f0f is divided by f1f with limit 34 - E1, giving q1 and E2. A saturated quotient leaves the entry unscheduled.
+5. tau1 is formed in 1/64 cycles:
+
+   .. code-block:: text
+
+      tau0_64 = floor(q0 * 2^(E1 - 2))
+      corr    = floor(q1 * 2^(E1 + E2 - 18))
+      tau1    = tau0_64 - corr     if f0f > 0
+              = tau0_64 + corr     otherwise
+
+   If tau1 < 0, the pulse is late. If tau1 is 2^31 or more (2^25 cycles), the entry stays unscheduled. Otherwise the pulse time is t_x + (tau1 >> 6) modulo 2^26 with fine code tau1 mod 64. If (now + 1 - time) mod 2^26 is below 2^25, with now taken in the cycle the result reaches the queue, the pulse's cycle has come and it is late. Otherwise it is scheduled.
+
+An entry solved without a valid estimate stays unscheduled. Otherwise the first applicable case in this order sets the state. A late or unscheduled result carries time 0 and fine code 0.
+
+With the truncated operands the divider's quotient is within 2^-14 of the true ratio, and the Newton step brings the crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration.
 
 Solve schedule
 --------------
 
-The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval. A multiplier takes its operands in one cycle and gives the product two cycles later. The solve interval is 24 cycles at two or three multipliers. Four multipliers do not shorten it, because the chain through the projections, two divisions and the Newton step takes 24 cycles. The capability register gives the multiplier count and the solve interval.
+The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 24 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 23. In cycle 23 the solver takes the stepper's target if the queue has room, and otherwise the oldest queued entry that has not fired. Room counts the entry of the solve still in flight. The estimate is sampled in cycle 0, where the products that need only the estimate and the tangent are issued. The solver never waits on the queue.
 
-Each slot of the schedule solves the next target from the stepper if the queue has room, and otherwise re-solves the oldest pending entry with the newest estimate. The solver never waits on the queue.
+Multiplier passes by cycle (m0 to m3 are the multipliers):
 
-Latency from a frame to its first pulse, in cycles, with the stop bit's end at the pin as zero:
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - two multipliers
+     - three multipliers
+     - four multipliers
+   * - 0
+     - m0 u_x V_x, m1 u_y V_y
+     - m0 u_x V_x, m1 u_y V_y, m2 u_x A_x
+     - as three, m3 u_y A_y
+   * - 1
+     - m0 u_y delta, m1 ex high
+     - m0 u_y delta, m1 ex high, m2 ey high
+     - as three
+   * - 2
+     - m0 ex low, m1 ey high
+     - m0 ex low, m1 ey low, m2 u_y A_y
+     - m0 ex low, m1 ey low
+   * - 3
+     - m0 V_y w, m1 An w
+     - m0 V_y w, m1 An w
+     - as three
+   * - 4
+     - m0 ey low, m1 u_x A_x
+     -
+     -
+   * - 5
+     - m0 u_y A_y
+     -
+     -
+   * - 6
+     - m0 entry s K
+     - m0 entry s K
+     - as three
+   * - 10
+     - m0 entry sq
+     - m0 entry sq
+     - as three
+   * - 11
+     -
+     - m0 c1m q0, m1 c2s q0
+     - as three
+   * - 12
+     - m0 c1m q0, m1 c2s q0
+     -
+     -
+   * - 13
+     - m1 entry h6
+     - m0 P3, m1 entry h6
+     - as three
+   * - 14
+     - m0 P3
+     -
+     -
+   * - 15
+     - m0, m1 target (line x, arc dx by S, entry Se and Ce)
+     - as two
+     - as two
+   * - 16
+     - m0, m1 target (line y, arc dy by S)
+     - as two
+     - as two
+   * - 17
+     - m0, m1 arc dx and dy by C
+     - as two
+     - as two
+
+Chain of one solve, in cycles from the estimate sample (add one at two multipliers from the first division on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - projections complete (c0n, c1)
+     - 5 (6 at two multipliers)
+   * - first division
+     - 6 to 10, q0 from 11
+   * - Newton products and f0f, f1f
+     - 11 to 15
+   * - second division
+     - 16 to 20, q1 from 21
+   * - correction shift, time and state
+     - 21 and 22
+   * - result to the queue
+     - 23 (24 at two multipliers)
+
+Four multipliers do not shorten the interval, because the chain takes 23 cycles and a solve uses the divider twice.
+
+Latency from a frame to its first pulse, in cycles, with the stop bit's end at the pin as zero, at two multipliers:
 
 .. list-table::
    :header-rows: 1
@@ -212,30 +447,65 @@ Latency from a frame to its first pulse, in cycles, with the stop bit's end at t
      - 3
    * - estimator correction and update
      - 12
-   * - wait for the next solve slot, at most
+   * - wait for the next estimate sample, at most
      - 23
-   * - solve
+   * - solve, from the sample to the result
      - 24
    * - queue entry and compare
-     - 2
+     - 1
    * - gate flop
      - 1
    * - total, at most
-     - 62
+     - 61
 
-The limit is two solve intervals plus 16 cycles, 64 at 24 cycles an interval.
+The limit is two solve intervals plus 16 cycles, 64 at 24 cycles an interval. At three or four multipliers the solve takes 23 cycles and the total is 60.
 
 Pulse scheduler
 ---------------
 
-The queue holds 8 entries in path order. An entry holds its target, tangent, state (unscheduled, scheduled or late), pulse time and fine code. Only the oldest entry can fire. The time base compare, the spacing guard and the gate flop are one cycle: the oldest entry fires when it is late, or scheduled with (now + 1 - time) mod 2^26 below 2^25, and the guard counter (cycles since the last gate rise, saturating at 2^16 - 1) has reached ``SPACING``.
+The queue holds 8 entries in path order. An entry holds its target, tangent, state (0 unscheduled, 1 scheduled, 2 late), pulse time and fine code. The entries sit in 8 slots used as a ring, and the tag of an entry is its slot number. A new result is pushed behind the newest entry when the queue holds fewer than 8 entries, and is dropped otherwise. The solver re-solves only the oldest entry, and sends the target and tangent it solved with the update. An update writes the state, time and fine code of the oldest entry, and is accepted only if its tag is the oldest entry's slot and the target and tangent stored there equal the ones sent. Any other update is ignored. An update of the entry that fires in the same cycle has no effect. A slot is reused by the next push after its entry fires, and the check keeps a late update of an entry that has fired out of the entry that took its slot.
 
-A fired pulse raises the gate for ``GATE_WIDTH`` cycles, sets the fine code and writes its time into the log with a (32,26) code.
+Only the oldest entry can fire. The time base compare, the spacing guard and the gate flop are one cycle. In a cycle with time base value ``now``, the oldest entry fires when all of the following hold:
+
+* it is late, or it is scheduled and (now + 1 - time) mod 2^26 is below 2^25,
+* the guard counter has reached ``SPACING``,
+* the gate is low,
+* there is no flush and test mode is off.
+
+The entry then leaves the queue, and the gate rises in the next cycle and stays high for ``GATE_WIDTH`` cycles (1 when ``GATE_WIDTH`` is 0). The guard counter is 1 in the cycle of a gate rise and counts up by one a cycle to 65535, where it stays. It is 65535 after reset. Consecutive rises are therefore at least ``SPACING`` cycles apart, and at least ``GATE_WIDTH`` + 1, because the gate must be low in the cycle before a rise. An entry pushed in cycle Q is compared from cycle Q + 1, so its gate rises in cycle Q + 2 at the earliest.
+
+In the cycle of the gate rise the fine code output is set, and exactly one of the pulses below is given with the fired pulse. The fine code holds until the next rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the entry that fired
+     - fine code
+     - counted as
+   * - scheduled, rising in the cycle of its time
+     - its fine code
+     - on time
+   * - scheduled, and in an earlier cycle it was due but the guard or the gate held it
+     - 0
+     - held by the guard
+   * - late, or scheduled with its time already past when it was first due
+     - 0
+     - late
+
+A pulse that waits for an earlier pulse to fire is first due after that pulse has risen, and is then held by the guard. The held mark is cleared when the oldest entry leaves, is updated, or is flushed.
+
+A flush in cycle N stops any pulse from firing in N, ignores a result given in N, empties the queue from N + 1, and drives the gate low from N + 1. Test mode drives the gate low from the next cycle and fires nothing.
+
+Every fired pulse writes the time base value of its gate rise into the log with the (32,26) code, and the write is issued in the cycle of the rise. The log is a ring of 512 entries in ``sram_512x32``. When it holds 512 entries the pulse is not logged, the lost count rises (saturating at 4095), and the overflow bit sets and stays set until soft reset. The log count changes, and the log level pulse (count after the write at or above ``LOG_LEVEL``) and the overflow pulse are given, in the cycle after the rise.
+
+The oldest entry of the log is read ahead and shown with a valid flag while the log holds it. The shown word holds the corrected time in bits [25:0], the check bits as stored in bits [31:26], and the corrected and uncorrectable flags of the decoder, and it counts in the log count. A one-cycle pop removes the oldest entry. The read of the next entry starts in the cycle after the pop, or later while the log is written, since a write takes the macro first. The macro's output is registered without logic in the cycle after its read and decoded in the cycle after that, so the next entry is shown 4 cycles after the pop when no write meets its read. A pop while no entry is shown, as in two pops on consecutive cycles, still removes the oldest entry if the log holds one, and a pop of an empty log has no effect. The valid flag is low while the log is empty.
 
 SEC-DED codes
 -------------
 
-The codes follow the interface note. Decoding forms the syndrome of the stored word with check bits 0 and 1 inverted back. A syndrome of 0 is a good word. A syndrome equal to a column corrects that bit. Any other syndrome is an uncorrectable error. Because every odd-weight syndrome of 7 (or 6) bits is a column, the other syndromes are exactly those of even weight. An all-zero or all-one stored word gives a syndrome of weight 2.
+The codes follow the interface note. Data column j is the j-th check-bit set in the order given there, and within one weight the colexicographic order is the ascending order of the column read as a binary number (check bit 0 least significant). The (64,57) code has the 35 sets of weight 3, the 21 of weight 5 and the one of weight 7. The (32,26) code has the 20 sets of weight 3 and the 6 of weight 5.
+
+Decoding forms the syndrome of the stored word with check bits 0 and 1 inverted back. A syndrome of 0 is a good word. A syndrome equal to a data column corrects that data bit, and a syndrome of weight 1 marks an error in that check bit, which leaves the data as stored. Both set the corrected flag. Any other syndrome is an uncorrectable error, and the data are given as stored. Because every odd-weight syndrome of 7 (or 6) bits is a column, the uncorrectable syndromes are exactly those of even weight. An all-zero or all-one stored word gives a syndrome of weight 2.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,116 @@
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func scan flow}} {
+  error "aubisque.sdc: unknown mode '$mode'"
+}
+
+set clk_period [expr {$mode eq "scan" ? 40.0 : 8.51}]
+set spi_period 100.0
+set seg_period 20.0
+
+# CORE CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# PORT CLOCKS
+if {$mode ne "scan"} {
+  create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
+  create_clock -name seg_clk -period $seg_period [get_ports seg_clk]
+}
+
+# FORWARDED STROBES
+if {$mode ne "scan"} {
+  # The gate pin is the strobe for the fine code, so the board sees both relative to the same edge.
+  create_generated_clock -name head0_strobe -source [get_ports clk] -divide_by 1 [get_ports head0_gate]
+  # The gate pin is the strobe for the fine code, so the board sees both relative to the same edge.
+  create_generated_clock -name head1_strobe -source [get_ports clk] -divide_by 1 [get_ports head1_gate]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE SELECTION
+if {$mode eq "func"} {
+  # Functional mode holds the test clock muxes, reset bypass and output muxes in their mission state.
+  set_case_analysis 0 [get_ports test_mode]
+  # Shift paths are timed in scan mode, so functional timing sees only the mission data input.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "scan"} {
+  # Scan mode clocks every register from clk through the test clock muxes and bypasses the reset synchronizers.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# BOARD DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+if {$mode eq "scan"} {
+  # TESTER PORTS
+  set_input_delay -clock clk -max 12.0 [all_inputs -no_clocks]
+  set_input_delay -clock clk -min 0.0 [all_inputs -no_clocks]
+  set_output_delay -clock clk -max 12.0 [all_outputs]
+  set_output_delay -clock clk -min 0.0 [all_outputs]
+} else {
+  # SEGMENT PORT
+  set_input_delay -clock seg_clk -max 9.0 [get_ports {seg_data[*] seg_valid}]
+  set_input_delay -clock seg_clk -min 2.0 [get_ports {seg_data[*] seg_valid}]
+
+  # SPI PORT
+  set_input_delay -clock spi_sclk -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+  set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+  set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+  # HEAD FINE CODES
+  set_output_delay -clock head0_strobe -max -1.5 [get_ports {head0_fine[*]}]
+  set_output_delay -clock head0_strobe -min 1.5 [get_ports {head0_fine[*]}]
+  set_output_delay -clock head1_strobe -max -1.5 [get_ports {head1_fine[*]}]
+  set_output_delay -clock head1_strobe -min 1.5 [get_ports {head1_fine[*]}]
+  # The fine code and its strobe leave on the same clk edge, so setup is checked on that edge.
+  set_multicycle_path 0 -setup -to [get_ports {head0_fine[*] head1_fine[*]}]
+  # Hold goes back to the same edge as setup, which makes the check a +/-1.5 ns window around the strobe.
+  set_multicycle_path -1 -hold -to [get_ports {head0_fine[*] head1_fine[*]}]
+
+  # STATUS OUTPUTS
+  set status_outputs [get_ports {head0_busy head1_busy irq}]
+  # Busy and irq are read asynchronously by the host, so they only need to settle within one core cycle.
+  set_max_delay $clk_period -to $status_outputs
+
+  # ASYNCHRONOUS INPUTS
+  set async_inputs [get_ports {rst_n head0_start head0_abort head1_start head1_abort head0_fb_x head0_fb_y head1_fb_x head1_fb_y}]
+  # Feedback, start, abort and reset are sampled by synchronizers, so only the wire to the first stage is bounded.
+  set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
+  # The synchronizer resolves any arrival time, so there is no hold requirement.
+  set_false_path -hold -from $async_inputs
+
+  # CLOCK DOMAIN CROSSINGS
+  # Segment FIFO pointers are Gray coded through synchronizers, so the bound keeps skew below one core cycle.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks seg_clk] -to [get_clocks clk]
+  # Segment FIFO pointers are Gray coded through synchronizers, so the bound keeps skew below one core cycle.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks seg_clk]
+  # Synchronized crossings have no hold relation between the two clocks.
+  set_false_path -hold -from [get_clocks seg_clk] -to [get_clocks clk]
+  # Synchronized crossings have no hold relation between the two clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks seg_clk]
+  # SPI requests and responses cross by toggle handshakes through synchronizers, bounded to one core cycle.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+  # SPI requests and responses cross by toggle handshakes through synchronizers, bounded to one core cycle.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+  # Synchronized crossings have no hold relation between the two clocks.
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+  # Synchronized crossings have no hold relation between the two clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+}

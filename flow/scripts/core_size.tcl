@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] macro_plan.tcl]
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+# SCAN PLACEHOLDERS
+# Tie fanout repair would replace the scan-out ties under new names; the stitcher needs them.
+dict for {index tie} [scan_out_ties] {
+  set_dont_touch [get_cells [$tie getName]]
+}
+
+# The flow removes ABC's buffers after the floorplan; remove them now so they are not counted.
+remove_buffers
+
+# SCAN-INSERTED CELL AREA
+set block [ord::get_db_block]
+set cell_area 0.0
+set scan_growth 0.0
+set tie_cells 0
+set tie_loads 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} continue
+  set area [master_area [$master getName]]
+  set cell_area [expr {$cell_area + $area}]
+  set scan [scan_master_for $inst]
+  if {$scan ne ""} {
+    set scan_growth [expr {$scan_growth + [master_area $scan] - $area}]
+  }
+  if {[string match sg13g2_tie* [$master getName]] && ![$inst isDoNotTouch]} {
+    incr tie_cells
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr tie_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
+}
+# Tie fanout repair gives every tied pin its own tie cell.
+set tie_growth [expr {($tie_loads - $tie_cells) * [master_area sg13g2_tielo]}]
+set std_area [expr {$cell_area + $scan_growth + $tie_growth}]
+
+# MACRO KEEP-OUTS
+set trial {0.0 0.0 4000.0 4000.0}
+set keepout_area 0.0
+set band_west 4000.0
+set band_east 0.0
+foreach entry [macro_plan $trial] {
+  lassign [macro_keepout {*}$entry $trial] kx0 ky0 kx1 ky1
+  set keepout_area [expr {$keepout_area + ($kx1 - $kx0) * ($ky1 - $ky0)}]
+  if {[lindex $entry 1] in {R90 R270}} {
+    set band_west [expr {min($band_west, $kx0)}]
+    set band_east [expr {max($band_east, $kx1)}]
+  }
+}
+
+# CORE AND DIE
+set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set side [expr {sqrt($std_area / $target + $keepout_area)}]
+# The segment band with its halos sets the smallest core.
+set side [expr {max($side, $band_east - $band_west)}]
+set core_width [expr {ceil($side / 0.48) * 0.48}]
+set core_height [expr {ceil($side / 3.78) * 3.78}]
+
+set ring [expr {$::env(CORE_IO_MARGIN) + $::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set pads_per_side 20
+set pad_row [expr {$pads_per_side * $::env(IO_WIDTH) + ($pads_per_side + 1) * 2.0}]
+set die [expr {max(max($core_width, $core_height) + 2 * $ring, $pad_row + 2 * ($::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)))}]
+set die [expr {2.0 * ceil($die / 2.0)}]
+set core_x [snap [expr {($die - $core_width) / 2.0}] 0.48]
+set core_y [snap [expr {($die - $core_height) / 2.0}] 3.78]
+set core [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+set ::env(DIE_AREA) [list 0 0 $die $die]
+set ::env(CORE_AREA) $core
+
+set free [expr {$core_width * $core_height - $keepout_area}]
+puts [format "core_size: cells %.0f um2 (%.0f mapped, %.0f scan, %.0f ties), macro keep-outs %.0f um2" \
+  $std_area $cell_area $scan_growth $tie_growth $keepout_area]
+puts [format "core_size: core %.2f x %.2f um, die %.0f um, start utilization %.1f%%" \
+  $core_width $core_height $die [expr {100.0 * $std_area / $free}]]

@@ -1,0 +1,88 @@
+# SRAM PLAN
+# Segment macros are rotated so their long side runs north to south. At R0 the pins of both
+# macros lie on the south edge, so R90 turns them east and R270 west, and MX turns them north.
+proc macro_role {inst} {
+  set name [$inst getName]
+  if {![regexp {head(\d)} $name -> head]} {
+    error "macro [$inst getName] belongs to no head"
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match *512x32* $master]} {
+    return [list $head log]
+  }
+  if {![regexp {seg\D*(\d)} $name -> seg]} {
+    error "segment macro $name has no segment index"
+  }
+  return [list $head seg$seg]
+}
+
+proc snap {value pitch {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+# Returns {instance orientation x y} for every SRAM, for the core box {x0 y0 x1 y1} in um.
+proc macro_plan {core} {
+  lassign $core x0 y0 x1 y1
+  set site_width 0.48
+  set row_height 3.78
+  set halo $::env(MACRO_HALO)
+  set channel $::env(CHANNEL_WIDTH)
+  set inset $::env(LOG_MACRO_INSET)
+  set gap [expr {2.0 * $halo}]
+
+  set roles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    dict set roles [macro_role $inst] $inst
+  }
+  foreach head {0 1} {
+    foreach role {seg0 seg1 seg2 log} {
+      if {![dict exists $roles [list $head $role]]} {
+        error "no SRAM found for head $head $role"
+      }
+    }
+  }
+  if {[dict size $roles] != 8} {
+    error "expected 8 SRAMs, found [dict size $roles]"
+  }
+
+  # Segment band: three pairs along the north edge, each pair facing its own channel.
+  set seg_master [[dict get $roles {0 seg0}] getMaster]
+  set band_width [expr {[$seg_master getHeight] / 1000.0}]
+  set band_depth [expr {[$seg_master getWidth] / 1000.0}]
+  set band [expr {6 * $band_width + 3 * $channel + 2 * $gap}]
+  set band_x [expr {$x0 + ($x1 - $x0 - $band) / 2.0}]
+  set band_y [snap [expr {$y1 - $band_depth}] $row_height $y0]
+  set slots {
+    {1 seg0 R90} {1 seg1 R270} {1 seg2 R90} {0 seg2 R270} {0 seg1 R90} {0 seg0 R270}
+  }
+  set plan {}
+  set x $band_x
+  foreach slot $slots {
+    lassign $slot head role orient
+    lappend plan [list [dict get $roles [list $head $role]] $orient [snap $x $site_width] $band_y]
+    set x [expr {$x + $band_width + ($orient eq "R90" ? $channel : $gap)}]
+  }
+
+  # Log macros: south corners, raised so pad wires pass beneath.
+  set log_master [[dict get $roles {1 log}] getMaster]
+  set log_width [expr {[$log_master getWidth] / 1000.0}]
+  set log_y [snap [expr {$y0 + $inset}] $row_height $y0]
+  lappend plan [list [dict get $roles {1 log}] MX $x0 $log_y]
+  lappend plan [list [dict get $roles {0 log}] MX [snap [expr {$x1 - $log_width}] $site_width] $log_y]
+  return $plan
+}
+
+# Footprint of a planned macro grown by its halo and clipped to the core, in um.
+proc macro_keepout {inst orient x y core} {
+  lassign $core x0 y0 x1 y1
+  set halo $::env(MACRO_HALO)
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set height [expr {[$master getHeight] / 1000.0}]
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  return [list [expr {max($x0, $x - $halo)}] [expr {max($y0, $y - $halo)}] \
+    [expr {min($x1, $x + $width + $halo)}] [expr {min($y1, $y + $height + $halo)}]]
+}

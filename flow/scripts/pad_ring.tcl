@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] pinout.tcl]
+
+# PAD SUPPLIES
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# I/O ROWS
+# Bond pads and the seal ring sit outside the pad cells.
+set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+make_fake_io_site -name IOLibSite -width 1 -height $::env(IO_LENGTH)
+make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+  -offset $io_offset
+
+# PADS
+foreach {side row} {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST} {
+  set names {}
+  foreach item [dict get $::pinout $side] {
+    lappend names [[pad_instance $item] getName]
+  }
+  place_pads -row $row $names
+}
+
+# CORNERS AND FILLERS
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
+}
+connect_by_abutment
+
+# BOND PADS
+set pads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend pads [$inst getName]
+  }
+}
+place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+remove_io_rows

@@ -1,0 +1,153 @@
+from dataclasses import dataclass, field as dataclass_field
+
+from .fixed import TIME_MASK, time_reached
+from .secded import LOG_CODE
+from .solver import UNSCHEDULED, SCHEDULED, LATE
+
+QUEUE_DEPTH = 8
+LOG_DEPTH = 512
+GUARD_LIMIT = (1 << 16) - 1
+LOST_LIMIT = (1 << 12) - 1
+
+ON_TIME = "on time"
+HELD = "held"
+LATE_PULSE = "late"
+
+
+@dataclass
+class Entry:
+    tag: int
+    target: object
+    state: int = UNSCHEDULED
+    time: int = 0
+    fine: int = 0
+    solution: object = None
+    compared_from: int = 0
+
+
+@dataclass
+class Pulse:
+    cycle: int            # cycle of the gate rise
+    fine: int
+    kind: str             # on time, held or late
+    target: object
+    log_word: object      # stored (32,26) word, None when the log was full
+
+    @property
+    def late(self):
+        return self.kind == LATE_PULSE
+
+    @property
+    def held(self):
+        return self.kind == HELD
+
+
+@dataclass
+class PulseScheduler:
+    spacing: int = 16
+    gate_width: int = 4
+    queue: list = dataclass_field(default_factory=list)
+    guard: int = GUARD_LIMIT
+    gate_low_from: int = 0
+    held: bool = False
+    log: list = dataclass_field(default_factory=list)
+    pulses: list = dataclass_field(default_factory=list)
+    late_count: int = 0
+    held_count: int = 0
+    lost: int = 0
+    overflow: bool = False
+    next_tag: int = 0
+    flushed_at: object = None
+    pending: object = None
+
+    def room(self, reserved=0):
+        return len(self.queue) + reserved < QUEUE_DEPTH
+
+    def push(self, target, solution, now):
+        """Push in cycle now; the entry is compared from the next cycle."""
+        if not self.room():
+            return None
+        entry = Entry(self.next_tag, target, compared_from=now + 1)
+        self.next_tag = (self.next_tag + 1) % QUEUE_DEPTH
+        self.apply(entry, solution)
+        self.queue.append(entry)
+        return entry
+
+    def update(self, tag, target, solution, now):
+        """Update given in cycle now for the oldest entry, checked by tag, target and tangent."""
+        self.pending = (now + 1, tag, target, solution)
+
+    def apply(self, entry, solution):
+        entry.state = solution.state
+        entry.time = solution.time
+        entry.fine = solution.fine
+        entry.solution = solution
+
+    def oldest(self):
+        return self.queue[0] if self.queue else None
+
+    def flush(self, now):
+        self.queue.clear()
+        self.pending = None
+        self.held = False
+        self.gate_low_from = min(self.gate_low_from, now + 1)
+        self.flushed_at = now
+
+    def clock(self, now):
+        """Compare in cycle now; a fired pulse raises the gate in cycle now + 1."""
+        fired = None
+        entry = self.oldest()
+        if self.pending is not None and self.pending[0] <= now:
+            _, tag, target, solution = self.pending
+            self.pending = None
+            if entry is not None and entry.tag == tag and same_target(entry.target, target):
+                self.apply(entry, solution)
+                self.held = False
+        if entry is not None and entry.compared_from <= now:
+            due = entry.state == LATE or (entry.state == SCHEDULED and time_reached(now + 1, entry.time))
+            blocked = self.guard < self.spacing or now < self.gate_low_from
+            if due and blocked:
+                self.held = True
+            elif due:
+                fired = self.fire(entry, now + 1)
+        self.guard = 1 if fired else min(self.guard + 1, GUARD_LIMIT)
+        return fired
+
+    def fire(self, entry, rise):
+        self.queue.pop(0)
+        if entry.state == LATE:
+            kind = LATE_PULSE
+        elif self.held:
+            kind = HELD
+        elif entry.time == rise & TIME_MASK:
+            kind = ON_TIME
+        else:
+            kind = LATE_PULSE
+        self.held = False
+        fine = entry.fine if kind == ON_TIME else 0
+        self.late_count += int(kind == LATE_PULSE)
+        self.held_count += int(kind == HELD)
+        self.gate_low_from = rise + max(self.gate_width, 1)
+        word = None
+        if len(self.log) < LOG_DEPTH:
+            word = LOG_CODE.encode(rise & TIME_MASK)
+            self.log.append(word)
+        else:
+            self.lost = min(self.lost + 1, LOST_LIMIT)
+            self.overflow = True
+        pulse = Pulse(rise, fine, kind, entry.target, word)
+        self.pulses.append(pulse)
+        return pulse
+
+
+def same_target(first, second):
+    fields = ("x", "y", "tangent_x", "tangent_y")
+    if all(hasattr(first, name) and hasattr(second, name) for name in fields):
+        return all(getattr(first, name) == getattr(second, name) for name in fields)
+    return first == second
+
+
+def log_data(word):
+    """LOG_DATA read of a stored log word: (register value, corrected, uncorrectable)."""
+    time, corrected, uncorrectable = LOG_CODE.decode(word)
+    return time | (word >> 26) << 26, corrected, uncorrectable

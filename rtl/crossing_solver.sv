@@ -1,0 +1,677 @@
+// Crossing time solver: projections, Newton step on the quadratic, pulse time and state.
+module crossing_solver #(
+  parameter int MULTIPLIERS = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [4:0]  cycle,
+  input  logic [25:0] now,
+
+  // estimate
+  input  logic        estimate_valid,
+  input  logic [31:0] x_p,
+  input  logic [23:0] x_v,
+  input  logic [23:0] x_a,
+  input  logic [25:0] x_t,
+  input  logic [31:0] y_p,
+  input  logic [23:0] y_v,
+  input  logic [23:0] y_a,
+  input  logic [25:0] y_t,
+
+  // next target from the stepper
+  input  logic        target_valid,
+  input  logic [31:0] target_x,
+  input  logic [31:0] target_y,
+  input  logic [15:0] target_tangent_x,
+  input  logic [15:0] target_tangent_y,
+  output logic        target_taken,
+
+  // queue
+  input  logic        queue_room,
+  input  logic [3:0]  queue_count,
+  input  logic        oldest_valid,
+  input  logic [2:0]  oldest_tag,
+  input  logic [31:0] oldest_target_x,
+  input  logic [31:0] oldest_target_y,
+  input  logic [15:0] oldest_tangent_x,
+  input  logic [15:0] oldest_tangent_y,
+
+  // shared multipliers
+  output logic [MULTIPLIERS-1:0][23:0] multiply_a,
+  output logic [MULTIPLIERS-1:0][15:0] multiply_b,
+  output logic [MULTIPLIERS-1:0]       multiply_unsigned,
+  input  logic [MULTIPLIERS-1:0][39:0] product,
+
+  // result
+  output logic        result_valid,
+  output logic        result_new,
+  output logic [2:0]  result_tag,
+  output logic [31:0] result_target_x,
+  output logic [31:0] result_target_y,
+  output logic [15:0] result_tangent_x,
+  output logic [15:0] result_tangent_y,
+  output logic [1:0]  result_state,
+  output logic [25:0] result_time,
+  output logic [5:0]  result_fine,
+  output logic        busy
+);
+
+  // SCHEDULE
+  // Two multipliers need one more cycle for the projections, so every later
+  // step of the chain moves by one cycle.
+  localparam int LATER        = (MULTIPLIERS == 2) ? 1 : 0;
+  localparam int CYCLE_DIVIDE = 6 + LATER;
+  localparam int CYCLE_NEWTON = 11 + LATER;
+  localparam int CYCLE_SECOND = 13 + LATER;
+  localparam int CYCLE_F0     = 15 + LATER;
+  localparam int CYCLE_DIVIDE_AGAIN = 16 + LATER;
+  localparam int CYCLE_CORRECT = 21 + LATER;
+  localparam int CYCLE_RESULT = 22 + LATER;
+  localparam int LAST_CYCLE   = 23;
+
+  localparam int ACC_NONE = 0;
+  localparam int ACC_C0   = 1;
+  localparam int ACC_C1   = 2;
+  localparam int ACC_C2   = 3;
+
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_UX_VX,
+    OP_UY_VY,
+    OP_UX_AX,
+    OP_UY_AY,
+    OP_UY_DELTA,
+    OP_UX_EX_HIGH,
+    OP_UX_EX_LOW,
+    OP_UY_EY_HIGH,
+    OP_UY_EY_LOW,
+    OP_VY_W,
+    OP_AN_W,
+    OP_C1_Q,
+    OP_C2_Q,
+    OP_P2_Q
+  } operation_t;
+
+  function automatic operation_t operation_at(input int at, input int m);
+    operation_t op;
+    op = OP_NONE;
+    if (MULTIPLIERS == 2) begin
+      case (at)
+        0: op = (m == 0) ? OP_UX_VX      : OP_UY_VY;
+        1: op = (m == 0) ? OP_UY_DELTA   : OP_UX_EX_HIGH;
+        2: op = (m == 0) ? OP_UX_EX_LOW  : OP_UY_EY_HIGH;
+        3: op = (m == 0) ? OP_VY_W       : OP_AN_W;
+        4: op = (m == 0) ? OP_UY_EY_LOW  : OP_UX_AX;
+        5: op = (m == 0) ? OP_UY_AY      : OP_NONE;
+        default: op = OP_NONE;
+      endcase
+    end else begin
+      case (at)
+        0: op = (m == 0) ? OP_UX_VX : (m == 1) ? OP_UY_VY : (m == 2) ? OP_UX_AX : OP_UY_AY;
+        1: op = (m == 0) ? OP_UY_DELTA : (m == 1) ? OP_UX_EX_HIGH : (m == 2) ? OP_UY_EY_HIGH : OP_NONE;
+        2: op = (m == 0) ? OP_UX_EX_LOW : (m == 1) ? OP_UY_EY_LOW
+              : (m == 2 && MULTIPLIERS == 3) ? OP_UY_AY : OP_NONE;
+        3: op = (m == 0) ? OP_VY_W : (m == 1) ? OP_AN_W : OP_NONE;
+        default: op = OP_NONE;
+      endcase
+    end
+    if (at == CYCLE_NEWTON) begin
+      op = (m == 0) ? OP_C1_Q : (m == 1) ? OP_C2_Q : OP_NONE;
+    end
+    if (at == CYCLE_SECOND) begin
+      op = (m == 0) ? OP_P2_Q : OP_NONE;
+    end
+    return op;
+  endfunction
+
+  function automatic int accumulator_of(input operation_t op);
+    case (op)
+      OP_UX_EX_HIGH, OP_UX_EX_LOW, OP_UY_EY_HIGH, OP_UY_EY_LOW, OP_VY_W: return ACC_C0;
+      OP_UX_VX, OP_UY_VY, OP_AN_W: return ACC_C1;
+      OP_UX_AX, OP_UY_AY: return ACC_C2;
+      default: return ACC_NONE;
+    endcase
+  endfunction
+
+  // Multiplier feeding lane 0 or 1 of an accumulator when products arrive
+  // in cycle "at", or -1. The table never sends more than two at once.
+  function automatic int lane_source(input int accumulator, input int lane, input int at);
+    int found;
+    int source;
+    found  = 0;
+    source = -1;
+    if (at >= 2) begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        if (accumulator_of(operation_at(at - 2, m)) == accumulator) begin
+          if (found == lane) begin
+            source = m;
+          end
+          found = found + 1;
+        end
+      end
+    end
+    return source;
+  endfunction
+
+  // TARGET SELECTION
+  logic        selected;
+  logic        selected_new;
+  logic [2:0]  selected_tag;
+  logic [31:0] selected_x;
+  logic [31:0] selected_y;
+  logic [15:0] tangent_x;
+  logic [15:0] tangent_y;
+  logic        room;
+  logic        take_new;
+  logic        take_oldest;
+  logic        select_cycle;
+
+  assign select_cycle = (cycle == 5'(LAST_CYCLE));
+  assign room         = queue_room & ~(selected & selected_new & (queue_count == 4'd7));
+  assign take_new     = target_valid & room;
+  assign take_oldest  = ~take_new & oldest_valid;
+  assign target_taken = select_cycle & take_new & ~clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected     <= 1'b0;
+      selected_new <= 1'b0;
+      selected_tag <= '0;
+      selected_x   <= '0;
+      selected_y   <= '0;
+      tangent_x    <= '0;
+      tangent_y    <= '0;
+    end else if (clear) begin
+      selected     <= 1'b0;
+      selected_new <= 1'b0;
+    end else if (select_cycle) begin
+      selected     <= take_new | take_oldest;
+      selected_new <= take_new;
+      selected_tag <= oldest_tag;
+      selected_x   <= take_new ? target_x : oldest_target_x;
+      selected_y   <= take_new ? target_y : oldest_target_y;
+      tangent_x    <= take_new ? target_tangent_x : oldest_tangent_x;
+      tangent_y    <= take_new ? target_tangent_y : oldest_tangent_y;
+    end
+  end
+
+  // ESTIMATE SNAPSHOT AND ERRORS
+  logic [31:0] error_x;
+  logic [31:0] error_y;
+  logic [8:0]  delta;
+  logic [23:0] velocity_y;
+  logic [23:0] acceleration_x;
+  logic [23:0] acceleration_y;
+  logic [23:0] acceleration_y_negated;
+  logic [25:0] stamp_x;
+  logic        snapshot_valid;
+
+  function automatic logic [31:0] saturate_difference(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [32:0] difference;
+    difference = {minuend[31], minuend} - {subtrahend[31], subtrahend};
+    if (difference[32] != difference[31]) begin
+      return difference[32] ? 32'h8000_0000 : 32'h7fff_ffff;
+    end
+    return difference[31:0];
+  endfunction
+
+  logic [25:0] stamp_difference;
+  logic [8:0]  delta_next;
+
+  assign stamp_difference = y_t - x_t;
+
+  always_comb begin
+    if (!stamp_difference[25] && (stamp_difference[24:8] != '0)) begin
+      delta_next = 9'h0ff;
+    end else if (stamp_difference[25] && (stamp_difference[24:8] != '1)) begin
+      delta_next = 9'h100;
+    end else begin
+      delta_next = stamp_difference[8:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_x                <= '0;
+      error_y                <= '0;
+      delta                  <= '0;
+      velocity_y             <= '0;
+      acceleration_x         <= '0;
+      acceleration_y         <= '0;
+      acceleration_y_negated <= '0;
+      stamp_x                <= '0;
+      snapshot_valid         <= 1'b0;
+    end else if (cycle == 5'd0) begin
+      error_x                <= saturate_difference(selected_x, x_p);
+      error_y                <= saturate_difference(selected_y, y_p);
+      delta                  <= delta_next;
+      velocity_y             <= y_v;
+      acceleration_x         <= x_a;
+      acceleration_y         <= y_a;
+      acceleration_y_negated <= (y_a == 24'h80_0000) ? 24'h7f_ffff : 24'(-y_a);
+      stamp_x                <= x_t;
+      snapshot_valid         <= estimate_valid;
+    end
+  end
+
+  // DIVIDER
+  logic              divide_start;
+  logic [49:0]       divide_dividend;
+  logic [49:0]       divide_divisor;
+  logic signed [7:0] divide_limit;
+  logic [39:0]       dividend_normalized;
+  logic [22:0]       c1_mantissa;
+  logic [5:0]        divisor_length;
+  logic              quotient_high;
+  logic signed [7:0] quotient_exponent;
+  logic [15:0]       quotient;
+  logic              quotient_saturated;
+
+  divider u_divider (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .start               (divide_start),
+    .dividend            (divide_dividend),
+    .divisor             (divide_divisor),
+    .exponent_limit      (divide_limit),
+    .dividend_normalized (dividend_normalized),
+    .divisor_mantissa    (c1_mantissa),
+    .divisor_length      (divisor_length),
+    .quotient_high       (quotient_high),
+    .exponent            (quotient_exponent),
+    .quotient            (quotient),
+    .saturated           (quotient_saturated)
+  );
+
+  // NEWTON STATE
+  logic signed [49:0] c0_negated;
+  logic signed [41:0] c1;
+  logic signed [41:0] c2;
+  logic [15:0]        width_w;
+  logic signed [23:0] c2_scaled;
+  logic signed [7:0]  c2_shift;
+  logic signed [7:0]  exponent_first;
+  logic [15:0]        quotient_first;
+  logic [39:0]        c0_frame;
+  logic signed [25:0] f1_frame;
+  logic signed [40:0] partial;
+  logic signed [40:0] partial_negated;
+  logic [41:0]        f0_magnitude;
+  logic               f0_negative;
+  logic [31:0]        tau0_fixed;
+  logic signed [7:0]  correction_shift;
+  logic [31:0]        correction;
+  logic [31:0]        time_base;
+  logic [31:0]        late_base;
+  logic               late_first;
+  logic               no_forward;
+  logic               first_saturated;
+  logic               no_slope;
+
+  assign width_w     = product[0][23:8];
+
+  // OPERAND SELECTION
+  function automatic logic [23:0] extend16(input logic [15:0] value);
+    return {{8{value[15]}}, value};
+  endfunction
+
+  logic [23:0] product_second_high;
+
+  assign product_second_high = 24'(product[1] >> 16);
+
+  always_comb begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      operation_t op;
+      op = operation_at(int'(cycle), m);
+      multiply_a[m]        = '0;
+      multiply_b[m]        = '0;
+      multiply_unsigned[m] = 1'b0;
+      case (op)
+        OP_UX_VX: begin
+          multiply_a[m] = x_v;
+          multiply_b[m] = tangent_x;
+        end
+        OP_UY_VY: begin
+          multiply_a[m] = y_v;
+          multiply_b[m] = tangent_y;
+        end
+        OP_UX_AX: begin
+          multiply_a[m] = (cycle == 5'd0) ? x_a : acceleration_x;
+          multiply_b[m] = tangent_x;
+        end
+        OP_UY_AY: begin
+          multiply_a[m] = (cycle == 5'd0) ? y_a : acceleration_y;
+          multiply_b[m] = tangent_y;
+        end
+        OP_UY_DELTA: begin
+          multiply_a[m] = {{15{delta[8]}}, delta};
+          multiply_b[m] = tangent_y;
+        end
+        OP_UX_EX_HIGH: begin
+          multiply_a[m] = error_x[31:8];
+          multiply_b[m] = tangent_x;
+        end
+        OP_UX_EX_LOW: begin
+          multiply_a[m] = {16'd0, error_x[7:0]};
+          multiply_b[m] = tangent_x;
+        end
+        OP_UY_EY_HIGH: begin
+          multiply_a[m] = error_y[31:8];
+          multiply_b[m] = tangent_y;
+        end
+        OP_UY_EY_LOW: begin
+          multiply_a[m] = {16'd0, error_y[7:0]};
+          multiply_b[m] = tangent_y;
+        end
+        OP_VY_W: begin
+          multiply_a[m] = velocity_y;
+          multiply_b[m] = width_w;
+        end
+        OP_AN_W: begin
+          multiply_a[m] = acceleration_y_negated;
+          multiply_b[m] = width_w;
+        end
+        OP_C1_Q: begin
+          multiply_a[m]        = {1'b0, c1_mantissa};
+          multiply_b[m]        = quotient;
+          multiply_unsigned[m] = 1'b1;
+        end
+        OP_C2_Q: begin
+          multiply_a[m]        = c2_scaled;
+          multiply_b[m]        = quotient;
+          multiply_unsigned[m] = 1'b1;
+        end
+        OP_P2_Q: begin
+          multiply_a[m]        = product_second_high;
+          multiply_b[m]        = quotient_first;
+          multiply_unsigned[m] = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // PROJECTION ACCUMULATORS
+  logic [MULTIPLIERS-1:0][49:0] term;
+
+  always_comb begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      operation_t op;
+      op = (cycle >= 5'd2) ? operation_at(int'(cycle) - 2, m) : OP_NONE;
+      case (op)
+        OP_UX_EX_HIGH, OP_UY_EY_HIGH: term[m] = {{2{product[m][39]}}, product[m], 8'd0};
+        OP_AN_W:                      term[m] = {{22{product[m][39]}}, product[m][39:12]};
+        default:                      term[m] = {{10{product[m][39]}}, product[m]};
+      endcase
+    end
+  end
+
+  function automatic logic [49:0] lane_term(input logic [MULTIPLIERS-1:0][49:0] terms, input int source);
+    if (source < 0) begin
+      return '0;
+    end
+    return terms[source];
+  endfunction
+
+  logic [49:0] c0_lane0;
+  logic [49:0] c0_lane1;
+  logic [41:0] c1_lane0;
+  logic [41:0] c1_lane1;
+  logic [41:0] c2_lane0;
+  logic [41:0] c2_lane1;
+
+  always_comb begin
+    c0_lane0 = '0;
+    c0_lane1 = '0;
+    c1_lane0 = '0;
+    c1_lane1 = '0;
+    c2_lane0 = '0;
+    c2_lane1 = '0;
+    for (int at = 2; at < 8; at++) begin
+      if (cycle == 5'(at)) begin
+        c0_lane0 = lane_term(term, lane_source(ACC_C0, 0, at));
+        c0_lane1 = lane_term(term, lane_source(ACC_C0, 1, at));
+        c1_lane0 = 42'(lane_term(term, lane_source(ACC_C1, 0, at)));
+        c1_lane1 = 42'(lane_term(term, lane_source(ACC_C1, 1, at)));
+        c2_lane0 = 42'(lane_term(term, lane_source(ACC_C2, 0, at)));
+        c2_lane1 = 42'(lane_term(term, lane_source(ACC_C2, 1, at)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c0_negated <= '0;
+      c1         <= '0;
+      c2         <= '0;
+    end else if (cycle == 5'd0) begin
+      c0_negated <= '0;
+      c1         <= '0;
+      c2         <= '0;
+    end else if (cycle < 5'd8) begin
+      c0_negated <= c0_negated + signed'(c0_lane0) + signed'(c0_lane1);
+      c1         <= c1 + signed'(c1_lane0) + signed'(c1_lane1);
+      c2         <= c2 + signed'(c2_lane0) + signed'(c2_lane1);
+    end
+  end
+
+  // FIRST DIVISION
+  // tau0 = c0n / c1 in 2^8 cycles per unit quotient. The second division
+  // reuses the divider, so its operands are chosen by the cycle.
+  logic signed [7:0] shift_clamped;
+  logic signed [65:0] c2_wide;
+  logic signed [65:0] c2_shifted;
+
+  always_comb begin
+    divide_start    = 1'b0;
+    divide_dividend = '0;
+    divide_divisor  = '0;
+    divide_limit    = 8'sd18;
+    if (cycle == 5'(CYCLE_DIVIDE)) begin
+      divide_start    = selected;
+      divide_dividend = c0_negated[49] ? 50'd0 : c0_negated;
+      divide_divisor  = c1[41] ? 50'd0 : 50'(c1);
+    end
+    if (cycle == 5'(CYCLE_DIVIDE_AGAIN)) begin
+      divide_start    = selected;
+      divide_dividend = 50'(f0_magnitude);
+      divide_divisor  = f1_frame[25] ? 50'd0 : 50'(f1_frame);
+      divide_limit    = 8'sd34 - exponent_first;
+    end
+  end
+
+  assign c2_wide = 66'(c2);
+
+  always_comb begin
+    if (c2_shift > 8'sd24) begin
+      shift_clamped = 8'sd24;
+    end else if (c2_shift < -8'sd48) begin
+      shift_clamped = -8'sd48;
+    end else begin
+      shift_clamped = c2_shift;
+    end
+    if (shift_clamped >= 0) begin
+      c2_shifted = c2_wide <<< shift_clamped;
+    end else begin
+      c2_shifted = c2_wide >>> (-shift_clamped);
+    end
+  end
+
+  function automatic logic [31:0] scale_quotient(input logic [15:0] mantissa, input logic signed [7:0] shift);
+    logic [47:0] wide;
+    wide = {mantissa, 32'd0};
+    if (shift > 8'sd16) begin
+      return 32'hffff_ffff;
+    end
+    if (shift < -8'sd16) begin
+      return '0;
+    end
+    wide = wide >> (8'sd32 - shift);
+    return wide[31:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_first      <= 1'b0;
+      no_forward      <= 1'b0;
+      first_saturated <= 1'b0;
+      no_slope        <= 1'b0;
+      exponent_first  <= '0;
+      c2_shift        <= '0;
+      c2_scaled       <= '0;
+      c0_frame        <= '0;
+      quotient_first  <= '0;
+    end else begin
+      if (cycle == 5'(CYCLE_DIVIDE)) begin
+        late_first <= (c0_negated <= 0);
+        no_forward <= (c1 <= 0);
+      end
+      if (cycle == 5'(CYCLE_DIVIDE + 2)) begin
+        exponent_first <= quotient_exponent;
+        c2_shift       <= quotient_exponent - 8'(divisor_length) + 8'sd10;
+        c0_frame       <= dividend_normalized >> (quotient_high ? 2 : 1);
+      end
+      if (cycle == 5'(CYCLE_DIVIDE + 3)) begin
+        if (c2_shifted > 66'sd8388607) begin
+          c2_scaled <= 24'sh7f_ffff;
+        end else if (c2_shifted < -66'sd8388608) begin
+          c2_scaled <= -24'sh80_0000;
+        end else begin
+          c2_scaled <= c2_shifted[23:0];
+        end
+      end
+      if (cycle == 5'(CYCLE_NEWTON)) begin
+        quotient_first  <= quotient;
+        first_saturated <= quotient_saturated;
+      end
+      if (cycle == 5'(CYCLE_F0)) begin
+        no_slope <= (f1_frame <= 0);
+      end
+    end
+  end
+
+  // NEWTON STEP
+  logic signed [41:0] f0_sum;
+  logic signed [41:0] f0_sum_negated;
+
+  assign f0_sum         = 42'(partial) + 42'(signed'(product[0]));
+  assign f0_sum_negated = 42'(partial_negated) - 42'(signed'(product[0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_frame        <= '0;
+      partial         <= '0;
+      partial_negated <= '0;
+      f0_magnitude    <= '0;
+      f0_negative     <= 1'b0;
+      tau0_fixed      <= '0;
+      correction_shift <= '0;
+    end else begin
+      if (cycle == 5'(CYCLE_SECOND)) begin
+        f1_frame        <= 26'({1'b0, c1_mantissa}) + 26'(signed'(product[1]) >>> 15);
+        partial         <= 41'(product[0]) - 41'(c0_frame);
+        partial_negated <= 41'(c0_frame) - 41'(product[0]);
+      end
+      if (cycle == 5'(CYCLE_F0)) begin
+        f0_negative  <= f0_sum[41];
+        f0_magnitude <= f0_sum[41] ? f0_sum_negated : f0_sum;
+      end
+      if (cycle == 5'(CYCLE_DIVIDE_AGAIN)) begin
+        tau0_fixed <= scale_quotient(quotient_first, exponent_first - 8'sd2);
+      end
+      if (cycle == 5'(CYCLE_DIVIDE_AGAIN + 2)) begin
+        correction_shift <= exponent_first + quotient_exponent - 8'sd18;
+      end
+    end
+  end
+
+  // PULSE TIME
+  // late_base holds (now in the result cycle + 1 - t_x) * 64 + 63 - tau0, so
+  // the sign of late_base +/- correction tells whether the pulse's cycle has come.
+  logic [25:0] late_cycles;
+
+  assign late_cycles = now + 26'd3 - stamp_x;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+      time_base  <= '0;
+      late_base  <= '0;
+    end else if (cycle == 5'(CYCLE_CORRECT)) begin
+      correction <= scale_quotient(quotient, correction_shift);
+      time_base  <= {stamp_x, 6'd0} + tau0_fixed;
+      late_base  <= {late_cycles, 6'd63} - tau0_fixed;
+    end
+  end
+
+  logic signed [33:0] tau1;
+  logic [31:0]        pulse_fixed;
+  logic               late_check;
+  logic [1:0]         state;
+
+  localparam logic [1:0] UNSCHEDULED = 2'd0;
+  localparam logic [1:0] SCHEDULED   = 2'd1;
+  localparam logic [1:0] LATE        = 2'd2;
+
+  always_comb begin
+    if (f0_negative) begin
+      tau1        = 34'(tau0_fixed) + 34'(correction);
+      pulse_fixed = time_base + correction;
+      late_check  = 1'((late_base - correction) >> 31);
+    end else begin
+      tau1        = 34'(tau0_fixed) - 34'(correction);
+      pulse_fixed = time_base - correction;
+      late_check  = 1'((late_base + correction) >> 31);
+    end
+
+    if (!snapshot_valid) begin
+      state = UNSCHEDULED;
+    end else if (late_first) begin
+      state = LATE;
+    end else if (no_forward || first_saturated || no_slope || quotient_saturated) begin
+      state = UNSCHEDULED;
+    end else if (tau1 < 0) begin
+      state = LATE;
+    end else if (tau1 >= 34'sh8000_0000) begin
+      state = UNSCHEDULED;
+    end else if (!late_check) begin
+      state = LATE;
+    end else begin
+      state = SCHEDULED;
+    end
+  end
+
+  // RESULT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid     <= 1'b0;
+      result_new       <= 1'b0;
+      result_tag       <= '0;
+      result_target_x  <= '0;
+      result_target_y  <= '0;
+      result_tangent_x <= '0;
+      result_tangent_y <= '0;
+      result_state     <= '0;
+      result_time      <= '0;
+      result_fine      <= '0;
+    end else begin
+      result_valid <= selected & ~clear & (cycle == 5'(CYCLE_RESULT));
+      if (cycle == 5'(CYCLE_RESULT)) begin
+        result_new       <= selected_new;
+        result_tag       <= selected_tag;
+        result_target_x  <= selected_x;
+        result_target_y  <= selected_y;
+        result_tangent_x <= tangent_x;
+        result_tangent_y <= tangent_y;
+        result_state     <= state;
+        result_time      <= (state == SCHEDULED) ? pulse_fixed[31:6] : 26'd0;
+        result_fine      <= (state == SCHEDULED) ? pulse_fixed[5:0] : 6'd0;
+      end
+    end
+  end
+
+  assign busy = selected | result_valid;
+
+endmodule

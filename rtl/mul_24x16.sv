@@ -1,0 +1,114 @@
+// Two-stage 24 by 16 multiplier with a signed or unsigned 16-bit operand.
+module mul_24x16 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [23:0] a,           // signed
+  input  logic [15:0] b,
+  input  logic        b_unsigned,
+  output logic [39:0] product      // signed, two cycles after the operands
+);
+
+  localparam int WIDTH = 40;
+  localparam int ROWS  = 10;
+
+  // BOOTH RECODING
+  logic [17:0]            b_extended;
+  logic [WIDTH-1:0]       a_extended;
+  logic [ROWS-1:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]       negate_bits;
+
+  assign b_extended = {{2{b[15] & ~b_unsigned}}, b};
+  assign a_extended = {{(WIDTH - 24){a[23]}}, a};
+
+  always_comb begin
+    negate_bits = '0;
+    for (int i = 0; i < 9; i++) begin
+      logic             low;
+      logic             middle;
+      logic             high;
+      logic             one;
+      logic             two;
+      logic [WIDTH-1:0] magnitude;
+
+      low    = (i == 0) ? 1'b0 : b_extended[2 * i - 1];
+      middle = b_extended[2 * i];
+      high   = b_extended[2 * i + 1];
+      one    = middle ^ low;
+      two    = (high & ~middle & ~low) | (~high & middle & low);
+
+      magnitude = '0;
+      if (one) begin
+        magnitude = a_extended;
+      end
+      if (two) begin
+        magnitude = a_extended << 1;
+      end
+      if (high) begin
+        magnitude = ~magnitude;
+      end
+      rows[i] = magnitude << (2 * i);
+      negate_bits[2 * i] = high;
+    end
+    rows[9] = negate_bits;
+  end
+
+  // CARRY-SAVE TREE
+  // Ten rows reduce to two in five levels of full adders: 10, 7, 5, 4, 3, 2.
+  logic [6:0][WIDTH-1:0] level1;
+  logic [4:0][WIDTH-1:0] level2;
+  logic [3:0][WIDTH-1:0] level3;
+  logic [2:0][WIDTH-1:0] level4;
+  logic [1:0][WIDTH-1:0] level5;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      level1[2 * i]     = rows[3 * i] ^ rows[3 * i + 1] ^ rows[3 * i + 2];
+      level1[2 * i + 1] = ((rows[3 * i] & rows[3 * i + 1]) | (rows[3 * i] & rows[3 * i + 2])
+                           | (rows[3 * i + 1] & rows[3 * i + 2])) << 1;
+    end
+    level1[6] = rows[9];
+
+    for (int i = 0; i < 2; i++) begin
+      level2[2 * i]     = level1[3 * i] ^ level1[3 * i + 1] ^ level1[3 * i + 2];
+      level2[2 * i + 1] = ((level1[3 * i] & level1[3 * i + 1]) | (level1[3 * i] & level1[3 * i + 2])
+                           | (level1[3 * i + 1] & level1[3 * i + 2])) << 1;
+    end
+    level2[4] = level1[6];
+
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    level3[2] = level2[3];
+    level3[3] = level2[4];
+
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+    level4[2] = level3[3];
+
+    level5[0] = level4[0] ^ level4[1] ^ level4[2];
+    level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+  end
+
+  // SUM AND CARRY REGISTERS
+  logic [WIDTH-1:0] sum;
+  logic [WIDTH-1:0] carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum   <= '0;
+      carry <= '0;
+    end else begin
+      sum   <= level5[0];
+      carry <= level5[1];
+    end
+  end
+
+  // FINAL ADDER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      product <= sum + carry;
+    end
+  end
+
+endmodule

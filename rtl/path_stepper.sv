@@ -1,0 +1,515 @@
+// Path stepper: record prefetch and correction, line and arc targets, entry rotation.
+module path_stepper (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [4:0]  cycle,
+  input  logic        start,
+  input  logic        stop,
+  input  logic [19:0] pitch,
+
+  // record fetch
+  output logic        fetch_request,
+  input  logic        fetch_issued,
+  input  logic        ring_empty,
+  input  logic [63:0] read_word0,
+  input  logic [63:0] read_word1,
+  input  logic [63:0] read_word2,
+  output logic        record_error,
+  output logic [1:0]  corrected_words,
+  output logic        underrun,
+  output logic        path_end,
+
+  // next target
+  output logic        target_valid,
+  output logic [31:0] target_x,
+  output logic [31:0] target_y,
+  output logic [15:0] target_tangent_x,
+  output logic [15:0] target_tangent_y,
+  input  logic        target_taken,
+
+  // multipliers 0 and 1
+  output logic [1:0]       multiply_request,
+  output logic [1:0][23:0] multiply_a,
+  output logic [1:0][15:0] multiply_b,
+  output logic [1:0]       multiply_unsigned,
+  input  logic [1:0][39:0] product
+);
+
+  localparam int CYCLE_PLAN     = 5;
+  localparam int CYCLE_PHI      = 6;
+  localparam int CYCLE_SQUARE   = 10;
+  localparam int CYCLE_SIXTH    = 13;
+  localparam int CYCLE_TARGET   = 15;
+  localparam int CYCLE_RADIUS   = 20;
+  localparam int CYCLE_DONE     = 22;
+
+  typedef enum logic [2:0] {
+    PLAN_NONE,
+    PLAN_LINE,
+    PLAN_ARC_START,
+    PLAN_ENTRY,
+    PLAN_ROTATE
+  } plan_t;
+
+  // FETCH PIPELINE
+  // Read data is registered beside the macros one cycle after the read and
+  // checked in the next. The register stays as the prefetch slot, and its
+  // corrected record is taken when the record becomes current.
+  logic         active;
+  logic         more;
+  logic         read_stage;
+  logic         decode_stage;
+  logic [191:0] read_data;
+  logic [170:0] decoded;
+  logic [2:0]   word_corrected;
+  logic [2:0]   word_uncorrectable;
+
+  secded64_decode u_decode0 (
+    .word          (read_data[63:0]),
+    .data          (decoded[56:0]),
+    .corrected     (word_corrected[0]),
+    .uncorrectable (word_uncorrectable[0])
+  );
+
+  secded64_decode u_decode1 (
+    .word          (read_data[127:64]),
+    .data          (decoded[113:57]),
+    .corrected     (word_corrected[1]),
+    .uncorrectable (word_uncorrectable[1])
+  );
+
+  secded64_decode u_decode2 (
+    .word          (read_data[191:128]),
+    .data          (decoded[170:114]),
+    .corrected     (word_corrected[2]),
+    .uncorrectable (word_uncorrectable[2])
+  );
+
+  // RECORDS
+  logic [170:0] current;
+  logic         current_valid;
+  logic         following_valid;
+  logic [21:0]  position;          // s, counts into the current record
+  logic         plan_busy;
+  plan_t        plan;
+
+  logic         record_arc;
+  logic         record_last;
+  logic         record_ccw;
+  logic [23:0]  start_x;
+  logic [23:0]  start_y;
+  logic [19:0]  record_length;
+  logic [23:0]  field_x;
+  logic [23:0]  field_y;
+  logic [15:0]  record_sine;
+  logic [15:0]  record_versine;
+  logic [3:0]   record_shift;
+  logic [11:0]  curvature;
+  logic [3:0]   curvature_shift;
+
+  assign record_arc      = current[0];
+  assign record_last     = current[1];
+  assign record_ccw      = current[2];
+  assign start_x         = current[26:3];
+  assign start_y         = current[50:27];
+  assign record_length   = current[70:51];
+  assign field_x         = current[94:71];
+  assign field_y         = current[118:95];
+  assign record_sine     = current[134:119];
+  assign record_versine  = current[150:135];
+  assign record_shift    = current[154:151];
+  assign curvature       = current[166:155];
+  assign curvature_shift = current[170:167];
+
+  logic exhausted;
+  logic load_current;
+  logic needs_record;
+
+  assign exhausted     = current_valid & (position > 22'(record_length));
+  assign load_current  = active & ~plan_busy & following_valid & (~current_valid | (exhausted & ~record_last));
+  assign needs_record  = active & (~current_valid | (exhausted & ~record_last)) & ~following_valid;
+  assign fetch_request = active & more & ~following_valid & ~read_stage & ~decode_stage;
+  assign underrun      = needs_record & more & ~read_stage & ~decode_stage & ring_empty;
+  assign path_end      = active & exhausted & record_last & ~plan_busy & ~target_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage   <= 1'b0;
+      decode_stage <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      read_stage   <= fetch_issued & active & ~stop & ~clear & ~start;
+      decode_stage <= read_stage & ~stop & ~clear & ~start;
+      if (read_stage) begin
+        read_data <= {read_word2, read_word1, read_word0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_error    <= 1'b0;
+      corrected_words <= '0;
+    end else begin
+      record_error    <= decode_stage & (|word_uncorrectable);
+      corrected_words <= decode_stage ? 2'(word_corrected[0]) + 2'(word_corrected[1]) + 2'(word_corrected[2])
+                                      : 2'd0;
+    end
+  end
+
+  // PLAN
+  logic        radius_ready;      // radius vector holds the previous target
+  logic        entry_pending;     // entry sine and versine wait for the rotation
+  logic [15:0] entry_sine;
+  logic [15:0] entry_versine;
+  logic [3:0]  entry_shift;
+  plan_t       plan_next;
+
+  always_comb begin
+    plan_next = PLAN_NONE;
+    if (active && current_valid && !exhausted && !target_valid) begin
+      if (!record_arc) begin
+        plan_next = PLAN_LINE;
+      end else if (radius_ready) begin
+        plan_next = PLAN_ROTATE;
+      end else if (position == '0) begin
+        plan_next = PLAN_ARC_START;
+      end else begin
+        plan_next = PLAN_ENTRY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active          <= 1'b0;
+      more            <= 1'b0;
+      current         <= '0;
+      current_valid   <= 1'b0;
+      following_valid <= 1'b0;
+      position        <= '0;
+      plan            <= PLAN_NONE;
+      plan_busy       <= 1'b0;
+    end else if (clear || stop) begin
+      active          <= 1'b0;
+      more            <= 1'b0;
+      current_valid   <= 1'b0;
+      following_valid <= 1'b0;
+      plan            <= PLAN_NONE;
+      plan_busy       <= 1'b0;
+    end else if (start) begin
+      active          <= 1'b1;
+      more            <= 1'b1;
+      current_valid   <= 1'b0;
+      following_valid <= 1'b0;
+      position        <= '0;
+      plan            <= PLAN_NONE;
+      plan_busy       <= 1'b0;
+    end else begin
+      if (decode_stage) begin
+        following_valid <= ~|word_uncorrectable;
+        more            <= ~decoded[1];
+      end
+      if (load_current) begin
+        current         <= decoded;
+        current_valid   <= 1'b1;
+        following_valid <= 1'b0;
+        if (current_valid) begin
+          position <= position - 22'(record_length);
+        end
+      end
+      if (cycle == 5'(CYCLE_PLAN)) begin
+        plan      <= plan_next;
+        plan_busy <= (plan_next != PLAN_NONE);
+      end
+      if (cycle == 5'(CYCLE_DONE)) begin
+        plan_busy <= 1'b0;
+        if (plan != PLAN_ENTRY && plan != PLAN_NONE) begin
+          position <= position + 22'(pitch);
+        end
+      end
+    end
+  end
+
+  // MULTIPLIER OPERANDS
+  logic [31:0] radius_x;
+  logic [31:0] radius_y;
+  logic [15:0] rotate_sine;
+  logic [15:0] rotate_versine;
+  logic [3:0]  rotate_shift;
+  logic [26:0] phi_normalized;
+  logic [15:0] phi_square;
+  logic [15:0] sine_start;
+  logic [15:0] versine_start;
+  logic [23:0] step_length;
+
+  assign rotate_sine    = entry_pending ? entry_sine : record_sine;
+  assign rotate_versine = entry_pending ? entry_versine : record_versine;
+  assign rotate_shift   = entry_pending ? entry_shift : record_shift;
+  assign sine_start     = 16'(phi_normalized >> 11);
+  assign step_length    = {2'b00, position};
+
+  always_comb begin
+    multiply_request  = '0;
+    multiply_a        = '0;
+    multiply_b        = '0;
+    multiply_unsigned = '0;
+    case (plan)
+      PLAN_LINE: begin
+        if (cycle == 5'(CYCLE_TARGET) || cycle == 5'(CYCLE_TARGET + 1)) begin
+          multiply_request = 2'b11;
+          multiply_a[0]    = step_length;
+          multiply_a[1]    = step_length;
+          multiply_b[0]    = (cycle == 5'(CYCLE_TARGET)) ? field_x[23:8] : field_y[23:8];
+          multiply_b[1]    = (cycle == 5'(CYCLE_TARGET)) ? {8'd0, field_x[7:0]} : {8'd0, field_y[7:0]};
+        end
+      end
+      PLAN_ROTATE: begin
+        if (cycle == 5'(CYCLE_TARGET) || cycle == 5'(CYCLE_TARGET + 1)) begin
+          multiply_request     = 2'b11;
+          multiply_a[0]        = (cycle == 5'(CYCLE_TARGET)) ? radius_x[31:8] : radius_y[31:8];
+          multiply_b[0]        = rotate_sine;
+          multiply_unsigned[0] = 1'b1;
+          multiply_a[1]        = {8'd0, rotate_sine};
+          multiply_b[1]        = (cycle == 5'(CYCLE_TARGET)) ? {8'd0, radius_x[7:0]} : {8'd0, radius_y[7:0]};
+        end
+        if (cycle == 5'(CYCLE_TARGET + 2)) begin
+          multiply_request  = 2'b11;
+          multiply_a[0]     = radius_x[31:8];
+          multiply_a[1]     = radius_y[31:8];
+          multiply_b[0]     = rotate_versine;
+          multiply_b[1]     = rotate_versine;
+          multiply_unsigned = 2'b11;
+        end
+      end
+      PLAN_ENTRY: begin
+        if (cycle == 5'(CYCLE_PHI)) begin
+          multiply_request[0] = 1'b1;
+          multiply_a[0]       = step_length;
+          multiply_b[0]       = {4'd0, curvature};
+        end
+        if (cycle == 5'(CYCLE_SQUARE)) begin
+          multiply_request[0]  = 1'b1;
+          multiply_a[0]        = 24'(phi_normalized >> 4);
+          multiply_b[0]        = sine_start;
+          multiply_unsigned[0] = 1'b1;
+        end
+        if (cycle == 5'(CYCLE_SIXTH)) begin
+          multiply_request[1]  = 1'b1;
+          multiply_a[1]        = 24'd10923;
+          multiply_b[1]        = phi_square;
+          multiply_unsigned[1] = 1'b1;
+        end
+        if (cycle == 5'(CYCLE_TARGET)) begin
+          multiply_request = 2'b11;
+          multiply_a[0]    = {8'd0, sine_start};
+          multiply_a[1]    = {8'd0, versine_start};
+          multiply_b[0]    = {2'd0, product[1][29:16]};
+          multiply_b[1]    = {2'd0, product[1][29:16]};
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ENTRY ROTATION SERIES
+  // phi in 2^-30 rad is normalized so that the entry sine and versine take
+  // the same mantissa and shift format as a record's step rotation.
+  logic [33:0] phi_product;
+  logic [44:0] phi_wide;
+  logic [4:0]  phi_zeros;
+  logic [39:0] square_product;
+
+  assign phi_product    = product[0][33:0];
+  assign square_product = product[0];
+
+  always_comb begin
+    if (curvature_shift <= 4'd10) begin
+      phi_wide = 45'(phi_product) << (4'd10 - curvature_shift);
+    end else begin
+      phi_wide = 45'(phi_product >> (curvature_shift - 4'd10));
+    end
+  end
+
+  always_comb begin
+    phi_zeros = 5'd12;
+    for (int i = 14; i <= 26; i++) begin
+      if (phi_normalized[i]) begin
+        phi_zeros = 5'(26 - i);
+      end
+    end
+  end
+
+  // phi_normalized first holds phi and is normalized in place a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_normalized <= '0;
+      phi_square     <= '0;
+      versine_start  <= '0;
+      entry_sine     <= '0;
+      entry_versine  <= '0;
+      entry_shift    <= '0;
+    end else if (plan == PLAN_ENTRY) begin
+      if (cycle == 5'(CYCLE_PHI + 2)) begin
+        phi_normalized <= (phi_wide >= 45'h800_0000) ? 27'h7ff_ffff : phi_wide[26:0];
+      end
+      if (cycle == 5'(CYCLE_PHI + 3)) begin
+        phi_normalized <= phi_normalized << phi_zeros;
+        entry_shift    <= 4'(phi_zeros) + 4'd3;
+      end
+      if (cycle == 5'(CYCLE_SQUARE + 2)) begin
+        versine_start <= square_product[38:23];
+        phi_square    <= 16'(square_product >> (6'd23 + {entry_shift - 4'd3, 1'b0}));
+      end
+      if (cycle == 5'(CYCLE_TARGET + 2)) begin
+        entry_sine    <= sine_start - 16'(product[0] >> 22);
+        entry_versine <= versine_start - 16'(product[1] >> 23);
+      end
+    end
+  end
+
+  // ROTATION
+  // The rotation terms are added into the radius vector as their products
+  // arrive, each after the multiplier has taken its last operand from it.
+  logic [31:0] sine_sum;
+  logic [31:0] sine_term;
+  logic [31:0] sine_latched;
+  logic [31:0] versine_x;
+  logic [31:0] versine_y;
+  logic [31:0] radius_x_turned;
+
+  assign sine_sum  = 32'(({product[0], 8'd0} + {{8{product[1][39]}}, product[1]}) >> 16);
+  assign sine_term = 32'(signed'(sine_sum) >>> rotate_shift);
+  assign versine_x = 32'(signed'(product[0][39:9]) >>> {rotate_shift, 1'b0});
+  assign versine_y = 32'(signed'(product[1][39:9]) >>> {rotate_shift, 1'b0});
+
+  assign radius_x_turned = record_ccw ? radius_x - sine_latched : radius_x + sine_latched;
+
+  // LINE TARGET
+  logic [23:0] line_start;
+  logic [31:0] line_target;
+
+  assign line_start  = (cycle == 5'(CYCLE_TARGET + 2)) ? start_x : start_y;
+  assign line_target = 32'((46'(signed'({line_start, 22'd0})) + 46'({product[0], 8'd0})
+                            + 46'(signed'(product[1]))) >> 14);
+
+  // TANGENT
+  // The tangent is normalized so that the larger component has 14 significant
+  // bits and no component reaches -2^15. One shifter serves both components,
+  // x in the cycle after the radius update and y a cycle later.
+  logic [31:0] radius_negated;
+  logic [31:0] tangent_raw_x;
+  logic [31:0] tangent_raw_y;
+  logic [31:0] magnitude_bits;
+  logic [4:0]  tangent_shift_next;
+  logic [4:0]  tangent_shift;
+  logic [31:0] tangent_input;
+  logic [4:0]  tangent_amount;
+  logic [15:0] tangent_short;
+
+  assign radius_negated = -(record_ccw ? radius_y : radius_x);
+  assign tangent_raw_x  = record_ccw ? radius_negated : radius_y;
+  assign tangent_raw_y  = record_ccw ? radius_x : radius_negated;
+  assign magnitude_bits = (tangent_raw_x ^ {32{tangent_raw_x[31]}}) | (tangent_raw_y ^ {32{tangent_raw_y[31]}});
+
+  always_comb begin
+    tangent_shift_next = 5'd30;
+    for (int i = 0; i <= 30; i++) begin
+      if (magnitude_bits[i]) begin
+        tangent_shift_next = 5'(30 - i);
+      end
+    end
+  end
+
+  assign tangent_input  = (cycle == 5'(CYCLE_RADIUS + 1)) ? tangent_raw_x : tangent_raw_y;
+  assign tangent_amount = (cycle == 5'(CYCLE_RADIUS + 1)) ? tangent_shift_next : tangent_shift;
+  assign tangent_short  = 16'(signed'(tangent_input << tangent_amount) >>> 17);
+
+  // RADIUS AND TARGET
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radius_x         <= '0;
+      radius_y         <= '0;
+      radius_ready     <= 1'b0;
+      entry_pending    <= 1'b0;
+      sine_latched     <= '0;
+      tangent_shift    <= '0;
+      target_valid     <= 1'b0;
+      target_x         <= '0;
+      target_y         <= '0;
+      target_tangent_x <= '0;
+      target_tangent_y <= '0;
+    end else if (clear || stop || start) begin
+      radius_ready  <= 1'b0;
+      entry_pending <= 1'b0;
+      target_valid  <= 1'b0;
+    end else begin
+      if (target_taken) begin
+        target_valid <= 1'b0;
+      end
+      if (load_current) begin
+        radius_ready  <= 1'b0;
+        entry_pending <= 1'b0;
+      end
+
+      // line
+      if (plan == PLAN_LINE) begin
+        if (cycle == 5'(CYCLE_TARGET + 2)) begin
+          target_x <= line_target;
+        end
+        if (cycle == 5'(CYCLE_TARGET + 3)) begin
+          target_y <= line_target;
+        end
+        if (cycle == 5'(CYCLE_DONE)) begin
+          target_tangent_x <= field_x[23:8];
+          target_tangent_y <= field_y[23:8];
+          target_valid     <= 1'b1;
+        end
+      end
+
+      // arc step rotation
+      if (plan == PLAN_ROTATE) begin
+        if (cycle == 5'(CYCLE_TARGET + 2)) begin
+          sine_latched <= sine_term;
+        end
+        if (cycle == 5'(CYCLE_TARGET + 3)) begin
+          sine_latched <= sine_term;
+          radius_y     <= record_ccw ? radius_y + sine_latched : radius_y - sine_latched;
+        end
+        if (cycle == 5'(CYCLE_TARGET + 4)) begin
+          radius_x <= radius_x_turned - versine_x;
+          radius_y <= radius_y - versine_y;
+        end
+      end
+
+      // arc
+      if (plan == PLAN_ARC_START || plan == PLAN_ENTRY || plan == PLAN_ROTATE) begin
+        if (cycle == 5'(CYCLE_RADIUS)) begin
+          if (plan == PLAN_ROTATE) begin
+            entry_pending <= 1'b0;
+          end else begin
+            radius_x <= {start_x - field_x, 8'd0};
+            radius_y <= {start_y - field_y, 8'd0};
+          end
+          radius_ready <= 1'b1;
+          if (plan == PLAN_ENTRY) begin
+            entry_pending <= 1'b1;
+          end
+        end
+        if (cycle == 5'(CYCLE_RADIUS + 1) && plan != PLAN_ENTRY) begin
+          target_x         <= {field_x, 8'd0} + radius_x;
+          target_y         <= {field_y, 8'd0} + radius_y;
+          target_tangent_x <= tangent_short;
+          tangent_shift    <= tangent_shift_next;
+        end
+        if (cycle == 5'(CYCLE_DONE) && plan != PLAN_ENTRY) begin
+          target_tangent_y <= tangent_short;
+          target_valid     <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+// Free-running cycle counter shared by both heads.
+module time_base (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [25:0] now
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= 26'd0;
+    end else begin
+      now <= now + 26'd1;
+    end
+  end
+
+endmodule
