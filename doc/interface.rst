@@ -173,7 +173,7 @@ Chip registers
      - RW
      - [25:0] time base; a write loads it, to align the logs with an outside clock
 
-``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. The status bits are set by events and stay set until written 1:
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. The status bits are set by events and stay set until written 1. An event in the cycle of a clearing write leaves its bit set.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Offsets from the head's base.
      - RO
      - [0] last popped entry had a corrected error, [1] it had an uncorrectable error
 
-Counters of a head are cleared by its soft reset and by ``rst_n``.
+Counters of a head are cleared by its soft reset and by ``rst_n``. ``LOG_FLAGS`` is cleared only by ``rst_n``.
 
 Segment port
 ------------
@@ -287,7 +287,7 @@ Header (word 0):
    * - [9:0]
      - record pointer, 9-bit address and lap bit [9]
    * - [13:10]
-     - zero
+     - ignored
    * - [14]
      - restart
    * - [15]
@@ -359,16 +359,16 @@ The first target is the start point of the first record. Further targets follow 
 
 A pulse fires on the cycle its solved time is reached, and ``headN_fine`` gives the fraction of the cycle by which the external delay line must delay it, in 1/64 cycle. If the spot is already past the target when the pulse is solved, or the solved time has passed, the pulse fires on the next cycle with fine code 0 and is counted as late. A pulse is held while fewer than ``SPACING`` cycles have passed since the last gate rise, fires when that ends with fine code 0, and is counted in ``LATE[31:16]``. A spot at rest, moving away from the target, or more than 2^25 cycles from it fires nothing: its pulse waits, and is solved again until a crossing comes within range.
 
-Each gate lasts ``GATE_WIDTH`` cycles. ``headN_fine`` changes only on a gate's rising edge.
+Each gate lasts ``GATE_WIDTH`` cycles, and a pulse also waits while the gate is high, so gate rises are at least the larger of ``SPACING`` and ``GATE_WIDTH`` + 1 cycles apart. ``headN_fine`` changes only on a gate's rising edge, and is 0 after ``rst_n`` or the head's soft reset.
 
-The head is done when the last record has been stepped, no solve is in flight and every queued pulse has fired. ``busy`` then falls, and the done interrupt is set in the same cycle. Abort (``headN_abort`` high) drives the gate low within 4 cycles of the pin, flushes the queue, stops the path, clears arm and busy, and sets the aborted bit and interrupt. A start edge while busy is ignored. The stepper stops the path with an underrun error when it reaches the write pointer before a last record, and with a record error on an uncorrectable word; both flush the queue and set the error interrupt.
+The head is done when the last record has been stepped, no solve is in flight and every queued pulse has fired. ``busy`` then falls, and the done interrupt is set in the same cycle. Abort (``headN_abort`` high) drives the gate low within 4 cycles of the pin, flushes the queue, stops the path, clears arm and busy, and sets the aborted bit and interrupt. A start edge while busy, or while abort is high, is ignored. The aborted bit and interrupt are set by every rising edge of abort, also while idle. The stepper fetches one record ahead, so after an abort or an error the read pointer has passed the records fetched, and the host loads the next path with a restart header. The stepper stops the path with an underrun error when it reaches the write pointer before a last record, and with a record error on an uncorrectable word; both flush the queue and set the error interrupt.
 
 Every fired pulse writes the time base value of its gate rise into the head's log, with 6 check bits. The log holds 512 entries. When it is full, a pulse is not logged, the lost count rises and the overflow bit and interrupt are set. If a log write and a ``LOG_DATA`` read meet in one cycle, the write goes first and the read is served in the next cycle, with no effect seen by the host.
 
 Feedback frames
 ---------------
 
-Each axis sends a frame every 2 us (the bench may use any period from 1.8 to 2.2 us). The line idles high. A frame is a start bit 0, the 24-bit position most significant bit first, the CRC-8 of the position (polynomial 0x07, initial value 0, most significant bit first), and a stop bit 1: 34 bits at 20 Mbit/s, 1.7 us. The drive samples the position at the falling edge of the start bit. A frame with a bad CRC or a stop bit of 0 is dropped and counted in ``ERRORS``. The receiver tolerates a bit rate within 1% of 20 Mbit/s.
+Each axis sends a frame every 2 us, within 5% (1.9 to 2.1 us). The line idles high. A frame is a start bit 0, the 24-bit position most significant bit first, the CRC-8 of the position (polynomial 0x07, initial value 0, most significant bit first), and a stop bit 1: 34 bits at 20 Mbit/s, 1.7 us. The drive samples the position at the falling edge of the start bit. A frame with a bad CRC or a stop bit of 0 is dropped and counted in ``ERRORS``. The receiver tolerates a bit rate within 1% of 20 Mbit/s.
 
 SEC-DED codes
 -------------

@@ -196,7 +196,7 @@ Targets are computed on a fixed plan in each solve interval, with cycles counted
      - result
    * - line
      - line record
-     - 4, in cycles 15 and 16
+     - 4, in cycles 16 and 17
      - target
    * - arc start
      - first target of an arc record, s = 0
@@ -204,14 +204,16 @@ Targets are computed on a fixed plan in each solve interval, with cycles counted
      - target
    * - arc entry
      - first target of an arc record, s > 0
-     - 5, in cycles 6, 10, 13 and 15
+     - 5, in cycles 6, 10, 14 and 16
      - entry sine and versine, no target
    * - arc step
      - further targets of an arc record, and the target after an arc entry
-     - 6, in cycles 15, 16 and 17
+     - 6, in cycles 16, 17 and 18
      - target
 
-A target is ready at the end of cycle 22 and is handed to the solver in cycle 23. An arc entry therefore delays the stepper by one interval.
+A target is ready at the end of cycle 23 and is handed to the solver in cycle 25. An arc entry therefore delays the stepper by one interval.
+
+The stepper's longer steps are split over two cycles. A line target's two products are summed in the cycle they arrive and the start point is added in the next. An arc's tangent shift n is found from the final radius vector in the cycle the target is formed and applied in the cycle after.
 
 Line targets
 ~~~~~~~~~~~~
@@ -302,7 +304,23 @@ The divider takes an unsigned dividend N and divisor D of up to 50 bits and a si
    E    = bn - bd + g
    saturated = (D = 0) or (E > limit)
 
-so N / D is q * 2^(E - 16) within 2^-14. The quotient is formed by digit recurrence: the integer digit g in the first iteration cycle, then two radix-4 digits a cycle, each chosen by comparing four times the remainder with dm, 2 dm and 3 dm. The divider takes its operands in cycle c, normalizes them in c, gives Nw, Dw and bd from c + 1, g and E from c + 2, and q and the saturation flag from c + 5.
+so N / D is q * 2^(E - 16) within 2^-14. The quotient is formed by restoring digit recurrence. The first cycle after normalization takes the integer digit g, leaves the remainder nm - g * dm, and forms the odd multiples 3 dm to 15 dm. Each of the next four cycles takes one radix-16 digit, the largest k from 0 to 15 with 16 r - k * dm not negative, where r is the remainder, which stays below dm. The four digits are floor((nm - g * dm) * 2^16 / dm), so q is this value when g is 0 and 2^15 plus its upper 15 bits when g is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - divider step
+     - results from
+   * - c
+     - operands taken, leading-zero counts and normalizing shifts
+     - Nw, Dw and bd from c + 1
+   * - c + 1
+     - integer digit g, first remainder, multiples of dm
+     - g and E from c + 2
+   * - c + 2 to c + 5
+     - one radix-16 digit a cycle
+     - q and the saturation flag from c + 6
 
 Solve
 ~~~~~
@@ -340,7 +358,16 @@ With the truncated operands the divider's quotient is within 2^-14 of the true r
 Solve schedule
 --------------
 
-The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 24 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 23. In cycle 23 the solver takes the stepper's target if the queue has room, and otherwise the oldest queued entry that has not fired. Room counts the entry of the solve still in flight. The estimate is sampled in cycle 0, where the products that need only the estimate and the tangent are issued. The solver never waits on the queue.
+The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 26 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 25. The counter stops while the head is idle, and restarts at cycle 0 in the first cycle of a path, the cycle in which busy rises. The start pin passes a two-flop synchronizer, so busy rises at the third ``clk`` edge that sees the pin high. The solver decodes its multiplier operands, product alignments, accumulator inputs and divider starts from the next cycle's number and registers them, so these paths start at flops. In cycle 25 the solver chooses what to solve in the next interval, in this order:
+
+1. the oldest queued entry that has not fired, if it is stale (see below) and the solve in flight is not already a re-solve of it;
+2. the second oldest queued entry, under the same two conditions;
+3. the stepper's target, if the queue has room (room counts the entry of the solve still in flight);
+4. the oldest queued entry that has not fired.
+
+A correction is a frame that changes the estimate's trajectory (the first good frame of an axis or a correction), not a prediction. Each queued entry carries a fresh flag. A result is fresh if no correction came after its estimate was sampled, and every correction clears the flag of every entry. An entry (the oldest or the second oldest) is stale when its flag is clear and it is unscheduled, or scheduled with its launch cycle (pulse time less one) at least 54 cycles ahead of the time base or already passed. 54 cycles is two solve intervals and two cycles, the longest a re-solve takes to land, so an entry due sooner keeps its solve and fires on it.
+
+The first two rules make the next two pulses to fire follow each correction. An entry is normally solved again while it is second, before it comes within 54 cycles, so a pulse solved far ahead from an older estimate does not fire on that solve. The rules do not re-solve entries due within 54 cycles, which keeps the stepper's targets flowing at pulse rates up to one per solve interval. An entry that becomes the oldest already due on a stale solve does not fire on that solve: it waits for its re-solve, which fires it as late if the spot has passed its target. Pulses less than 54 cycles apart can still fire from the solve made when they were queued. The estimate is sampled in cycle 0, where the products that need only the estimate and the tangent are issued. The solver never waits on the queue.
 
 Multiplier passes by cycle (m0 to m3 are the multipliers):
 
@@ -383,31 +410,31 @@ Multiplier passes by cycle (m0 to m3 are the multipliers):
      - m0 entry sq
      - m0 entry sq
      - as three
-   * - 11
+   * - 12
      -
      - m0 c1m q0, m1 c2s q0
      - as three
-   * - 12
+   * - 13
      - m0 c1m q0, m1 c2s q0
      -
      -
-   * - 13
+   * - 14
      - m1 entry h6
      - m0 P3, m1 entry h6
      - as three
-   * - 14
+   * - 15
      - m0 P3
      -
      -
-   * - 15
+   * - 16
      - m0, m1 target (line x, arc dx by S, entry Se and Ce)
      - as two
      - as two
-   * - 16
+   * - 17
      - m0, m1 target (line y, arc dy by S)
      - as two
      - as two
-   * - 17
+   * - 18
      - m0, m1 arc dx and dy by C
      - as two
      - as two
@@ -422,17 +449,17 @@ Chain of one solve, in cycles from the estimate sample (add one at two multiplie
    * - projections complete (c0n, c1)
      - 5 (6 at two multipliers)
    * - first division
-     - 6 to 10, q0 from 11
+     - 6 to 11, q0 from 12
    * - Newton products and f0f, f1f
-     - 11 to 15
+     - 12 to 16
    * - second division
-     - 16 to 20, q1 from 21
+     - 17 to 22, q1 from 23
    * - correction shift, time and state
-     - 21 and 22
+     - 23 and 24
    * - result to the queue
-     - 23 (24 at two multipliers)
+     - 25 (26 at two multipliers)
 
-Four multipliers do not shorten the interval, because the chain takes 23 cycles and a solve uses the divider twice.
+The chain is 26 cycles at two multipliers, which sets the interval. Three or four multipliers do not shorten it, because their chain still takes 25 cycles and a solve uses the divider twice.
 
 Latency from a frame to its first pulse, in cycles, with the stop bit's end at the pin as zero, at two multipliers:
 
@@ -448,22 +475,22 @@ Latency from a frame to its first pulse, in cycles, with the stop bit's end at t
    * - estimator correction and update
      - 12
    * - wait for the next estimate sample, at most
-     - 23
+     - 25
    * - solve, from the sample to the result
-     - 24
+     - 26
    * - queue entry and compare
      - 1
    * - gate flop
      - 1
    * - total, at most
-     - 61
+     - 65
 
-The limit is two solve intervals plus 16 cycles, 64 at 24 cycles an interval. At three or four multipliers the solve takes 23 cycles and the total is 60.
+The limit is two solve intervals plus 16 cycles, 68 at 26 cycles an interval. At three or four multipliers the solve takes 25 cycles and the total is 64.
 
 Pulse scheduler
 ---------------
 
-The queue holds 8 entries in path order. An entry holds its target, tangent, state (0 unscheduled, 1 scheduled, 2 late), pulse time and fine code. The entries sit in 8 slots used as a ring, and the tag of an entry is its slot number. A new result is pushed behind the newest entry when the queue holds fewer than 8 entries, and is dropped otherwise. The solver re-solves only the oldest entry, and sends the target and tangent it solved with the update. An update writes the state, time and fine code of the oldest entry, and is accepted only if its tag is the oldest entry's slot and the target and tangent stored there equal the ones sent. Any other update is ignored. An update of the entry that fires in the same cycle has no effect. A slot is reused by the next push after its entry fires, and the check keeps a late update of an entry that has fired out of the entry that took its slot.
+The queue holds 8 entries in path order. An entry holds its target, tangent, state (0 unscheduled, 1 scheduled, 2 late), pulse time and fine code. The entries sit in 8 slots used as a ring, and the tag of an entry is its slot number. A new result is pushed behind the newest entry when the queue holds fewer than 8 entries, and is dropped otherwise. The solver re-solves only the oldest and the second oldest entry, and sends the target and tangent it solved with the update. Each entry also holds a fresh flag, written with every push and update from the solver's result and cleared in every entry by each correction of the estimate. A correction in the cycle of a write wins. The scheduler gives the solver the tag, target, tangent and stale flag of the oldest and of the second oldest entry, the stale flag as the Solve schedule section defines. An entry that becomes the oldest (by a pop, or a push into an empty queue) while scheduled, due and not fresh is held, and does not fire until an update of it arrives. An update writes the state, time, fine code and fresh flag of the entry in its tag's slot, and is accepted only if that slot holds the oldest or the second oldest entry and the target and tangent stored there equal the ones sent. Any other update is ignored. An update of the entry that fires in the same cycle has no effect. An update of the second oldest entry in the cycle the oldest fires is accepted, and the entry becomes the oldest with the updated values. A slot is reused by the next push after its entry fires, and the check keeps a late update of an entry that has fired out of the entry that took its slot.
 
 Only the oldest entry can fire. The time base compare, the spacing guard and the gate flop are one cycle. In a cycle with time base value ``now``, the oldest entry fires when all of the following hold:
 

@@ -24,6 +24,10 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_12
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
+# The stock metrics time every path after each stage, which takes minutes at this size. The flow's
+# own gate reports the placed figures.
+export SKIP_REPORT_METRICS = 1
+
 # Input pads make cheap buffers, so ABC and the resizer must never pick them.
 export DONT_USE_CELLS = sg13g2_IOPad*
 
@@ -52,14 +56,15 @@ export POST_PDN_TCL = $(FLOW_ROOT)/scripts/pdn_check.tcl
 
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 4
 export SCAN_STRIPE_HEIGHT = 40
 # Synchronizer stages, which no chain may start or end on.
-export SCAN_END_EXCLUDE = *u_sync* *u_rst_*
+export SCAN_END_EXCLUDE = *sync.stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/supplies.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

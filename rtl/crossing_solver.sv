@@ -6,6 +6,7 @@ module crossing_solver #(
   input  logic        rst_n,
   input  logic        clear,
   input  logic [4:0]  cycle,
+  input  logic [4:0]  cycle_next,
   input  logic [25:0] now,
 
   // estimate
@@ -36,6 +37,15 @@ module crossing_solver #(
   input  logic [31:0] oldest_target_y,
   input  logic [15:0] oldest_tangent_x,
   input  logic [15:0] oldest_tangent_y,
+  input  logic        oldest_stale,
+  input  logic        second_valid,
+  input  logic [2:0]  second_tag,
+  input  logic [31:0] second_target_x,
+  input  logic [31:0] second_target_y,
+  input  logic [15:0] second_tangent_x,
+  input  logic [15:0] second_tangent_y,
+  input  logic        second_stale,
+  input  logic        estimate_corrected,
 
   // shared multipliers
   output logic [MULTIPLIERS-1:0][23:0] multiply_a,
@@ -54,6 +64,7 @@ module crossing_solver #(
   output logic [1:0]  result_state,
   output logic [25:0] result_time,
   output logic [5:0]  result_fine,
+  output logic        result_fresh,
   output logic        busy
 );
 
@@ -62,13 +73,13 @@ module crossing_solver #(
   // step of the chain moves by one cycle.
   localparam int LATER        = (MULTIPLIERS == 2) ? 1 : 0;
   localparam int CYCLE_DIVIDE = 6 + LATER;
-  localparam int CYCLE_NEWTON = 11 + LATER;
-  localparam int CYCLE_SECOND = 13 + LATER;
-  localparam int CYCLE_F0     = 15 + LATER;
-  localparam int CYCLE_DIVIDE_AGAIN = 16 + LATER;
-  localparam int CYCLE_CORRECT = 21 + LATER;
-  localparam int CYCLE_RESULT = 22 + LATER;
-  localparam int LAST_CYCLE   = 23;
+  localparam int CYCLE_NEWTON = 12 + LATER;
+  localparam int CYCLE_SECOND = 14 + LATER;
+  localparam int CYCLE_F0     = 16 + LATER;
+  localparam int CYCLE_DIVIDE_AGAIN = 17 + LATER;
+  localparam int CYCLE_CORRECT = 23 + LATER;
+  localparam int CYCLE_RESULT = 24 + LATER;
+  localparam int LAST_CYCLE   = 25;
 
   localparam int ACC_NONE = 0;
   localparam int ACC_C0   = 1;
@@ -154,6 +165,59 @@ module crossing_solver #(
     return source;
   endfunction
 
+  function automatic logic [MULTIPLIERS-1:0] lane_mask(input int accumulator, input int lane, input int at);
+    logic [MULTIPLIERS-1:0] mask;
+    mask = '0;
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      if (lane_source(accumulator, lane, at) == m) begin
+        mask[m] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // SCHEDULE DECODE
+  // The operand, alignment and lane selects are decoded from the next cycle
+  // number and registered, so the multiplier and accumulator paths start
+  // at flops rather than at the cycle counter.
+  operation_t [MULTIPLIERS-1:0] issue;
+  operation_t [MULTIPLIERS-1:0] arrive;
+  logic [1:0][MULTIPLIERS-1:0]  c0_mask;
+  logic [1:0][MULTIPLIERS-1:0]  c1_mask;
+  logic [1:0][MULTIPLIERS-1:0]  c2_mask;
+  logic                         sample_cycle;
+  logic                         accumulate;
+  logic                         divide_first;
+  logic                         divide_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue         <= '{default: OP_NONE};
+      arrive        <= '{default: OP_NONE};
+      c0_mask       <= '0;
+      c1_mask       <= '0;
+      c2_mask       <= '0;
+      sample_cycle  <= 1'b0;
+      accumulate    <= 1'b0;
+      divide_first  <= 1'b0;
+      divide_second <= 1'b0;
+    end else begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        issue[m]  <= operation_at(int'(cycle_next), m);
+        arrive[m] <= (cycle_next >= 5'd2) ? operation_at(int'(cycle_next) - 2, m) : OP_NONE;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        c0_mask[lane] <= lane_mask(ACC_C0, lane, int'(cycle_next));
+        c1_mask[lane] <= lane_mask(ACC_C1, lane, int'(cycle_next));
+        c2_mask[lane] <= lane_mask(ACC_C2, lane, int'(cycle_next));
+      end
+      sample_cycle  <= (cycle_next == 5'd0);
+      accumulate    <= (cycle_next != 5'd0) && (cycle_next < 5'd8);
+      divide_first  <= (cycle_next == 5'(CYCLE_DIVIDE));
+      divide_second <= (cycle_next == 5'(CYCLE_DIVIDE_AGAIN));
+    end
+  end
+
   // TARGET SELECTION
   logic        selected;
   logic        selected_new;
@@ -165,12 +229,22 @@ module crossing_solver #(
   logic        room;
   logic        take_new;
   logic        take_oldest;
+  logic        take_stale;
+  logic        take_second;
+  logic        resolving;                 // the solve in flight re-solves the oldest entry
+  logic        resolving_second;
   logic        select_cycle;
 
   assign select_cycle = (cycle == 5'(LAST_CYCLE));
   assign room         = queue_room & ~(selected & selected_new & (queue_count == 4'd7));
-  assign take_new     = target_valid & room;
-  assign take_oldest  = ~take_new & oldest_valid;
+  // Stale oldest and second entries go first, so the next pulses to fire
+  // are solved from the newest correction before a new target is taken.
+  assign resolving        = selected & ~selected_new & (selected_tag == oldest_tag);
+  assign resolving_second = selected & ~selected_new & (selected_tag == second_tag);
+  assign take_stale       = oldest_valid & oldest_stale & ~resolving;
+  assign take_second      = ~take_stale & second_valid & second_stale & ~resolving_second;
+  assign take_new         = ~take_stale & ~take_second & target_valid & room;
+  assign take_oldest      = ~take_new & ~take_second & oldest_valid;
   assign target_taken = select_cycle & take_new & ~clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,13 +260,13 @@ module crossing_solver #(
       selected     <= 1'b0;
       selected_new <= 1'b0;
     end else if (select_cycle) begin
-      selected     <= take_new | take_oldest;
+      selected     <= take_new | take_oldest | take_second;
       selected_new <= take_new;
-      selected_tag <= oldest_tag;
-      selected_x   <= take_new ? target_x : oldest_target_x;
-      selected_y   <= take_new ? target_y : oldest_target_y;
-      tangent_x    <= take_new ? target_tangent_x : oldest_tangent_x;
-      tangent_y    <= take_new ? target_tangent_y : oldest_tangent_y;
+      selected_tag <= take_second ? second_tag : oldest_tag;
+      selected_x   <= take_new ? target_x : take_second ? second_target_x : oldest_target_x;
+      selected_y   <= take_new ? target_y : take_second ? second_target_y : oldest_target_y;
+      tangent_x    <= take_new ? target_tangent_x : take_second ? second_tangent_x : oldest_tangent_x;
+      tangent_y    <= take_new ? target_tangent_y : take_second ? second_tangent_y : oldest_tangent_y;
     end
   end
 
@@ -252,6 +326,20 @@ module crossing_solver #(
       acceleration_y_negated <= (y_a == 24'h80_0000) ? 24'h7f_ffff : 24'(-y_a);
       stamp_x                <= x_t;
       snapshot_valid         <= estimate_valid;
+    end
+  end
+
+  // FRESHNESS
+  // The result is fresh when no correction came after the snapshot.
+  logic snapshot_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_fresh <= 1'b0;
+    end else if (cycle == 5'd0) begin
+      snapshot_fresh <= 1'b1;
+    end else if (estimate_corrected) begin
+      snapshot_fresh <= 1'b0;
     end
   end
 
@@ -323,7 +411,7 @@ module crossing_solver #(
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
       operation_t op;
-      op = operation_at(int'(cycle), m);
+      op = issue[m];
       multiply_a[m]        = '0;
       multiply_b[m]        = '0;
       multiply_unsigned[m] = 1'b0;
@@ -337,11 +425,11 @@ module crossing_solver #(
           multiply_b[m] = tangent_y;
         end
         OP_UX_AX: begin
-          multiply_a[m] = (cycle == 5'd0) ? x_a : acceleration_x;
+          multiply_a[m] = sample_cycle ? x_a : acceleration_x;
           multiply_b[m] = tangent_x;
         end
         OP_UY_AY: begin
-          multiply_a[m] = (cycle == 5'd0) ? y_a : acceleration_y;
+          multiply_a[m] = sample_cycle ? y_a : acceleration_y;
           multiply_b[m] = tangent_y;
         end
         OP_UY_DELTA: begin
@@ -399,7 +487,7 @@ module crossing_solver #(
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
       operation_t op;
-      op = (cycle >= 5'd2) ? operation_at(int'(cycle) - 2, m) : OP_NONE;
+      op = arrive[m];
       case (op)
         OP_UX_EX_HIGH, OP_UY_EY_HIGH: term[m] = {{2{product[m][39]}}, product[m], 8'd0};
         OP_AN_W:                      term[m] = {{22{product[m][39]}}, product[m][39:12]};
@@ -408,11 +496,14 @@ module crossing_solver #(
     end
   end
 
-  function automatic logic [49:0] lane_term(input logic [MULTIPLIERS-1:0][49:0] terms, input int source);
-    if (source < 0) begin
-      return '0;
+  function automatic logic [49:0] lane_term(input logic [MULTIPLIERS-1:0][49:0] terms,
+                                            input logic [MULTIPLIERS-1:0] mask);
+    logic [49:0] value;
+    value = '0;
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      value = value | (terms[m] & {50{mask[m]}});
     end
-    return terms[source];
+    return value;
   endfunction
 
   logic [49:0] c0_lane0;
@@ -422,35 +513,23 @@ module crossing_solver #(
   logic [41:0] c2_lane0;
   logic [41:0] c2_lane1;
 
-  always_comb begin
-    c0_lane0 = '0;
-    c0_lane1 = '0;
-    c1_lane0 = '0;
-    c1_lane1 = '0;
-    c2_lane0 = '0;
-    c2_lane1 = '0;
-    for (int at = 2; at < 8; at++) begin
-      if (cycle == 5'(at)) begin
-        c0_lane0 = lane_term(term, lane_source(ACC_C0, 0, at));
-        c0_lane1 = lane_term(term, lane_source(ACC_C0, 1, at));
-        c1_lane0 = 42'(lane_term(term, lane_source(ACC_C1, 0, at)));
-        c1_lane1 = 42'(lane_term(term, lane_source(ACC_C1, 1, at)));
-        c2_lane0 = 42'(lane_term(term, lane_source(ACC_C2, 0, at)));
-        c2_lane1 = 42'(lane_term(term, lane_source(ACC_C2, 1, at)));
-      end
-    end
-  end
+  assign c0_lane0 = lane_term(term, c0_mask[0]);
+  assign c0_lane1 = lane_term(term, c0_mask[1]);
+  assign c1_lane0 = 42'(lane_term(term, c1_mask[0]));
+  assign c1_lane1 = 42'(lane_term(term, c1_mask[1]));
+  assign c2_lane0 = 42'(lane_term(term, c2_mask[0]));
+  assign c2_lane1 = 42'(lane_term(term, c2_mask[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c0_negated <= '0;
       c1         <= '0;
       c2         <= '0;
-    end else if (cycle == 5'd0) begin
+    end else if (sample_cycle) begin
       c0_negated <= '0;
       c1         <= '0;
       c2         <= '0;
-    end else if (cycle < 5'd8) begin
+    end else if (accumulate) begin
       c0_negated <= c0_negated + signed'(c0_lane0) + signed'(c0_lane1);
       c1         <= c1 + signed'(c1_lane0) + signed'(c1_lane1);
       c2         <= c2 + signed'(c2_lane0) + signed'(c2_lane1);
@@ -469,12 +548,12 @@ module crossing_solver #(
     divide_dividend = '0;
     divide_divisor  = '0;
     divide_limit    = 8'sd18;
-    if (cycle == 5'(CYCLE_DIVIDE)) begin
+    if (divide_first) begin
       divide_start    = selected;
       divide_dividend = c0_negated[49] ? 50'd0 : c0_negated;
       divide_divisor  = c1[41] ? 50'd0 : 50'(c1);
     end
-    if (cycle == 5'(CYCLE_DIVIDE_AGAIN)) begin
+    if (divide_second) begin
       divide_start    = selected;
       divide_dividend = 50'(f0_magnitude);
       divide_divisor  = f1_frame[25] ? 50'd0 : 50'(f1_frame);
@@ -656,6 +735,7 @@ module crossing_solver #(
       result_state     <= '0;
       result_time      <= '0;
       result_fine      <= '0;
+      result_fresh     <= 1'b0;
     end else begin
       result_valid <= selected & ~clear & (cycle == 5'(CYCLE_RESULT));
       if (cycle == 5'(CYCLE_RESULT)) begin
@@ -668,6 +748,7 @@ module crossing_solver #(
         result_state     <= state;
         result_time      <= (state == SCHEDULED) ? pulse_fixed[31:6] : 26'd0;
         result_fine      <= (state == SCHEDULED) ? pulse_fixed[5:0] : 6'd0;
+        result_fresh     <= snapshot_fresh & ~estimate_corrected;
       end
     end
   end

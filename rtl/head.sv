@@ -109,6 +109,7 @@ module head #(
   );
 
   logic        estimate_valid;
+  logic        estimate_corrected;
   logic [31:0] x_p;
   logic [23:0] x_v;
   logic [23:0] x_a;
@@ -134,7 +135,7 @@ module head #(
     .y_frame_valid   (y_frame_valid),
     .y_position      (y_position),
     .estimate_valid  (estimate_valid),
-    .estimate_update (),
+    .estimate_corrected (estimate_corrected),
     .x_p             (x_p),
     .x_v             (x_v),
     .x_a             (x_a),
@@ -255,14 +256,15 @@ module head #(
   );
 
   logic [4:0] cycle;
+  logic [4:0] cycle_next;
+
+  assign cycle_next = (clear || start_path || cycle == 5'd25) ? 5'd0 : cycle + 5'd1;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle <= '0;
-    end else if (clear || cycle == 5'd23) begin
-      cycle <= '0;
     end else begin
-      cycle <= cycle + 5'd1;
+      cycle <= cycle_next;
     end
   end
 
@@ -422,6 +424,15 @@ module head #(
   logic [31:0] oldest_target_y;
   logic [15:0] oldest_tangent_x;
   logic [15:0] oldest_tangent_y;
+  logic        oldest_stale;
+  logic        second_valid;
+  logic [2:0]  second_tag;
+  logic [31:0] second_target_x;
+  logic [31:0] second_target_y;
+  logic [15:0] second_tangent_x;
+  logic [15:0] second_tangent_y;
+  logic        second_stale;
+  logic        result_fresh;
   logic        result_valid;
   logic        result_new;
   logic [2:0]  result_tag;
@@ -438,6 +449,7 @@ module head #(
     .rst_n             (rst_n),
     .clear             (clear | stop_path),
     .cycle             (cycle),
+    .cycle_next        (cycle_next),
     .now               (now),
     .estimate_valid    (estimate_valid),
     .x_p               (x_p),
@@ -462,6 +474,15 @@ module head #(
     .oldest_target_y   (oldest_target_y),
     .oldest_tangent_x  (oldest_tangent_x),
     .oldest_tangent_y  (oldest_tangent_y),
+    .oldest_stale      (oldest_stale),
+    .second_valid      (second_valid),
+    .second_tag        (second_tag),
+    .second_target_x   (second_target_x),
+    .second_target_y   (second_target_y),
+    .second_tangent_x  (second_tangent_x),
+    .second_tangent_y  (second_tangent_y),
+    .second_stale      (second_stale),
+    .estimate_corrected (estimate_corrected),
     .multiply_a        (solver_a),
     .multiply_b        (solver_b),
     .multiply_unsigned (solver_unsigned),
@@ -476,6 +497,7 @@ module head #(
     .result_state      (result_state),
     .result_time       (result_time),
     .result_fine       (result_fine),
+    .result_fresh      (result_fresh),
     .busy              (solver_busy)
   );
 
@@ -501,6 +523,15 @@ module head #(
     .oldest_target_y        (oldest_target_y),
     .oldest_tangent_x       (oldest_tangent_x),
     .oldest_tangent_y       (oldest_tangent_y),
+    .oldest_stale           (oldest_stale),
+    .second_valid           (second_valid),
+    .second_tag             (second_tag),
+    .second_target_x        (second_target_x),
+    .second_target_y        (second_target_y),
+    .second_tangent_x       (second_tangent_x),
+    .second_tangent_y       (second_tangent_y),
+    .second_stale           (second_stale),
+    .estimate_corrected     (estimate_corrected),
     .result_valid           (result_valid & ~stop_path),
     .result_new             (result_new),
     .result_tag             (result_tag),
@@ -511,6 +542,7 @@ module head #(
     .result_state           (result_state),
     .result_time            (result_time),
     .result_fine            (result_fine),
+    .result_fresh           (result_fresh),
     .gate                   (gate),
     .fine                   (fine),
     .fired                  (fired),

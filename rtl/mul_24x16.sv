@@ -12,23 +12,26 @@ module mul_24x16 (
   localparam int ROWS  = 10;
 
   // BOOTH RECODING
-  logic [17:0]            b_extended;
-  logic [WIDTH-1:0]       a_extended;
+  // Each row carries its multiple as 25 bits with the sign bit inverted, and
+  // the sign extensions are folded into one constant, -(2^24 + 2^26 + ... + 2^40)
+  // modulo 2^40, which goes into the row of negation bits.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = 40'hAA_AB00_0000;
+
+  logic [17:0]                b_extended;
   logic [ROWS-1:0][WIDTH-1:0] rows;
-  logic [WIDTH-1:0]       negate_bits;
+  logic [WIDTH-1:0]           negate_bits;
 
   assign b_extended = {{2{b[15] & ~b_unsigned}}, b};
-  assign a_extended = {{(WIDTH - 24){a[23]}}, a};
 
   always_comb begin
     negate_bits = '0;
     for (int i = 0; i < 9; i++) begin
-      logic             low;
-      logic             middle;
-      logic             high;
-      logic             one;
-      logic             two;
-      logic [WIDTH-1:0] magnitude;
+      logic        low;
+      logic        middle;
+      logic        high;
+      logic        one;
+      logic        two;
+      logic [24:0] magnitude;
 
       low    = (i == 0) ? 1'b0 : b_extended[2 * i - 1];
       middle = b_extended[2 * i];
@@ -38,18 +41,18 @@ module mul_24x16 (
 
       magnitude = '0;
       if (one) begin
-        magnitude = a_extended;
+        magnitude = {a[23], a};
       end
       if (two) begin
-        magnitude = a_extended << 1;
+        magnitude = {a, 1'b0};
       end
       if (high) begin
         magnitude = ~magnitude;
       end
-      rows[i] = magnitude << (2 * i);
+      rows[i] = WIDTH'({~magnitude[24], magnitude[23:0]}) << (2 * i);
       negate_bits[2 * i] = high;
     end
-    rows[9] = negate_bits;
+    rows[9] = negate_bits | SIGN_CONSTANT;
   end
 
   // CARRY-SAVE TREE

@@ -39,10 +39,10 @@ module path_stepper (
   localparam int CYCLE_PLAN     = 5;
   localparam int CYCLE_PHI      = 6;
   localparam int CYCLE_SQUARE   = 10;
-  localparam int CYCLE_SIXTH    = 13;
-  localparam int CYCLE_TARGET   = 15;
-  localparam int CYCLE_RADIUS   = 20;
-  localparam int CYCLE_DONE     = 22;
+  localparam int CYCLE_SIXTH    = 14;
+  localparam int CYCLE_TARGET   = 16;
+  localparam int CYCLE_RADIUS   = 21;
+  localparam int CYCLE_DONE     = 23;
 
   typedef enum logic [2:0] {
     PLAN_NONE,
@@ -244,9 +244,6 @@ module path_stepper (
   logic [15:0] versine_start;
   logic [23:0] step_length;
 
-  assign rotate_sine    = entry_pending ? entry_sine : record_sine;
-  assign rotate_versine = entry_pending ? entry_versine : record_versine;
-  assign rotate_shift   = entry_pending ? entry_shift : record_shift;
   assign sine_start     = 16'(phi_normalized >> 11);
   assign step_length    = {2'b00, position};
 
@@ -314,6 +311,22 @@ module path_stepper (
     endcase
   end
 
+  // ROTATION CONSTANTS
+  // The step in use is registered every cycle. Its sources hold still from
+  // the plan cycle to the radius update, so the one-cycle lag is harmless
+  // and the rotation adds start at a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_sine    <= '0;
+      rotate_versine <= '0;
+      rotate_shift   <= '0;
+    end else begin
+      rotate_sine    <= entry_pending ? entry_sine : record_sine;
+      rotate_versine <= entry_pending ? entry_versine : record_versine;
+      rotate_shift   <= entry_pending ? entry_shift : record_shift;
+    end
+  end
+
   // ENTRY ROTATION SERIES
   // phi in 2^-30 rad is normalized so that the entry sine and versine take
   // the same mantissa and shift format as a record's step rotation.
@@ -372,47 +385,51 @@ module path_stepper (
 
   // ROTATION
   // The rotation terms are added into the radius vector as their products
-  // arrive, each after the multiplier has taken its last operand from it.
+  // arrive, each after the multipliers have taken their last operand from it.
+  // term_latched holds the x sine sum, then the y sine sum, then the x versine.
   logic [31:0] sine_sum;
+  logic [31:0] term_latched;
   logic [31:0] sine_term;
-  logic [31:0] sine_latched;
   logic [31:0] versine_x;
   logic [31:0] versine_y;
-  logic [31:0] radius_x_turned;
 
   assign sine_sum  = 32'(({product[0], 8'd0} + {{8{product[1][39]}}, product[1]}) >> 16);
-  assign sine_term = 32'(signed'(sine_sum) >>> rotate_shift);
+  assign sine_term = 32'(signed'(term_latched) >>> rotate_shift);
   assign versine_x = 32'(signed'(product[0][39:9]) >>> {rotate_shift, 1'b0});
   assign versine_y = 32'(signed'(product[1][39:9]) >>> {rotate_shift, 1'b0});
 
-  assign radius_x_turned = record_ccw ? radius_x - sine_latched : radius_x + sine_latched;
-
   // LINE TARGET
+  // The two products of an axis are summed in the cycle they arrive and the
+  // start point is added in the next.
   logic [23:0] line_start;
+  logic [45:0] line_step;
   logic [31:0] line_target;
 
-  assign line_start  = (cycle == 5'(CYCLE_TARGET + 2)) ? start_x : start_y;
-  assign line_target = 32'((46'(signed'({line_start, 22'd0})) + 46'({product[0], 8'd0})
-                            + 46'(signed'(product[1]))) >> 14);
+  assign line_start  = (cycle == 5'(CYCLE_TARGET + 3)) ? start_x : start_y;
+  assign line_target = 32'((46'(signed'({line_start, 22'd0})) + line_step) >> 14);
 
   // TANGENT
   // The tangent is normalized so that the larger component has 14 significant
-  // bits and no component reaches -2^15. One shifter serves both components,
-  // x in the cycle after the radius update and y a cycle later.
+  // bits and no component reaches -2^15. Only the negated radius component is
+  // registered, since the radius holds still until the next rotation.
   logic [31:0] radius_negated;
+  logic [31:0] radius_negated_next;
+  logic [31:0] tangent_next_x;
+  logic [31:0] tangent_next_y;
   logic [31:0] tangent_raw_x;
   logic [31:0] tangent_raw_y;
   logic [31:0] magnitude_bits;
   logic [4:0]  tangent_shift_next;
   logic [4:0]  tangent_shift;
-  logic [31:0] tangent_input;
-  logic [4:0]  tangent_amount;
-  logic [15:0] tangent_short;
+  logic [15:0] tangent_short_x;
+  logic [15:0] tangent_short_y;
 
-  assign radius_negated = -(record_ccw ? radius_y : radius_x);
-  assign tangent_raw_x  = record_ccw ? radius_negated : radius_y;
-  assign tangent_raw_y  = record_ccw ? radius_x : radius_negated;
-  assign magnitude_bits = (tangent_raw_x ^ {32{tangent_raw_x[31]}}) | (tangent_raw_y ^ {32{tangent_raw_y[31]}});
+  // The shift is found from the final radius in the target cycle and
+  // applied in the next.
+  assign radius_negated_next = -(record_ccw ? radius_y : radius_x);
+  assign tangent_next_x      = record_ccw ? radius_negated_next : radius_y;
+  assign tangent_next_y      = record_ccw ? radius_x : radius_negated_next;
+  assign magnitude_bits      = (tangent_next_x ^ {32{tangent_next_x[31]}}) | (tangent_next_y ^ {32{tangent_next_y[31]}});
 
   always_comb begin
     tangent_shift_next = 5'd30;
@@ -423,9 +440,11 @@ module path_stepper (
     end
   end
 
-  assign tangent_input  = (cycle == 5'(CYCLE_RADIUS + 1)) ? tangent_raw_x : tangent_raw_y;
-  assign tangent_amount = (cycle == 5'(CYCLE_RADIUS + 1)) ? tangent_shift_next : tangent_shift;
-  assign tangent_short  = 16'(signed'(tangent_input << tangent_amount) >>> 17);
+  assign tangent_raw_x = record_ccw ? radius_negated : radius_y;
+  assign tangent_raw_y = record_ccw ? radius_x : radius_negated;
+
+  assign tangent_short_x = 16'(signed'(tangent_raw_x << tangent_shift) >>> 17);
+  assign tangent_short_y = 16'(signed'(tangent_raw_y << tangent_shift) >>> 17);
 
   // RADIUS AND TARGET
   always_ff @(posedge clk or negedge rst_n) begin
@@ -434,7 +453,9 @@ module path_stepper (
       radius_y         <= '0;
       radius_ready     <= 1'b0;
       entry_pending    <= 1'b0;
-      sine_latched     <= '0;
+      term_latched     <= '0;
+      line_step        <= '0;
+      radius_negated   <= '0;
       tangent_shift    <= '0;
       target_valid     <= 1'b0;
       target_x         <= '0;
@@ -456,10 +477,13 @@ module path_stepper (
 
       // line
       if (plan == PLAN_LINE) begin
-        if (cycle == 5'(CYCLE_TARGET + 2)) begin
-          target_x <= line_target;
+        if (cycle == 5'(CYCLE_TARGET + 2) || cycle == 5'(CYCLE_TARGET + 3)) begin
+          line_step <= 46'({product[0], 8'd0}) + 46'(signed'(product[1]));
         end
         if (cycle == 5'(CYCLE_TARGET + 3)) begin
+          target_x <= line_target;
+        end
+        if (cycle == 5'(CYCLE_TARGET + 4)) begin
           target_y <= line_target;
         end
         if (cycle == 5'(CYCLE_DONE)) begin
@@ -472,15 +496,16 @@ module path_stepper (
       // arc step rotation
       if (plan == PLAN_ROTATE) begin
         if (cycle == 5'(CYCLE_TARGET + 2)) begin
-          sine_latched <= sine_term;
+          term_latched <= sine_sum;
         end
         if (cycle == 5'(CYCLE_TARGET + 3)) begin
-          sine_latched <= sine_term;
-          radius_y     <= record_ccw ? radius_y + sine_latched : radius_y - sine_latched;
+          term_latched <= sine_sum;
+          radius_y     <= record_ccw ? radius_y + sine_term : radius_y - sine_term;
         end
         if (cycle == 5'(CYCLE_TARGET + 4)) begin
-          radius_x <= radius_x_turned - versine_x;
-          radius_y <= radius_y - versine_y;
+          term_latched <= versine_x;
+          radius_x     <= record_ccw ? radius_x - sine_term : radius_x + sine_term;
+          radius_y     <= radius_y - versine_y;
         end
       end
 
@@ -488,6 +513,7 @@ module path_stepper (
       if (plan == PLAN_ARC_START || plan == PLAN_ENTRY || plan == PLAN_ROTATE) begin
         if (cycle == 5'(CYCLE_RADIUS)) begin
           if (plan == PLAN_ROTATE) begin
+            radius_x      <= radius_x - term_latched;
             entry_pending <= 1'b0;
           end else begin
             radius_x <= {start_x - field_x, 8'd0};
@@ -501,11 +527,12 @@ module path_stepper (
         if (cycle == 5'(CYCLE_RADIUS + 1) && plan != PLAN_ENTRY) begin
           target_x         <= {field_x, 8'd0} + radius_x;
           target_y         <= {field_y, 8'd0} + radius_y;
-          target_tangent_x <= tangent_short;
+          radius_negated   <= radius_negated_next;
           tangent_shift    <= tangent_shift_next;
         end
         if (cycle == 5'(CYCLE_DONE) && plan != PLAN_ENTRY) begin
-          target_tangent_y <= tangent_short;
+          target_tangent_x <= tangent_short_x;
+          target_tangent_y <= tangent_short_y;
           target_valid     <= 1'b1;
         end
       end

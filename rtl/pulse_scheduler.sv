@@ -16,6 +16,15 @@ module pulse_scheduler (
   output logic [31:0] oldest_target_y,
   output logic [15:0] oldest_tangent_x,
   output logic [15:0] oldest_tangent_y,
+  output logic        oldest_stale,                 // oldest entry wants a re-solve from the newest correction
+  input  logic        estimate_corrected,
+  output logic        second_valid,
+  output logic [2:0]  second_tag,
+  output logic [31:0] second_target_x,
+  output logic [31:0] second_target_y,
+  output logic [15:0] second_tangent_x,
+  output logic [15:0] second_tangent_y,
+  output logic        second_stale,
   input  logic        result_valid,
   input  logic        result_new,
   input  logic [2:0]  result_tag,
@@ -26,6 +35,7 @@ module pulse_scheduler (
   input  logic [1:0]  result_state,
   input  logic [25:0] result_time,
   input  logic [5:0]  result_fine,
+  input  logic        result_fresh,                 // no correction since the solve sampled the estimate
   output logic        gate,
   output logic [5:0]  fine,
   output logic        fired,
@@ -48,6 +58,9 @@ module pulse_scheduler (
   localparam logic [1:0] LATE      = 2'd2;
   localparam logic [15:0] GUARD_MAX = 16'hffff;
   localparam logic [9:0] LOG_DEPTH = 10'd512;
+  // A re-solve takes up to two solve intervals of 26 cycles to land, so an
+  // entry due sooner keeps its solve and fires on it.
+  localparam logic [25:0] REFRESH_HORIZON = 26'd54;
 
   // QUEUE STORAGE
   logic [31:0] target_x [8];
@@ -57,12 +70,20 @@ module pulse_scheduler (
   logic [1:0]  entry_state [8];
   logic [25:0] entry_launch [8];          // pulse time less one
   logic [5:0]  entry_fine [8];
+  logic        entry_fresh [8];
 
   logic [2:0]  head;
   logic [3:0]  count;
   logic [2:0]  tail;
   logic        same_entry;                 // oldest slot holds the target and tangent of the result
   logic [2:0]  next_slot;
+  logic [2:0]  third_slot;
+  logic        same_second;
+  logic        update_oldest;
+  logic        update_second;
+  logic [1:0]  second_state;
+  logic [25:0] second_launch;
+  logic [25:0] second_ahead;
   logic        push;
   logic        update;
   logic        pop;
@@ -76,6 +97,11 @@ module pulse_scheduler (
   logic        guard_open;
   logic        fire;
   logic        held;                       // oldest was due and blocked
+  logic        arrived;                    // oldest entry changed in the last cycle
+  logic        stale_hold;                 // oldest came in due on a stale solve
+  logic        stale_due;
+  logic        hold_now;
+  logic [25:0] ahead;
   logic        on_time;
   logic [15:0] guard;                      // cycles from the last rise to a rise in the next cycle
   logic [7:0]  gate_left;
@@ -101,10 +127,16 @@ module pulse_scheduler (
   // QUEUE CONTROL
   assign tail = head + count[2:0];
   assign next_slot = head + 3'd1;
+  assign third_slot = head + 3'd2;
   assign push = result_valid && result_new && !flush && (count != 4'd8);
-  assign same_entry = (result_target_x == target_x[head]) && (result_target_y == target_y[head]) &&
-                      (result_tangent_x == tangent_x[head]) && (result_tangent_y == tangent_y[head]);
-  assign update = result_valid && !result_new && !flush && oldest_valid && (result_tag == head) && same_entry;
+  assign same_entry = (result_target_x == oldest_target_x) && (result_target_y == oldest_target_y) &&
+                      (result_tangent_x == oldest_tangent_x) && (result_tangent_y == oldest_tangent_y);
+  assign same_second = (result_target_x == second_target_x) && (result_target_y == second_target_y) &&
+                       (result_tangent_x == second_tangent_x) && (result_tangent_y == second_tangent_y);
+  assign update_oldest = result_valid && !result_new && !flush && oldest_valid && (result_tag == head) && same_entry;
+  assign update_second = result_valid && !result_new && !flush && second_valid && (result_tag == next_slot) &&
+                         same_second;
+  assign update = update_oldest || update_second;
   assign pop = fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,33 +183,128 @@ module pulse_scheduler (
     end else if (update) begin
       // An update of the entry that fires in this cycle writes a slot that is
       // no longer in the queue, which is harmless and keeps fire off this path.
-      entry_state[head] <= result_state;
-      entry_launch[head] <= result_launch;
-      entry_fine[head] <= result_fine;
+      entry_state[result_tag] <= result_state;
+      entry_launch[result_tag] <= result_launch;
+      entry_fine[result_tag] <= result_fine;
     end
   end
+
+  // FRESHNESS
+  // A correction makes every queued solve stale. A clear in the same cycle
+  // as a write wins, since the result was solved from the older estimate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        entry_fresh[slot] <= 1'b0;
+      end
+    end else if (estimate_corrected) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        entry_fresh[slot] <= 1'b0;
+      end
+    end else if (push) begin
+      entry_fresh[tail] <= result_fresh;
+    end else if (update) begin
+      entry_fresh[result_tag] <= result_fresh;
+    end
+  end
+
+  // A stale entry is solved again when it has no time yet, when its time is
+  // beyond the horizon, or when its time has passed.
+  assign ahead = 26'(oldest_launch - now);
+  assign oldest_stale = oldest_valid && !entry_fresh[head] &&
+                        (oldest_state == 2'd0 || (oldest_state == SCHEDULED && ahead >= REFRESH_HORIZON));
+
+  assign second_ahead = 26'(second_launch - now);
+  assign second_stale = second_valid && !entry_fresh[next_slot] &&
+                        (second_state == 2'd0 || (second_state == SCHEDULED && second_ahead >= REFRESH_HORIZON));
 
   assign queue_room = count != 4'd8;
   assign queue_count = count;
   assign oldest_valid = count != 4'd0;
   assign oldest_tag = head;
-  assign oldest_target_x = target_x[head];
-  assign oldest_target_y = target_y[head];
-  assign oldest_tangent_x = tangent_x[head];
-  assign oldest_tangent_y = tangent_y[head];
+  assign second_valid = count > 4'd1;
+  assign second_tag = next_slot;
+
+  // SECOND ENTRY COPY
+  // The second oldest entry is solved again before it comes near its time,
+  // so the solver and the update check read a registered copy of it too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_target_x <= '0;
+      second_target_y <= '0;
+      second_tangent_x <= '0;
+      second_tangent_y <= '0;
+      second_state <= 2'd0;
+      second_launch <= 26'd0;
+    end else if (pop) begin
+      if (push && tail == third_slot) begin
+        second_target_x <= result_target_x;
+        second_target_y <= result_target_y;
+        second_tangent_x <= result_tangent_x;
+        second_tangent_y <= result_tangent_y;
+        second_state <= result_state;
+        second_launch <= result_launch;
+      end else begin
+        second_target_x <= target_x[third_slot];
+        second_target_y <= target_y[third_slot];
+        second_tangent_x <= tangent_x[third_slot];
+        second_tangent_y <= tangent_y[third_slot];
+        second_state <= entry_state[third_slot];
+        second_launch <= entry_launch[third_slot];
+      end
+    end else if (push && tail == next_slot) begin
+      second_target_x <= result_target_x;
+      second_target_y <= result_target_y;
+      second_tangent_x <= result_tangent_x;
+      second_tangent_y <= result_tangent_y;
+      second_state <= result_state;
+      second_launch <= result_launch;
+    end else if (update_second) begin
+      second_state <= result_state;
+      second_launch <= result_launch;
+    end
+  end
 
   // OLDEST ENTRY COPY
   // The compare reads a registered copy of the oldest entry's state, launch
   // cycle and fine code, which keeps the slot multiplexer out of the
   // one-cycle fire path.
-  // The copy follows a pop, a push into an empty queue and an update.
+  // The copy follows a pop, a push into an empty queue and an update. The
+  // target and tangent copy also keeps the slot multiplexer out of the
+  // update check and the solver's operand path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_target_x <= '0;
+      oldest_target_y <= '0;
+      oldest_tangent_x <= '0;
+      oldest_tangent_y <= '0;
+    end else if (pop) begin
+      if (push && tail == next_slot) begin
+        oldest_target_x <= result_target_x;
+        oldest_target_y <= result_target_y;
+        oldest_tangent_x <= result_tangent_x;
+        oldest_tangent_y <= result_tangent_y;
+      end else begin
+        oldest_target_x <= target_x[next_slot];
+        oldest_target_y <= target_y[next_slot];
+        oldest_tangent_x <= tangent_x[next_slot];
+        oldest_tangent_y <= tangent_y[next_slot];
+      end
+    end else if (push && tail == head) begin
+      oldest_target_x <= result_target_x;
+      oldest_target_y <= result_target_y;
+      oldest_tangent_x <= result_tangent_x;
+      oldest_tangent_y <= result_tangent_y;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_state <= 2'd0;
       oldest_launch <= 26'd0;
       oldest_fine <= 6'd0;
     end else if (pop) begin
-      if (push && tail == next_slot) begin
+      if ((push && tail == next_slot) || update_second) begin
         oldest_state <= result_state;
         oldest_launch <= result_launch;
         oldest_fine <= result_fine;
@@ -186,7 +313,7 @@ module pulse_scheduler (
         oldest_launch <= entry_launch[next_slot];
         oldest_fine <= entry_fine[next_slot];
       end
-    end else if ((push && tail == head) || update) begin
+    end else if ((push && tail == head) || update_oldest) begin
       oldest_state <= result_state;
       oldest_launch <= result_launch;
       oldest_fine <= result_fine;
@@ -196,15 +323,36 @@ module pulse_scheduler (
   // TIME COMPARE AND GUARD
   assign due = (oldest_state == LATE) || (oldest_state == SCHEDULED && 26'(now - oldest_launch) < 26'h200_0000);
   assign guard_open = (guard >= spacing) && !gate;
-  assign fire = oldest_valid && due && guard_open && !flush && !test_mode;
+  // An entry that becomes the oldest already due on a stale solve waits for
+  // its re-solve, since an old estimate can place the crossing far too early.
+  assign stale_due = (oldest_state == SCHEDULED) && due && !entry_fresh[head];
+  assign hold_now = stale_hold || (arrived && stale_due);
+  assign fire = oldest_valid && due && guard_open && !hold_now && !flush && !test_mode;
   assign on_time = (oldest_state == SCHEDULED) && (now == oldest_launch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      arrived <= 1'b0;
+      stale_hold <= 1'b0;
+    end else if (clear || flush) begin
+      arrived <= 1'b0;
+      stale_hold <= 1'b0;
+    end else begin
+      arrived <= pop || (push && count == 4'd0);
+      if (pop || update_oldest) begin
+        stale_hold <= 1'b0;
+      end else if (arrived && stale_due) begin
+        stale_hold <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       held <= 1'b0;
-    end else if (clear || flush || pop || update) begin
+    end else if (clear || flush || pop || update_oldest) begin
       held <= 1'b0;
-    end else if (oldest_valid && due && !guard_open) begin
+    end else if (oldest_valid && due && !guard_open && !hold_now) begin
       held <= 1'b1;
     end
   end

@@ -69,7 +69,7 @@ module reg_file #(
 );
 
   localparam logic [31:0] CHIP_ID    = 32'h4155_4231;
-  localparam logic [7:0]  INTERVAL   = 8'd24;
+  localparam logic [7:0]  INTERVAL   = 8'd26;
   localparam logic [7:0]  QUEUE_SIZE = 8'd8;
 
   logic              cs_n_synced;

@@ -15,7 +15,7 @@ module state_estimator (
   input  logic        y_frame_valid,
   input  logic [23:0] y_position,
   output logic        estimate_valid,
-  output logic        estimate_update,
+  output logic        estimate_corrected,             // a frame changed the trajectory
   output logic [31:0] x_p,
   output logic [23:0] x_v,
   output logic [23:0] x_a,
@@ -43,7 +43,7 @@ module state_estimator (
   logic        frame_valid [2];
   logic [23:0] position [2];
   logic        axis_valid [2];
-  logic        publish [2];
+  logic        corrected [2];
   logic [39:0] state_p [2];
   logic [31:0] state_v [2];
   logic [31:0] state_a [2];
@@ -352,7 +352,7 @@ module state_estimator (
     end
 
     // PUBLISHED ESTIMATE
-    assign publish[axis] = first_frame || correct_finish || predict_finish;
+    assign corrected[axis] = first_frame || correct_finish;
     assign axis_valid[axis] = valid;
     assign state_p[axis] = p;
     assign state_v[axis] = v;
@@ -364,11 +364,11 @@ module state_estimator (
   // OUTPUTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate_update <= 1'b0;
+      estimate_corrected <= 1'b0;
     end else if (clear) begin
-      estimate_update <= 1'b0;
+      estimate_corrected <= 1'b0;
     end else begin
-      estimate_update <= publish[0] || publish[1];
+      estimate_corrected <= corrected[0] || corrected[1];
     end
   end
 

@@ -49,20 +49,21 @@ module aubisque_tb;
   localparam int H_BAD_Y     = 22;
   localparam int H_STREAM    = 23;
   localparam int H_RESTART   = 24;
+  localparam int H_MULTIPLIERS = 26;
   localparam int H_MARKS     = 32;
 
   // Pulse and frame flags, as the generator writes them
   localparam int LATE_ALL    = 1;
-  localparam int LATE_ANY    = 2;
-  localparam int HELD_ANY    = 4;
   localparam int IDEAL_CHECK = 8;
   localparam int TIGHT_CHECK = 16;
   localparam int COARSE_CHECK = 32;
   localparam int PROBE       = 1;
 
   // Tolerances in 1/64 cycle
-  localparam int MODEL_TOLERANCE  = 128;
-  localparam int LATE_ALLOWANCE   = 24 * 64;    // a late pulse may come up to one solve interval ahead of the model
+  // The model follows the specified arithmetic and schedule phase, and no frame edge comes within 60 ps of a
+  // clock edge, so a pulse must match the model exactly.
+  localparam int MODEL_TOLERANCE  = 0;
+  localparam int BUSY_FALL_LIMIT  = 4;          // cycles after the model's done cycle, as for busy after a start edge
   localparam int IDEAL_TOLERANCE  = 128;
   localparam int COARSE_TOLERANCE = 1024;
   localparam int TIGHT_TOLERANCE  = 32;
@@ -310,12 +311,16 @@ module aubisque_tb;
     return frame_base(h) + 2 * int'(header(h, H_FRAMES));
   endfunction
 
+  int case_multipliers = 0;
+
   task automatic load_case(input int h, input string name);
     for (int i = 0; i < CASE_WORDS; i++)
       case_memory[h * CASE_WORDS + i] = '0;
-    $readmemh({"tests/cases/", name, ".hex"}, case_memory, h * CASE_WORDS, h * CASE_WORDS + CASE_WORDS - 1);
+    $readmemh({"tests/cases/", name, ".hex"}, case_memory, h * CASE_WORDS);
     if (case_memory[h * CASE_WORDS] != 64'h4155425153434531)
       miss($sformatf("case %s could not be read", name));
+    if (header(h, H_MULTIPLIERS) != case_multipliers)
+      miss($sformatf("case %s is for %0d multipliers, CAPABILITY gives %0d", name, header(h, H_MULTIPLIERS), case_multipliers));
     if (header(h, 1) != h)
       miss($sformatf("case %s is for head %0d, loaded for head %0d", name, header(h, 1), h));
     case_name[h] = name;
@@ -383,6 +388,8 @@ module aubisque_tb;
   bit         monitor_on = 1'b0;
   bit         fine_may_clear [2] = '{0, 0};     // a reset may clear the fine code without a gate rise
 
+  longint     model_distance [2] = '{0, 0};
+
   task automatic check_pulse(input int h, input int k);
     int base;
     longint low, high, ideal, fire;
@@ -393,7 +400,11 @@ module aubisque_tb;
     ideal = longint'($signed(case_memory[base + 1][63:32]));
     flags = int'(case_memory[base + 1][7:0]);
     fire = (cycle - epoch[h]) * 64 + fine[h];
-    if (fire < low - MODEL_TOLERANCE - ((flags & LATE_ANY) != 0 ? LATE_ALLOWANCE : 0) || fire > high + MODEL_TOLERANCE)
+    if (fire < low && low - fire > model_distance[h])
+      model_distance[h] = low - fire;
+    if (fire > high && fire - high > model_distance[h])
+      model_distance[h] = fire - high;
+    if (fire < low - MODEL_TOLERANCE || fire > high + MODEL_TOLERANCE)
       miss($sformatf("%s pulse %0d: fired at %0.3f cycles, model %0.3f to %0.3f", case_name[h], k,
                      fire / 64.0, low / 64.0, high / 64.0));
     if ((flags & LATE_ALL) != 0 && fine[h] != 0)
@@ -413,6 +424,8 @@ module aubisque_tb;
     int k;
     if (last_rise[h] >= 0 && cycle - last_rise[h] < spacing_set[h])
       miss($sformatf("head %0d: gate rises %0d cycles apart, SPACING %0d", h, cycle - last_rise[h], spacing_set[h]));
+    if (last_rise[h] >= 0 && cycle - last_rise[h] <= (gate_width_set[h] == 0 ? 1 : gate_width_set[h]))
+      miss($sformatf("head %0d: gate rises %0d cycles apart, GATE_WIDTH %0d", h, cycle - last_rise[h], gate_width_set[h]));
     last_rise[h] = cycle;
     fired_total[h]++;
     if (log_entries(h) < 512) begin
@@ -562,6 +575,7 @@ module aubisque_tb;
     epoch_ns[h] = $realtime - 0.001;
     case_generation[h]++;
     pulses_in_case[h] = 0;
+    model_distance[h] = 0;
     probes_sent[h] = 0;
     abort_seen[h] = 1'b0;
     checking[h] = 1'b1;
@@ -598,12 +612,17 @@ module aubisque_tb;
       miss($sformatf("%s: busy still high at the end of the case", case_name[h]));
     wait_cycles(8);
     checking[h] = 1'b0;
+    $display("%s: %0d pulses, farthest %0.3f cycles from the model, busy fell in cycle %0d, model done %0d",
+             case_name[h], pulses_in_case[h], model_distance[h] / 64.0, busy_fall_cycle[h] - epoch[h],
+             header(h, H_DONE_MAX));
+    model_distance[h] = 0;
     expect_range({case_name[h], " pulse count"}, pulses_in_case[h], header(h, H_COUNT_MIN), header(h, H_COUNT_MAX));
     if (pulses_in_case[h] > 0 && busy_fall_cycle[h] < rise_cycle[h][pulses_in_case[h] - 1])
       miss($sformatf("%s: busy fell before the last pulse", case_name[h]));
-    if (pulses_in_case[h] > 0 && busy_fall_cycle[h] > rise_cycle[h][pulses_in_case[h] - 1] + 56)
-      miss($sformatf("%s: busy fell %0d cycles after the last pulse", case_name[h],
-                     busy_fall_cycle[h] - rise_cycle[h][pulses_in_case[h] - 1]));
+    if (busy_fall_cycle[h] - epoch[h] <= header(h, H_DONE_MIN) ||
+        busy_fall_cycle[h] - epoch[h] > header(h, H_DONE_MAX) + BUSY_FALL_LIMIT)
+      miss($sformatf("%s: busy fell in cycle %0d, model done in cycle %0d", case_name[h],
+                     busy_fall_cycle[h] - epoch[h], header(h, H_DONE_MAX)));
   endtask
 
   task automatic check_counters(input int h);
@@ -675,7 +694,8 @@ module aubisque_tb;
     interval = int'(data[15:8]);
     expect_equal("CAPABILITY queue depth", data[23:16], 8);
     expect_range("CAPABILITY multipliers", multipliers, 2, 4);
-    expect_range("CAPABILITY solve interval", interval, 18, 36);
+    case_multipliers = multipliers;
+    expect_equal("CAPABILITY solve interval", interval, 26);
     latency_limit = 2 * interval + 16;
   endtask
 
@@ -879,6 +899,8 @@ module aubisque_tb;
     wait_cycles(4);
     if (busy[h] || gate[h])
       miss($sformatf("head %0d: busy or gate high in soft reset", h));
+    if (fine[h] != 6'd0)
+      miss($sformatf("head %0d: fine code %0d in soft reset", h, fine[h]));
     expect_register(head_register(h, HEAD_STATUS), 32'h0F1F, 32'h0, $sformatf("head %0d HEAD_STATUS in reset", h));
     expect_register(head_register(h, PULSES), 32'hFFFFFFFF, 32'h0, $sformatf("head %0d PULSES in reset", h));
     expect_register(head_register(h, RING), 32'h03FF03FF, 32'h0, $sformatf("head %0d RING in reset", h));
@@ -1012,6 +1034,8 @@ module aubisque_tb;
     reset_drops = 0;
     if (busy != 2'b00 || gate != 2'b00)
       miss("busy or gate high after rst_n");
+    if (fine[0] != 6'd0 || fine[1] != 6'd0)
+      miss("fine code not 0 after rst_n");
     spi_read(REG_ID, data);
     expect_equal("ID as the first frame after rst_n", data, 32'h41554231);
     expect_register(head_register(0, PITCH), 32'hFFFFF, 32'd1024, "PITCH after rst_n cut a read frame");
@@ -1216,7 +1240,7 @@ module aubisque_tb;
     log_head[0]++;
     expect_register(head_register(0, LOG_COUNT), 32'h3FF, 32'd511, "head 0 LOG_COUNT after a LOG_DATA read cut at 20 clocks");
     check_log(0, 4);
-    expect_register(head_register(0, LOG_COUNT), 32'h1003FF, 32'h1001FB, "head 0 LOG_COUNT after pops, overflow still set");
+    expect_register(head_register(0, LOG_COUNT), 32'h103FF, 32'h101FB, "head 0 LOG_COUNT after pops, overflow still set");
     soft_reset(0);
     expect_register(head_register(0, LOG_COUNT), 32'hFFF103FF, 32'h0, "head 0 LOG_COUNT after a soft reset");
     spi_write(REG_IRQ_STATUS, 32'hFFFF);
@@ -1292,6 +1316,24 @@ module aubisque_tb;
       if (fired_total[0] != fired)
         miss("head 0 fired after abort");
     end
+
+    // A start edge while abort is high is ignored, and abort sets its bit also while idle
+    spi_write(head_register(0, HEAD_CONTROL), 32'h1);
+    abort_pin[0] = 1'b1;
+    wait_cycles(10);
+    start_pin[0] = 1'b1;
+    wait_cycles(20);
+    if (busy[0])
+      miss("head 0 started on a start edge while abort was high");
+    start_pin[0] = 1'b0;
+    wait_cycles(10);
+    abort_pin[0] = 1'b0;
+    wait_cycles(10);
+    if (busy[0])
+      miss("head 0 busy after a start edge during abort");
+    expect_register(head_register(0, HEAD_STATUS), 32'h0F13, 32'h0010, "head 0 HEAD_STATUS after abort while idle");
+    expect_register(REG_IRQ_STATUS, 32'h0004, 32'h0004, "IRQ_STATUS head 0 aborted bit after abort while idle");
+    spi_write(REG_IRQ_STATUS, 32'h0004);
     abort_seen[0] = 1'b0;
 
     // Time base wrap on head 1

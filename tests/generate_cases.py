@@ -16,8 +16,9 @@ CASES = ROOT / "tests" / "cases"
 PERIOD_PS = 8510
 PERIOD_NS = PERIOD_PS / 1000.0
 FRAME_BITS = 34
-SOLVE_INTERVAL = 24
-ORIGINS = range(0, SOLVE_INTERVAL, 3)
+SOLVE_INTERVAL = 26
+MULTIPLIERS = 2               # as CAPABILITY reports; the bench stops on any other count
+START_TO_BUSY = 3             # the pin rises mid-cycle and passes two flops, so busy rises at the third edge
 HEADER_WORDS = 64
 FILE_MAGIC = 0x4155425153434531
 
@@ -90,8 +91,8 @@ def build_frames(rng, function, cycles, flags_of=None):
     """Frames starting at the middle of the given cycles, positions sampled at those cycles."""
     frames = []
     for n, cycle in enumerate(cycles):
-        if n and (cycle - cycles[n - 1]) * PERIOD_NS < 1790:
-            raise ValueError("frames closer than 1.8 us")
+        if n and (cycle - cycles[n - 1]) * PERIOD_NS < 1890:
+            raise ValueError("frames closer than 1.9 us")
         start_ps = cycle * PERIOD_PS + PERIOD_PS // 2
         while True:
             bit_ps = rng.randint(49600, 50400)
@@ -106,7 +107,7 @@ def build_frames(rng, function, cycles, flags_of=None):
 
 
 def frame_schedule(rng, first_cycle, last_cycle):
-    """Start cycles of the X and Y frames, each line's period 1.8 to 2.2 us, Y 0.3 to 1 us after X."""
+    """Start cycles of the X and Y frames, each line's period 1.9 to 2.1 us, Y 0.3 to 1 us after X."""
     x_cycles = []
     y_cycles = []
     x_ns = first_cycle * PERIOD_NS
@@ -115,9 +116,9 @@ def frame_schedule(rng, first_cycle, last_cycle):
     while x_ns < last_cycle * PERIOD_NS:
         x_cycles.append(round(x_ns / PERIOD_NS))
         y_cycles.append(round(y_ns / PERIOD_NS))
-        x_ns += rng.uniform(1800, 2200)
+        x_ns += rng.uniform(1900, 2100)
         offset = min(1000, max(300, offset + rng.uniform(-100, 100)))
-        y_ns = min(y_ns + 2200, max(y_ns + 1800, x_ns + offset))
+        y_ns = min(y_ns + 2100, max(y_ns + 1900, x_ns + offset))
     return x_cycles, y_cycles
 
 
@@ -291,7 +292,7 @@ def estimates_agree(result, target, crossing, window=300, limit=1.0):
     """
     x = y = None
     predictions = []
-    for cycle, axis, estimate in result.estimates:
+    for cycle, axis, estimate, _ in result.estimates:
         if cycle > crossing:
             break
         if axis == 0:
@@ -307,12 +308,11 @@ def estimates_agree(result, target, crossing, window=300, limit=1.0):
     return bool(predictions) and all(abs(p - crossing) <= limit for p in predictions)
 
 
-def run_model(scenario, x_frames, y_frames, origin):
+def run_model(scenario, x_frames, y_frames):
     settings = model.HeadSettings(pitch=scenario.pitch, spacing=scenario.spacing,
-                                  gate_width=scenario.gate_width)
-    timing = model.Timing(slot_origin=origin)
-    head = model.HeadModel(scenario.records, settings, timing)
-    return head.run(FrameLine(x_frames), FrameLine(y_frames), scenario.start_cycle,
+                                  gate_width=scenario.gate_width, multipliers=MULTIPLIERS)
+    head = model.HeadModel(scenario.records, settings, model.Timing())
+    return head.run(FrameLine(x_frames), FrameLine(y_frames), scenario.start_cycle + START_TO_BUSY,
                     scenario.end_cycle, clock_period_ns=PERIOD_NS)
 
 
@@ -333,7 +333,7 @@ def build(scenario):
     x_frames = build_frames(rng, x_of, x_cycles, x_flags)
     y_frames = build_frames(rng, y_of, y_cycles, y_flags)
 
-    results = [run_model(scenario, x_frames, y_frames, origin) for origin in ORIGINS]
+    results = [run_model(scenario, x_frames, y_frames)]
     counts = [len(result.pulses) for result in results]
 
     ideal = []
@@ -404,7 +404,7 @@ def write_case(scenario):
               summary["late_min"], summary["late_max"], summary["held_min"], summary["held_max"],
               summary["done_min"], summary["done_max"], summary["pulses_min"], summary["pulses_max"],
               summary["bad_x"], summary["bad_y"], scenario.stream_from, scenario.record_restart,
-              summary["targets"]]
+              summary["targets"], MULTIPLIERS]
     header[:len(values)] = values
     for i, mark in enumerate(scenario.marks[:16]):
         header[32 + i] = mark & ((1 << 64) - 1)
@@ -442,7 +442,7 @@ def peak_case(name, head, dx, dy, length, count, seed):
     start = 1400
     return Scenario(name, head, records, pitch, s_of=ramp_profile(3000, 0, geometry_speed),
                     spacing=1, gate_width=1, start_cycle=start,
-                    end_cycle=start + 24 * 200, stream_from=4, ideal=False, seed=seed,
+                    end_cycle=start + SOLVE_INTERVAL * 220, stream_from=4, ideal=False, seed=seed,
                     marks=[8])
 
 

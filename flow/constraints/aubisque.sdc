@@ -32,7 +32,8 @@ if {$mode ne "scan"} {
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -45,6 +46,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "scan"} {
   # Scan mode clocks every register from clk through the test clock muxes and bypasses the reset synchronizers.
   set_case_analysis 1 [get_ports test_mode]
+}
+
+if {$mode eq "flow"} {
+  # The flow leaves scan_en free so shift paths get hold repair, and times its fanout against clk.
+  set_input_delay -clock clk 0.0 [get_ports scan_en]
 }
 
 # BOARD DRIVERS AND LOADS
@@ -84,17 +90,23 @@ if {$mode eq "scan"} {
   # Hold goes back to the same edge as setup, which makes the check a +/-1.5 ns window around the strobe.
   set_multicycle_path -1 -hold -to [get_ports {head0_fine[*] head1_fine[*]}]
 
+  if {!$tree_built} {
+    # With ideal clocks a strobe port times as a data endpoint, so until the tree is built it is
+    # bounded to one core cycle.
+    set_max_delay $clk_period -to [get_ports {head0_gate head1_gate}]
+  }
+
   # STATUS OUTPUTS
   set status_outputs [get_ports {head0_busy head1_busy irq}]
   # Busy and irq are read asynchronously by the host, so they only need to settle within one core cycle.
   set_max_delay $clk_period -to $status_outputs
 
   # ASYNCHRONOUS INPUTS
+  # These pins are sampled by synchronizers in the clk domain, so they are timed from a clk edge.
   set async_inputs [get_ports {rst_n head0_start head0_abort head1_start head1_abort head0_fb_x head0_fb_y head1_fb_x head1_fb_y}]
-  # Feedback, start, abort and reset are sampled by synchronizers, so only the wire to the first stage is bounded.
+  set_input_delay -clock clk 0.0 $async_inputs
+  # The synchronizer resolves any arrival, so only the wire to its first stage is bounded, to one core cycle.
   set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
-  # The synchronizer resolves any arrival time, so there is no hold requirement.
-  set_false_path -hold -from $async_inputs
 
   # CLOCK DOMAIN CROSSINGS
   # Segment FIFO pointers are Gray coded through synchronizers, so the bound keeps skew below one core cycle.
@@ -109,8 +121,21 @@ if {$mode eq "scan"} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
   # SPI requests and responses cross by toggle handshakes through synchronizers, bounded to one core cycle.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+  # The core also synchronizes spi_cs_n. Its bound counts from the sclk edge, so it adds the 20 ns board budget.
+  set_max_delay [expr {20.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
   # Synchronized crossings have no hold relation between the two clocks.
   set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
   # Synchronized crossings have no hold relation between the two clocks.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+  if {$mode eq "flow"} {
+    # TEST CLOCK IN THE FLOW
+    # With test_mode free, clk also reaches the port registers through the test clock muxes. Those
+    # paths exist only in test mode, where every port is timed against clk instead.
+    set_false_path -from [get_ports {seg_data[*] seg_valid}] -to [get_clocks clk]
+    # Port registers see clk only through the test clock mux, and test mode times these ports against clk.
+    set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk]
+    # Port registers see clk only through the test clock mux, and test mode times these ports against clk.
+    set_false_path -from [get_clocks clk] -to [get_ports spi_miso]
+  }
 }

@@ -1,13 +1,8 @@
 source [file join [file dirname [info script]] macro_plan.tcl]
 source [file join [file dirname [info script]] scan_cells.tcl]
+source [file join [file dirname [info script]] pinout.tcl]
 
-# SCAN PLACEHOLDERS
-# Tie fanout repair would replace the scan-out ties under new names; the stitcher needs them.
-dict for {index tie} [scan_out_ties] {
-  set_dont_touch [get_cells [$tie getName]]
-}
-
-# The flow removes ABC's buffers after the floorplan; remove them now so they are not counted.
+# The flow removes ABC's buffers after the floorplan. Removing them now keeps them out of the count.
 remove_buffers
 
 # SCAN-INSERTED CELL AREA
@@ -25,7 +20,7 @@ foreach inst [$block getInsts] {
   if {$scan ne ""} {
     set scan_growth [expr {$scan_growth + [master_area $scan] - $area}]
   }
-  if {[string match sg13g2_tie* [$master getName]] && ![$inst isDoNotTouch]} {
+  if {[string match sg13g2_tie* [$master getName]]} {
     incr tie_cells
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -60,10 +55,15 @@ set side [expr {max($side, $band_east - $band_west)}]
 set core_width [expr {ceil($side / 0.48) * 0.48}]
 set core_height [expr {ceil($side / 3.78) * 3.78}]
 
-set ring [expr {$::env(CORE_IO_MARGIN) + $::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
-set pads_per_side 20
+# The die is the core plus its margin, the pad cells, bond pads and seal ring on each side, but
+# never less than the longest pad row with room for a filler between every two pads.
+set frame [expr {$::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set pads_per_side 0
+dict for {side items} $::pinout {
+  set pads_per_side [expr {max($pads_per_side, [llength $items])}]
+}
 set pad_row [expr {$pads_per_side * $::env(IO_WIDTH) + ($pads_per_side + 1) * 2.0}]
-set die [expr {max(max($core_width, $core_height) + 2 * $ring, $pad_row + 2 * ($::env(IO_LENGTH) + $::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)))}]
+set die [expr {max(max($core_width, $core_height) + 2 * ($::env(CORE_IO_MARGIN) + $frame), $pad_row + 2 * $frame)}]
 set die [expr {2.0 * ceil($die / 2.0)}]
 set core_x [snap [expr {($die - $core_width) / 2.0}] 0.48]
 set core_y [snap [expr {($die - $core_height) / 2.0}] 3.78]

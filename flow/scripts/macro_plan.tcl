@@ -20,6 +20,10 @@ proc snap {value pitch {origin 0.0}} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
+proc snap_up {value pitch {origin 0.0}} {
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
 # Returns {instance orientation x y} for every SRAM, for the core box {x0 y0 x1 y1} in um.
 proc macro_plan {core} {
   lassign $core x0 y0 x1 y1
@@ -67,7 +71,7 @@ proc macro_plan {core} {
   # Log macros: south corners, raised so pad wires pass beneath.
   set log_master [[dict get $roles {1 log}] getMaster]
   set log_width [expr {[$log_master getWidth] / 1000.0}]
-  set log_y [snap [expr {$y0 + $inset}] $row_height $y0]
+  set log_y [snap_up [expr {$y0 + $inset}] $row_height $y0]
   lappend plan [list [dict get $roles {1 log}] MX $x0 $log_y]
   lappend plan [list [dict get $roles {0 log}] MX [snap [expr {$x1 - $log_width}] $site_width] $log_y]
   return $plan

@@ -39,3 +39,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
+
+# PORT NETS
+# A port's net runs only from its pad to the bond pad, so timing repair must leave it unbuffered.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}

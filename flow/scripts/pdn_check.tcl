@@ -6,8 +6,8 @@ foreach net {VDD VSS} {
 }
 
 # SRAM SUPPLY PINS
-# check_power_grid passes a pin that touches the grid anywhere; each Metal4 pin segment of every
-# SRAM must have its own via to the straps above.
+# check_power_grid passes a pin that touches the grid anywhere, so each Metal4 pin segment of every
+# SRAM is checked for its own via to the straps above.
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
   set vias($net) {}
@@ -48,7 +48,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} continue
-    set net [[[$inst findITerm [$mterm getName]] getNet] getName]
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      error "pdn_check: [$inst getName] [$mterm getName] is on no supply net"
+    }
+    set net [$net getName]
     foreach mpin [$mterm getMPins] {
       foreach geometry [$mpin getGeometry] {
         if {[[$geometry getTechLayer] getName] ne "Metal4"} continue

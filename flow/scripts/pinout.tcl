@@ -1,5 +1,5 @@
 # PINOUT
-# Ports name their own pad; supply pads are named by instance. West and east run south to
+# Ports name their own pad, and supply pads are named by instance. West and east run south to
 # north, north and south run west to east.
 set ::pinout [dict create]
 dict set ::pinout west {

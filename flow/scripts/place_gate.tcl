@@ -85,9 +85,45 @@ foreach net {VDD VSS} {
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
-puts [format "place_gate: slow corner WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns" \
-  [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3
+
+# FIGURES
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller]} {
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+  }
+}
+set overflow unknown
+set log [open $::env(LOG_DIR)/3_3_place_gp.log]
+foreach line [split [read $log] \n] {
+  regexp {^\s*\d+\s+\|\s+([0-9.]+)\s+\|} $line -> overflow
+}
+close $log
+set die [$block getDieArea]
+set runtime 0
+foreach stage {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp} {
+  set log [open $::env(LOG_DIR)/$stage.log]
+  foreach line [split [read $log] \n] {
+    if {[regexp {Elapsed time: (?:(\d+):)?(\d+):(\d+)\.} $line -> hours minutes seconds]} {
+      set hours [expr {$hours eq "" ? 0 : $hours}]
+      incr runtime [expr {3600 * [scan $hours %d] + 60 * [scan $minutes %d] + [scan $seconds %d]}]
+    }
+  }
+  close $log
+}
+set figures [format "place: slow WNS %.3f ns, TNS %.1f ns, fast hold WNS %.3f ns, overflow %s, cells %d, cell area %.0f um2, core %.1f x %.1f um, die %.0f um, placement %d s" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] $overflow $cells $cell_area \
+  [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}] [expr {[$die dx] / 1000.0}] $runtime]
+puts "place_gate: $figures"
+set notes [open $::env(NOTES_FILE) a]
+puts $notes "[clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $figures"
+close $notes
 
 if {[llength $failures]} {
   foreach failure $failures {

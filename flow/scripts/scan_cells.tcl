@@ -30,17 +30,3 @@ proc master_area {name} {
   return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
 }
 
-# Scan-out placeholders: tie cells that drive the core's scan_out[i] nets, by chain index.
-proc scan_out_ties {} {
-  set ties {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [regexp {scan_out\\?\[(\d+)\\?\]$} [$net getName] -> index]} {
-        dict set ties $index $inst
-      }
-    }
-  }
-  return $ties
-}

@@ -39,7 +39,3 @@ dict for {master number} $count {
   puts "scan_replace: $number $master"
 }
 
-# The scan-out ties survived tie fanout repair; they must take global supply connections now.
-dict for {index tie} [scan_out_ties] {
-  unset_dont_touch [get_cells [$tie getName]]
-}

@@ -50,6 +50,7 @@ set flop_count [llength $flops]
 if {$flop_count == 0} {
   error "scan_stitch: no scan flops"
 }
+set core_root [[pad_instance clk] getName]
 
 # ORDER BY LOCATION
 # Flops are walked in a serpentine over horizontal stripes and cut into equal chains, so each
@@ -77,15 +78,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # ORDER BY CLOCK
 # Within a chain, falling-edge flops come first so a rising-edge flop never feeds one in the same
-# cycle, then each rising-edge clock branch follows as one group.
-proc group_by_clock {chain} {
+# cycle. Each rising-edge branch then follows as one group, the core clock's last, so every chain
+# ends on a core clock flop as seen at its scan-out pad.
+proc group_by_clock {chain core_root} {
   set groups [dict create]
   foreach flop $chain {
     lassign $flop inst x y root inverted
-    dict lappend groups [list [expr {!$inverted}] $root] $flop
+    dict lappend groups [list [expr {!$inverted}] [expr {$root eq $core_root}] $root] $flop
   }
   set ordered {}
-  foreach key [lsort -index 0 -integer [dict keys $groups]] {
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $groups]]] {
     lappend ordered [list $key [dict get $groups $key]]
   }
   return $ordered
@@ -139,13 +141,15 @@ proc place_beside {inst anchor} {
 
 # STITCHING
 set scan_in {head0_fb_x head0_fb_y head1_fb_x head1_fb_y}
-set scan_out [scan_out_ties]
+set scan_out {head0_fine[0] head0_fine[1] head1_fine[0] head1_fine[1]}
+set test_mode [[[pad_instance test_mode] findITerm p2c] getNet]
+set mux_master [$db findMaster sg13g2_mux2_1]
 set low_latch [$db findMaster sg13g2_dllrq_1]
 set high_latch [$db findMaster sg13g2_dlhrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set groups [group_by_clock [lindex $chains $chain]]
+  set groups [group_by_clock [lindex $chains $chain] $core_root]
   set first_group [lindex $groups 0 1]
   set groups [lreplace $groups 0 0 [list [lindex $groups 0 0] [pick_end $first_group first $exclude_ends]]]
   set last_group [lindex $groups end 1]
@@ -157,7 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set domains {}
   foreach group $groups {
     lassign $group key members
-    lassign $key rising root
+    lassign $key rising core root
     lappend domains "[expr {$rising ? "rise" : "fall"}]:$root"
     if {$previous_flop ne "" && [lindex $previous_flop 3] ne $root && [lindex $previous_flop 4] != $rising} {
       # A lock-up latch, transparent while the launching clock is inactive, holds the last bit of
@@ -189,19 +193,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # The chain's last Q takes over the scan-out placeholder's loads.
-  set tie [dict get $scan_out $chain]
-  set placeholder [[$tie findITerm L_LO] getNet]
-  foreach iterm [$placeholder getITerms] {
-    if {[$iterm getInst] ne $tie} {
-      $iterm disconnect
-      $iterm connect $previous
-    }
-  }
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $placeholder
+  # SCAN-OUT MUX
+  # The core's tied scan outputs fold into its fine code logic during synthesis, so a mux ahead
+  # of the fine code pad puts the chain's last bit out while test_mode is high.
+  set pad [[pad_instance [lindex $scan_out $chain]] findITerm c2p]
+  set mission [$pad getNet]
+  set mux [odb::dbInst_create $block $mux_master "scan_out_mux_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$mux findITerm A0] connect $mission
+  [$mux findITerm A1] connect $previous
+  [$mux findITerm S] connect $test_mode
+  $pad disconnect
+  $pad connect $out_net
+  [$mux findITerm X] connect $out_net
+  place_beside $mux [lindex $previous_flop 0]
 
-  puts "scan_stitch: chain $chain from [lindex $scan_in $chain], $length flops, clocks [join $domains { }]"
+  puts "scan_stitch: chain $chain from [lindex $scan_in $chain] to [lindex $scan_out $chain], $length flops, clocks [join $domains { }]"
 }
 puts "scan_stitch: $flop_count flops in $chain_count chains, $latches lock-up latches"
 

@@ -1,5 +1,5 @@
 # ROUTING TRACKS
-# The kit's own tracks miss the cell pin grid; these follow the site width and a ninth of the row.
+# The kit's own tracks miss the cell pin grid. These follow the site width and a ninth of the row.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

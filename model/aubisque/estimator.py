@@ -9,7 +9,7 @@ RESET_GAIN_V = 0x37B4
 RESET_GAIN_A = 0xC15D
 
 PREDICT_CYCLES = 24
-CORRECT_CYCLES = 10
+CORRECT_CYCLES = 11
 INITIAL_CYCLES = 1
 
 
@@ -61,6 +61,7 @@ class AxisUnit:
         self.held_stamp = None
         self.publishing = []
         self.published = None
+        self.corrected = False    # the last published estimate came from a frame
 
     def clock(self, now, start_stamp=None, good_position=None):
         """Pulses from the receiver in cycle now. Returns the estimate if it updates in this cycle."""
@@ -69,7 +70,7 @@ class AxisUnit:
             self.state.correct(good_position)
             delay = INITIAL_CYCLES if first else CORRECT_CYCLES
             self.free_from = now + delay
-            self.publishing.append((now + delay, self.state.estimate()))
+            self.publishing.append((now + delay, self.state.estimate(), True))
         if start_stamp is not None and not self.state.valid:
             self.state.predict(start_stamp)
         elif start_stamp is not None:
@@ -78,11 +79,11 @@ class AxisUnit:
             self.state.predict(self.held_stamp)
             self.held_stamp = None
             self.free_from = now + PREDICT_CYCLES
-            self.publishing.append((now + PREDICT_CYCLES, self.state.estimate()))
+            self.publishing.append((now + PREDICT_CYCLES, self.state.estimate(), False))
 
-        due = [estimate for cycle, estimate in self.publishing if cycle == now]
+        due = [item for item in self.publishing if item[0] == now]
         self.publishing = [item for item in self.publishing if item[0] > now]
         if not due:
             return None
-        self.published = due[-1]
+        _, self.published, self.corrected = due[-1]
         return self.published

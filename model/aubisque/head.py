@@ -8,8 +8,12 @@ from .scheduler import PulseScheduler
 from .solver import solve
 from .stepper import step_path, Target
 
-INTERVAL = 24
-SOLVE_CYCLES = 23
+INTERVAL = 26
+SOLVE_CYCLES = 25
+SAMPLE_CYCLE = 0
+PLAN_CYCLE = 5
+CHOICE_CYCLE = 25
+RECORD_READ_CYCLES = 2       # read to corrected words: registered, then decoded
 
 DONE = "done"
 UNDERRUN = "underrun"
@@ -20,10 +24,18 @@ ABORTED = "aborted"
 @dataclass
 class Timing:
     """Cycle offsets that the model takes as given."""
-    slot_origin: int = 0          # cycle 0 of every solve interval is slot_origin + n * 24
-    first_record_cycles: int = 4  # path start to the first record held by the stepper
-    decode_cycles: int = 3        # record becoming current to the prefetched record decoded
+    slot_origin: int = 0          # cycle 0 of every solve interval is start_cycle + slot_origin + n * 26
+    first_read: int = 1           # path start to the read of the first record
+    prefetch_read: int = 1        # record becoming current to the read of the next one
     abort_delay: int = 2          # abort rising at the pin in cycle n flushes in n + abort_delay
+
+    @property
+    def first_record_cycles(self):
+        return self.first_read + RECORD_READ_CYCLES + 1
+
+    @property
+    def decode_cycles(self):
+        return self.prefetch_read + RECORD_READ_CYCLES
 
 
 @dataclass
@@ -47,13 +59,25 @@ class Solve:
 
 
 @dataclass
+class Choice:
+    cycle: int
+    rule: object        # "stale oldest", "target", "oldest" or None
+    queued: int
+    state: object       # state, time and fresh flag of the oldest entry as seen by the choice
+    time: int
+    fresh: bool
+    resolving: bool = False  # the solve in flight re-solves the oldest entry
+
+
+@dataclass
 class HeadResult:
     pulses: list        # scheduler.Pulse, in firing order
     log: list           # stored (32,26) words
     targets: list
     solves: list        # (estimate sample, result cycle, target index or -1, Solution)
+    choices: list       # Choice at each choice of work
     frames: list        # (cycle, axis, "start" / "frame" / "error", stamp or position)
-    estimates: list     # (cycle of update, axis, Estimate)
+    estimates: list     # (cycle of update, axis, Estimate, from a frame)
     late_count: int
     held_count: int
     lost: int
@@ -118,6 +142,7 @@ class HeadModel:
         published = [None, None]
         scheduler = PulseScheduler(settings.spacing, settings.gate_width)
         solves = []
+        choices = []
         frames = []
         estimates = []
 
@@ -130,6 +155,7 @@ class HeadModel:
         ending = None
         stop_cycle = None
         record_stop = None
+        last_correction = -1
         if self.ending == RECORD_ERROR and not self.records:
             record_stop = record_ready - 1
 
@@ -148,11 +174,13 @@ class HeadModel:
                 estimate = axes[axis].clock(now, start_stamp, good_position)
                 if estimate is not None:
                     published[axis] = estimate
-                    estimates.append((now, axis, estimate))
+                    estimates.append((now, axis, estimate, axes[axis].corrected))
+                    if axes[axis].corrected:
+                        last_correction = now
 
             if now < start_cycle:
                 continue
-            cycle = (now - timing.slot_origin) % INTERVAL
+            cycle = (now - start_cycle - timing.slot_origin) % INTERVAL
 
             # ABORT AND RECORD ERROR
             if abort_cycle is not None and now == abort_cycle + timing.abort_delay:
@@ -164,6 +192,29 @@ class HeadModel:
                 ending, stop_cycle = RECORD_ERROR, now
                 break
 
+            # WORK FOR THE NEXT INTERVAL
+            scheduler.begin(now)
+            if cycle == CHOICE_CYCLE:
+                reserved = int(in_flight is not None and in_flight.index >= 0)
+                oldest = scheduler.oldest()
+                rule = None
+                resolving = (in_flight is not None and in_flight.index < 0 and oldest is not None
+                             and in_flight.entry is oldest)
+                if scheduler.stale(now) and not resolving:
+                    chosen, rule = Solve(0, -1, oldest), "stale oldest"
+                elif unused_target is not None and scheduler.room(reserved):
+                    chosen, rule = Solve(0, unused_target, None), "target"
+                    unused_target = None
+                elif oldest is not None:
+                    chosen, rule = Solve(0, -1, oldest), "oldest"
+                if oldest is None:
+                    choices.append(Choice(now, rule, 0, None, 0, False))
+                else:
+                    choices.append(Choice(now, rule, len(scheduler.queue), oldest.state, oldest.time,
+                                          oldest.fresh, resolving))
+                if chosen is not None:
+                    chosen.sample = now + 1
+
             # SOLVE RESULT
             if in_flight is not None and in_flight.sample + result_delay == now:
                 work = in_flight
@@ -172,20 +223,21 @@ class HeadModel:
                 solution = solve(target.x, target.y, target.tangent_x, target.tangent_y,
                                  work.estimate_x, work.estimate_y, now)
                 solves.append((work.sample, now, work.index, solution))
+                fresh = last_correction <= work.sample
                 if work.index >= 0:
-                    scheduler.push(target, solution, now)
+                    scheduler.push(target, solution, now, fresh)
                 else:
-                    scheduler.update(work.entry.tag, target, solution, now)
+                    scheduler.update(work.entry.tag, target, solution, now, fresh)
 
             # ESTIMATE SAMPLE
-            if cycle == 0 and chosen is not None:
+            if cycle == SAMPLE_CYCLE and chosen is not None:
                 in_flight = chosen
                 chosen = None
                 if published[0] is not None and published[1] is not None:
                     in_flight.estimate_x, in_flight.estimate_y = published
 
             # STEPPER PLAN
-            if cycle == 5 and unused_target is None and now >= record_ready:
+            if cycle == PLAN_CYCLE and unused_target is None and now >= record_ready:
                 if next_plan < len(self.plans):
                     plan = self.plans[next_plan]
                     next_plan += 1
@@ -200,19 +252,10 @@ class HeadModel:
                     ending, stop_cycle = self.ending, now
                     break
 
-            # WORK FOR THE NEXT INTERVAL
-            if cycle == INTERVAL - 1:
-                reserved = int(in_flight is not None and in_flight.index >= 0)
-                if unused_target is not None and scheduler.room(reserved):
-                    chosen = Solve(0, unused_target, None)
-                    unused_target = None
-                elif scheduler.oldest() is not None:
-                    chosen = Solve(0, -1, scheduler.oldest())
-                if chosen is not None:
-                    chosen.sample = now + 1
-
             # COMPARE AND GATE
             scheduler.clock(now)
+            if last_correction == now:
+                scheduler.clear_fresh()
 
             if (next_plan == len(self.plans) and self.ending == DONE and unused_target is None
                     and chosen is None and in_flight is None and not scheduler.queue):
@@ -220,7 +263,8 @@ class HeadModel:
                 if stop_when_done:
                     break
 
-        return HeadResult(scheduler.pulses, scheduler.log, self.targets, solves, frames, estimates,
+        return HeadResult(scheduler.pulses, scheduler.log, self.targets, solves, choices, frames,
+                          estimates,
                           scheduler.late_count, scheduler.held_count, scheduler.lost,
                           scheduler.overflow, self.corrected_words, ending, stop_cycle)
 

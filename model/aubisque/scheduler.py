@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field as dataclass_field
 
-from .fixed import TIME_MASK, time_reached
+from .fixed import TIME_MASK, time_reached, wrap
 from .secded import LOG_CODE
 from .solver import UNSCHEDULED, SCHEDULED, LATE
 
@@ -8,6 +8,7 @@ QUEUE_DEPTH = 8
 LOG_DEPTH = 512
 GUARD_LIMIT = (1 << 16) - 1
 LOST_LIMIT = (1 << 12) - 1
+STALE_HORIZON = 54
 
 ON_TIME = "on time"
 HELD = "held"
@@ -23,6 +24,7 @@ class Entry:
     fine: int = 0
     solution: object = None
     compared_from: int = 0
+    fresh: bool = True
 
 
 @dataclass
@@ -50,6 +52,9 @@ class PulseScheduler:
     guard: int = GUARD_LIMIT
     gate_low_from: int = 0
     held: bool = False
+    waiting: bool = False         # oldest entry held until an update of it arrives
+    new_oldest: object = None     # first cycle of a new oldest entry, until its hold is decided
+    begun: int = -1
     log: list = dataclass_field(default_factory=list)
     pulses: list = dataclass_field(default_factory=list)
     late_count: int = 0
@@ -63,21 +68,61 @@ class PulseScheduler:
     def room(self, reserved=0):
         return len(self.queue) + reserved < QUEUE_DEPTH
 
-    def push(self, target, solution, now):
+    def push(self, target, solution, now, fresh=True):
         """Push in cycle now; the entry is compared from the next cycle."""
         if not self.room():
             return None
         entry = Entry(self.next_tag, target, compared_from=now + 1)
         self.next_tag = (self.next_tag + 1) % QUEUE_DEPTH
-        self.apply(entry, solution)
+        self.apply(entry, solution, fresh)
+        if not self.queue:
+            self.new_oldest = now + 1
         self.queue.append(entry)
         return entry
 
-    def update(self, tag, target, solution, now):
+    def update(self, tag, target, solution, now, fresh=True):
         """Update given in cycle now for the oldest entry, checked by tag, target and tangent."""
-        self.pending = (now + 1, tag, target, solution)
+        self.pending = [now + 1, tag, target, solution, fresh]
 
-    def apply(self, entry, solution):
+    def clear_fresh(self):
+        """Correction in this cycle; it also clears the flag of a push or update written in it."""
+        for entry in self.queue:
+            entry.fresh = False
+        if self.pending is not None:
+            self.pending[4] = False
+
+    def stale(self, now):
+        """Whether the oldest entry is stale as seen in cycle now, before this cycle's writes."""
+        entry = self.oldest()
+        if entry is None or entry.fresh:
+            return False
+        if entry.state == UNSCHEDULED:
+            return True
+        if entry.state != SCHEDULED:
+            return False
+        ahead = wrap(entry.time - 1 - now, 26)
+        return ahead >= STALE_HORIZON or ahead < 0
+
+    def begin(self, now):
+        """Writes of the last cycle seen in cycle now: an update, and the hold of a new oldest entry."""
+        if self.begun == now:
+            return
+        self.begun = now
+        entry = self.oldest()
+        if self.pending is not None and self.pending[0] <= now:
+            _, tag, target, solution, fresh = self.pending
+            self.pending = None
+            if entry is not None and entry.tag == tag and same_target(entry.target, target):
+                self.apply(entry, solution, fresh)
+                self.held = False
+                self.waiting = False
+        if self.new_oldest is not None and self.new_oldest <= now and entry is not None:
+            due = entry.state == SCHEDULED and time_reached(now + 1, entry.time)
+            self.waiting = due and not entry.fresh
+            self.new_oldest = None
+
+    def apply(self, entry, solution, fresh):
+        entry.fresh = fresh
         entry.state = solution.state
         entry.time = solution.time
         entry.fine = solution.fine
@@ -90,20 +135,17 @@ class PulseScheduler:
         self.queue.clear()
         self.pending = None
         self.held = False
+        self.waiting = False
+        self.new_oldest = None
         self.gate_low_from = min(self.gate_low_from, now + 1)
         self.flushed_at = now
 
     def clock(self, now):
         """Compare in cycle now; a fired pulse raises the gate in cycle now + 1."""
         fired = None
+        self.begin(now)
         entry = self.oldest()
-        if self.pending is not None and self.pending[0] <= now:
-            _, tag, target, solution = self.pending
-            self.pending = None
-            if entry is not None and entry.tag == tag and same_target(entry.target, target):
-                self.apply(entry, solution)
-                self.held = False
-        if entry is not None and entry.compared_from <= now:
+        if entry is not None and entry.compared_from <= now and not self.waiting:
             due = entry.state == LATE or (entry.state == SCHEDULED and time_reached(now + 1, entry.time))
             blocked = self.guard < self.spacing or now < self.gate_low_from
             if due and blocked:
@@ -115,6 +157,7 @@ class PulseScheduler:
 
     def fire(self, entry, rise):
         self.queue.pop(0)
+        self.new_oldest = rise if self.queue else None
         if entry.state == LATE:
             kind = LATE_PULSE
         elif self.held:

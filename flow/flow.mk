@@ -1,0 +1,81 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_REPO := $(abspath $(FLOW_ROOT)/..)
+FLOW_WORK := $(FLOW_REPO)/build/flow
+FLOW_VARIANT ?= base
+FLOW_BUILD := $(FLOW_WORK)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(FLOW_VARIANT)
+FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_REPO)/rtl/*.sv))
+FLOW_CORES ?= 4
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
+FLOW_SCRIPTS := $(FLOW_ROOT)/scripts
+
+.PHONY: synth floorplan place flow-force
+synth: $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_BUILD)/placed.odb
+flow-force:
+
+# STAGE INPUTS
+# A stamp is rewritten only when the content of its stage's inputs changes, so a stage reruns on
+# an edit and not on a touch. Synthesis sees the RTL and the settings above the floorplan section.
+$(FLOW_BUILD)/synth.sha: flow-force
+	@mkdir -p $(@D)
+	@(sha256sum $(FLOW_VERILOG); sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/floorplan.sha: flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_ROOT)/config.mk $(FLOW_ROOT)/constraints/aubisque.sdc \
+	  $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl macro_plan.tcl pinout.tcl pad_ring.tcl tracks.tcl \
+	  fastroute.tcl scan_cells.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl pdn_check.tcl) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/place.sha: flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_ROOT)/config.mk \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl supplies.tcl place_gate.tcl) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# STAGES
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.sha
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	awk '/ cells$$/ {cells = $$1} /sg13g2_buf_1$$/ {buffers = $$1} /Chip area/ {area = $$NF} \
+	  END {printf "synth: %d cells, %d of them ABC buffers, %.0f um2 with pads and SRAMs, ", cells, buffers, area}' \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/aubisque/$(FLOW_VARIANT)/synth_stat.txt \
+	  | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(FLOW_BUILD)/notes.txt
+	grep -ho "Elapsed time: [0-9:.]*" $(FLOW_LOGS)/1_2_yosys.log | sed 's/Elapsed time: /synthesis /' >> $(FLOW_BUILD)/notes.txt
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+
+# The floorplan reads the committed constraints afresh, so a constraint edit costs no synthesis.
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.sha
+	cp $(FLOW_ROOT)/constraints/aubisque.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(FLOW_ORFS) do-floorplan
+	grep -h "^core_size:\|^macro_place: cells\|^scan_replace:\|^pdn_check:.*segments" \
+	  $(FLOW_LOGS)/2_*.log | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(FLOW_BUILD)/notes.txt
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.sha
+	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate \
+	  PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
+	  NOTES_FILE=$(FLOW_BUILD)/notes.txt
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	PLACED_DB=$(FLOW_BUILD)/placed.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl
+
+# A copy with one segment SRAM turned away from its channel must fail the check.
+check-floorplan-bad: $(FLOW_BUILD)/placed.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	PLACED_DB=$(FLOW_BUILD)/placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_REPO)/tests/cases/rotated_macro.tcl
+	PLACED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/cases/rotated_macro.log; test $$? -eq 1
+	grep "^FAIL band macro head1 seg0" $(FLOW_BUILD)/cases/rotated_macro.log
