@@ -3,7 +3,7 @@ CONFIG := signoff/aubisque.toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage model-test cases early check-floorplan signoff clean
+.PHONY: all ci bench mutants coverage model-test cases early signoff clean
 
 all: ci
 
@@ -26,11 +26,8 @@ coverage:
 # FLOW
 include flow/flow.mk
 
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
-
-check-floorplan: place
-	$(FLOORPLAN_CHECK)
+early: $(FLOW_BUILD)/placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
 ci:

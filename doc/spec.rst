@@ -360,12 +360,12 @@ Solve schedule
 
 The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 26 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 25. The counter stops while the head is idle, and restarts at cycle 0 in the first cycle of a path, the cycle in which busy rises. The start pin passes a two-flop synchronizer, so busy rises at the third ``clk`` edge that sees the pin high. The solver decodes its multiplier operands, product alignments, accumulator inputs and divider starts from the next cycle's number and registers them, so these paths start at flops. In cycle 25 the solver chooses what to solve in the next interval, in this order:
 
-1. the oldest queued entry that has not fired, if it is stale (see below) and the solve in flight is not already a re-solve of it;
+1. the oldest queued entry that has not fired, if it is stale (see below) and the solve in flight is not already a re-solve of it from an estimate that no correction has followed;
 2. the second oldest queued entry, under the same two conditions;
 3. the stepper's target, if the queue has room (room counts the entry of the solve still in flight);
 4. the oldest queued entry that has not fired.
 
-A correction is a frame that changes the estimate's trajectory (the first good frame of an axis or a correction), not a prediction. Each queued entry carries a fresh flag. A result is fresh if no correction came after its estimate was sampled, and every correction clears the flag of every entry. An entry (the oldest or the second oldest) is stale when its flag is clear and it is unscheduled, or scheduled with its launch cycle (pulse time less one) at least 54 cycles ahead of the time base or already passed. 54 cycles is two solve intervals and two cycles, the longest a re-solve takes to land, so an entry due sooner keeps its solve and fires on it.
+The solve in flight was sampled in cycle 0 of the current interval. A correction in cycles 1 to 24 makes it no longer count as a re-solve in rule 1 or 2, while one in cycle 25 is seen only by the next choice, as for the fresh flags of the queue. A correction is a frame that changes the estimate's trajectory (the first good frame of an axis or a correction), not a prediction. Each queued entry carries a fresh flag. A result is fresh if no correction came after its estimate was sampled, and every correction clears the flag of every entry. An entry (the oldest or the second oldest) is stale when its flag is clear and it is unscheduled, or scheduled with its launch cycle (pulse time less one) at least 54 cycles ahead of the time base or already passed. 54 cycles is two solve intervals and two cycles, the longest a re-solve takes to land, so an entry due sooner keeps its solve and fires on it.
 
 The first two rules make the next two pulses to fire follow each correction. An entry is normally solved again while it is second, before it comes within 54 cycles, so a pulse solved far ahead from an older estimate does not fire on that solve. The rules do not re-solve entries due within 54 cycles, which keeps the stepper's targets flowing at pulse rates up to one per solve interval. An entry that becomes the oldest already due on a stale solve does not fire on that solve: it waits for its re-solve, which fires it as late if the spot has passed its target. Pulses less than 54 cycles apart can still fire from the solve made when they were queued. The estimate is sampled in cycle 0, where the products that need only the estimate and the tangent are issued. The solver never waits on the queue.
 
@@ -564,3 +564,80 @@ Clocks and resets
 In test mode the reset synchronizers are bypassed, the ``spi_cs_n`` reset is gated off, soft resets stay synchronous, and the ``spi_sclk`` and ``seg_clk`` domains are clocked from ``clk`` through the test clock muxes.
 
 Crossings between domains use Gray-coded FIFO pointers and toggle handshakes with two-flop synchronizers.
+
+Physical plan
+-------------
+
+The chip is one flat level. The core sits in a square die inside a ring of 71 pads whose order is kept pad for pad from the previous part, so the board can be reused: 51 signal pads, 6 VDD and 6 VSS core supply pads and 4 IOVDD and 4 IOVSS pads. West and east sides count from south to north, north and south sides from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+   * - west (19)
+     - clk, IOVDD, IOVSS, rst_n, test_mode, scan_en, head0_start, head0_abort, VDD, VSS, head1_start, head1_abort, spi_cs_n, spi_sclk, spi_mosi, spi_miso, irq, IOVDD, IOVSS
+   * - north (20)
+     - seg_data[0] to seg_data[7], VDD, seg_clk, seg_valid, VSS, seg_data[8] to seg_data[15]
+   * - east (16)
+     - head0_fb_x, head0_fb_y, IOVSS, head0_gate, head0_fine[0] to head0_fine[5], head0_busy, IOVDD, VDD, VSS, VDD, VSS
+   * - south (16)
+     - VDD, VSS, VDD, VSS, IOVDD, head1_busy, head1_fine[5] to head1_fine[0], head1_gate, IOVSS, head1_fb_y, head1_fb_x
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF tables. ``spi_miso`` uses sg13g2_IOPadTriOut16mA. The pad side and order are checked on the placed database by ``scripts/check_floorplan.tcl``.
+
+Sizes
+~~~~~
+
+Utilization is standard-cell area over the core less the macros and their halos. It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of the first placement of the full RTL with two multipliers a head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - mapped cell area
+     - 1.252 mm2
+     - synthesis, ABC buffers removed
+   * - scan flop growth
+     - 0.146 mm2
+     - 10,081 flops to sg13g2_sdfrbpq_1
+   * - tie cells
+     - 0.022 mm2
+     - one tie cell for each tied pin
+   * - macros with halos
+     - 1.191 mm2
+     - six 512x64 and two 512x32, 10 um halos
+   * - core side
+     - sqrt(1.420 / 0.52 + 1.191) = 1.980 mm
+     - square core
+   * - die side
+     - 2.702 mm
+     - core, 40 um margin, pad cell, bond pad and seal ring on each side
+
+The cell count is nearly three times the 34,000 of the requirements' estimate, so the core is 1.98 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+
+Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
+
+Macros
+~~~~~~
+
+The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 100 um channel holding their registers and decoders. R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rows have Metal1 rails and Metal5 horizontal straps. TopMetal1 vertical and TopMetal2 horizontal straps cover the core, and a core ring on the top metals is fed from the six VDD and six VSS pads. The band macros' Metal4 supply pins run east to west once rotated, so TopMetal1 stripes cross them with stacked vias over every pin segment, and Metal5 over the band is left to east-west signals. The log macros' upright Metal4 pins are crossed by the Metal5 straps.
+
+The static drop limit of 2% at 1.25 times the peak workload is taken as 1.6% at the peak workload itself, since a static drop scales with current. The bench's workload run prints the peak window (``peak_start_ns`` and ``peak_end_ns``), and the sign-off takes its power over that window.
+
+Clock
+~~~~~
+
+The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at double width and spacing runs from it to a root near the core centre, and the tree is built below the root. The insertion budget at the slow corner is 0.3 ns in the pad, 0.9 ns in the trunk and 1.6 ns in the tree, 2.8 ns within the 3.5 ns limit, with a skew of at most 0.6 ns. Insertion is measured at each register's active edge. The SRAM clock pins hang on the register tree, so a macro and the registers beside it share a branch.
+
+Scan
+~~~~
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1, or sg13g2_sdfrbp_1 where Q_N is used). Four chains of about equal length are stitched by placement. They enter on ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` and leave on ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` through muxes selected by ``test_mode``. A lock-up latch (sg13g2_dllrq_1) sits where a chain passes from the ``clk`` tree to a branch behind a test clock mux. No chain starts or ends on a synchronizer stage.

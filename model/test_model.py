@@ -802,6 +802,15 @@ def test_scheduler_stale_oldest():
     assert scheduler.stale((1 << 26) - 50) and not scheduler.stale((1 << 26) - 40)
     assert not PulseScheduler().stale(0)
 
+    # Same rule for the second oldest entry
+    entry.state, entry.time = SCHEDULED, 200
+    second = scheduler.push("b", scheduled(300), 0)
+    assert not scheduler.stale(100, 1)
+    scheduler.clear_fresh()
+    assert [scheduler.stale(now, 1) for now in (245, 246, 299, 300)] == [True, False, False, True]
+    second.state = LATE
+    assert not scheduler.stale(100, 1)
+
 
 def test_scheduler_holds_new_oldest_on_stale_solve():
     def run(fresh, spacing=30):
@@ -828,6 +837,62 @@ def test_scheduler_holds_new_oldest_on_stale_solve():
 
     scheduler, second = run(fresh=False, spacing=1)
     assert [p.cycle for p in scheduler.pulses] == [2] and scheduler.waiting
+
+
+def test_scheduler_updates_second_oldest():
+    scheduler = PulseScheduler(spacing=1, gate_width=1)
+    first = scheduler.push("a", scheduled(40, 1), 0)
+    second = scheduler.push("b", scheduled(45, 2), 0)
+    third = scheduler.push("c", scheduled(90, 3), 0)
+    fourth = scheduler.push("d", scheduled(95, 4), 0)
+    scheduler.update(third.tag, "c", scheduled(50, 3), 5)
+    for now in range(5, 10):
+        scheduler.clock(now)
+    assert third.time == 90
+    scheduler.update(second.tag, "b", scheduled(70, 7), 10)
+    for now in range(10, 39):
+        scheduler.clock(now)
+    assert (first.time, second.time, second.fine) == (40, 70, 7)
+
+    # In the cycle the oldest fires, an update of it is dropped and one of the third entry too
+    scheduler.update(first.tag, "a", scheduled(60, 9), 39)
+    for now in range(39, 69):
+        scheduler.clock(now)
+    assert (first.time, first.fine) == (40, 1)
+    scheduler.update(fourth.tag, "d", scheduled(75, 5), 69)
+    for now in range(69, 89):
+        scheduler.clock(now)
+    assert fourth.time == 95
+
+    # An update of the second oldest in that cycle lands in the new oldest
+    scheduler.update(fourth.tag, "d", scheduled(100, 8), 89)
+    for now in range(89, 120):
+        scheduler.clock(now)
+    assert [(p.cycle, p.fine, p.kind) for p in scheduler.pulses] == [
+        (40, 1, "on time"), (70, 7, "on time"), (90, 3, "on time"), (100, 8, "on time")]
+
+
+def test_scheduler_second_oldest_update_on_pop_holds():
+    def run(fresh):
+        scheduler = PulseScheduler(spacing=1, gate_width=1)
+        scheduler.push("a", scheduled(20, 1), 0)
+        second = scheduler.push("b", scheduled(100, 2), 0)
+        for now in range(19):
+            scheduler.clock(now)
+        scheduler.update(second.tag, "b", scheduled(21, 4), 19, fresh=fresh)
+        for now in range(19, 40):
+            scheduler.clock(now)
+        return scheduler, second
+
+    # Due in its first cycle as the oldest: the new values and flag decide the hold
+    scheduler, second = run(fresh=True)
+    assert [(p.cycle, p.kind) for p in scheduler.pulses] == [(20, "on time"), (22, "held")]
+    scheduler, second = run(fresh=False)
+    assert [p.cycle for p in scheduler.pulses] == [20] and scheduler.waiting
+    scheduler.update(second.tag, "b", scheduled(45, 6), 40)
+    for now in range(40, 60):
+        scheduler.clock(now)
+    assert [(p.cycle, p.fine, p.kind) for p in scheduler.pulses] == [(20, 1, "on time"), (45, 6, "on time")]
 
 
 def test_scheduler_fresh_flag_timing():
@@ -1021,28 +1086,56 @@ def test_head_feedback_latency():
 
 
 def test_head_resolves_after_each_correction():
-    checked = {True: 0, False: 0}
-    for pitch, multipliers in ((100, 3), (100, 2), (27, 3)):
+    checked = {"stale oldest": 0, "stale second": 0, None: 0}
+    in_flight = {True: 0, False: 0}
+    for pitch, multipliers in ((100, 3), (100, 2), (27, 3), (20, 3), (200, 3)):
         x_stream, y_stream = trajectory_streams(lambda t: 0.5 * (t - 12000), lambda t: 0.0,
                                                 x_offset_ns=100.0, y_offset_ns=900.0)
         model = HeadModel([line_record(0, 0, 20000, 0, last=True)],
                           HeadSettings(pitch=pitch, multipliers=multipliers))
         start = 10000
         result = model.run(x_stream, y_stream, start, 40000)
-        corrections = [cycle for cycle, _, _, corrected in result.estimates if corrected and cycle > 12000]
+        corrections = [cycle for cycle, _, _, corrected in result.estimates if corrected]
         choices = {choice.cycle: choice for choice in result.choices}
         assert all((cycle - start) % INTERVAL == INTERVAL - 1 for cycle in choices)
-        for correction in corrections:
-            choice = choices[correction + 1 + (INTERVAL - 2 - (correction - start)) % INTERVAL]
-            if not choice.queued:
+        first_choices = {correction + 1 + (INTERVAL - 2 - (correction - start)) % INTERVAL
+                         for correction in corrections if correction > 12000}
+        for choice in result.choices:
+            if choice.cycle <= 12000 or not choice.queued:
                 continue
-            assert not choice.fresh, (correction, choice)
-            ahead = (choice.time - 1 - choice.cycle + (1 << 25)) % (1 << 26) - (1 << 25)
-            stale = choice.state == UNSCHEDULED or (choice.state == SCHEDULED and not 0 <= ahead < 54)
-            assert (choice.rule == "stale oldest") == (stale and not choice.resolving), (correction, choice)
-            checked[stale] += 1
-    report("first choices after a correction, stale and not stale", f"{checked[True]}, {checked[False]}")
-    assert checked[True] > 100 and checked[False] > 20
+
+            # Solve in flight, chosen one interval earlier and sampled in cycle 0
+            previous = choices[choice.cycle - INTERVAL]
+            resolved = {"stale oldest": previous.oldest, "oldest": previous.oldest,
+                        "stale second": previous.second}.get(previous.rule)
+            followed = any(choice.cycle - 24 <= cycle <= choice.cycle - 1 for cycle in corrections)
+            assert choice.followed == followed, choice
+
+            first = choice.cycle in first_choices
+            expected = None
+            for rule, seen in (("stale oldest", choice.oldest), ("stale second", choice.second)):
+                if seen is None:
+                    continue
+                assert not (first and seen.fresh), choice
+                ahead = (seen.time - 1 - choice.cycle + (1 << 25)) % (1 << 26) - (1 << 25)
+                stale = not seen.fresh and (seen.state == UNSCHEDULED
+                                            or (seen.state == SCHEDULED and not 0 <= ahead < 54))
+                resolving = resolved is not None and seen.tag == resolved.tag
+                assert seen.stale == stale and seen.resolving == resolving, choice
+                if first and stale and resolving:
+                    in_flight[followed] += 1
+                if expected is None and stale and (followed or not resolving):
+                    expected = rule
+            assert choice.rule == expected or (expected is None and choice.rule in ("target", "oldest")), (
+                choice)
+            if first:
+                checked[expected] += 1
+    report("first choices after a correction by stale rule (oldest, second, none)",
+           f"{checked['stale oldest']}, {checked['stale second']}, {checked[None]}")
+    report("of these, stale entries with a re-solve in flight, correction after its sample (yes, no)",
+           f"{in_flight[True]}, {in_flight[False]}")
+    assert checked["stale oldest"] > 100 and checked["stale second"] > 20 and checked[None] > 20
+    assert in_flight[True] > 20 and in_flight[False] > 20
 
 
 def test_head_on_time_at_solve_rate():
@@ -1058,6 +1151,55 @@ def test_head_on_time_below_solve_rate():
         late[2 * pitch] = (result.late_count, len(result.pulses))
     report("late pulses by cycles between pulses (late, pulses)", late)
     assert all(count == 0 for count, _ in late.values())
+
+
+def extrapolation_error(estimates, x_function, y_function, direction, first, last, horizon, step=4):
+    """Largest error along the direction of the estimate extrapolated from each publication up to horizon
+    cycles after it, over publications from first to last."""
+    def position(estimate, t):
+        d = t - estimate.t
+        return estimate.p / 256 + estimate.v / 65536 * d + estimate.a / 2 ** 36 * d * d / 2
+
+    latest = [None, None]
+    worst = 0.0
+    for cycle, axis, estimate, _ in estimates:
+        latest[axis] = estimate
+        if None in latest or not first <= cycle <= last:
+            continue
+        for t in range(cycle, cycle + horizon + 1, step):
+            error = (direction[0] * (position(latest[0], t) - x_function(t))
+                     + direction[1] * (position(latest[1], t) - y_function(t)))
+            worst = max(worst, abs(error))
+    return worst
+
+
+def test_head_slow_pulses_fire_on_recent_estimates():
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests"))
+    import generate_cases
+
+    scenario = next(case for case in generate_cases.case_list() if case.name == "slow_pulses_h0")
+    x_function, y_function = generate_cases.scenario_functions(scenario)
+    result = generate_cases.run_model(scenario, *generate_cases.case_frames(scenario))
+    truth = crossing_times(x_function, y_function, result.targets, scenario.start_cycle, scenario.end_cycle,
+                           step=2.0, scale=1 / 256)
+    assert len(result.pulses) == len(result.targets) == len(truth) and None not in truth
+
+    # A pulse fires on an estimate published at most one frame period (247 cycles), the stale horizon
+    # and two solve intervals before it. It is held to the estimator's own extrapolation error over
+    # that horizon, and one count more for the solver's arithmetic.
+    horizon = 247 + 54 + 2 * INTERVAL
+    record = scenario.records[0]
+    norm = math.hypot(record.ux, record.uy)
+    direction = (record.ux / norm, record.uy / norm)
+    bound = 1.0 + extrapolation_error(result.estimates, x_function, y_function, direction,
+                                      truth[0] - horizon, truth[-1], horizon)
+    errors = [(p.cycle + p.fine / 64 - t) * path_speed(x_function, y_function, t)
+              for p, t in zip(result.pulses, truth)]
+    worst = max(range(len(errors)), key=lambda k: abs(errors[k]))
+    report("slow_pulses_h0, worst pulse against its crossing (pulse, counts)",
+           f"{worst}, {errors[worst]:+.2f}")
+    report(f"bound from the estimator over {horizon} cycles, counts", f"{bound:.2f}")
+    assert all(abs(error) <= bound for error in errors)
 
 
 def moving_head(records, pitch=500, abort_cycle=None, end_cycle=60000):

@@ -180,7 +180,7 @@ module crossing_solver #(
   // The operand, alignment and lane selects are decoded from the next cycle
   // number and registered, so the multiplier and accumulator paths start
   // at flops rather than at the cycle counter.
-  operation_t [MULTIPLIERS-1:0] issue;
+  logic [MULTIPLIERS-1:0][14:1] issue;   // one-hot by operation
   operation_t [MULTIPLIERS-1:0] arrive;
   logic [1:0][MULTIPLIERS-1:0]  c0_mask;
   logic [1:0][MULTIPLIERS-1:0]  c1_mask;
@@ -192,7 +192,7 @@ module crossing_solver #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue         <= '{default: OP_NONE};
+      issue         <= '0;
       arrive        <= '{default: OP_NONE};
       c0_mask       <= '0;
       c1_mask       <= '0;
@@ -203,7 +203,9 @@ module crossing_solver #(
       divide_second <= 1'b0;
     end else begin
       for (int m = 0; m < MULTIPLIERS; m++) begin
-        issue[m]  <= operation_at(int'(cycle_next), m);
+        for (int op = 1; op <= 14; op++) begin
+          issue[m][op] <= (operation_at(int'(cycle_next), m) == operation_t'(op));
+        end
         arrive[m] <= (cycle_next >= 5'd2) ? operation_at(int'(cycle_next) - 2, m) : OP_NONE;
       end
       for (int lane = 0; lane < 2; lane++) begin
@@ -233,14 +235,17 @@ module crossing_solver #(
   logic        take_second;
   logic        resolving;                 // the solve in flight re-solves the oldest entry
   logic        resolving_second;
+  logic        snapshot_fresh;            // no correction since the estimate sample
   logic        select_cycle;
 
   assign select_cycle = (cycle == 5'(LAST_CYCLE));
   assign room         = queue_room & ~(selected & selected_new & (queue_count == 4'd7));
   // Stale oldest and second entries go first, so the next pulses to fire
   // are solved from the newest correction before a new target is taken.
-  assign resolving        = selected & ~selected_new & (selected_tag == oldest_tag);
-  assign resolving_second = selected & ~selected_new & (selected_tag == second_tag);
+  // A re-solve in flight counts only while no correction has come since its
+  // sample, since a stale one must not keep the entry from the new estimate.
+  assign resolving        = selected & ~selected_new & snapshot_fresh & (selected_tag == oldest_tag);
+  assign resolving_second = selected & ~selected_new & snapshot_fresh & (selected_tag == second_tag);
   assign take_stale       = oldest_valid & oldest_stale & ~resolving;
   assign take_second      = ~take_stale & second_valid & second_stale & ~resolving_second;
   assign take_new         = ~take_stale & ~take_second & target_valid & room;
@@ -331,7 +336,6 @@ module crossing_solver #(
 
   // FRESHNESS
   // The result is fresh when no correction came after the snapshot.
-  logic snapshot_fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,84 +404,49 @@ module crossing_solver #(
   assign width_w     = product[0][23:8];
 
   // OPERAND SELECTION
-  function automatic logic [23:0] extend16(input logic [15:0] value);
-    return {{8{value[15]}}, value};
-  endfunction
-
   logic [23:0] product_second_high;
 
   assign product_second_high = 24'(product[1] >> 16);
 
+  function automatic logic [23:0] pick24(input logic select, input logic [23:0] value);
+    return {24{select}} & value;
+  endfunction
+
+  function automatic logic [15:0] pick16(input logic select, input logic [15:0] value);
+    return {16{select}} & value;
+  endfunction
+
+  // The selects are one-hot flops, so each operand is an AND-OR of
+  // registered sources in front of the Booth recoder.
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      operation_t op;
-      op = issue[m];
-      multiply_a[m]        = '0;
-      multiply_b[m]        = '0;
-      multiply_unsigned[m] = 1'b0;
-      case (op)
-        OP_UX_VX: begin
-          multiply_a[m] = x_v;
-          multiply_b[m] = tangent_x;
-        end
-        OP_UY_VY: begin
-          multiply_a[m] = y_v;
-          multiply_b[m] = tangent_y;
-        end
-        OP_UX_AX: begin
-          multiply_a[m] = sample_cycle ? x_a : acceleration_x;
-          multiply_b[m] = tangent_x;
-        end
-        OP_UY_AY: begin
-          multiply_a[m] = sample_cycle ? y_a : acceleration_y;
-          multiply_b[m] = tangent_y;
-        end
-        OP_UY_DELTA: begin
-          multiply_a[m] = {{15{delta[8]}}, delta};
-          multiply_b[m] = tangent_y;
-        end
-        OP_UX_EX_HIGH: begin
-          multiply_a[m] = error_x[31:8];
-          multiply_b[m] = tangent_x;
-        end
-        OP_UX_EX_LOW: begin
-          multiply_a[m] = {16'd0, error_x[7:0]};
-          multiply_b[m] = tangent_x;
-        end
-        OP_UY_EY_HIGH: begin
-          multiply_a[m] = error_y[31:8];
-          multiply_b[m] = tangent_y;
-        end
-        OP_UY_EY_LOW: begin
-          multiply_a[m] = {16'd0, error_y[7:0]};
-          multiply_b[m] = tangent_y;
-        end
-        OP_VY_W: begin
-          multiply_a[m] = velocity_y;
-          multiply_b[m] = width_w;
-        end
-        OP_AN_W: begin
-          multiply_a[m] = acceleration_y_negated;
-          multiply_b[m] = width_w;
-        end
-        OP_C1_Q: begin
-          multiply_a[m]        = {1'b0, c1_mantissa};
-          multiply_b[m]        = quotient;
-          multiply_unsigned[m] = 1'b1;
-        end
-        OP_C2_Q: begin
-          multiply_a[m]        = c2_scaled;
-          multiply_b[m]        = quotient;
-          multiply_unsigned[m] = 1'b1;
-        end
-        OP_P2_Q: begin
-          multiply_a[m]        = product_second_high;
-          multiply_b[m]        = quotient_first;
-          multiply_unsigned[m] = 1'b1;
-        end
-        default: begin
-        end
-      endcase
+      logic [14:1] select;
+      select = issue[m];
+
+      multiply_a[m] = pick24(select[OP_UX_VX], x_v)
+                    | pick24(select[OP_UY_VY], y_v)
+                    | pick24(select[OP_UX_AX], sample_cycle ? x_a : acceleration_x)
+                    | pick24(select[OP_UY_AY], sample_cycle ? y_a : acceleration_y)
+                    | pick24(select[OP_UY_DELTA], {{15{delta[8]}}, delta})
+                    | pick24(select[OP_UX_EX_HIGH], error_x[31:8])
+                    | pick24(select[OP_UX_EX_LOW], {16'd0, error_x[7:0]})
+                    | pick24(select[OP_UY_EY_HIGH], error_y[31:8])
+                    | pick24(select[OP_UY_EY_LOW], {16'd0, error_y[7:0]})
+                    | pick24(select[OP_VY_W], velocity_y)
+                    | pick24(select[OP_AN_W], acceleration_y_negated)
+                    | pick24(select[OP_C1_Q], {1'b0, c1_mantissa})
+                    | pick24(select[OP_C2_Q], c2_scaled)
+                    | pick24(select[OP_P2_Q], product_second_high);
+
+      multiply_b[m] = pick16(select[OP_UX_VX] | select[OP_UX_AX] | select[OP_UX_EX_HIGH] | select[OP_UX_EX_LOW],
+                             tangent_x)
+                    | pick16(select[OP_UY_VY] | select[OP_UY_AY] | select[OP_UY_DELTA] | select[OP_UY_EY_HIGH]
+                             | select[OP_UY_EY_LOW], tangent_y)
+                    | pick16(select[OP_VY_W] | select[OP_AN_W], width_w)
+                    | pick16(select[OP_C1_Q] | select[OP_C2_Q], quotient)
+                    | pick16(select[OP_P2_Q], quotient_first);
+
+      multiply_unsigned[m] = select[OP_C1_Q] | select[OP_C2_Q] | select[OP_P2_Q];
     end
   end
 

@@ -364,6 +364,7 @@ module head #(
     .rst_n             (rst_n),
     .clear             (clear),
     .cycle             (cycle),
+    .cycle_next        (cycle_next),
     .start             (start_path),
     .stop              (stop_path),
     .pitch             (pitch),

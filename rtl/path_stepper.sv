@@ -4,6 +4,7 @@ module path_stepper (
   input  logic        rst_n,
   input  logic        clear,
   input  logic [4:0]  cycle,
+  input  logic [4:0]  cycle_next,
   input  logic        start,
   input  logic        stop,
   input  logic [19:0] pitch,
@@ -122,11 +123,10 @@ module path_stepper (
   assign curvature       = current[166:155];
   assign curvature_shift = current[170:167];
 
-  logic exhausted;
+  logic exhausted;                 // s > L, registered
   logic load_current;
   logic needs_record;
 
-  assign exhausted     = current_valid & (position > 22'(record_length));
   assign load_current  = active & ~plan_busy & following_valid & (~current_valid | (exhausted & ~record_last));
   assign needs_record  = active & (~current_valid | (exhausted & ~record_last)) & ~following_valid;
   assign fetch_request = active & more & ~following_valid & ~read_stage & ~decode_stage;
@@ -155,6 +155,33 @@ module path_stepper (
       record_error    <= decode_stage & (|word_uncorrectable);
       corrected_words <= decode_stage ? 2'(word_corrected[0]) + 2'(word_corrected[1]) + 2'(word_corrected[2])
                                       : 2'd0;
+    end
+  end
+
+  // EXHAUSTED FLAG
+  // s > L is registered from the values that s and the record take at the
+  // next edge, so the record load and its wide multiplexer start at a flop.
+  logic        step_position;
+  logic [21:0] position_stepped;
+  logic [21:0] position_left;
+  logic [19:0] following_length;
+  logic [19:0] length_next;
+
+  assign step_position    = (cycle == 5'(CYCLE_DONE)) & (plan != PLAN_ENTRY) & (plan != PLAN_NONE);
+  assign position_stepped = position + 22'(pitch);
+  assign position_left    = position - 22'(record_length);
+  assign following_length = decoded[70:51];
+  assign length_next      = load_current ? following_length : record_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exhausted <= 1'b0;
+    end else if (clear || stop || start) begin
+      exhausted <= 1'b0;
+    end else if (step_position) begin
+      exhausted <= (current_valid | load_current) & (position_stepped > 22'(length_next));
+    end else if (load_current) begin
+      exhausted <= current_valid ? (position_left > 22'(following_length)) : (position > 22'(following_length));
     end
   end
 
@@ -216,7 +243,7 @@ module path_stepper (
         current_valid   <= 1'b1;
         following_valid <= 1'b0;
         if (current_valid) begin
-          position <= position - 22'(record_length);
+          position <= position_left;
         end
       end
       if (cycle == 5'(CYCLE_PLAN)) begin
@@ -225,8 +252,8 @@ module path_stepper (
       end
       if (cycle == 5'(CYCLE_DONE)) begin
         plan_busy <= 1'b0;
-        if (plan != PLAN_ENTRY && plan != PLAN_NONE) begin
-          position <= position + 22'(pitch);
+        if (step_position) begin
+          position <= position_stepped;
         end
       end
     end
@@ -247,69 +274,115 @@ module path_stepper (
   assign sine_start     = 16'(phi_normalized >> 11);
   assign step_length    = {2'b00, position};
 
+  // Operands are registered in the cycle before the pass from the next
+  // cycle number and the plan that cycle will hold, so the multiplier inputs
+  // start at flops. Their sources hold still over that edge, except the
+  // normalized phi, whose next value is used, and the entry's h6 product,
+  // which arrives in the pass cycle and is selected behind the register.
+  plan_t       plan_following;
+  logic [26:0] phi_shifted;
+  logic [15:0] sine_shifted;
+  logic        feedback_next;
+  logic        multiply_feedback;
+  logic [1:0]       request_next;
+  logic [1:0][23:0] a_next;
+  logic [1:0][15:0] b_next;
+  logic [1:0]       unsigned_next;
+  logic [1:0][15:0] b_registered;
+
+  assign sine_shifted = 16'(phi_shifted >> 11);
+
   always_comb begin
-    multiply_request  = '0;
-    multiply_a        = '0;
-    multiply_b        = '0;
-    multiply_unsigned = '0;
-    case (plan)
+    plan_following = plan;
+    if (clear || stop || start) begin
+      plan_following = PLAN_NONE;
+    end else if (cycle == 5'(CYCLE_PLAN)) begin
+      plan_following = plan_next;
+    end
+  end
+
+  always_comb begin
+    request_next  = '0;
+    a_next        = '0;
+    b_next        = '0;
+    unsigned_next = '0;
+    feedback_next = 1'b0;
+    case (plan_following)
       PLAN_LINE: begin
-        if (cycle == 5'(CYCLE_TARGET) || cycle == 5'(CYCLE_TARGET + 1)) begin
-          multiply_request = 2'b11;
-          multiply_a[0]    = step_length;
-          multiply_a[1]    = step_length;
-          multiply_b[0]    = (cycle == 5'(CYCLE_TARGET)) ? field_x[23:8] : field_y[23:8];
-          multiply_b[1]    = (cycle == 5'(CYCLE_TARGET)) ? {8'd0, field_x[7:0]} : {8'd0, field_y[7:0]};
+        if (cycle_next == 5'(CYCLE_TARGET) || cycle_next == 5'(CYCLE_TARGET + 1)) begin
+          request_next = 2'b11;
+          a_next[0]    = step_length;
+          a_next[1]    = step_length;
+          b_next[0]    = (cycle_next == 5'(CYCLE_TARGET)) ? field_x[23:8] : field_y[23:8];
+          b_next[1]    = (cycle_next == 5'(CYCLE_TARGET)) ? {8'd0, field_x[7:0]} : {8'd0, field_y[7:0]};
         end
       end
       PLAN_ROTATE: begin
-        if (cycle == 5'(CYCLE_TARGET) || cycle == 5'(CYCLE_TARGET + 1)) begin
-          multiply_request     = 2'b11;
-          multiply_a[0]        = (cycle == 5'(CYCLE_TARGET)) ? radius_x[31:8] : radius_y[31:8];
-          multiply_b[0]        = rotate_sine;
-          multiply_unsigned[0] = 1'b1;
-          multiply_a[1]        = {8'd0, rotate_sine};
-          multiply_b[1]        = (cycle == 5'(CYCLE_TARGET)) ? {8'd0, radius_x[7:0]} : {8'd0, radius_y[7:0]};
+        if (cycle_next == 5'(CYCLE_TARGET) || cycle_next == 5'(CYCLE_TARGET + 1)) begin
+          request_next     = 2'b11;
+          a_next[0]        = (cycle_next == 5'(CYCLE_TARGET)) ? radius_x[31:8] : radius_y[31:8];
+          b_next[0]        = rotate_sine;
+          unsigned_next[0] = 1'b1;
+          a_next[1]        = {8'd0, rotate_sine};
+          b_next[1]        = (cycle_next == 5'(CYCLE_TARGET)) ? {8'd0, radius_x[7:0]} : {8'd0, radius_y[7:0]};
         end
-        if (cycle == 5'(CYCLE_TARGET + 2)) begin
-          multiply_request  = 2'b11;
-          multiply_a[0]     = radius_x[31:8];
-          multiply_a[1]     = radius_y[31:8];
-          multiply_b[0]     = rotate_versine;
-          multiply_b[1]     = rotate_versine;
-          multiply_unsigned = 2'b11;
+        if (cycle_next == 5'(CYCLE_TARGET + 2)) begin
+          request_next  = 2'b11;
+          a_next[0]     = radius_x[31:8];
+          a_next[1]     = radius_y[31:8];
+          b_next[0]     = rotate_versine;
+          b_next[1]     = rotate_versine;
+          unsigned_next = 2'b11;
         end
       end
       PLAN_ENTRY: begin
-        if (cycle == 5'(CYCLE_PHI)) begin
-          multiply_request[0] = 1'b1;
-          multiply_a[0]       = step_length;
-          multiply_b[0]       = {4'd0, curvature};
+        if (cycle_next == 5'(CYCLE_PHI)) begin
+          request_next[0] = 1'b1;
+          a_next[0]       = step_length;
+          b_next[0]       = {4'd0, curvature};
         end
-        if (cycle == 5'(CYCLE_SQUARE)) begin
-          multiply_request[0]  = 1'b1;
-          multiply_a[0]        = 24'(phi_normalized >> 4);
-          multiply_b[0]        = sine_start;
-          multiply_unsigned[0] = 1'b1;
+        if (cycle_next == 5'(CYCLE_SQUARE)) begin
+          request_next[0]  = 1'b1;
+          a_next[0]        = 24'(phi_shifted >> 4);
+          b_next[0]        = sine_shifted;
+          unsigned_next[0] = 1'b1;
         end
-        if (cycle == 5'(CYCLE_SIXTH)) begin
-          multiply_request[1]  = 1'b1;
-          multiply_a[1]        = 24'd10923;
-          multiply_b[1]        = phi_square;
-          multiply_unsigned[1] = 1'b1;
+        if (cycle_next == 5'(CYCLE_SIXTH)) begin
+          request_next[1]  = 1'b1;
+          a_next[1]        = 24'd10923;
+          b_next[1]        = phi_square;
+          unsigned_next[1] = 1'b1;
         end
-        if (cycle == 5'(CYCLE_TARGET)) begin
-          multiply_request = 2'b11;
-          multiply_a[0]    = {8'd0, sine_start};
-          multiply_a[1]    = {8'd0, versine_start};
-          multiply_b[0]    = {2'd0, product[1][29:16]};
-          multiply_b[1]    = {2'd0, product[1][29:16]};
+        if (cycle_next == 5'(CYCLE_TARGET)) begin
+          request_next  = 2'b11;
+          a_next[0]     = {8'd0, sine_start};
+          a_next[1]     = {8'd0, versine_start};
+          feedback_next = 1'b1;
         end
       end
       default: begin
       end
     endcase
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_request  <= '0;
+      multiply_a        <= '0;
+      b_registered      <= '0;
+      multiply_unsigned <= '0;
+      multiply_feedback <= 1'b0;
+    end else begin
+      multiply_request  <= request_next;
+      multiply_a        <= a_next;
+      b_registered      <= b_next;
+      multiply_unsigned <= unsigned_next;
+      multiply_feedback <= feedback_next;
+    end
+  end
+
+  assign multiply_b[0] = multiply_feedback ? {2'd0, product[1][29:16]} : b_registered[0];
+  assign multiply_b[1] = multiply_feedback ? {2'd0, product[1][29:16]} : b_registered[1];
 
   // ROTATION CONSTANTS
   // The step in use is registered every cycle. Its sources hold still from
@@ -355,6 +428,8 @@ module path_stepper (
     end
   end
 
+  assign phi_shifted = phi_normalized << phi_zeros;
+
   // phi_normalized first holds phi and is normalized in place a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,7 +444,7 @@ module path_stepper (
         phi_normalized <= (phi_wide >= 45'h800_0000) ? 27'h7ff_ffff : phi_wide[26:0];
       end
       if (cycle == 5'(CYCLE_PHI + 3)) begin
-        phi_normalized <= phi_normalized << phi_zeros;
+        phi_normalized <= phi_shifted;
         entry_shift    <= 4'(phi_zeros) + 4'd3;
       end
       if (cycle == 5'(CYCLE_SQUARE + 2)) begin

@@ -35,8 +35,9 @@ foreach name {CORE_UTILIZATION_TARGET MACRO_HALO CHANNEL_WIDTH LOG_MACRO_INSET S
 set halo [expr {round([dict get $config MACRO_HALO] * 1000)}]
 set channel [expr {round([dict get $config CHANNEL_WIDTH] * 1000)}]
 
-# The plan's pinout. West and east count south to north, north and south west to east.
-set plan_pinout {
+# PINOUT
+# Kept for board reuse. West and east count south to north, north and south west to east.
+set pinout {
   west {clk IOVDD IOVSS rst_n test_mode scan_en head0_start head0_abort VDD VSS head1_start head1_abort
         spi_cs_n spi_sclk spi_mosi spi_miso irq IOVDD IOVSS}
   north {seg_data[0] seg_data[1] seg_data[2] seg_data[3] seg_data[4] seg_data[5] seg_data[6] seg_data[7]
@@ -168,8 +169,8 @@ foreach inst [$block getInsts] {
 }
 set band [lmap entry [lsort -integer -index 0 $band] {lindex $entry 1}]
 set order [lmap inst $band {role $inst}]
-set plan_order {{head1 seg0} {head1 seg1} {head1 seg2} {head0 seg2} {head0 seg1} {head0 seg0}}
-report [expr {$order eq $plan_order}] "band order" [join $order ", "]
+set band_plan {{head1 seg0} {head1 seg1} {head1 seg2} {head0 seg2} {head0 seg1} {head0 seg0}}
+report [expr {$order eq $band_plan}] "band order" [join $order ", "]
 
 foreach inst $band index {0 1 2 3 4 5} {
   set orient [$inst getOrient]
@@ -263,7 +264,7 @@ foreach inst [$block getInsts] {
     dict lappend sides south [list $cx $inst]
   }
 }
-dict for {side wanted} $plan_pinout {
+dict for {side wanted} $pinout {
   set placed [lmap entry [lsort -integer -index 0 [dict get $sides $side]] {lindex $entry 1}]
   set mismatches {}
   foreach item $wanted inst $placed {

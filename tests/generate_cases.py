@@ -316,7 +316,7 @@ def run_model(scenario, x_frames, y_frames):
                     scenario.end_cycle, clock_period_ns=PERIOD_NS)
 
 
-def build(scenario):
+def case_frames(scenario):
     rng = random.Random(scenario.seed)
     x_of, y_of = scenario_functions(scenario)
     x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.end_cycle - 300)
@@ -330,9 +330,12 @@ def build(scenario):
     def y_flags(n):
         return scenario.frame_flags(1, n) if scenario.frame_flags else 0
 
-    x_frames = build_frames(rng, x_of, x_cycles, x_flags)
-    y_frames = build_frames(rng, y_of, y_cycles, y_flags)
+    return build_frames(rng, x_of, x_cycles, x_flags), build_frames(rng, y_of, y_cycles, y_flags)
 
+
+def build(scenario):
+    x_of, y_of = scenario_functions(scenario)
+    x_frames, y_frames = case_frames(scenario)
     results = [run_model(scenario, x_frames, y_frames)]
     counts = [len(result.pulses) for result in results]
 
@@ -574,8 +577,7 @@ def late_rest_case(seed):
                     ideal=False, seed=seed, marks=[2000])
 
 
-def main():
-    CASES.mkdir(parents=True, exist_ok=True)
+def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
     cases.append(peak_case("workload_peak_h1", 1, -12, 5, 52, 58, 12))
@@ -596,8 +598,13 @@ def main():
     cases.append(cruise_case("timing_h1", 1, 5, -12, 26, 0.9, 26 * 24, 72, spacing=50))
     cases.append(cruise_case("abort_h0", 0, 1, 0, 400, 1.0, 4000, 73, gate_width=200))
     cases.append(cruise_case("wrap_h1", 1, 0, -1, 160, 0.8, 160 * 30, 74))
+    return cases
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
     only = set(sys.argv[1:])
-    for scenario in cases:
+    for scenario in case_list():
         if only and scenario.name not in only:
             continue
         pulses, summary, results = write_case(scenario)

@@ -56,17 +56,27 @@ class Solve:
     entry: object
     estimate_x: object = None
     estimate_y: object = None
+    followed: bool = False  # a correction came after the estimate sample
+
+
+@dataclass
+class Seen:
+    tag: int
+    state: int
+    time: int
+    fresh: bool
+    stale: bool
+    resolving: bool     # the solve in flight re-solves this entry
 
 
 @dataclass
 class Choice:
     cycle: int
-    rule: object        # "stale oldest", "target", "oldest" or None
+    rule: object        # "stale oldest", "stale second", "target", "oldest" or None
     queued: int
-    state: object       # state, time and fresh flag of the oldest entry as seen by the choice
-    time: int
-    fresh: bool
-    resolving: bool = False  # the solve in flight re-solves the oldest entry
+    oldest: object      # Seen, or None for an empty queue
+    second: object      # Seen, or None when the queue holds fewer than two entries
+    followed: bool      # a correction came after the sample of the solve in flight
 
 
 @dataclass
@@ -196,22 +206,24 @@ class HeadModel:
             scheduler.begin(now)
             if cycle == CHOICE_CYCLE:
                 reserved = int(in_flight is not None and in_flight.index >= 0)
-                oldest = scheduler.oldest()
+                resolved = in_flight.entry if in_flight is not None and in_flight.index < 0 else None
+                followed = in_flight is not None and in_flight.followed
+                seen = [Seen(entry.tag, entry.state, entry.time, entry.fresh, scheduler.stale(now, position),
+                             entry is resolved)
+                        for position, entry in enumerate(scheduler.queue[:2])]
+                seen += [None] * (2 - len(seen))
+                wanted = [bool(view and view.stale and (followed or not view.resolving)) for view in seen]
                 rule = None
-                resolving = (in_flight is not None and in_flight.index < 0 and oldest is not None
-                             and in_flight.entry is oldest)
-                if scheduler.stale(now) and not resolving:
-                    chosen, rule = Solve(0, -1, oldest), "stale oldest"
+                if wanted[0]:
+                    chosen, rule = Solve(0, -1, scheduler.oldest()), "stale oldest"
+                elif wanted[1]:
+                    chosen, rule = Solve(0, -1, scheduler.second()), "stale second"
                 elif unused_target is not None and scheduler.room(reserved):
                     chosen, rule = Solve(0, unused_target, None), "target"
                     unused_target = None
-                elif oldest is not None:
-                    chosen, rule = Solve(0, -1, oldest), "oldest"
-                if oldest is None:
-                    choices.append(Choice(now, rule, 0, None, 0, False))
-                else:
-                    choices.append(Choice(now, rule, len(scheduler.queue), oldest.state, oldest.time,
-                                          oldest.fresh, resolving))
+                elif seen[0]:
+                    chosen, rule = Solve(0, -1, scheduler.oldest()), "oldest"
+                choices.append(Choice(now, rule, len(scheduler.queue), seen[0], seen[1], followed))
                 if chosen is not None:
                     chosen.sample = now + 1
 
@@ -256,6 +268,11 @@ class HeadModel:
             scheduler.clock(now)
             if last_correction == now:
                 scheduler.clear_fresh()
+
+                # A correction in the sample cycle is part of the sample. One in cycle 25 is marked after
+                # that cycle's choice, so only the next choice sees it.
+                if in_flight is not None and in_flight.sample < now:
+                    in_flight.followed = True
 
             if (next_plan == len(self.plans) and self.ending == DONE and unused_target is None
                     and chosen is None and in_flight is None and not scheduler.queue):

@@ -81,8 +81,8 @@ class PulseScheduler:
         return entry
 
     def update(self, tag, target, solution, now, fresh=True):
-        """Update given in cycle now for the oldest entry, checked by tag, target and tangent."""
-        self.pending = [now + 1, tag, target, solution, fresh]
+        """Update given in cycle now for the oldest or second oldest entry, checked by tag and target."""
+        self.pending = [now, tag, target, solution, fresh]
 
     def clear_fresh(self):
         """Correction in this cycle; it also clears the flag of a push or update written in it."""
@@ -91,10 +91,12 @@ class PulseScheduler:
         if self.pending is not None:
             self.pending[4] = False
 
-    def stale(self, now):
-        """Whether the oldest entry is stale as seen in cycle now, before this cycle's writes."""
-        entry = self.oldest()
-        if entry is None or entry.fresh:
+    def stale(self, now, position=0):
+        """Whether the oldest (position 0) or second oldest entry is stale in cycle now, before its writes."""
+        if position >= len(self.queue):
+            return False
+        entry = self.queue[position]
+        if entry.fresh:
             return False
         if entry.state == UNSCHEDULED:
             return True
@@ -104,22 +106,35 @@ class PulseScheduler:
         return ahead >= STALE_HORIZON or ahead < 0
 
     def begin(self, now):
-        """Writes of the last cycle seen in cycle now: an update, and the hold of a new oldest entry."""
+        """Writes of the last cycle seen in cycle now, and the hold of a new oldest entry."""
         if self.begun == now:
             return
         self.begun = now
+
+        # Update given in a cycle that was not clocked
+        if self.pending is not None and self.pending[0] < now:
+            self.write_update(self.queue[:2], None)
+
         entry = self.oldest()
-        if self.pending is not None and self.pending[0] <= now:
-            _, tag, target, solution, fresh = self.pending
-            self.pending = None
-            if entry is not None and entry.tag == tag and same_target(entry.target, target):
-                self.apply(entry, solution, fresh)
-                self.held = False
-                self.waiting = False
         if self.new_oldest is not None and self.new_oldest <= now and entry is not None:
             due = entry.state == SCHEDULED and time_reached(now + 1, entry.time)
             self.waiting = due and not entry.fresh
             self.new_oldest = None
+
+    def write_update(self, candidates, fired):
+        """Pending update into the oldest or second oldest entry of its cycle, unless that one fired."""
+        _, tag, target, solution, fresh = self.pending
+        self.pending = None
+        for position, entry in enumerate(candidates):
+            if entry.tag != tag or not same_target(entry.target, target):
+                continue
+            if entry is fired:
+                return
+            self.apply(entry, solution, fresh)
+            if position == 0:
+                self.held = False
+                self.waiting = False
+            return
 
     def apply(self, entry, solution, fresh):
         entry.fresh = fresh
@@ -130,6 +145,9 @@ class PulseScheduler:
 
     def oldest(self):
         return self.queue[0] if self.queue else None
+
+    def second(self):
+        return self.queue[1] if len(self.queue) > 1 else None
 
     def flush(self, now):
         self.queue.clear()
@@ -144,6 +162,7 @@ class PulseScheduler:
         """Compare in cycle now; a fired pulse raises the gate in cycle now + 1."""
         fired = None
         self.begin(now)
+        candidates = self.queue[:2]
         entry = self.oldest()
         if entry is not None and entry.compared_from <= now and not self.waiting:
             due = entry.state == LATE or (entry.state == SCHEDULED and time_reached(now + 1, entry.time))
@@ -153,6 +172,10 @@ class PulseScheduler:
             elif due:
                 fired = self.fire(entry, now + 1)
         self.guard = 1 if fired else min(self.guard + 1, GUARD_LIMIT)
+
+        # Update given in this cycle
+        if self.pending is not None and self.pending[0] == now:
+            self.write_update(candidates, entry if fired else None)
         return fired
 
     def fire(self, entry, rise):
