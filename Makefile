@@ -3,7 +3,7 @@ CONFIG := signoff/aubisque.toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage model-test cases early signoff clean
+.PHONY: all ci bench mutants coverage model-test cases early picture signoff clean
 
 all: ci
 
@@ -28,6 +28,14 @@ include flow/flow.mk
 
 early: $(FLOW_BUILD)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out $(SIGNOFF_OUT)/early
+
+# LAYOUT PICTURE
+# Macros blue, pads grey, head 0 flops red, head 1 flops green, other cells yellow.
+picture: $(FLOW_BUILD)/placed.odb
+	PICTURE_DB=$(FLOW_BUILD)/placed.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt \
+	  openroad -exit -no_splash scripts/layout_boxes.tcl
+	PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt PICTURE_PNG=runs/layout_placed.png \
+	  klayout -zz -r scripts/layout_picture.py
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -172,6 +172,10 @@ Chip registers
      - ``TIME``
      - RW
      - [25:0] time base; a write loads it, to align the logs with an outside clock
+   * - 0x08
+     - ``ECC_TEST``
+     - RW
+     - error injection for testing the SEC-DED paths, see below; reset value 0
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. The status bits are set by events and stay set until written 1. An event in the cycle of a clearing write leaves its bit set.
 
@@ -192,6 +196,30 @@ Chip registers
      - log overflow (a pulse was lost because the log was full)
    * - 5
      - record dropped by header check
+
+``ECC_TEST`` lets the host check the SEC-DED paths in the field. A write with bit 31 set arms it, and it flips one or two bits of the next stored word of the kind it selects, as that word is written. Bit 31 reads 1 until that word has been written, and a write while it is set replaces the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - first bit to flip (0 to 63 in a record word, 0 to 31 in a log word)
+   * - [13:8]
+     - second bit to flip
+   * - [14]
+     - flip the second bit too
+   * - [17:16]
+     - segment memory (0, 1 or 2) whose word of the next record is damaged
+   * - [20]
+     - 0: the next record sent to either head; 1: the next log word written by the head in [21]
+   * - [21]
+     - head whose next log word is damaged
+   * - [31]
+     - armed
+
+A record sent to a head that drops it by the header check, or while the head or port is in reset, still uses up the request. Flipping stored check bits 0 and 1 (bits 57 and 58) of a record word whose data are all zero stores an all-zero word.
 
 Head registers
 ~~~~~~~~~~~~~~

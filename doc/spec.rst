@@ -215,6 +215,8 @@ A target is ready at the end of cycle 23 and is handed to the solver in cycle 25
 
 The stepper's longer steps are split over two cycles. A line target's two products are summed in the cycle they arrive and the start point is added in the next. An arc's tangent shift n is found from the final radius vector in the cycle the target is formed and applied in the cycle after.
 
+The margin L - s is kept in a register of its own and moved by one add whenever s or the record changes, so the load of the next record starts at flops. The stepper registers its multiplier operands in the cycle before each pass, from the next cycle's number and plan. The one exception is the h6 product of an arc entry, which arrives in the cycle of its pass and is selected behind the register.
+
 Line targets
 ~~~~~~~~~~~~
 
@@ -322,6 +324,8 @@ so N / D is q * 2^(E - 16) within 2^-14. The quotient is formed by restoring dig
      - one radix-16 digit a cycle
      - q and the saturation flag from c + 6
 
+Both divisions take their operands from the same two registers, c0n and c1. These are free after the first division, and f1f and the magnitude of f0f are written into them in the cycles that form them, so the divider's operands come straight from flops.
+
 Solve
 ~~~~~
 
@@ -358,7 +362,7 @@ With the truncated operands the divider's quotient is within 2^-14 of the true r
 Solve schedule
 --------------
 
-The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 26 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 25. The counter stops while the head is idle, and restarts at cycle 0 in the first cycle of a path, the cycle in which busy rises. The start pin passes a two-flop synchronizer, so busy rises at the third ``clk`` edge that sees the pin high. The solver decodes its multiplier operands, product alignments, accumulator inputs and divider starts from the next cycle's number and registers them, so these paths start at flops. In cycle 25 the solver chooses what to solve in the next interval, in this order:
+The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a fixed schedule that repeats every solve interval of 26 cycles, at every multiplier count. A multiplier takes its operands in one cycle and gives the product two cycles later. Cycles are counted 0 to 25. The counter stops while the head is idle, and restarts at cycle 0 in the first cycle of a path, the cycle in which busy rises. The start pin passes a two-flop synchronizer, so busy rises at the third ``clk`` edge that sees the pin high. The solver decodes its multiplier operand selects, product alignments, accumulator inputs and divider starts from the next cycle's number and registers them as one-hot flops, so these paths start at flops. In cycle 25 the solver chooses what to solve in the next interval, in this order:
 
 1. the oldest queued entry that has not fired, if it is stale (see below) and the solve in flight is not already a re-solve of it from an estimate that no correction has followed;
 2. the second oldest queued entry, under the same two conditions;

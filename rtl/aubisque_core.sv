@@ -36,6 +36,8 @@ module aubisque_core #(
   logic              spi_clock;
   logic              seg_clock;
   logic [25:0]       now;
+  logic              time_load;
+  logic [25:0]       time_value;
   logic [3:0]        scan_out;   // scan chain ends, connected by scan stitching
 
   logic              spi_ready;
@@ -44,7 +46,8 @@ module aubisque_core #(
   logic              read_toggle;
   logic              confirm_toggle;
   logic [6:0]        spi_address;
-  logic [19:0]       spi_write_data;
+  logic [25:0]       spi_write_data;
+  logic              spi_write_msb;
   logic              read_ack;
   logic [31:0]       read_data;
 
@@ -67,6 +70,13 @@ module aubisque_core #(
   logic [63:0]       record_word0;
   logic [63:0]       record_word1;
   logic [63:0]       record_word2;
+  logic              record_flip_armed;
+  logic [1:0]        record_flip_memory;
+  logic [63:0]       record_flip_mask;
+  logic              record_flip_used;
+  logic [1:0]        log_flip_armed;
+  logic [31:0]       log_flip_mask;
+  logic [1:0]        log_flip_used;
 
   logic [1:0][19:0]  pitch;
   logic [1:0][15:0]  spacing;
@@ -139,9 +149,11 @@ module aubisque_core #(
   );
 
   time_base u_time_base (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .now   (now)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .load       (time_load),
+    .load_value (time_value),
+    .now        (now)
   );
 
   // SPI PORT
@@ -159,6 +171,7 @@ module aubisque_core #(
     .confirm_toggle (confirm_toggle),
     .address        (spi_address),
     .write_data     (spi_write_data),
+    .write_msb      (spi_write_msb),
     .read_ack       (read_ack),
     .read_data      (read_data)
   );
@@ -176,14 +189,24 @@ module aubisque_core #(
     .confirm_toggle         (confirm_toggle),
     .spi_address            (spi_address),
     .spi_write_data         (spi_write_data),
+    .spi_write_msb          (spi_write_msb),
     .read_ack               (read_ack),
     .read_data              (read_data),
     .now                    (now),
+    .time_load              (time_load),
+    .time_value             (time_value),
     .seg_reset_active       (seg_reset_active),
     .reset_drops            (reset_drops),
     .head_reset             (head_reset),
     .seg_reset              (seg_reset),
     .irq                    (irq),
+    .record_flip_armed      (record_flip_armed),
+    .record_flip_memory     (record_flip_memory),
+    .record_flip_mask       (record_flip_mask),
+    .record_flip_used       (record_flip_used),
+    .log_flip_armed         (log_flip_armed),
+    .log_flip_mask          (log_flip_mask),
+    .log_flip_used          (log_flip_used),
     .pitch                  (pitch),
     .spacing                (spacing),
     .gate_width             (gate_width),
@@ -271,7 +294,11 @@ module aubisque_core #(
     .record_word0   (record_word0),
     .record_word1   (record_word1),
     .record_word2   (record_word2),
-    .reset_drops    (reset_drops)
+    .reset_drops    (reset_drops),
+    .flip_armed     (record_flip_armed),
+    .flip_memory    (record_flip_memory),
+    .flip_mask      (record_flip_mask),
+    .flip_used      (record_flip_used)
   );
 
   // HEADS
@@ -330,6 +357,9 @@ module aubisque_core #(
     .log_read_valid         (log_read_valid[0]),
     .log_read_corrected     (log_read_corrected[0]),
     .log_read_uncorrectable (log_read_uncorrectable[0]),
+    .log_flip_armed         (log_flip_armed[0]),
+    .log_flip_mask          (log_flip_mask),
+    .log_flip_used          (log_flip_used[0]),
     .gate                   (gate[0]),
     .fine                   (fine[0])
   );
@@ -389,6 +419,9 @@ module aubisque_core #(
     .log_read_valid         (log_read_valid[1]),
     .log_read_corrected     (log_read_corrected[1]),
     .log_read_uncorrectable (log_read_uncorrectable[1]),
+    .log_flip_armed         (log_flip_armed[1]),
+    .log_flip_mask          (log_flip_mask),
+    .log_flip_used          (log_flip_used[1]),
     .gate                   (gate[1]),
     .fine                   (fine[1])
   );

@@ -176,47 +176,145 @@ module crossing_solver #(
     return mask;
   endfunction
 
+  // Multipliers whose product arriving in cycle "at" is aligned as a high
+  // error half (shift 1) or as An w (shift 2).
+  function automatic logic [MULTIPLIERS-1:0] alignment_mask(input int shift, input int at);
+    logic [MULTIPLIERS-1:0] mask;
+    operation_t             op;
+    mask = '0;
+    if (at >= 2) begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        op = operation_at(at - 2, m);
+        if (shift == 1) begin
+          mask[m] = (op == OP_UX_EX_HIGH) || (op == OP_UY_EY_HIGH);
+        end else begin
+          mask[m] = (op == OP_AN_W);
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // Operand sources, one select flop each. The live acceleration sources
+  // serve passes in the sample cycle, before the snapshot holds the estimate.
+  localparam int A_VX        = 0;
+  localparam int A_VY        = 1;
+  localparam int A_AX_LIVE   = 2;
+  localparam int A_AX        = 3;
+  localparam int A_AY_LIVE   = 4;
+  localparam int A_AY        = 5;
+  localparam int A_DELTA     = 6;
+  localparam int A_EX_HIGH   = 7;
+  localparam int A_EX_LOW    = 8;
+  localparam int A_EY_HIGH   = 9;
+  localparam int A_EY_LOW    = 10;
+  localparam int A_VY_SNAP   = 11;
+  localparam int A_AN        = 12;
+  localparam int A_C1M       = 13;
+  localparam int A_C2S       = 14;
+  localparam int A_P2        = 15;
+  localparam int A_SOURCES   = 16;
+
+  localparam int B_UX        = 0;
+  localparam int B_UY        = 1;
+  localparam int B_W         = 2;
+  localparam int B_Q         = 3;
+  localparam int B_Q_FIRST   = 4;
+  localparam int B_SOURCES   = 5;
+
+  function automatic logic [A_SOURCES-1:0] a_select_of(input operation_t op, input logic live);
+    logic [A_SOURCES-1:0] select;
+    select = '0;
+    case (op)
+      OP_UX_VX:      select[A_VX] = 1'b1;
+      OP_UY_VY:      select[A_VY] = 1'b1;
+      OP_UX_AX:      select[live ? A_AX_LIVE : A_AX] = 1'b1;
+      OP_UY_AY:      select[live ? A_AY_LIVE : A_AY] = 1'b1;
+      OP_UY_DELTA:   select[A_DELTA] = 1'b1;
+      OP_UX_EX_HIGH: select[A_EX_HIGH] = 1'b1;
+      OP_UX_EX_LOW:  select[A_EX_LOW] = 1'b1;
+      OP_UY_EY_HIGH: select[A_EY_HIGH] = 1'b1;
+      OP_UY_EY_LOW:  select[A_EY_LOW] = 1'b1;
+      OP_VY_W:       select[A_VY_SNAP] = 1'b1;
+      OP_AN_W:       select[A_AN] = 1'b1;
+      OP_C1_Q:       select[A_C1M] = 1'b1;
+      OP_C2_Q:       select[A_C2S] = 1'b1;
+      OP_P2_Q:       select[A_P2] = 1'b1;
+      default: begin
+      end
+    endcase
+    return select;
+  endfunction
+
+  function automatic logic [B_SOURCES-1:0] b_select_of(input operation_t op);
+    logic [B_SOURCES-1:0] select;
+    select = '0;
+    case (op)
+      OP_UX_VX, OP_UX_AX, OP_UX_EX_HIGH, OP_UX_EX_LOW:              select[B_UX] = 1'b1;
+      OP_UY_VY, OP_UY_AY, OP_UY_DELTA, OP_UY_EY_HIGH, OP_UY_EY_LOW: select[B_UY] = 1'b1;
+      OP_VY_W, OP_AN_W:                                             select[B_W] = 1'b1;
+      OP_C1_Q, OP_C2_Q:                                             select[B_Q] = 1'b1;
+      OP_P2_Q:                                                      select[B_Q_FIRST] = 1'b1;
+      default: begin
+      end
+    endcase
+    return select;
+  endfunction
+
   // SCHEDULE DECODE
   // The operand, alignment and lane selects are decoded from the next cycle
   // number and registered, so the multiplier and accumulator paths start
   // at flops rather than at the cycle counter.
-  logic [MULTIPLIERS-1:0][14:1] issue;   // one-hot by operation
-  operation_t [MULTIPLIERS-1:0] arrive;
-  logic [1:0][MULTIPLIERS-1:0]  c0_mask;
-  logic [1:0][MULTIPLIERS-1:0]  c1_mask;
-  logic [1:0][MULTIPLIERS-1:0]  c2_mask;
+  logic [MULTIPLIERS-1:0][A_SOURCES-1:0] issue_a;
+  logic [MULTIPLIERS-1:0][B_SOURCES-1:0] issue_b;
+  logic [MULTIPLIERS-1:0]                issue_unsigned;
+  logic [1:0][MULTIPLIERS-1:0]  c0_plain;
+  logic [1:0][MULTIPLIERS-1:0]  c0_high;
+  logic [1:0][MULTIPLIERS-1:0]  c1_plain;
+  logic [1:0][MULTIPLIERS-1:0]  c1_scaled;
+  logic [1:0][MULTIPLIERS-1:0]  c2_plain;
   logic                         sample_cycle;
   logic                         accumulate;
   logic                         divide_first;
   logic                         divide_second;
+  logic                         slope_cycle;
+  logic                         offset_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue         <= '0;
-      arrive        <= '{default: OP_NONE};
-      c0_mask       <= '0;
-      c1_mask       <= '0;
-      c2_mask       <= '0;
+      issue_a        <= '0;
+      issue_b        <= '0;
+      issue_unsigned <= '0;
+      c0_plain      <= '0;
+      c0_high       <= '0;
+      c1_plain      <= '0;
+      c1_scaled     <= '0;
+      c2_plain      <= '0;
       sample_cycle  <= 1'b0;
       accumulate    <= 1'b0;
       divide_first  <= 1'b0;
       divide_second <= 1'b0;
+      slope_cycle   <= 1'b0;
+      offset_cycle  <= 1'b0;
     end else begin
       for (int m = 0; m < MULTIPLIERS; m++) begin
-        for (int op = 1; op <= 14; op++) begin
-          issue[m][op] <= (operation_at(int'(cycle_next), m) == operation_t'(op));
-        end
-        arrive[m] <= (cycle_next >= 5'd2) ? operation_at(int'(cycle_next) - 2, m) : OP_NONE;
+        issue_a[m]        <= a_select_of(operation_at(int'(cycle_next), m), cycle_next == 5'd0);
+        issue_b[m]        <= b_select_of(operation_at(int'(cycle_next), m));
+        issue_unsigned[m] <= (operation_at(int'(cycle_next), m) inside {OP_C1_Q, OP_C2_Q, OP_P2_Q});
       end
       for (int lane = 0; lane < 2; lane++) begin
-        c0_mask[lane] <= lane_mask(ACC_C0, lane, int'(cycle_next));
-        c1_mask[lane] <= lane_mask(ACC_C1, lane, int'(cycle_next));
-        c2_mask[lane] <= lane_mask(ACC_C2, lane, int'(cycle_next));
+        c0_plain[lane]  <= lane_mask(ACC_C0, lane, int'(cycle_next)) & ~alignment_mask(1, int'(cycle_next));
+        c0_high[lane]   <= lane_mask(ACC_C0, lane, int'(cycle_next)) & alignment_mask(1, int'(cycle_next));
+        c1_plain[lane]  <= lane_mask(ACC_C1, lane, int'(cycle_next)) & ~alignment_mask(2, int'(cycle_next));
+        c1_scaled[lane] <= lane_mask(ACC_C1, lane, int'(cycle_next)) & alignment_mask(2, int'(cycle_next));
+        c2_plain[lane]  <= lane_mask(ACC_C2, lane, int'(cycle_next));
       end
       sample_cycle  <= (cycle_next == 5'd0);
       accumulate    <= (cycle_next != 5'd0) && (cycle_next < 5'd8);
       divide_first  <= (cycle_next == 5'(CYCLE_DIVIDE));
       divide_second <= (cycle_next == 5'(CYCLE_DIVIDE_AGAIN));
+      slope_cycle   <= (cycle_next == 5'(CYCLE_SECOND));
+      offset_cycle  <= (cycle_next == 5'(CYCLE_F0));
     end
   end
 
@@ -386,10 +484,8 @@ module crossing_solver #(
   logic signed [7:0]  exponent_first;
   logic [15:0]        quotient_first;
   logic [39:0]        c0_frame;
-  logic signed [25:0] f1_frame;
   logic signed [40:0] partial;
   logic signed [40:0] partial_negated;
-  logic [41:0]        f0_magnitude;
   logic               f0_negative;
   logic [31:0]        tau0_fixed;
   logic signed [7:0]  correction_shift;
@@ -420,48 +516,45 @@ module crossing_solver #(
   // registered sources in front of the Booth recoder.
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      logic [14:1] select;
-      select = issue[m];
+      multiply_a[m] = pick24(issue_a[m][A_VX], x_v)
+                    | pick24(issue_a[m][A_VY], y_v)
+                    | pick24(issue_a[m][A_AX_LIVE], x_a)
+                    | pick24(issue_a[m][A_AX], acceleration_x)
+                    | pick24(issue_a[m][A_AY_LIVE], y_a)
+                    | pick24(issue_a[m][A_AY], acceleration_y)
+                    | pick24(issue_a[m][A_DELTA], {{15{delta[8]}}, delta})
+                    | pick24(issue_a[m][A_EX_HIGH], error_x[31:8])
+                    | pick24(issue_a[m][A_EX_LOW], {16'd0, error_x[7:0]})
+                    | pick24(issue_a[m][A_EY_HIGH], error_y[31:8])
+                    | pick24(issue_a[m][A_EY_LOW], {16'd0, error_y[7:0]})
+                    | pick24(issue_a[m][A_VY_SNAP], velocity_y)
+                    | pick24(issue_a[m][A_AN], acceleration_y_negated)
+                    | pick24(issue_a[m][A_C1M], {1'b0, c1_mantissa})
+                    | pick24(issue_a[m][A_C2S], c2_scaled)
+                    | pick24(issue_a[m][A_P2], product_second_high);
 
-      multiply_a[m] = pick24(select[OP_UX_VX], x_v)
-                    | pick24(select[OP_UY_VY], y_v)
-                    | pick24(select[OP_UX_AX], sample_cycle ? x_a : acceleration_x)
-                    | pick24(select[OP_UY_AY], sample_cycle ? y_a : acceleration_y)
-                    | pick24(select[OP_UY_DELTA], {{15{delta[8]}}, delta})
-                    | pick24(select[OP_UX_EX_HIGH], error_x[31:8])
-                    | pick24(select[OP_UX_EX_LOW], {16'd0, error_x[7:0]})
-                    | pick24(select[OP_UY_EY_HIGH], error_y[31:8])
-                    | pick24(select[OP_UY_EY_LOW], {16'd0, error_y[7:0]})
-                    | pick24(select[OP_VY_W], velocity_y)
-                    | pick24(select[OP_AN_W], acceleration_y_negated)
-                    | pick24(select[OP_C1_Q], {1'b0, c1_mantissa})
-                    | pick24(select[OP_C2_Q], c2_scaled)
-                    | pick24(select[OP_P2_Q], product_second_high);
+      multiply_b[m] = pick16(issue_b[m][B_UX], tangent_x)
+                    | pick16(issue_b[m][B_UY], tangent_y)
+                    | pick16(issue_b[m][B_W], width_w)
+                    | pick16(issue_b[m][B_Q], quotient)
+                    | pick16(issue_b[m][B_Q_FIRST], quotient_first);
 
-      multiply_b[m] = pick16(select[OP_UX_VX] | select[OP_UX_AX] | select[OP_UX_EX_HIGH] | select[OP_UX_EX_LOW],
-                             tangent_x)
-                    | pick16(select[OP_UY_VY] | select[OP_UY_AY] | select[OP_UY_DELTA] | select[OP_UY_EY_HIGH]
-                             | select[OP_UY_EY_LOW], tangent_y)
-                    | pick16(select[OP_VY_W] | select[OP_AN_W], width_w)
-                    | pick16(select[OP_C1_Q] | select[OP_C2_Q], quotient)
-                    | pick16(select[OP_P2_Q], quotient_first);
-
-      multiply_unsigned[m] = select[OP_C1_Q] | select[OP_C2_Q] | select[OP_P2_Q];
+      multiply_unsigned[m] = issue_unsigned[m];
     end
   end
 
   // PROJECTION ACCUMULATORS
-  logic [MULTIPLIERS-1:0][49:0] term;
+  // Each lane is an AND-OR of the aligned products under registered
+  // one-hot selects, so the three-input adds start at flops.
+  logic [MULTIPLIERS-1:0][49:0] term_plain;
+  logic [MULTIPLIERS-1:0][49:0] term_high;
+  logic [MULTIPLIERS-1:0][49:0] term_scaled;
 
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      operation_t op;
-      op = arrive[m];
-      case (op)
-        OP_UX_EX_HIGH, OP_UY_EY_HIGH: term[m] = {{2{product[m][39]}}, product[m], 8'd0};
-        OP_AN_W:                      term[m] = {{22{product[m][39]}}, product[m][39:12]};
-        default:                      term[m] = {{10{product[m][39]}}, product[m]};
-      endcase
+      term_plain[m]  = {{10{product[m][39]}}, product[m]};
+      term_high[m]   = {{2{product[m][39]}}, product[m], 8'd0};
+      term_scaled[m] = {{22{product[m][39]}}, product[m][39:12]};
     end
   end
 
@@ -482,12 +575,18 @@ module crossing_solver #(
   logic [41:0] c2_lane0;
   logic [41:0] c2_lane1;
 
-  assign c0_lane0 = lane_term(term, c0_mask[0]);
-  assign c0_lane1 = lane_term(term, c0_mask[1]);
-  assign c1_lane0 = 42'(lane_term(term, c1_mask[0]));
-  assign c1_lane1 = 42'(lane_term(term, c1_mask[1]));
-  assign c2_lane0 = 42'(lane_term(term, c2_mask[0]));
-  assign c2_lane1 = 42'(lane_term(term, c2_mask[1]));
+  assign c0_lane0 = lane_term(term_plain, c0_plain[0]) | lane_term(term_high, c0_high[0]);
+  assign c0_lane1 = lane_term(term_plain, c0_plain[1]) | lane_term(term_high, c0_high[1]);
+  assign c1_lane0 = 42'(lane_term(term_plain, c1_plain[0]) | lane_term(term_scaled, c1_scaled[0]));
+  assign c1_lane1 = 42'(lane_term(term_plain, c1_plain[1]) | lane_term(term_scaled, c1_scaled[1]));
+  assign c2_lane0 = 42'(lane_term(term_plain, c2_plain[0]));
+  assign c2_lane1 = 42'(lane_term(term_plain, c2_plain[1]));
+
+  // The c0 and c1 accumulators are free after the first division and take
+  // the second division's operands, |f0f| and f1f, so the divider reads its
+  // operands from the same two registers in both divisions.
+  logic [41:0]        f0_magnitude;
+  logic signed [25:0] f1_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,31 +601,29 @@ module crossing_solver #(
       c0_negated <= c0_negated + signed'(c0_lane0) + signed'(c0_lane1);
       c1         <= c1 + signed'(c1_lane0) + signed'(c1_lane1);
       c2         <= c2 + signed'(c2_lane0) + signed'(c2_lane1);
+    end else begin
+      if (slope_cycle) begin
+        c1 <= 42'(f1_frame);
+      end
+      if (offset_cycle) begin
+        c0_negated <= signed'({8'd0, f0_magnitude});
+      end
     end
   end
 
   // FIRST DIVISION
-  // tau0 = c0n / c1 in 2^8 cycles per unit quotient. The second division
-  // reuses the divider, so its operands are chosen by the cycle.
+  // tau0 = c0n / c1 in 2^8 cycles per unit quotient.
   logic signed [7:0] shift_clamped;
   logic signed [65:0] c2_wide;
   logic signed [65:0] c2_shifted;
 
   always_comb begin
-    divide_start    = 1'b0;
-    divide_dividend = '0;
-    divide_divisor  = '0;
     divide_limit    = 8'sd18;
-    if (divide_first) begin
-      divide_start    = selected;
-      divide_dividend = c0_negated[49] ? 50'd0 : c0_negated;
-      divide_divisor  = c1[41] ? 50'd0 : 50'(c1);
-    end
+    divide_start    = (divide_first | divide_second) & selected;
+    divide_dividend = c0_negated[49] ? 50'd0 : c0_negated;
+    divide_divisor  = c1[41] ? 50'd0 : 50'(c1);
     if (divide_second) begin
-      divide_start    = selected;
-      divide_dividend = 50'(f0_magnitude);
-      divide_divisor  = f1_frame[25] ? 50'd0 : 50'(f1_frame);
-      divide_limit    = 8'sd34 - exponent_first;
+      divide_limit = 8'sd34 - exponent_first;
     end
   end
 
@@ -595,7 +692,7 @@ module crossing_solver #(
         first_saturated <= quotient_saturated;
       end
       if (cycle == 5'(CYCLE_F0)) begin
-        no_slope <= (f1_frame <= 0);
+        no_slope <= (c1 <= 0);
       end
     end
   end
@@ -606,25 +703,23 @@ module crossing_solver #(
 
   assign f0_sum         = 42'(partial) + 42'(signed'(product[0]));
   assign f0_sum_negated = 42'(partial_negated) - 42'(signed'(product[0]));
+  assign f0_magnitude   = f0_sum[41] ? f0_sum_negated : f0_sum;
+  assign f1_frame       = 26'({1'b0, c1_mantissa}) + 26'(signed'(product[1]) >>> 15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      f1_frame        <= '0;
       partial         <= '0;
       partial_negated <= '0;
-      f0_magnitude    <= '0;
       f0_negative     <= 1'b0;
       tau0_fixed      <= '0;
       correction_shift <= '0;
     end else begin
-      if (cycle == 5'(CYCLE_SECOND)) begin
-        f1_frame        <= 26'({1'b0, c1_mantissa}) + 26'(signed'(product[1]) >>> 15);
+      if (slope_cycle) begin
         partial         <= 41'(product[0]) - 41'(c0_frame);
         partial_negated <= 41'(c0_frame) - 41'(product[0]);
       end
-      if (cycle == 5'(CYCLE_F0)) begin
-        f0_negative  <= f0_sum[41];
-        f0_magnitude <= f0_sum[41] ? f0_sum_negated : f0_sum;
+      if (offset_cycle) begin
+        f0_negative <= f0_sum[41];
       end
       if (cycle == 5'(CYCLE_DIVIDE_AGAIN)) begin
         tau0_fixed <= scale_quotient(quotient_first, exponent_first - 8'sd2);

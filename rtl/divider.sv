@@ -17,26 +17,32 @@ module divider (
 
   // LEADING ZEROS AND NORMALIZATION
   // The shift is the leading-zero count itself, so no subtraction sits
-  // between the count and the shifter. A zero operand shifts by 50, which
-  // leaves zeros.
+  // between the count and the shifter. The count is a tree over a 64-bit
+  // word with a one placed after the operand, so a zero operand counts 50
+  // and shifts out to zeros.
+  function automatic logic [5:0] leading_zeros(input logic [49:0] value);
+    logic [63:0]      zero;
+    logic [63:0][5:0] count;
+    for (int i = 0; i < 64; i++) begin
+      zero[i]  = ~(i < 50 ? value[49 - i] : (i == 50));
+      count[i] = '0;
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int i = 0; i < (64 >> level); i++) begin
+        count[i] = zero[2 * i] ? (count[2 * i + 1] | 6'(1 << (level - 1))) : count[2 * i];
+        zero[i]  = zero[2 * i] & zero[2 * i + 1];
+      end
+    end
+    return count[0];
+  endfunction
+
   logic [5:0]  dividend_zeros;
   logic [5:0]  divisor_zeros;
   logic [39:0] dividend_shifted;
   logic [22:0] divisor_shifted;
 
-  always_comb begin
-    dividend_zeros = 6'd50;
-    divisor_zeros  = 6'd50;
-    for (int i = 0; i < 50; i++) begin
-      if (dividend[i]) begin
-        dividend_zeros = 6'(49 - i);
-      end
-      if (divisor[i]) begin
-        divisor_zeros = 6'(49 - i);
-      end
-    end
-  end
-
+  assign dividend_zeros   = leading_zeros(dividend);
+  assign divisor_zeros    = leading_zeros(divisor);
   assign dividend_shifted = 40'((dividend << dividend_zeros) >> 10);
   assign divisor_shifted  = 23'((divisor << divisor_zeros) >> 27);
 

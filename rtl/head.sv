@@ -61,6 +61,11 @@ module head #(
   output logic        log_read_corrected,
   output logic        log_read_uncorrectable,
 
+  // error injection
+  input  logic        log_flip_armed,
+  input  logic [31:0] log_flip_mask,
+  output logic        log_flip_used,
+
   // pins
   output logic        gate,
   output logic [5:0]  fine
@@ -559,7 +564,10 @@ module head #(
     .log_overflow           (log_overflow),
     .log_lost               (log_lost),
     .log_level_event        (log_level_event),
-    .log_overflow_event     (log_overflow_event)
+    .log_overflow_event     (log_overflow_event),
+    .log_flip_armed         (log_flip_armed),
+    .log_flip_mask          (log_flip_mask),
+    .log_flip_used          (log_flip_used)
   );
 
   // COUNTERS

@@ -123,7 +123,7 @@ module path_stepper (
   assign curvature       = current[166:155];
   assign curvature_shift = current[170:167];
 
-  logic exhausted;                 // s > L, registered
+  logic exhausted;
   logic load_current;
   logic needs_record;
 
@@ -159,29 +159,36 @@ module path_stepper (
   end
 
   // EXHAUSTED FLAG
-  // s > L is registered from the values that s and the record take at the
-  // next edge, so the record load and its wide multiplexer start at a flop.
-  logic        step_position;
-  logic [21:0] position_stepped;
-  logic [21:0] position_left;
-  logic [19:0] following_length;
-  logic [19:0] length_next;
+  // The margin L - s is kept in its own register and moved by one add at
+  // each change of s or of the record, so the record load and its wide
+  // multiplexer start at flops. s stays below 2^21, so the margin is exact.
+  // The prefetched record's length is registered from the decoder every
+  // cycle. The slot holds still from the decode until the record is taken,
+  // so the register is current whenever a load can happen.
+  logic               step_position;
+  logic [21:0]        position_stepped;
+  logic [21:0]        position_left;
+  logic signed [22:0] margin;          // L - s
+  logic [19:0]        following_length;
 
   assign step_position    = (cycle == 5'(CYCLE_DONE)) & (plan != PLAN_ENTRY) & (plan != PLAN_NONE);
   assign position_stepped = position + 22'(pitch);
   assign position_left    = position - 22'(record_length);
-  assign following_length = decoded[70:51];
-  assign length_next      = load_current ? following_length : record_length;
+  assign exhausted        = current_valid & margin[22];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      exhausted <= 1'b0;
-    end else if (clear || stop || start) begin
-      exhausted <= 1'b0;
-    end else if (step_position) begin
-      exhausted <= (current_valid | load_current) & (position_stepped > 22'(length_next));
-    end else if (load_current) begin
-      exhausted <= current_valid ? (position_left > 22'(following_length)) : (position > 22'(following_length));
+      following_length <= '0;
+      margin           <= '0;
+    end else begin
+      following_length <= decoded[70:51];
+      if (!clear && !stop && !start) begin
+        if (step_position) begin
+          margin <= margin - 23'(pitch);
+        end else if (load_current) begin
+          margin <= current_valid ? 23'(following_length) + margin : 23'(following_length) - 23'(position);
+        end
+      end
     end
   end
 

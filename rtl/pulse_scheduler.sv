@@ -51,7 +51,10 @@ module pulse_scheduler (
   output logic        log_overflow,
   output logic [11:0] log_lost,
   output logic        log_level_event,
-  output logic        log_overflow_event
+  output logic        log_overflow_event,
+  input  logic        log_flip_armed,
+  input  logic [31:0] log_flip_mask,
+  output logic        log_flip_used
 );
 
   localparam logic [1:0] SCHEDULED = 2'd1;
@@ -119,6 +122,7 @@ module pulse_scheduler (
   logic [31:0] sram_write_data;
   logic [31:0] sram_read_data;
   logic [31:0] encoded_time;
+  logic [31:0] log_flip;
   logic        fetch_issued;
   logic        fetch_arrived;
   logic [31:0] read_word;
@@ -454,6 +458,12 @@ module pulse_scheduler (
     end
   end
 
+  // ERROR INJECTION
+  // A word written as the log is cleared is lost, so it does not use up the
+  // request.
+  assign log_flip = log_flip_mask & {32{log_flip_armed}};
+  assign log_flip_used = log_write && log_flip_armed && !clear;
+
   // LOG PREFETCH
   // The oldest entry is read ahead and shown until it is popped. A pop kills
   // any read in flight, because it was for the entry just removed, and the
@@ -474,7 +484,7 @@ module pulse_scheduler (
       sram_write <= log_write;
       if (log_write) begin
         sram_address <= write_pointer;
-        sram_write_data <= encoded_time;
+        sram_write_data <= encoded_time ^ log_flip;
       end else if (fetch) begin
         sram_address <= read_pointer;
       end

@@ -13,17 +13,29 @@ module reg_file #(
   input  logic             read_toggle,
   input  logic             confirm_toggle,
   input  logic [6:0]       spi_address,
-  input  logic [19:0]      spi_write_data,
+  input  logic [25:0]      spi_write_data,
+  input  logic             spi_write_msb,
   output logic             read_ack,
   output logic [31:0]      read_data,
 
   // Chip control and status
   input  logic [25:0]      now,
+  output logic             time_load,
+  output logic [25:0]      time_value,
   input  logic             seg_reset_active,
   input  logic [15:0]      reset_drops,
   output logic [1:0]       head_reset,
   output logic             seg_reset,
   output logic             irq,
+
+  // Error injection
+  output logic             record_flip_armed,
+  output logic [1:0]       record_flip_memory,
+  output logic [63:0]      record_flip_mask,
+  input  logic             record_flip_used,
+  output logic [1:0]       log_flip_armed,
+  output logic [31:0]      log_flip_mask,
+  input  logic [1:0]       log_flip_used,
 
   // Head settings
   output logic [1:0][19:0] pitch,
@@ -83,16 +95,30 @@ module reg_file #(
   logic              read_strobe;
   logic              confirm_strobe;
   logic [6:0]        host_address;
-  logic [19:0]       host_data;
+  logic [25:0]       host_data;
+  logic              host_msb;
   logic              write_pending;
   logic              read_pending;
   logic              chip_access;
+  logic              ecc_access;
   logic [1:0]        head_access;
   logic [3:0]        offset;
   logic [1:0]        head_write;
   logic              control_write;
   logic              irq_clear_write;
   logic              irq_enable_write;
+  logic              ecc_write;
+  logic              ecc_used;
+  logic              ecc_armed;
+  logic [5:0]        ecc_first;
+  logic [5:0]        ecc_second;
+  logic              ecc_both;
+  logic [1:0]        ecc_memory;
+  logic              ecc_log;                // damage a log word, not a record word
+  logic              ecc_head;
+  logic [63:0]       flip_decode;
+  logic [63:0]       flip_mask;
+  logic [31:0]       ecc_value;
   logic [1:0][5:0]   irq_status;
   logic [1:0][5:0]   irq_enable;
   logic [1:0][5:0]   irq_event;
@@ -161,7 +187,8 @@ module reg_file #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_address  <= 7'd0;
-      host_data     <= 20'd0;
+      host_data     <= 26'd0;
+      host_msb      <= 1'b0;
       write_pending <= 1'b0;
       read_pending  <= 1'b0;
     end else begin
@@ -170,6 +197,7 @@ module reg_file #(
       end
       if (write_strobe) begin
         host_data <= spi_write_data;
+        host_msb  <= spi_write_msb;
       end
       write_pending <= write_strobe;
       read_pending  <= read_strobe;
@@ -178,6 +206,7 @@ module reg_file #(
 
   // ADDRESS DECODE
   assign chip_access    = (host_address[6:3] == 4'd0);
+  assign ecc_access     = (host_address == 7'h08);
   assign head_access[0] = (host_address[6:4] == 3'b010);
   assign head_access[1] = (host_address[6:4] == 3'b100);
   assign offset         = host_address[3:0];
@@ -185,6 +214,11 @@ module reg_file #(
   assign control_write    = write_pending & chip_access & (host_address[2:0] == 3'd2);
   assign irq_clear_write  = write_pending & chip_access & (host_address[2:0] == 3'd4);
   assign irq_enable_write = write_pending & chip_access & (host_address[2:0] == 3'd5);
+  assign ecc_write        = write_pending & ecc_access;
+
+  // TIME BASE LOAD
+  assign time_load  = write_pending & chip_access & (host_address[2:0] == 3'd7);
+  assign time_value = host_data;
 
   // CHIP REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,6 +237,53 @@ module reg_file #(
       end
     end
   end
+
+  // ERROR INJECTION
+  // The flip mask is decoded as the request is written, so the consumers add
+  // only an XOR to their memory write data. A consumer reports the request
+  // used in the cycle it stores the damaged word, and a write in that cycle
+  // wins, because the word took the request that was held until then.
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      flip_decode[j] = (host_data[5:0] == 6'(j)) | (host_data[14] & (host_data[13:8] == 6'(j)));
+    end
+  end
+
+  assign ecc_used = record_flip_used | (|log_flip_used);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_armed        <= 1'b0;
+      ecc_first        <= 6'd0;
+      ecc_second       <= 6'd0;
+      ecc_both         <= 1'b0;
+      ecc_memory       <= 2'd0;
+      ecc_log          <= 1'b0;
+      ecc_head         <= 1'b0;
+      flip_mask        <= 64'd0;
+    end else if (ecc_write) begin
+      ecc_armed        <= host_msb;
+      ecc_first        <= host_data[5:0];
+      ecc_second       <= host_data[13:8];
+      ecc_both         <= host_data[14];
+      ecc_memory       <= host_data[17:16];
+      ecc_log          <= host_data[20];
+      ecc_head         <= host_data[21];
+      flip_mask        <= flip_decode;
+    end else if (ecc_used) begin
+      ecc_armed <= 1'b0;
+    end
+  end
+
+  // Bit numbers above 31 select no bit of a log word.
+  assign record_flip_armed  = ecc_armed & ~ecc_log;
+  assign record_flip_memory = ecc_memory;
+  assign record_flip_mask   = flip_mask;
+  assign log_flip_armed[0]  = ecc_armed & ecc_log & ~ecc_head;
+  assign log_flip_armed[1]  = ecc_armed & ecc_log & ecc_head;
+  assign log_flip_mask      = flip_mask[31:0];
+
+  assign ecc_value = {ecc_armed, 9'd0, ecc_head, ecc_log, 2'd0, ecc_memory, 1'b0, ecc_both, ecc_second, 2'd0, ecc_first};
 
   // HEAD SETTINGS
   // Writes to a head's registers are ignored while that head is in reset.
@@ -335,6 +416,8 @@ module reg_file #(
     read_value = 32'd0;
     if (chip_access) begin
       read_value = chip_value;
+    end else if (ecc_access) begin
+      read_value = ecc_value;
     end else if (head_access[0]) begin
       read_value = head_value[0];
     end else if (head_access[1]) begin

@@ -24,7 +24,13 @@ module seg_writer (
   output logic [63:0] record_word0,
   output logic [63:0] record_word1,
   output logic [63:0] record_word2,
-  output logic [15:0] reset_drops
+  output logic [15:0] reset_drops,
+
+  // Error injection
+  input  logic        flip_armed,
+  input  logic [1:0]  flip_memory,
+  input  logic [63:0] flip_mask,
+  output logic        flip_used
 );
 
   logic              ack_synced;
@@ -44,7 +50,11 @@ module seg_writer (
   logic              record_drop;
   logic [10:0]       slot_load;
   logic [10:0][15:0] slots;
+  logic              record_presented;       // a record reached the heads or was dropped in reset
   logic [170:0]      record;
+  logic [63:0]       encoded_word0;
+  logic [63:0]       encoded_word1;
+  logic [63:0]       encoded_word2;
   logic [16:0]       drops_sum;
 
   // PORT RESET HANDSHAKE
@@ -149,10 +159,12 @@ module seg_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_write   <= 2'b00;
-      record_pointer <= 10'd0;
-      record_restart <= 1'b0;
+      record_write     <= 2'b00;
+      record_presented <= 1'b0;
+      record_pointer   <= 10'd0;
+      record_restart   <= 1'b0;
     end else begin
+      record_presented <= record_done;
       record_write[0] <= record_done & ~record_drop & ~record_head;
       record_write[1] <= record_done & ~record_drop & record_head;
       if (record_done) begin
@@ -169,18 +181,28 @@ module seg_writer (
 
   secded64_encode u_encode0 (
     .data (record[56:0]),
-    .word (record_word0)
+    .word (encoded_word0)
   );
 
   secded64_encode u_encode1 (
     .data (record[113:57]),
-    .word (record_word1)
+    .word (encoded_word1)
   );
 
   secded64_encode u_encode2 (
     .data (record[170:114]),
-    .word (record_word2)
+    .word (encoded_word2)
   );
+
+  // ERROR INJECTION
+  // The flips go in after the encoders, as the last gate before the macro
+  // inputs. A record dropped on the seg_clk side during a port reset uses up
+  // the request like one dropped here.
+  assign record_word0 = encoded_word0 ^ (flip_mask & {64{flip_armed & (flip_memory == 2'd0)}});
+  assign record_word1 = encoded_word1 ^ (flip_mask & {64{flip_armed & (flip_memory == 2'd1)}});
+  assign record_word2 = encoded_word2 ^ (flip_mask & {64{flip_armed & (flip_memory == 2'd2)}});
+
+  assign flip_used = flip_armed & (record_presented | port_drop);
 
   // RESET DROP COUNTER
   sync_2ff u_drop_sync (

@@ -12,7 +12,8 @@ module spi_slave (
   output logic        read_toggle,
   output logic        confirm_toggle,  // read frame reached its 16th clock
   output logic [6:0]  address,
-  output logic [19:0] write_data,     // bits above 19 are unused by every register
+  output logic [25:0] write_data,     // bits 30 to 26 are unused by every register
+  output logic        write_msb,      // data bit 31
   input  logic        read_ack,
   input  logic [31:0] read_data
 );
@@ -20,7 +21,8 @@ module spi_slave (
   logic        frame_rst_n;
   logic [5:0]  bit_count;
   logic        read_frame;
-  logic [18:0] receive_shift;
+  logic [24:0] receive_shift;
+  logic        first_data_bit;
   logic [31:0] transmit_shift;
   logic        ack_synced;
   logic        command_edge;
@@ -42,9 +44,10 @@ module spi_slave (
   // FRAME COUNTER AND RECEIVE SHIFT
   always_ff @(posedge spi_clock or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
-      bit_count     <= 6'd0;
-      read_frame    <= 1'b0;
-      receive_shift <= 19'd0;
+      bit_count      <= 6'd0;
+      read_frame     <= 1'b0;
+      receive_shift  <= 25'd0;
+      first_data_bit <= 1'b0;
     end else begin
       if (bit_count != 6'd63) begin
         bit_count <= bit_count + 6'd1;
@@ -52,7 +55,10 @@ module spi_slave (
       if (bit_count == 6'd0) begin
         read_frame <= spi_mosi;
       end
-      receive_shift <= {receive_shift[17:0], spi_mosi};
+      if (bit_count == 6'd8) begin
+        first_data_bit <= spi_mosi;
+      end
+      receive_shift <= {receive_shift[23:0], spi_mosi};
     end
   end
 
@@ -67,7 +73,8 @@ module spi_slave (
   always_ff @(posedge spi_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       address        <= 7'd0;
-      write_data     <= 20'd0;
+      write_data     <= 26'd0;
+      write_msb      <= 1'b0;
       write_toggle   <= 1'b0;
       read_toggle    <= 1'b0;
       confirm_toggle <= 1'b0;
@@ -83,6 +90,7 @@ module spi_slave (
       end
       if (write_edge) begin
         write_data   <= {receive_shift, spi_mosi};
+        write_msb    <= first_data_bit;
         write_toggle <= ~write_toggle;
       end
     end
