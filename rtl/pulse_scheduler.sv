@@ -74,6 +74,8 @@ module pulse_scheduler (
   logic [25:0] entry_launch [8];          // pulse time less one
   logic [5:0]  entry_fine [8];
   logic        entry_fresh [8];
+  logic        oldest_fresh;               // copies of the two oldest entries' flags
+  logic        second_fresh;
 
   logic [2:0]  head;
   logic [3:0]  count;
@@ -212,14 +214,44 @@ module pulse_scheduler (
     end
   end
 
+  // The flags of the two oldest entries are also kept as copies, which keeps
+  // the slot multiplexer out of the fire and choice paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_fresh <= 1'b0;
+      second_fresh <= 1'b0;
+    end else if (estimate_corrected) begin
+      oldest_fresh <= 1'b0;
+      second_fresh <= 1'b0;
+    end else if (pop) begin
+      if ((push && tail == next_slot) || update_second) begin
+        oldest_fresh <= result_fresh;
+      end else begin
+        oldest_fresh <= entry_fresh[next_slot];
+      end
+      if (push && tail == third_slot) begin
+        second_fresh <= result_fresh;
+      end else begin
+        second_fresh <= entry_fresh[third_slot];
+      end
+    end else begin
+      if ((push && tail == head) || update_oldest) begin
+        oldest_fresh <= result_fresh;
+      end
+      if ((push && tail == next_slot) || update_second) begin
+        second_fresh <= result_fresh;
+      end
+    end
+  end
+
   // A stale entry is solved again when it has no time yet, when its time is
   // beyond the horizon, or when its time has passed.
   assign ahead = 26'(oldest_launch - now);
-  assign oldest_stale = oldest_valid && !entry_fresh[head] &&
+  assign oldest_stale = oldest_valid && !oldest_fresh &&
                         (oldest_state == 2'd0 || (oldest_state == SCHEDULED && ahead >= REFRESH_HORIZON));
 
   assign second_ahead = 26'(second_launch - now);
-  assign second_stale = second_valid && !entry_fresh[next_slot] &&
+  assign second_stale = second_valid && !second_fresh &&
                         (second_state == 2'd0 || (second_state == SCHEDULED && second_ahead >= REFRESH_HORIZON));
 
   assign queue_room = count != 4'd8;
@@ -329,7 +361,7 @@ module pulse_scheduler (
   assign guard_open = (guard >= spacing) && !gate;
   // An entry that becomes the oldest already due on a stale solve waits for
   // its re-solve, since an old estimate can place the crossing far too early.
-  assign stale_due = (oldest_state == SCHEDULED) && due && !entry_fresh[head];
+  assign stale_due = (oldest_state == SCHEDULED) && due && !oldest_fresh;
   assign hold_now = stale_hold || (arrived && stale_due);
   assign fire = oldest_valid && due && guard_open && !hold_now && !flush && !test_mode;
   assign on_time = (oldest_state == SCHEDULED) && (now == oldest_launch);
