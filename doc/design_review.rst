@@ -18,7 +18,7 @@ Serious findings
    * - O1, L3
      - Pulses due every 235 cycles fill the 8-entry queue. A solver that waits for a slot solves a new frame's pulse about 275 cycles late, against a limit of 64.
      - serious
-     - The solver never waits. Entries keep target and tangent, and a slot with no room re-solves the oldest pending entry with the newest estimate.
+     - The solver never waits. Entries keep target and tangent, and the solver re-solves the oldest and second oldest entries when a correction has made them stale, before taking a new target.
      - ``slow_pulses``
    * - O2
      - A solve is not a pin event, so neither performance figure could be measured from the pins. The latency was counted from the wrong bit.
@@ -29,11 +29,11 @@ Serious findings
      - A 16-bit cosine of a 2 mrad step rounds to 65535/65536, so a full circle of 3,142 steps ends 4% inside its radius.
      - serious
      - Arcs store the sine and the versine with a shared shift, the radius vector carries 8 guard bits, and an arc record is limited to 256 steps.
-     - ``arcs``, model self-test
+     - ``arcs``, model self-test; the one-count end point is met for the stored rotation only, and is listed open
    * - O4
      - A line ending 5 um short of a pulse hands a 5 mrad leftover to an arc whose record only holds the step rotation.
      - serious
-     - Arc records hold the curvature, and the entry rotation is evaluated by a short series on the multipliers, at a cost of one solve interval.
+     - Arc records hold the curvature, and the entry rotation is evaluated by a short series on the multipliers, at a cost of one solve interval. The entry point's error is several times the stated bound, and is listed open.
      - ``arcs``
    * - O5, L2
      - A ring loaded with 512 records reads as empty, and a rewritten old record moves the write pointer back into a stale path.
@@ -64,17 +64,17 @@ Serious findings
      - Rotated, the SRAMs' Metal4 supply pins run parallel to the Metal5 straps, so the macros reach no grid.
      - serious
      - TopMetal1 stripes cross the pins with stacked vias over every pin segment.
-     - sign-off grid and macros checks
+     - the flow's grid check (every SRAM supply pin segment has a via); the sign-off grid and macros checks at the first full run
    * - B3
      - Fixed goals of 24 and 64 cycles hold only at three multipliers.
      - serious
      - Goals by formula on the measured solve interval and the multiplier count read from the capability register.
-     - sign-off goals
+     - ``workload`` figures; sign-off goals
    * - B4
      - 52% taken on the synthesized netlist grows past 80% after scan, the tree, repair, spares and decap.
      - serious
      - 52% is taken on the scan-inserted netlist at floorplan. Scan flops without Q_N use sg13g2_sdfrbpq_1.
-     - floorplan script report
+     - floorplan script report and floorplan check in CI
    * - B5
      - The cell ceiling of 68,000 lets the size check pass at twice the estimate.
      - serious
@@ -140,7 +140,7 @@ Minor findings
      - The next record is prefetched. The solve rate is stated for segments of at least one pitch.
    * - O-m2
      - At four multipliers the chain does not shrink to 18 cycles.
-     - The chain is stated in cycles (24), so four multipliers give no gain and are not used.
+     - The chain is stated in cycles (26 at every count), so three or four multipliers give no gain. Two are used.
    * - O-m3
      - The first Newton step divides by a zero speed at rest.
      - The quotient saturates and the entry stays unscheduled.

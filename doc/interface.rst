@@ -68,7 +68,7 @@ All signal pins are on 3.3 V pads. Inputs are asynchronous to ``clk`` unless a c
      - async status
      - head N is running a path
 
-In test mode (``test_mode`` high) both gates are held low, ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` are the inputs of scan chains 0 to 3, and ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` are their outputs.
+In test mode (``test_mode`` high) every register is clocked from ``clk``, the SPI and segment-port logic included, the reset synchronizers are bypassed so ``rst_n`` acts directly, both gates are held low, ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` are the inputs of scan chains 0 to 3, and ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` are their outputs.
 
 Reset and clocks
 ----------------

@@ -11,6 +11,7 @@ module aubisque_tb;
   localparam logic [6:0] REG_IRQ_ENABLE  = 7'h05;
   localparam logic [6:0] REG_RESET_DROPS = 7'h06;
   localparam logic [6:0] REG_TIME        = 7'h07;
+  localparam logic [6:0] REG_ECC_TEST    = 7'h08;
   localparam logic [6:0] HEAD_CONTROL    = 7'h00;
   localparam logic [6:0] HEAD_STATUS     = 7'h01;
   localparam logic [6:0] PITCH           = 7'h02;
@@ -50,6 +51,7 @@ module aubisque_tb;
   localparam int H_STREAM    = 23;
   localparam int H_RESTART   = 24;
   localparam int H_MULTIPLIERS = 26;
+  localparam int H_CORRECTED = 27;
   localparam int H_MARKS     = 32;
 
   // Pulse and frame flags, as the generator writes them
@@ -326,12 +328,34 @@ module aubisque_tb;
     case_name[h] = name;
   endtask
 
+  // ECC_TEST fields
+  localparam logic [31:0] ECC_FIELDS = 32'h80377F3F;
+  localparam logic [31:0] ECC_ARMED  = 32'h80000000;
+  localparam logic [31:0] ECC_TWO    = 32'h00004000;
+  localparam logic [31:0] ECC_LOG    = 32'h00100000;
+
+  bit ecc_readback = 1'b0;
+
+  // A record line may carry an ECC_TEST request in its upper half, written just before the transfer.
   task automatic send_record(input int h, input int index);
     int base;
+    logic [31:0] request;
     base = record_base(h) + 12 * index;
+    request = case_memory[base][63:32];
+    if (request != 0) begin
+      spi_write(REG_ECC_TEST, request);
+
+      // A write elsewhere, whose bit 14 differs from the request's, must leave the request alone
+      if (ecc_readback) begin
+        spi_write(REG_IRQ_STATUS, ~request & ECC_TWO);
+        expect_register(REG_ECC_TEST, ECC_FIELDS, request, $sformatf("ECC_TEST armed for %s record %0d", case_name[h], index));
+      end
+    end
     for (int i = 0; i < 12; i++)
       transfer[i] = case_memory[base + i][15:0];
     seg_send(12);
+    if (request != 0 && ecc_readback)
+      expect_register(REG_ECC_TEST, ECC_ARMED, 32'h0, $sformatf("ECC_TEST bit 31 after %s record %0d was written", case_name[h], index));
   endtask
 
   // HEAD STATE SEEN BY THE BENCH
@@ -346,6 +370,7 @@ module aubisque_tb;
   int     rise_fine [2][0:4095];
   longint last_rise [2] = '{-1, -1};
   int     fired_total [2] = '{0, 0};
+  int     coded_total [2] = '{0, 0};
   bit     abort_seen [2] = '{0, 0};
   real    busy_rise_ns [2];
   real    busy_fall_ns [2];
@@ -383,6 +408,7 @@ module aubisque_tb;
   // PULSE MONITOR
   logic [1:0] gate_before = 2'b00;
   logic [1:0] busy_before = 2'b00;
+  logic       test_mode_before = 1'b0;
   logic [5:0] fine_before [2] = '{6'd0, 6'd0};
   int         gate_high [2] = '{0, 0};
   bit         monitor_on = 1'b0;
@@ -428,6 +454,8 @@ module aubisque_tb;
       miss($sformatf("head %0d: gate rises %0d cycles apart, GATE_WIDTH %0d", h, cycle - last_rise[h], gate_width_set[h]));
     last_rise[h] = cycle;
     fired_total[h]++;
+    if (fine[h] != 0)
+      coded_total[h]++;
     if (log_entries(h) < 512) begin
       log_queue[h][log_tail[h] % 4096] = cycle;
       log_tail[h]++;
@@ -469,7 +497,8 @@ module aubisque_tb;
         rise = gate[h] && !gate_before[h];
         if (rise)
           note_rise(h);
-        if (fine[h] != fine_before[h] && !rise && !(fine[h] == 0 && (fine_may_clear[h] || !rst_n)))
+        if (fine[h] != fine_before[h] && !rise && !(fine[h] == 0 && (fine_may_clear[h] || !rst_n)) &&
+            !test_mode && !test_mode_before)
           miss($sformatf("head %0d: fine code changed from %0d to %0d without a gate rise", h, fine_before[h], fine[h]));
         if (gate[h])
           gate_high[h]++;
@@ -487,6 +516,7 @@ module aubisque_tb;
       end
     end
     gate_before = gate;
+    test_mode_before = test_mode;
     busy_before = busy;
     fine_before[0] = fine[0];
     fine_before[1] = fine[1];
@@ -635,7 +665,7 @@ module aubisque_tb;
     spi_read(head_register(h, ERRORS), data);
     expect_equal({case_name[h], " ERRORS bad X frames"}, data[7:0], header(h, H_BAD_X));
     expect_equal({case_name[h], " ERRORS bad Y frames"}, data[15:8], header(h, H_BAD_Y));
-    expect_equal({case_name[h], " ERRORS corrected words"}, data[23:16], 0);
+    expect_equal({case_name[h], " ERRORS corrected words"}, data[23:16], header(h, H_CORRECTED));
     spi_read(head_register(h, LOG_COUNT), data);
     expect_equal({case_name[h], " LOG_COUNT entries"}, data[9:0], log_entries(h));
     expect_equal({case_name[h], " LOG_COUNT lost"}, data[31:20], log_lost[h]);
@@ -696,6 +726,7 @@ module aubisque_tb;
     expect_range("CAPABILITY multipliers", multipliers, 2, 4);
     case_multipliers = multipliers;
     expect_equal("CAPABILITY solve interval", interval, 26);
+    expect_register(REG_ECC_TEST, 32'hFFFFFFFF, 32'h0, "ECC_TEST after rst_n");
     latency_limit = 2 * interval + 16;
   endtask
 
@@ -1006,17 +1037,18 @@ module aubisque_tb;
     logic [31:0] data;
     int pointer;
 
-    // rst_n falls at clock 10 of a read and rises at clock 24; the ignored bits hold a write of PITCH
+    // rst_n falls at clock 2 of a read and rises just after clock 4. Taken as a new command from clock 5,
+    // the rest of the frame is a write of all ones to CONTROL, and from clock 6 a write to IRQ_ENABLE.
     fork
-      spi_frame({1'b1, REG_ID, 8'h00, 1'b0, head_register(0, PITCH), 24'h000123}, 48, 0.0, captured);
+      spi_frame({1'b1, REG_ID, 8'b0010_1111, 32'hFFFFFFFF}, 48, 0.0, captured);
       begin
-        #(50.0 + 9.5 * 100.0);
+        #(50.0 + 1.5 * 100.0);
         rst_n = 1'b0;
         checking[0] = 1'b0;
         checking[1] = 1'b0;
         abort_seen[0] = 1'b1;
         abort_seen[1] = 1'b1;
-        #(14.0 * 100.0);
+        #(1.5 * 100.0 + 2.0);
         rst_n = 1'b1;
 
         // First transfer at its earliest time after rst_n rises
@@ -1024,7 +1056,7 @@ module aubisque_tb;
         send_copy(1, 3, 1'b1);
       end
       begin
-        #(50.0 + 9.5 * 100.0 - 5.0 * 20.0);
+        #(50.0 + 1.5 * 100.0 - 5.0 * 20.0);
         send_copy(1, 5, 1'b1);
       end
     join
@@ -1056,6 +1088,89 @@ module aubisque_tb;
     end
     spi_read(head_register(1, RING), data);
     expect_equal("head 1 RING after the first transfer past rst_n", data, {6'd0, 10'd4, 6'd0, 10'd3});
+  endtask
+
+  // Bookkeeping of the bench after a chip reset that it did not make through reset_chip
+  task automatic forget_heads();
+    for (int h = 0; h < 2; h++) begin
+      clear_head_view(h);
+      checking[h] = 1'b0;
+      spacing_set[h] = 16;
+      gate_width_set[h] = 4;
+    end
+    time_offset_known = 1'b0;
+    reset_drops = 0;
+  endtask
+
+  // spi_cs_n is low through rst_n and stays low for a whole write of PITCH, which must be ignored
+  task automatic frame_without_cs_high();
+    logic [47:0] bits;
+
+    // Stop the frames of the cut paths, so that no later reset cuts one
+    case_generation[0]++;
+    case_generation[1]++;
+    #2500;
+    wait (!spi_lock);
+    spi_lock = 1'b1;
+    spi_cs_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    forget_heads();
+    wait_cycles(12);
+    bits = {1'b0, head_register(0, PITCH), 32'd777, 8'h00};
+    for (int i = 0; i < 48; i++) begin
+      spi_mosi = bits[47 - i];
+      #50;
+      spi_sclk = 1'b1;
+      #50;
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #100;
+    spi_cs_n = 1'b1;
+    #200;
+    spi_lock = 1'b0;
+    expect_register(head_register(0, PITCH), 32'hFFFFF, 32'd1024, "PITCH after a write in a frame begun before rst_n rose");
+    spi_write(head_register(0, PITCH), 32'd555);
+    expect_register(head_register(0, PITCH), 32'hFFFFF, 32'd555, "PITCH written in the next frame");
+  endtask
+
+  // rst_n pulses low for 0.6 ns just after a rising edge of seg_clk, placed so that the clk side leaves
+  // reset before the next edge of seg_clk. Records already received must not come back after it.
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  task automatic short_reset_pulse(input int records);
+    int pointer;
+    real gap;
+    for (int i = 0; i < records; i++)
+      send_copy(1, i, i == 0);
+    wait_cycles(60);
+    write_pointer(1, pointer);
+    expect_equal("head 1 write pointer before a short reset", pointer, records);
+    do begin
+      @(posedge seg_clk);
+      gap = clk_rise_ns + period_ns - $realtime;
+    end while (gap < 1.2 || gap > 2.6);
+    #0.2;
+    rst_n = 1'b0;
+    #0.6;
+    rst_n = 1'b1;
+    forget_heads();
+
+    // First transfer at its earliest time, with the pointer a reset ring expects
+    repeat (8) @(posedge seg_clk);
+    send_copy(1, 0, 1'b0);
+    wait_cycles(40);
+    expect_register(head_register(1, RING), 32'h03FF03FF, {6'd0, 10'd1, 6'd0, 10'd0}, "head 1 RING after a short reset and one transfer");
+    expect_register(head_register(0, RING), 32'h03FF03FF, 32'h0, "head 0 RING after a short reset");
+    for (int h = 0; h < 2; h++)
+      expect_register(head_register(h, ERRORS), 32'hFFFFFFFF, 32'h0, $sformatf("head %0d ERRORS after a short reset", h));
+    expect_register(REG_RESET_DROPS, 32'hFFFF, 32'h0, "RESET_DROPS after a short reset");
+    expect_register(REG_IRQ_STATUS, 32'hFFFF, 32'h0, "IRQ_STATUS after a short reset");
   endtask
 
   task automatic run_resets();
@@ -1108,6 +1223,96 @@ module aubisque_tb;
     join
     wait_case_cycle(0, 7000);
     chip_reset_mid_traffic();
+    frame_without_cs_high();
+    short_reset_pulse(1);
+    short_reset_pulse(2);
+  endtask
+
+  // RECORD ECC
+  task automatic expect_record_error(input int h);
+    int fired;
+    fired = fired_total[h];
+    expect_register(head_register(h, HEAD_STATUS), 32'h0F1F, 32'h0008, {case_name[h], " HEAD_STATUS after a record error"});
+    expect_register(REG_IRQ_STATUS, h == 0 ? 32'h0002 : 32'h0200, 32'hFFFF, {case_name[h], " IRQ_STATUS error bit"});
+    if (!irq)
+      miss($sformatf("%s: irq low with the head %0d error interrupt set and enabled", case_name[h], h));
+    spi_write(REG_IRQ_STATUS, h == 0 ? 32'h0002 : 32'h0200);
+    expect_register(head_register(h, ERRORS), 32'h00FF0000, 32'(header(h, H_CORRECTED)) << 16, {case_name[h], " ERRORS corrected words"});
+
+    // Queued pulses that were flushed would fall due before the case ends
+    wait_case_cycle(h, header(h, H_END));
+    if (fired_total[h] != fired)
+      miss($sformatf("%s: %0d gate pulses after the head stopped with a record error", case_name[h], fired_total[h] - fired));
+    expect_register(head_register(h, PULSES), 32'hFFFFFFFF, 32'(fired_total[h]), {case_name[h], " PULSES after a record error"});
+  endtask
+
+  // Starts a path that stops before busy can be seen at the 4-cycle mark, so only its rise is checked.
+  task automatic start_short_path(input int h);
+    wait_case_cycle(h, header(h, H_START));
+    start_pin[h] = 1'b1;
+    start_edge_ns[h] = $realtime;
+    wait_cycles(40);
+    if (busy_rise_ns[h] < start_edge_ns[h])
+      miss($sformatf("%s: busy did not rise after the start edge", case_name[h]));
+    start_pin[h] = 1'b0;
+  endtask
+
+  task automatic ecc_record_checks();
+    logic [31:0] request;
+    spi_write(REG_IRQ_STATUS, 32'hFFFF);
+
+    // A record dropped by the header check uses up the request
+    load_case(0, "ecc_single_h0");
+    soft_reset(0);
+    configure(0);
+    request = ECC_ARMED | ECC_TWO | 32'h00000201;
+    spi_write(REG_ECC_TEST, request);
+    expect_register(REG_ECC_TEST, ECC_FIELDS, request, "ECC_TEST armed for two bits of memory 0");
+    send_copy(0, 5, 1'b0);
+    wait_cycles(40);
+    expect_register(head_register(0, ERRORS), 32'hFF000000, 32'h01000000, "head 0 dropped headers with ECC_TEST armed");
+    expect_register(REG_ECC_TEST, ECC_ARMED, 32'h0, "ECC_TEST bit 31 after a record dropped by the header check");
+    expect_register(REG_IRQ_STATUS, 32'h0020, 32'h0020, "IRQ_STATUS head 0 dropped-header bit");
+    spi_write(REG_IRQ_STATUS, 32'h0020);
+
+    // A double-bit request replaced by the single-bit one of the first record
+    spi_write(REG_ECC_TEST, ECC_ARMED | ECC_TWO | 32'h00010903);
+
+    // One flipped bit in each record, every bit of the three words in turn
+    for (int i = 0; i < int'(header(0, H_RECORDS)); i++) begin
+      ecc_readback = i % 32 == 0;
+      send_record(0, i);
+    end
+    ecc_readback = 1'b0;
+    spi_write(head_register(0, HEAD_CONTROL), 32'h1);
+    begin_case(0);
+    start_path(0);
+    finish_case(0);
+    check_counters(0);
+    check_log(0, 4);
+
+    // Two flipped bits in the second word of the third record
+    ecc_readback = 1'b1;
+    prepare(1, "ecc_double_h1");
+    if (irq)
+      miss("irq high before the record error");
+    begin_case(1);
+    start_path(1);
+    finish_case(1);
+    expect_record_error(1);
+
+    // All-zero word in memory 2, then all-one word in memory 0
+    prepare(1, "ecc_zero_h1");
+    begin_case(1);
+    start_short_path(1);
+    finish_case(1);
+    expect_record_error(1);
+    prepare(1, "ecc_ones_h1");
+    ecc_readback = 1'b0;
+    begin_case(1);
+    start_short_path(1);
+    finish_case(1);
+    expect_record_error(1);
   endtask
 
   // ERRORS
@@ -1172,7 +1377,82 @@ module aubisque_tb;
     wait_cycles(60);
     expect_register(head_register(1, RING), 32'h03FF03FF, {6'd0, 10'd2, 6'd0, 10'd0}, "head 1 RING after a wrong pointer and a cut transfer");
     expect_register(head_register(1, ERRORS), 32'hFF000000, 32'h01000000, "head 1 dropped headers after a wrong pointer and a cut transfer");
-    $display("not reachable from the pins: single and double errors and all-zero words in stored records, log words with errors");
+    ecc_record_checks();
+  endtask
+
+  // LOG ECC
+  function automatic longint model_fire_cycle(input int h, input int k);
+    return longint'($signed(case_memory[pulse_base(h) + 2 * k][63:32])) / 64;
+  endfunction
+
+  // Waits for the pulse before a gap of more than 600 cycles, so that an ECC_TEST write made then lands
+  // before the next log write; returns the index of the pulse after the gap.
+  task automatic wait_before_gap(input int h, output int next);
+    next = pulses_in_case[h] + 1;
+    while (model_fire_cycle(h, next) - model_fire_cycle(h, next - 1) < 600)
+      next++;
+    wait (pulses_in_case[h] >= next);
+    wait_cycles(2);
+  endtask
+
+  task automatic ecc_log_checks();
+    logic [31:0] request [3];
+    int damaged [3];
+    logic [31:0] data;
+    logic [25:0] time_value;
+    logic [5:0] check;
+
+    // Data bit 7, then check bit 3 (stored bit 29), then data bit 3 with check bit 4 (stored bit 30)
+    request[0] = ECC_ARMED | 32'h00300007;
+    request[1] = ECC_ARMED | 32'h0030001D;
+    request[2] = ECC_ARMED | ECC_TWO | 32'h00301E03;
+    wait_case_cycle(1, header(1, H_END));
+    prepare(1, "ecc_log_h1");
+    spi_write(REG_ECC_TEST, request[0]);
+    expect_register(REG_ECC_TEST, ECC_FIELDS, request[0], "ECC_TEST armed for the next log word of head 1");
+    damaged[0] = 0;
+    begin_case(1);
+    start_path(1);
+    wait (pulses_in_case[1] >= 1);
+    expect_register(REG_ECC_TEST, ECC_ARMED, 32'h0, "ECC_TEST bit 31 after the damaged log word was written");
+    for (int i = 1; i < 3; i++) begin
+      wait_before_gap(1, damaged[i]);
+      spi_write(REG_ECC_TEST, request[i]);
+    end
+    wait (pulses_in_case[1] >= damaged[2] + 2);
+    expect_register(REG_ECC_TEST, ECC_ARMED, 32'h0, "ECC_TEST bit 31 after the last damaged log word was written");
+
+    // Abort between pulses
+    wait_cycles(40);
+    abort_pin[1] = 1'b1;
+    abort_seen[1] = 1'b1;
+    checking[1] = 1'b0;
+    wait_cycles(10);
+    abort_pin[1] = 1'b0;
+    spi_write(REG_IRQ_STATUS, 32'hFFFF);
+
+    // Pops with the time corrected, the stored check bits, and the flags of each
+    for (int k = 0; k < damaged[2] + 2; k++) begin
+      time_value = 26'((log_queue[1][log_head[1] % 4096] + time_offset) & 64'h3FFFFFF);
+      check = log_check_bits(time_value);
+      log_head[1]++;
+      spi_read(head_register(1, LOG_DATA), data);
+      if (k == damaged[0]) begin
+        expect_equal($sformatf("head 1 log entry %0d with data bit 7 flipped", k), data, {check, time_value});
+        expect_register(head_register(1, LOG_FLAGS), 32'h3, 32'h1, $sformatf("head 1 LOG_FLAGS after entry %0d with a data bit flipped", k));
+      end else if (k == damaged[1]) begin
+        expect_equal($sformatf("head 1 log entry %0d with check bit 3 flipped", k), data, {check ^ 6'b001000, time_value});
+        expect_register(head_register(1, LOG_FLAGS), 32'h3, 32'h1, $sformatf("head 1 LOG_FLAGS after entry %0d with a check bit flipped", k));
+      end else if (k == damaged[2]) begin
+        expect_equal($sformatf("head 1 log entry %0d with two bits flipped, as stored", k), data,
+                     {check ^ 6'b010000, time_value ^ 26'h8});
+        expect_register(head_register(1, LOG_FLAGS), 32'h3, 32'h2, $sformatf("head 1 LOG_FLAGS after entry %0d with two bits flipped", k));
+      end else begin
+        expect_equal($sformatf("head 1 log entry %0d", k), data, {check, time_value});
+        if (k == damaged[0] + 1 || k == damaged[2] + 1)
+          expect_register(head_register(1, LOG_FLAGS), 32'h3, 32'h0, $sformatf("head 1 LOG_FLAGS after clean entry %0d", k));
+      end
+    end
   endtask
 
   // LOG
@@ -1247,6 +1527,7 @@ module aubisque_tb;
     wait_cycles(4);
     if (irq)
       miss("irq high after IRQ_STATUS was cleared");
+    ecc_log_checks();
   endtask
 
   // TIMING
@@ -1345,6 +1626,81 @@ module aubisque_tb;
     finish_case(1);
     check_counters(1);
     check_log(1, 31);
+    test_mode_mid_path();
+  endtask
+
+  // TEST MODE
+  // Holds test_mode high for a window that starts while head h shows a fine code with bits 1 and 0 set;
+  // the gates must stay low and the fine bits that carry the scan chains must read 0.
+  task automatic test_mode_window(input int h);
+    longint first, last;
+    int due;
+    do
+      @(negedge clk);
+    while (!(fine[h][1:0] == 2'b11 && gate == 2'b00 && pulses_in_case[h] >= 4));
+    for (int g = 0; g < 2; g++) begin
+      checking[g] = 1'b0;
+      abort_seen[g] = 1'b1;
+    end
+    test_mode = 1'b1;
+    first = cycle;
+    last = cycle + 1200;
+    while (cycle < last) begin
+      @(negedge clk);
+      if (cycle > first + 1 && gate != 2'b00)
+        miss($sformatf("gate high in test mode (%b)", gate));
+      if (fine[0][1:0] != 2'b00 || fine[1][1:0] != 2'b00)
+        miss($sformatf("fine bits 1 and 0 not 0 in test mode (head 0 %b, head 1 %b)", fine[0][1:0], fine[1][1:0]));
+    end
+    test_mode = 1'b0;
+
+    // The window must hold pulses that would have fired
+    for (int g = 0; g < 2; g++) begin
+      due = 0;
+      for (int k = 0; k < int'(header(g, H_COUNT_MAX)); k++)
+        if (epoch[g] + model_fire_cycle(g, k) > first + 2 && epoch[g] + model_fire_cycle(g, k) < last)
+          due++;
+      if (due < 3)
+        miss($sformatf("test mode window held only %0d pulses of head %0d", due, g));
+    end
+  endtask
+
+  task automatic test_mode_mid_path();
+    int fired [2];
+    int coded [2];
+    logic [31:0] data;
+    prepare(0, "resets_h0");
+    prepare(1, "resets_h1");
+    fork
+      begin_case(0);
+      begin_case(1);
+    join
+    fork
+      start_path(0);
+      start_path(1);
+    join
+    test_mode_window(0);
+    test_mode_window(1);
+
+    // Every target still gets its pulse, and on-time pulses with fine codes come back
+    fired = fired_total;
+    coded = coded_total;
+    for (int h = 0; h < 2; h++) begin
+      while (busy[h] && cycle < epoch[h] + header(h, H_END) + 4000)
+        @(negedge clk);
+      if (busy[h])
+        miss($sformatf("head %0d busy long after test mode", h));
+    end
+    for (int h = 0; h < 2; h++) begin
+      abort_seen[h] = 1'b0;
+      if (fired_total[h] == fired[h] || coded_total[h] == coded[h])
+        miss($sformatf("head %0d: %0d pulses, %0d with a fine code, after test mode", h, fired_total[h] - fired[h],
+                       coded_total[h] - coded[h]));
+      expect_range($sformatf("head %0d pulses of a path interrupted by test mode", h), fired_total[h],
+                   header(h, H_COUNT_MIN), header(h, H_COUNT_MAX));
+      spi_read(head_register(h, PULSES), data);
+      expect_equal($sformatf("head %0d PULSES after test mode", h), data, fired_total[h]);
+    end
   endtask
 
   // MAIN

@@ -229,6 +229,7 @@ class Scenario:
     seed: int = 1
     x_of: object = None
     y_of: object = None
+    damage: dict = field(default_factory=dict)   # record index: (memory, first bit, second bit or None)
 
 
 def line_path(x0, y0, dx, dy, lengths, last=True):
@@ -308,12 +309,33 @@ def estimates_agree(result, target, crossing, window=300, limit=1.0):
     return bool(predictions) and all(abs(p - crossing) <= limit for p in predictions)
 
 
-def run_model(scenario, x_frames, y_frames):
+# ECC_TEST requests
+def ecc_request(damage):
+    memory, first, second = damage
+    value = 1 << 31 | memory << 16 | first
+    if second is not None:
+        value |= 1 << 14 | second << 8
+    return value
+
+
+def stored_words(record, damage):
+    """The three stored words of a record with the request's bits flipped in one of them."""
+    words = model.encode_record(record.pack())
+    memory, first, second = damage
+    words[memory] ^= 1 << first
+    if second is not None:
+        words[memory] ^= 1 << second
+    return words
+
+
+def run_model(scenario, x_frames, y_frames, early_switch=False):
     settings = model.HeadSettings(pitch=scenario.pitch, spacing=scenario.spacing,
                                   gate_width=scenario.gate_width, multipliers=MULTIPLIERS)
-    head = model.HeadModel(scenario.records, settings, model.Timing())
+    records = [stored_words(record, scenario.damage[i]) if i in scenario.damage else record
+               for i, record in enumerate(scenario.records)]
+    head = model.HeadModel(records, settings, model.Timing())
     return head.run(FrameLine(x_frames), FrameLine(y_frames), scenario.start_cycle + START_TO_BUSY,
-                    scenario.end_cycle, clock_period_ns=PERIOD_NS)
+                    scenario.end_cycle, clock_period_ns=PERIOD_NS, early_switch=early_switch)
 
 
 def case_frames(scenario):
@@ -337,6 +359,10 @@ def build(scenario):
     x_of, y_of = scenario_functions(scenario)
     x_frames, y_frames = case_frames(scenario)
     results = [run_model(scenario, x_frames, y_frames)]
+
+    # The stop for a bad record lies between the earliest and the latest load of the record before it
+    if scenario.damage:
+        results.append(run_model(scenario, x_frames, y_frames, early_switch=True))
     counts = [len(result.pulses) for result in results]
 
     ideal = []
@@ -381,6 +407,7 @@ def build(scenario):
         "bad_x": sum(1 for f in results[0].frames if f[1] == 0 and f[2] == "error"),
         "bad_y": sum(1 for f in results[0].frames if f[1] == 1 and f[2] == "error"),
         "targets": len(results[0].targets),
+        "corrected": results[0].corrected_words,
     }
     return x_frames, y_frames, pulses, summary, results
 
@@ -389,7 +416,12 @@ def record_words(scenario):
     words = []
     for i, record in enumerate(scenario.records):
         pointer = (scenario.record_restart + i) & 0x3FF
-        words += model.port_words(record.pack(), pointer, scenario.head, restart=(i == 0))
+        port = model.port_words(record.pack(), pointer, scenario.head, restart=(i == 0))
+
+        # The bench writes the upper half of a header line to ECC_TEST before the transfer
+        if i in scenario.damage:
+            port[0] |= ecc_request(scenario.damage[i]) << 32
+        words += port
     return words
 
 
@@ -407,7 +439,7 @@ def write_case(scenario):
               summary["late_min"], summary["late_max"], summary["held_min"], summary["held_max"],
               summary["done_min"], summary["done_max"], summary["pulses_min"], summary["pulses_max"],
               summary["bad_x"], summary["bad_y"], scenario.stream_from, scenario.record_restart,
-              summary["targets"], MULTIPLIERS]
+              summary["targets"], MULTIPLIERS, summary["corrected"]]
     header[:len(values)] = values
     for i, mark in enumerate(scenario.marks[:16]):
         header[32 + i] = mark & ((1 << 64) - 1)
@@ -577,6 +609,38 @@ def late_rest_case(seed):
                     ideal=False, seed=seed, marks=[2000])
 
 
+def ecc_single_case(seed):
+    """Short collinear lines, each stored with one flipped bit, every bit of the three words in turn."""
+    pitch = 30
+    speed = 0.5
+    records = line_path(0, 0, 3, 4, [60] * 192)
+    damage = {i: (i // 64, i % 64, None) for i in range(192)}
+    lead = 2500
+    end = lead + int(sum(r.length for r in records) / speed) + 1500
+    return Scenario("ecc_single_h0", 0, records, pitch, s_of=ramp_profile(-speed * lead, 0, speed),
+                    start_cycle=2000, end_cycle=end, ideal=False, seed=seed, damage=damage)
+
+
+def ecc_double_case(seed):
+    """Five lines whose third record has two flipped bits in its second word, so the head stops early."""
+    pitch = 60
+    speed = 0.5
+    records = line_path(0, 0, -4, 3, [600] * 5)
+    lead = 2500
+    end = lead + int(3000 / speed) + 1500
+    return Scenario("ecc_double_h1", 1, records, pitch, s_of=ramp_profile(-speed * lead, 0, speed),
+                    start_cycle=2000, end_cycle=end, ideal=False, seed=seed, damage={2: (1, 5, 50)})
+
+
+def ecc_word_case(name, record, damage, seed):
+    """One record whose damaged word is stored as all zeros or all ones; the spot rests short of it."""
+    words = stored_words(record, damage)
+    if words[damage[0]] not in (0, (1 << 64) - 1):
+        raise ValueError("damaged word is neither all zeros nor all ones")
+    return Scenario(name, 1, [record], 100, start_cycle=1500, end_cycle=4000, ideal=False, seed=seed,
+                    x_of=lambda t: -300, y_of=lambda t: -300, damage={0: damage})
+
+
 def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
@@ -598,6 +662,13 @@ def case_list():
     cases.append(cruise_case("timing_h1", 1, 5, -12, 26, 0.9, 26 * 24, 72, spacing=50))
     cases.append(cruise_case("abort_h0", 0, 1, 0, 400, 1.0, 4000, 73, gate_width=200))
     cases.append(cruise_case("wrap_h1", 1, 0, -1, 160, 0.8, 160 * 30, 74))
+    cases.append(cruise_case("ecc_log_h1", 1, 3, -4, 400, 0.5, 400 * 12, 85))
+    cases.append(ecc_single_case(81))
+    cases.append(ecc_double_case(82))
+    cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
+    ones = model.Record(arc=True, last=True, ccw=True, x0=-1, y0=-1, length=1023, cx=4000, cy=-1,
+                        sine=0xFFFF, versine=0xFFFF, shift=15, curvature=0xFFF, curvature_shift=15)
+    cases.append(ecc_word_case("ecc_ones_h1", ones, (0, 57, 58), 84))
     return cases
 
 
@@ -608,10 +679,11 @@ def main():
         if only and scenario.name not in only:
             continue
         pulses, summary, results = write_case(scenario)
-        print("%-22s pulses %3d-%3d late %3d-%3d held %3d-%3d ideal-checked %3d targets %d"
+        print("%-22s pulses %3d-%3d late %3d-%3d held %3d-%3d ideal-checked %3d targets %d corrected %d, %s in %d to %d"
               % (scenario.name, summary["pulses_min"], summary["pulses_max"], summary["late_min"],
                  summary["late_max"], summary["held_min"], summary["held_max"],
-                 sum(1 for p in pulses if p[3] & IDEAL_CHECK), summary["targets"]))
+                 sum(1 for p in pulses if p[3] & IDEAL_CHECK), summary["targets"], summary["corrected"],
+                 results[0].ending, summary["done_min"], summary["done_max"]))
 
 
 if __name__ == "__main__":

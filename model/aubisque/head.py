@@ -142,7 +142,7 @@ class HeadModel:
         self.targets = [plan for plan in self.plans if isinstance(plan, Target)]
 
     def run(self, x_stream, y_stream, start_cycle, end_cycle, clock_period_ns=CLOCK_PERIOD_NS,
-            stop_when_done=True, abort_cycle=None):
+            stop_when_done=True, abort_cycle=None, early_switch=False):
         settings = self.settings
         timing = self.timing
         result_delay = SOLVE_CYCLES if settings.multipliers >= 3 else SOLVE_CYCLES + 1
@@ -255,6 +255,14 @@ class HeadModel:
                     next_plan += 1
                     if (self.ending == RECORD_ERROR and record_stop is None
                             and plan.record == len(self.records) - 1):
+                        record_stop = now + timing.decode_cycles
+
+                    # The record after this one may become current as soon as this plan passes its
+                    # length, which is the earliest the bad record can be read.
+                    if (early_switch and self.ending == RECORD_ERROR and record_stop is None
+                            and len(self.records) >= 2 and plan.record == len(self.records) - 2
+                            and next_plan < len(self.plans)
+                            and self.plans[next_plan].record == len(self.records) - 1):
                         record_stop = now + timing.decode_cycles
                     if isinstance(plan, Target):
                         unused_target = next_target

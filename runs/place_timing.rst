@@ -1,0 +1,39 @@
+Placed timing of the datapath and the queue
+===========================================
+
+Runs P3 to P5 followed the RTL changes made for the worst paths of the first placement. Each run is global placement at the slow corner with ideal clocks, before timing repair, so buffer trees on high-fanout nets are still made of sg13g2_buf_1 and a path's slack is pessimistic. The paths are read with ``report_checks`` on ``build/flow/placed.odb``.
+
+Datapath
+--------
+
+Three groups were fixed in the RTL without changing any cycle or result bit:
+
+- The stepper keeps the record-length margin L - s in a register, updated by one add when s or the record changes, so the 171-bit record load starts at flops.
+- The solver and the stepper decode their multiplier operand selects from the next cycle's number into one-hot flops, so the path into the Booth recoder is flop, AND-OR, head multiplexer.
+- The solver writes the second division's operands into the registers that held the first division's, so the divider reads fixed registers. Its leading-zero count is a tree instead of a 50-stage priority chain.
+
+In P5 none of these groups appears among the failing paths: the worst path that does not start at the queue head has positive slack.
+
+Queue
+-----
+
+P4 showed the scheduler's paths growing once the second oldest entry got registered copies for the new slot policy::
+
+  -14.901 u_core.u_head1.u_scheduler.oldest_tag -> u_core.u_head1.u_scheduler.oldest_launch
+  -14.819 u_core.u_head1.u_scheduler.oldest_tag -> u_core.u_head1.u_scheduler.second_launch
+  -14.811 u_core.u_head1.u_scheduler.oldest_tag -> u_core.u_head1.u_scheduler.entry_launch   (208 endpoints)
+
+P5 took the slot multiplexer of the fresh flags out of the fire decision, but got worse, at -23.29 ns. The path report shows why: about 15 gates of logic, NOR gates decoding the head pointer, head plus one and head plus two, each driving a few hundred multiplexer inputs through three or four levels of sg13g2_buf_1 at 0.5 to 1.2 ns a level::
+
+  0.62    0.62 v u_core.u_head1.u_scheduler.oldest_tag[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+  ...
+  0.52    5.98 v _222930_/Y (sg13g2_nor2_2)
+  ...
+  0.18    7.39 ^ _222933_/Y (sg13g2_nor2_1)
+  ...
+  0.19   31.16 v u_core.u_head1.u_scheduler.oldest_launch[12]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                -23.29   slack (VIOLATED)
+
+The fix is structural: one-hot pointers kept in registers, used directly as multiplexer selects, with a select register for each field group so that no select drives more than a small tree.
+
+The fine code outputs show -5.7 ns in every run. They are timed against the forwarded strobe on the gate pin, which has no latency while ``clk`` is ideal, so these paths are judged after the clock tree.

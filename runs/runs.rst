@@ -1,0 +1,73 @@
+Runs
+====
+
+Every run of the flow through global placement on the full RTL, at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup uncertainty and ideal clocks, before any timing repair. Hold is at the fast corner. The commit is the one the RTL was taken from; runs marked "working tree" used uncommitted RTL edits made after that commit. DRC is not counted before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - die (um)
+   * - P1
+     - 4ff4b33, working tree
+     - global placement
+     - -14.49
+     - -28,317
+     - -0.194
+     - 0.100
+     - not routed
+     - 1.446
+     - 2664
+   * - P2
+     - 874b47a, working tree
+     - global placement
+     - -12.56
+     - -27,239
+     - -0.177
+     - 0.099
+     - not routed
+     - 1.529
+     - 2702
+   * - P3
+     - ab9bfc9, working tree
+     - global placement
+     - -10.79
+     - -29,843
+     - -0.180
+     - 0.099
+     - not routed
+     - 1.529
+     - 2702
+   * - P4
+     - 0d19f60, working tree
+     - global placement
+     - -14.90
+     - -30,697
+     - -0.193
+     - 0.099
+     - not routed
+     - 1.634
+     - 2748
+   * - P5
+     - 96cfb01
+     - global placement
+     - -23.29
+     - -34,012
+     - -0.178
+     - 0.099
+     - not routed
+     - 1.641
+     - 2750
+
+Records of the runs that decided something:
+
+- ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
+- ``place_timing.rst``: P3 to P5, the paths fixed in the RTL and what remains

@@ -2,15 +2,46 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-LAYOUT_PICTURE
+![Placed layout: segment memories along the north edge, log memories in the south corners, head 0 flops red (east), head 1 flops green (west), other cells yellow, pads grey](runs/layout_placed.png)
+
+The picture is run P5 after global placement (`make picture`).
 
 ## Status
 
-STATUS_TEXT
+Not signed off. The RTL, its reference model and the self-checking bench are complete and the bench passes. The flow runs through global placement on the designed floorplan. Placed timing is far from closed, the design is nearly three times the estimated size, and no routing or full sign-off run has been done yet. RTL is not frozen.
+
+Closed:
+- specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`), including the second review's four cases
+- bit-accurate reference model with its self-test (`model/`), and the generated expected values (`tests/cases/`)
+- RTL of every unit, two multipliers a head
+- bench: seven runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle
+- floorplan, pad ring, power grid, scan replacement and stitching, global placement, and the floorplan check in CI
+
+Open:
+- placed timing: slow-corner WNS well below the 0.43 ns allowed at placement (see the run table); the remaining paths are listed in `runs/place_timing.rst`
+- size: about 96,000 logic cells against the 34,000 estimate, so the core is 2.03 mm instead of the planned 1.67 mm
+- mutants: see `signoff/pending`
+- accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
+- not reachable from the pins and so not tested: errors of stored words without `ECC_TEST`, which is now the way in
+- clock tree, routing, fill, GDS, the full sign-off in both modes, and the project's own sign-off scripts (scan shift, four-state simulation, insertion and skew, decap, spares, gate and fine skew)
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures are from the bench at commit COMMIT_BENCH and from flow run P5 at commit 96cfb01 (`runs/runs.rst`). Timing figures are at global placement with ideal clocks, before any timing repair.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| solve interval times multipliers | at most 72 | 26 x 2 = 52 | met |
+| feedback latency beyond two solve intervals | at most 16 cycles | 63 - 52 = 11 | met |
+| multipliers | 2 to 4 | 2 | met |
+| cells (estimate) | about 34,000 | about 96,000 logic cells | over |
+| start utilization | 52% on the scan-inserted netlist | 51.9% | met |
+| placed WNS, slow corner | no worse than -0.43 ns | P5_WNS ns | open |
+| clock insertion, skew | 3.5 ns, 0.6 ns | not built | open |
+| static IR drop at peak | 1.6% | not run | open |
+| decap | at least 10% of cell area | not inserted | open |
+| spares within 150 um of every flop | yes | not placed | open |
+| antenna, DRC, LVS, density | clean | not routed | open |
 
 ## Use
 
