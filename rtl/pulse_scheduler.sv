@@ -64,6 +64,9 @@ module pulse_scheduler (
   // A re-solve takes up to two solve intervals of 26 cycles to land, so an
   // entry due sooner keeps its solve and fires on it.
   localparam logic [25:0] REFRESH_HORIZON = 26'd54;
+  localparam logic [7:0] SLOT_0 = 8'b0000_0001;
+  localparam logic [7:0] SLOT_1 = 8'b0000_0010;
+  localparam logic [7:0] SLOT_2 = 8'b0000_0100;
 
   // QUEUE STORAGE
   logic [31:0] target_x [8];
@@ -73,16 +76,51 @@ module pulse_scheduler (
   logic [1:0]  entry_state [8];
   logic [25:0] entry_launch [8];          // pulse time less one
   logic [5:0]  entry_fine [8];
-  logic        entry_fresh [8];
+  logic [7:0]  entry_fresh;
   logic        oldest_fresh;               // copies of the two oldest entries' flags
   logic        second_fresh;
 
+  // QUEUE POINTERS
   logic [2:0]  head;
+  logic [2:0]  second_slot;
   logic [3:0]  count;
-  logic [2:0]  tail;
+  // The slot multiplexers and slot writes take one-hot pointers straight
+  // from flops. Each field group has its own copy of a select, which keeps
+  // the fanout of every select flop small. The copies are kept, since
+  // synthesis would otherwise merge the equal flops.
+  (* keep *) logic [7:0] next_target_select;
+  (* keep *) logic [7:0] next_entry_select;
+  (* keep *) logic [7:0] third_target_select;
+  (* keep *) logic [7:0] third_entry_select;
+  (* keep *) logic [7:0] tail_target_select;
+  (* keep *) logic [7:0] tail_entry_select;
+  logic [7:0]  tag_select;
+  logic [7:0]  target_write;
+  logic [7:0]  entry_write;
+  logic [3:0]  count_next;
+  logic        count_zero;
+  logic        count_one;
+  logic        count_two;
+  logic        count_full;
+
+  // SLOT READS
+  logic [31:0] next_target_x;
+  logic [31:0] next_target_y;
+  logic [15:0] next_tangent_x;
+  logic [15:0] next_tangent_y;
+  logic [1:0]  next_state;
+  logic [25:0] next_launch;
+  logic [5:0]  next_fine;
+  logic        next_fresh;
+  logic [31:0] third_target_x;
+  logic [31:0] third_target_y;
+  logic [15:0] third_tangent_x;
+  logic [15:0] third_tangent_y;
+  logic [1:0]  third_state;
+  logic [25:0] third_launch;
+  logic        third_fresh;
+
   logic        same_entry;                 // oldest slot holds the target and tangent of the result
-  logic [2:0]  next_slot;
-  logic [2:0]  third_slot;
   logic        same_second;
   logic        update_oldest;
   logic        update_second;
@@ -90,6 +128,9 @@ module pulse_scheduler (
   logic [25:0] second_launch;
   logic [25:0] second_ahead;
   logic        push;
+  logic        push_first;                 // push into an empty queue
+  logic        push_second;
+  logic        push_third;
   logic        update;
   logic        pop;
 
@@ -101,11 +142,12 @@ module pulse_scheduler (
   logic        due;
   logic        guard_open;
   logic        fire;
+  logic        fire_ready;
+  logic        blocked;
   logic        held;                       // oldest was due and blocked
   logic        arrived;                    // oldest entry changed in the last cycle
   logic        stale_hold;                 // oldest came in due on a stale solve
   logic        stale_due;
-  logic        hold_now;
   logic [25:0] ahead;
   logic        on_time;
   logic [15:0] guard;                      // cycles from the last rise to a rise in the next cycle
@@ -131,16 +173,18 @@ module pulse_scheduler (
   logic [25:0] read_data;
 
   // QUEUE CONTROL
-  assign tail = head + count[2:0];
-  assign next_slot = head + 3'd1;
-  assign third_slot = head + 3'd2;
-  assign push = result_valid && result_new && !flush && (count != 4'd8);
+  // The tail is the head plus the count, so a push lands next to the oldest
+  // entry exactly when the count says so.
+  assign push = result_valid && result_new && !flush && !count_full;
+  assign push_first = push && count_zero;
+  assign push_second = push && count_one;
+  assign push_third = push && count_two;
   assign same_entry = (result_target_x == oldest_target_x) && (result_target_y == oldest_target_y) &&
                       (result_tangent_x == oldest_tangent_x) && (result_tangent_y == oldest_tangent_y);
   assign same_second = (result_target_x == second_target_x) && (result_target_y == second_target_y) &&
                        (result_tangent_x == second_tangent_x) && (result_tangent_y == second_tangent_y);
   assign update_oldest = result_valid && !result_new && !flush && oldest_valid && (result_tag == head) && same_entry;
-  assign update_second = result_valid && !result_new && !flush && second_valid && (result_tag == next_slot) &&
+  assign update_second = result_valid && !result_new && !flush && second_valid && (result_tag == second_slot) &&
                          same_second;
   assign update = update_oldest || update_second;
   assign pop = fire;
@@ -148,17 +192,73 @@ module pulse_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 3'd0;
-      count <= 4'd0;
+      second_slot <= 3'd1;
     end else if (clear || flush) begin
       head <= 3'd0;
-      count <= 4'd0;
-    end else begin
-      if (pop) begin
-        head <= head + 3'd1;
-      end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      second_slot <= 3'd1;
+    end else if (pop) begin
+      head <= head + 3'd1;
+      second_slot <= second_slot + 3'd1;
     end
   end
+
+  // COUNT
+  // The count decodes select the copy loads and gate fire, so they are kept
+  // as flops beside the count.
+  assign count_next = (clear || flush) ? 4'd0 : count + {3'd0, push} - {3'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+      count_zero <= 1'b1;
+      count_one <= 1'b0;
+      count_two <= 1'b0;
+      count_full <= 1'b0;
+    end else begin
+      count <= count_next;
+      count_zero <= count_next == 4'd0;
+      count_one <= count_next == 4'd1;
+      count_two <= count_next == 4'd2;
+      count_full <= count_next == 4'd8;
+    end
+  end
+
+  // ONE-HOT POINTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_target_select <= SLOT_1;
+      next_entry_select <= SLOT_1;
+      third_target_select <= SLOT_2;
+      third_entry_select <= SLOT_2;
+      tail_target_select <= SLOT_0;
+      tail_entry_select <= SLOT_0;
+    end else if (clear || flush) begin
+      next_target_select <= SLOT_1;
+      next_entry_select <= SLOT_1;
+      third_target_select <= SLOT_2;
+      third_entry_select <= SLOT_2;
+      tail_target_select <= SLOT_0;
+      tail_entry_select <= SLOT_0;
+    end else begin
+      if (pop) begin
+        next_target_select <= {next_target_select[6:0], next_target_select[7]};
+        next_entry_select <= {next_entry_select[6:0], next_entry_select[7]};
+        third_target_select <= {third_target_select[6:0], third_target_select[7]};
+        third_entry_select <= {third_entry_select[6:0], third_entry_select[7]};
+      end
+      if (push) begin
+        tail_target_select <= {tail_target_select[6:0], tail_target_select[7]};
+        tail_entry_select <= {tail_entry_select[6:0], tail_entry_select[7]};
+      end
+    end
+  end
+
+  // SLOT WRITES
+  // A push and an update never meet, since one needs a new result and the
+  // other an old one, and both write the result's fields.
+  assign tag_select = 8'b1 << result_tag;
+  assign target_write = tail_target_select & {8{push}};
+  assign entry_write = (tail_entry_select & {8{push}}) | (tag_select & {8{update}});
 
   // The gate flop is set in the cycle before the pulse time, so entries keep
   // that launch cycle instead of the time.
@@ -167,14 +267,18 @@ module pulse_scheduler (
   // Entries are plain registers without reset, since an entry is read only
   // after a push has written it.
   always_ff @(posedge clk) begin
-    if (push) begin
-      target_x[tail] <= result_target_x;
-      target_y[tail] <= result_target_y;
-      tangent_x[tail] <= result_tangent_x;
-      tangent_y[tail] <= result_tangent_y;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (target_write[slot]) begin
+        target_x[slot] <= result_target_x;
+        target_y[slot] <= result_target_y;
+        tangent_x[slot] <= result_tangent_x;
+        tangent_y[slot] <= result_tangent_y;
+      end
     end
   end
 
+  // An update of the entry that fires in this cycle writes a slot that is
+  // no longer in the queue, which is harmless and keeps fire off this path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 8; slot++) begin
@@ -182,16 +286,14 @@ module pulse_scheduler (
         entry_launch[slot] <= 26'd0;
         entry_fine[slot] <= 6'd0;
       end
-    end else if (push) begin
-      entry_state[tail] <= result_state;
-      entry_launch[tail] <= result_launch;
-      entry_fine[tail] <= result_fine;
-    end else if (update) begin
-      // An update of the entry that fires in this cycle writes a slot that is
-      // no longer in the queue, which is harmless and keeps fire off this path.
-      entry_state[result_tag] <= result_state;
-      entry_launch[result_tag] <= result_launch;
-      entry_fine[result_tag] <= result_fine;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (entry_write[slot]) begin
+          entry_state[slot] <= result_state;
+          entry_launch[slot] <= result_launch;
+          entry_fine[slot] <= result_fine;
+        end
+      end
     end
   end
 
@@ -200,17 +302,51 @@ module pulse_scheduler (
   // as a write wins, since the result was solved from the older estimate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        entry_fresh[slot] <= 1'b0;
-      end
+      entry_fresh <= 8'd0;
     end else if (estimate_corrected) begin
+      entry_fresh <= 8'd0;
+    end else begin
       for (int slot = 0; slot < 8; slot++) begin
-        entry_fresh[slot] <= 1'b0;
+        if (entry_write[slot]) begin
+          entry_fresh[slot] <= result_fresh;
+        end
       end
-    end else if (push) begin
-      entry_fresh[tail] <= result_fresh;
-    end else if (update) begin
-      entry_fresh[result_tag] <= result_fresh;
+    end
+  end
+
+  // SLOT MULTIPLEXERS
+  always_comb begin
+    next_target_x = '0;
+    next_target_y = '0;
+    next_tangent_x = '0;
+    next_tangent_y = '0;
+    next_state = '0;
+    next_launch = '0;
+    next_fine = '0;
+    next_fresh = 1'b0;
+    third_target_x = '0;
+    third_target_y = '0;
+    third_tangent_x = '0;
+    third_tangent_y = '0;
+    third_state = '0;
+    third_launch = '0;
+    third_fresh = 1'b0;
+    for (int slot = 0; slot < 8; slot++) begin
+      next_target_x |= target_x[slot] & {32{next_target_select[slot]}};
+      next_target_y |= target_y[slot] & {32{next_target_select[slot]}};
+      next_tangent_x |= tangent_x[slot] & {16{next_target_select[slot]}};
+      next_tangent_y |= tangent_y[slot] & {16{next_target_select[slot]}};
+      next_state |= entry_state[slot] & {2{next_entry_select[slot]}};
+      next_launch |= entry_launch[slot] & {26{next_entry_select[slot]}};
+      next_fine |= entry_fine[slot] & {6{next_entry_select[slot]}};
+      next_fresh |= entry_fresh[slot] & next_entry_select[slot];
+      third_target_x |= target_x[slot] & {32{third_target_select[slot]}};
+      third_target_y |= target_y[slot] & {32{third_target_select[slot]}};
+      third_tangent_x |= tangent_x[slot] & {16{third_target_select[slot]}};
+      third_tangent_y |= tangent_y[slot] & {16{third_target_select[slot]}};
+      third_state |= entry_state[slot] & {2{third_entry_select[slot]}};
+      third_launch |= entry_launch[slot] & {26{third_entry_select[slot]}};
+      third_fresh |= entry_fresh[slot] & third_entry_select[slot];
     end
   end
 
@@ -224,21 +360,21 @@ module pulse_scheduler (
       oldest_fresh <= 1'b0;
       second_fresh <= 1'b0;
     end else if (pop) begin
-      if ((push && tail == next_slot) || update_second) begin
+      if (push_second || update_second) begin
         oldest_fresh <= result_fresh;
       end else begin
-        oldest_fresh <= entry_fresh[next_slot];
+        oldest_fresh <= next_fresh;
       end
-      if (push && tail == third_slot) begin
+      if (push_third) begin
         second_fresh <= result_fresh;
       end else begin
-        second_fresh <= entry_fresh[third_slot];
+        second_fresh <= third_fresh;
       end
     end else begin
-      if ((push && tail == head) || update_oldest) begin
+      if (push_first || update_oldest) begin
         oldest_fresh <= result_fresh;
       end
-      if ((push && tail == next_slot) || update_second) begin
+      if (push_second || update_second) begin
         second_fresh <= result_fresh;
       end
     end
@@ -254,12 +390,12 @@ module pulse_scheduler (
   assign second_stale = second_valid && !second_fresh &&
                         (second_state == 2'd0 || (second_state == SCHEDULED && second_ahead >= REFRESH_HORIZON));
 
-  assign queue_room = count != 4'd8;
+  assign queue_room = !count_full;
   assign queue_count = count;
-  assign oldest_valid = count != 4'd0;
+  assign oldest_valid = !count_zero;
   assign oldest_tag = head;
-  assign second_valid = count > 4'd1;
-  assign second_tag = next_slot;
+  assign second_valid = !count_zero && !count_one;
+  assign second_tag = second_slot;
 
   // SECOND ENTRY COPY
   // The second oldest entry is solved again before it comes near its time,
@@ -273,7 +409,7 @@ module pulse_scheduler (
       second_state <= 2'd0;
       second_launch <= 26'd0;
     end else if (pop) begin
-      if (push && tail == third_slot) begin
+      if (push_third) begin
         second_target_x <= result_target_x;
         second_target_y <= result_target_y;
         second_tangent_x <= result_tangent_x;
@@ -281,14 +417,14 @@ module pulse_scheduler (
         second_state <= result_state;
         second_launch <= result_launch;
       end else begin
-        second_target_x <= target_x[third_slot];
-        second_target_y <= target_y[third_slot];
-        second_tangent_x <= tangent_x[third_slot];
-        second_tangent_y <= tangent_y[third_slot];
-        second_state <= entry_state[third_slot];
-        second_launch <= entry_launch[third_slot];
+        second_target_x <= third_target_x;
+        second_target_y <= third_target_y;
+        second_tangent_x <= third_tangent_x;
+        second_tangent_y <= third_tangent_y;
+        second_state <= third_state;
+        second_launch <= third_launch;
       end
-    end else if (push && tail == next_slot) begin
+    end else if (push_second) begin
       second_target_x <= result_target_x;
       second_target_y <= result_target_y;
       second_tangent_x <= result_tangent_x;
@@ -315,18 +451,18 @@ module pulse_scheduler (
       oldest_tangent_x <= '0;
       oldest_tangent_y <= '0;
     end else if (pop) begin
-      if (push && tail == next_slot) begin
+      if (push_second) begin
         oldest_target_x <= result_target_x;
         oldest_target_y <= result_target_y;
         oldest_tangent_x <= result_tangent_x;
         oldest_tangent_y <= result_tangent_y;
       end else begin
-        oldest_target_x <= target_x[next_slot];
-        oldest_target_y <= target_y[next_slot];
-        oldest_tangent_x <= tangent_x[next_slot];
-        oldest_tangent_y <= tangent_y[next_slot];
+        oldest_target_x <= next_target_x;
+        oldest_target_y <= next_target_y;
+        oldest_tangent_x <= next_tangent_x;
+        oldest_tangent_y <= next_tangent_y;
       end
-    end else if (push && tail == head) begin
+    end else if (push_first) begin
       oldest_target_x <= result_target_x;
       oldest_target_y <= result_target_y;
       oldest_tangent_x <= result_tangent_x;
@@ -340,16 +476,16 @@ module pulse_scheduler (
       oldest_launch <= 26'd0;
       oldest_fine <= 6'd0;
     end else if (pop) begin
-      if ((push && tail == next_slot) || update_second) begin
+      if (push_second || update_second) begin
         oldest_state <= result_state;
         oldest_launch <= result_launch;
         oldest_fine <= result_fine;
       end else begin
-        oldest_state <= entry_state[next_slot];
-        oldest_launch <= entry_launch[next_slot];
-        oldest_fine <= entry_fine[next_slot];
+        oldest_state <= next_state;
+        oldest_launch <= next_launch;
+        oldest_fine <= next_fine;
       end
-    end else if ((push && tail == head) || update_oldest) begin
+    end else if (push_first || update_oldest) begin
       oldest_state <= result_state;
       oldest_launch <= result_launch;
       oldest_fine <= result_fine;
@@ -362,8 +498,12 @@ module pulse_scheduler (
   // An entry that becomes the oldest already due on a stale solve waits for
   // its re-solve, since an old estimate can place the crossing far too early.
   assign stale_due = (oldest_state == SCHEDULED) && due && !oldest_fresh;
-  assign hold_now = stale_hold || (arrived && stale_due);
-  assign fire = oldest_valid && due && guard_open && !hold_now && !flush && !test_mode;
+  assign blocked = stale_hold || (arrived && oldest_state == SCHEDULED && !oldest_fresh);
+
+  // Fire selects the copy loads of some 250 flops, so everything but the
+  // time compare and the guard is gathered ahead of the last gate.
+  assign fire_ready = oldest_valid && !blocked && !flush && !test_mode;
+  assign fire = due && guard_open && fire_ready;
   assign on_time = (oldest_state == SCHEDULED) && (now == oldest_launch);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -374,7 +514,7 @@ module pulse_scheduler (
       arrived <= 1'b0;
       stale_hold <= 1'b0;
     end else begin
-      arrived <= pop || (push && count == 4'd0);
+      arrived <= pop || push_first;
       if (pop || update_oldest) begin
         stale_hold <= 1'b0;
       end else if (arrived && stale_due) begin
@@ -388,7 +528,7 @@ module pulse_scheduler (
       held <= 1'b0;
     end else if (clear || flush || pop || update_oldest) begin
       held <= 1'b0;
-    end else if (oldest_valid && due && !guard_open && !hold_now) begin
+    end else if (oldest_valid && due && !guard_open && !blocked) begin
       held <= 1'b1;
     end
   end
