@@ -517,7 +517,7 @@ module pulse_scheduler (
       arrived <= pop || push_first;
       if (pop || update_oldest) begin
         stale_hold <= 1'b0;
-      end else if (arrived && stale_due) begin
+      end else if (arrived && stale_due && oldest_valid) begin
         stale_hold <= 1'b1;
       end
     end

@@ -1513,6 +1513,12 @@ module aubisque_tb;
     check_counters(1);
     check_log(1, log_entries(1) + 1);
 
+    // Head 1 case again after a soft reset
+    prepare(1, "log_h1");
+    begin_case(1);
+    start_path(1);
+    finish_case(1);
+
     // Pops only for frames that reach their 16th clock
     spi_frame({1'b1, head_register(0, LOG_DATA), 8'h00, 32'h0}, 10, 0.0, captured);
     expect_register(head_register(0, LOG_COUNT), 32'h3FF, 32'd512, "head 0 LOG_COUNT after a LOG_DATA read cut at 10 clocks");
