@@ -1,7 +1,7 @@
 Placed timing of the datapath and the queue
 ===========================================
 
-Runs P3 to P5 followed the RTL changes made for the worst paths of the first placement. Each run is global placement at the slow corner with ideal clocks, before timing repair, so buffer trees on high-fanout nets are still made of sg13g2_buf_1 and a path's slack is pessimistic. The paths are read with ``report_checks`` on ``build/flow/placed.odb``.
+Runs P3 to P6 followed the RTL changes made for the worst paths of the first placement. Each run is global placement at the slow corner with ideal clocks, before timing repair, so buffer trees on high-fanout nets are still made of sg13g2_buf_1 and a path's slack is pessimistic. The paths are read with ``report_checks`` on ``build/flow/placed.odb``.
 
 Datapath
 --------
@@ -34,6 +34,23 @@ P5 took the slot multiplexer of the fresh flags out of the fire decision, but go
   0.19   31.16 v u_core.u_head1.u_scheduler.oldest_launch[12]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
                 -23.29   slack (VIOLATED)
 
-The fix is structural: one-hot pointers kept in registers, used directly as multiplexer selects, with a select register for each field group so that no select drives more than a small tree.
+The fix is structural: one-hot pointers kept in registers, used directly as multiplexer selects, with a select register for each field group so that no select drives more than a small tree. A lockstep simulation of the old and new queue over 800,000 random cycles showed no difference. P6 took the queue head out of the failing paths and improved the worst slack from -23.29 to -11.63 ns.
+
+What remains
+------------
+
+P6's worst groups are all paths into wide register banks through high-fanout controls, still buffered with sg13g2_buf_1 trees::
+
+  -11.627 u_core.u_head0.busy -> u_core.u_head0.u_scheduler.oldest_launch
+  -10.526 u_core.u_time_base.now -> u_core.u_head1.u_scheduler.oldest_launch
+  -10.340 u_core.u_time_base.now -> u_core.u_head0.u_scheduler.second_target_x
+   -9.619 u_core.u_head0.u_solver.c0_high -> u_core.u_head0.gen_multiplier[0].u_multiplier.sum
+   -9.373 u_core.u_reg_file.head_reset -> u_core.u_head1.u_stepper.tangent_shift
+
+- The time base crosses the die to both schedulers and feeds the 26-bit compare whose fire decision pops the queue into about 200 flops in the same cycle. A registered copy of the time base in each head, one cycle ahead, would shorten the wire part, and the pop could select precomputed copy values.
+- Busy and the soft reset clear or hold large banks in one cycle from a single flop. Duplicated registers near their loads would cut the trees.
+- The solver's c0 register feeds a multiplier operand through the head's multiplexer.
+
+None of these has been fixed yet, and the run has had no timing repair, so the figures overstate the problem by an unknown amount.
 
 The fine code outputs show -5.7 ns in every run. They are timed against the forwarded strobe on the gate pin, which has no latency while ``clk`` is ideal, so these paths are judged after the clock tree.

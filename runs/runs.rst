@@ -66,8 +66,18 @@ Every run of the flow through global placement on the full RTL, at the slow corn
      - not routed
      - 1.641
      - 2750
+   * - P6
+     - fc6ff9c
+     - global placement
+     - -11.63
+     - -30,928
+     - -0.124
+     - 0.100
+     - not routed
+     - 1.642
+     - 2750
 
 Records of the runs that decided something:
 
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
-- ``place_timing.rst``: P3 to P5, the paths fixed in the RTL and what remains
+- ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains

@@ -4,7 +4,7 @@ Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo microm
 
 ![Placed layout: segment memories along the north edge, log memories in the south corners, head 0 flops red (east), head 1 flops green (west), other cells yellow, pads grey](runs/layout_placed.png)
 
-The picture is run P5 after global placement (`make picture`).
+The picture is run P6 after global placement (`make picture`).
 
 ## Status
 
@@ -19,7 +19,7 @@ Closed:
 
 Open:
 - placed timing: slow-corner WNS well below the 0.43 ns allowed at placement (see the run table); the remaining paths are listed in `runs/place_timing.rst`
-- size: about 96,000 logic cells against the 34,000 estimate, so the core is 2.03 mm instead of the planned 1.67 mm
+- size: about 96,000 logic cells against the 34,000 estimate, so the core is 2.03 mm and the die 2.75 mm, against the planned 1.67 mm and 2.39 mm
 - mutants: see `signoff/pending`
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - not reachable from the pins and so not tested: errors of stored words without `ECC_TEST`, which is now the way in
@@ -27,7 +27,7 @@ Open:
 
 ## Targets and results
 
-Figures are from the bench at commit COMMIT_BENCH and from flow run P5 at commit 96cfb01 (`runs/runs.rst`). Timing figures are at global placement with ideal clocks, before any timing repair.
+Figures are from the bench at commit cbfb9b8 and from flow run P6 at commit fc6ff9c (`runs/runs.rst`). Timing figures are at global placement with ideal clocks, before any timing repair.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures are from the bench at commit COMMIT_BENCH and from flow run P5 at commit
 | multipliers | 2 to 4 | 2 | met |
 | cells (estimate) | about 34,000 | about 96,000 logic cells | over |
 | start utilization | 52% on the scan-inserted netlist | 51.9% | met |
-| placed WNS, slow corner | no worse than -0.43 ns | P5_WNS ns | open |
+| placed WNS, slow corner | no worse than -0.43 ns | -11.63 ns | open |
 | clock insertion, skew | 3.5 ns, 0.6 ns | not built | open |
 | static IR drop at peak | 1.6% | not run | open |
 | decap | at least 10% of cell area | not inserted | open |
