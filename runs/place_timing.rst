@@ -51,6 +51,17 @@ P6's worst groups are all paths into wide register banks through high-fanout con
 - Busy and the soft reset clear or hold large banks in one cycle from a single flop. Duplicated registers near their loads would cut the trees.
 - The solver's c0 register feeds a multiplier operand through the head's multiplexer.
 
-None of these has been fixed yet, and the run has had no timing repair, so the figures overstate the problem by an unknown amount.
+None of these has been fixed yet.
+
+A trial ``repair_timing`` on P6's database (three passes, slow corner) brought the worst slack to -5.52 ns and the total to -2,600 ns, and took every queue path off the list. What is left after repair::
+
+  -5.523 u_core.u_head0.u_scheduler.fine -> head0_fine
+  -3.998 u_core.u_head0.gen_multiplier[*].u_multiplier.carry -> u_core.u_head0.gen_multiplier[*].u_multiplier.product
+  -3.953 u_core.u_head1.u_estimator.g_axis[*].phase -> u_core.u_head1.u_estimator.g_axis[*].p
+  -3.834 u_core.u_head0.gen_multiplier[*].u_multiplier.product -> u_core.u_head0.gen_multiplier[*].u_multiplier.sum
+  -3.417 u_core.u_head1.u_solver.accumulate -> u_core.u_head1.u_solver.c0_negated
+  -2.774 u_core.u_head0.u_solver.c2_shift -> u_core.u_head0.u_solver.c2_scaled
+
+These are carry chains: the multiplier's 40-bit final adder, the estimator's accumulators and the solver's wide sums. Synthesis maps adders as Kogge-Stone prefix trees, but the netlist's depth on these paths is close to that of ripple adders, so the next step is to keep the prefix structure through technology mapping or to split the widest adds over the spare cycles the schedule has. The ABC speed script (trial P6s in the run table) did not help. The fine code outputs are judged after the clock tree.
 
 The fine code outputs show -5.7 ns in every run. They are timed against the forwarded strobe on the gate pin, which has no latency while ``clk`` is ideal, so these paths are judged after the clock tree.

@@ -77,6 +77,35 @@ Every run of the flow through global placement on the full RTL, at the slow corn
      - 1.642
      - 2750
 
+Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - synthesis
+     - WNS before (ns)
+     - TNS before (ns)
+     - WNS after repair (ns)
+     - TNS after repair (ns)
+     - cell area (mm2)
+   * - P6
+     - ABC area script (``ABC_AREA = 1``)
+     - -11.63
+     - -27,998
+     - -5.52
+     - -2,600
+     - 1.642
+   * - P6s
+     - ABC speed script (``ABC_AREA = 0``)
+     - -10.56
+     - -20,304
+     - -5.67
+     - -8,412
+     - 1.700
+
+The speed script gave no better slack after repair and more negative slack in total, for 3.5% more area, so the flow keeps the area script.
+
 Records of the runs that decided something:
 
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design

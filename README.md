@@ -18,11 +18,10 @@ Closed:
 - floorplan, pad ring, power grid, scan replacement and stitching, global placement, and the floorplan check in CI
 
 Open:
-- placed timing: slow-corner WNS well below the 0.43 ns allowed at placement (see the run table); the remaining paths are listed in `runs/place_timing.rst`
+- placed timing: slow-corner WNS of -11.63 ns before repair and -5.5 ns after a trial timing repair, against the -0.43 ns allowed at placement; the remaining paths (wide carry chains, and the fine code outputs that are judged after the clock tree) are in `runs/place_timing.rst`
 - size: about 96,000 logic cells against the 34,000 estimate, so the core is 2.03 mm and the die 2.75 mm, against the planned 1.67 mm and 2.39 mm
 - mutants: see `signoff/pending`
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
-- not reachable from the pins and so not tested: errors of stored words without `ECC_TEST`, which is now the way in
 - clock tree, routing, fill, GDS, the full sign-off in both modes, and the project's own sign-off scripts (scan shift, four-state simulation, insertion and skew, decap, spares, gate and fine skew)
 
 ## Targets and results
@@ -36,7 +35,7 @@ Figures are from the bench at commit cbfb9b8 and from flow run P6 at commit fc6f
 | multipliers | 2 to 4 | 2 | met |
 | cells (estimate) | about 34,000 | about 96,000 logic cells | over |
 | start utilization | 52% on the scan-inserted netlist | 51.9% | met |
-| placed WNS, slow corner | no worse than -0.43 ns | -11.63 ns | open |
+| placed WNS, slow corner | no worse than -0.43 ns | -11.63 ns (-5.52 ns after a trial repair) | open |
 | clock insertion, skew | 3.5 ns, 0.6 ns | not built | open |
 | static IR drop at peak | 1.6% | not run | open |
 | decap | at least 10% of cell area | not inserted | open |
@@ -49,7 +48,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench and mutants through the sign-off command, synthesis through global placement, the early sign-off on the placed database and the floorplan check. Other targets:
+It runs the model's self-test, the bench and mutants through the sign-off command, synthesis through global placement, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 21.5 minutes on a clean clone at commit f7194c7, 13.5 of them in the flow. Other targets:
 
 | target | what it does |
 |---|---|
@@ -59,6 +58,8 @@ It runs the model's self-test, the bench and mutants through the sign-off comman
 | `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make model-test` | the model's self-test, with its listed misses |
+| `make picture` | the layout picture from the placed database |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
