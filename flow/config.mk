@@ -33,6 +33,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_ROOT)/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_ABC_GROUPS = mul_24x16.sv,head.sv crossing_solver.sv,divider.sv path_stepper.sv \
+                          state_estimator.sv,serial_multiplier.sv pulse_scheduler.sv
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1

@@ -22,7 +22,7 @@ flow-force:
 # an edit and not on a touch. Synthesis sees the RTL and the settings above the floorplan section.
 $(FLOW_BUILD)/synth.sha: flow-force
 	@mkdir -p $(@D)
-	@(sha256sum $(FLOW_VERILOG); sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
+	@(sha256sum $(FLOW_VERILOG) $(FLOW_SCRIPTS)/synth.tcl; sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/floorplan.sha: flow-force
@@ -35,7 +35,8 @@ $(FLOW_BUILD)/floorplan.sha: flow-force
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
 	@sha256sum $(FLOW_ROOT)/config.mk \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl supplies.tcl place_gate.tcl) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl supplies.tcl place_repair.tcl \
+	  place_gate.tcl) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # STAGES
@@ -59,6 +60,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.sha
 
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.sha
 	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate \
 	  PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
 	  NOTES_FILE=$(FLOW_BUILD)/notes.txt

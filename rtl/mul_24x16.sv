@@ -57,8 +57,12 @@ module mul_24x16 (
 
   // CARRY-SAVE TREE
   // Ten rows reduce to two in five levels of full adders: 10, 7, 5, 4, 3, 2.
+  // The first two levels come before the register and the last three after
+  // it, beside the final adder, so the Booth selects and their fanout get most
+  // of the first cycle.
   logic [6:0][WIDTH-1:0] level1;
   logic [4:0][WIDTH-1:0] level2;
+  logic [4:0][WIDTH-1:0] partial;
   logic [3:0][WIDTH-1:0] level3;
   logic [2:0][WIDTH-1:0] level4;
   logic [1:0][WIDTH-1:0] level5;
@@ -77,11 +81,22 @@ module mul_24x16 (
                            | (level1[3 * i + 1] & level1[3 * i + 2])) << 1;
     end
     level2[4] = level1[6];
+  end
 
-    level3[0] = level2[0] ^ level2[1] ^ level2[2];
-    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
-    level3[2] = level2[3];
-    level3[3] = level2[4];
+  // PARTIAL SUM REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+    end else begin
+      partial <= level2;
+    end
+  end
+
+  always_comb begin
+    level3[0] = partial[0] ^ partial[1] ^ partial[2];
+    level3[1] = ((partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2])) << 1;
+    level3[2] = partial[3];
+    level3[3] = partial[4];
 
     level4[0] = level3[0] ^ level3[1] ^ level3[2];
     level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
@@ -91,26 +106,12 @@ module mul_24x16 (
     level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
   end
 
-  // SUM AND CARRY REGISTERS
-  logic [WIDTH-1:0] sum;
-  logic [WIDTH-1:0] carry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum   <= '0;
-      carry <= '0;
-    end else begin
-      sum   <= level5[0];
-      carry <= level5[1];
-    end
-  end
-
   // FINAL ADDER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= sum + carry;
+      product <= level5[0] + level5[1];
     end
   end
 

@@ -94,6 +94,9 @@ if {$mode eq "scan"} {
     # With ideal clocks a strobe port times as a data endpoint, so until the tree is built it is
     # bounded to one core cycle.
     set_max_delay $clk_period -to [get_ports {head0_gate head1_gate}]
+    # An ideal strobe has none of the gate path's delay, so until the tree is built the fine code is
+    # bounded like its strobe, to one core cycle, and the window is judged after the tree.
+    set_max_delay $clk_period -to [get_ports {head0_fine[*] head1_fine[*]}]
   }
 
   # STATUS OUTPUTS
@@ -107,6 +110,11 @@ if {$mode eq "scan"} {
   set_input_delay -clock clk 0.0 $async_inputs
   # The synchronizer resolves any arrival, so only the wire to its first stage is bounded, to one core cycle.
   set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
+  if {$mode eq "flow"} {
+    # With test_mode free, rst_n also reaches every register through the test reset bypass. That path
+    # exists only in scan mode, so the flow bounds it to the scan clock's period.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+  }
 
   # CLOCK DOMAIN CROSSINGS
   # Segment FIFO pointers are Gray coded through synchronizers, so the bound keeps skew below one core cycle.

@@ -170,7 +170,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set falling [lindex $previous_flop 4]
       set latch [odb::dbInst_create $block [expr {$falling ? $high_latch : $low_latch}] "scan_lockup_${chain}_$latches"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$latches"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$latches"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_${chain}_$latches"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous
