@@ -29,6 +29,95 @@ include flow/flow.mk
 early: $(FLOW_BUILD)/placed.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out $(SIGNOFF_OUT)/early
 
+# OWN SIGN-OFF CHECKS
+# Each check reads the flow's final results, or the databases and SPEF named on the command line.
+# The flow writes one SPEF, so both corners read it unless a SPEF is given for each.
+CHECK_BUILD := build/checks
+CHECK_CASES := $(CHECK_BUILD)/cases
+CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_SPEF_SLOW ?= $(CHECK_SPEF)
+CHECK_SPEF_FAST ?= $(CHECK_SPEF)
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
+
+.PHONY: checks check-scan-shift check-scan-shift-bad check-reset-state check-reset-state-bad \
+  check-clock-tree check-clock-tree-bad check-utilization check-utilization-bad \
+  check-decap check-decap-bad check-spares check-spares-bad
+
+checks: check-scan-shift check-reset-state check-clock-tree check-utilization check-decap check-spares
+
+check-scan-shift:
+	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECK_BUILD)/scan_shift $(CHECK_OPENROAD) scripts/check_scan_shift.tcl
+
+# A copy with one flop's scan enable tied low must spoil the pattern of chain 2.
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/scan_enable_cut.odb $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
+	CHECK_DB=$(CHECK_CASES)/scan_enable_cut.odb CHECK_WORK=$(CHECK_CASES)/scan_enable_cut \
+	  $(CHECK_OPENROAD) scripts/check_scan_shift.tcl > $(CHECK_CASES)/scan_enable_cut.log; test $$? -eq 1
+	grep "^FAIL shift chain 2" $(CHECK_CASES)/scan_enable_cut.log
+
+check-reset-state:
+	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECK_BUILD)/reset_state $(CHECK_OPENROAD) scripts/check_reset_state.tcl
+
+# A copy whose head 0 gate flop has lost its reset must show an unknown gate.
+check-reset-state-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/gate_reset_cut.odb $(CHECK_OPENROAD) tests/cases/gate_reset_cut.tcl
+	CHECK_DB=$(CHECK_CASES)/gate_reset_cut.odb CHECK_WORK=$(CHECK_CASES)/gate_reset_cut \
+	  $(CHECK_OPENROAD) scripts/check_reset_state.tcl > $(CHECK_CASES)/gate_reset_cut.log; test $$? -eq 1
+	grep "^FAIL head0_gate" $(CHECK_CASES)/gate_reset_cut.log
+
+# One corner a session, and both corners run even when the first fails.
+check-clock-tree:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_CORNER=slow $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; \
+	  slow=$$?; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_FAST) CHECK_CORNER=fast $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; \
+	  fast=$$?; \
+	  test $$slow -eq 0 -a $$fast -eq 0
+
+# A copy with three delay cells ahead of one flop's clock pin must fail on skew.
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/clock_detour.odb $(CHECK_OPENROAD) tests/cases/clock_detour.tcl
+	CHECK_DB=$(CHECK_CASES)/clock_detour.odb CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_CORNER=slow \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_CASES)/clock_detour.log; test $$? -eq 1
+	grep "^FAIL clock skew at slow" $(CHECK_CASES)/clock_detour.log
+
+check-utilization:
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+# A floorplan copy with every scan flop back on its mission master must miss the 52%.
+check-utilization-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_FLOORPLAN_DB) DAMAGED_DB=$(CHECK_CASES)/scan_undone.odb $(CHECK_OPENROAD) tests/cases/scan_undone.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_CASES)/scan_undone.odb \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_CASES)/scan_undone.log; test $$? -eq 1
+	grep "^FAIL utilization at floorplan" $(CHECK_CASES)/scan_undone.log
+
+check-decap:
+	CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_decap.tcl
+
+# A copy without decap in the north-east quarter of the core must fail on the spread.
+check-decap-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/decap_removed.odb $(CHECK_OPENROAD) tests/cases/decap_removed.tcl
+	CHECK_DB=$(CHECK_CASES)/decap_removed.odb $(CHECK_OPENROAD) scripts/check_decap.tcl \
+	  > $(CHECK_CASES)/decap_removed.log; test $$? -eq 1
+	grep "^FAIL decap spread" $(CHECK_CASES)/decap_removed.log
+
+check-spares:
+	CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# A copy without the spares near the core centre must fail on distance.
+check-spares-bad:
+	@mkdir -p $(CHECK_CASES)
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/spares_removed.odb $(CHECK_OPENROAD) tests/cases/spares_removed.tcl
+	CHECK_DB=$(CHECK_CASES)/spares_removed.odb $(CHECK_OPENROAD) scripts/check_spares.tcl \
+	  > $(CHECK_CASES)/spares_removed.log; test $$? -eq 1
+	grep "^FAIL spare distance" $(CHECK_CASES)/spares_removed.log
+
 # LAYOUT PICTURE
 # Macros blue, pads grey, head 0 flops red, head 1 flops green, other cells yellow.
 picture: $(FLOW_BUILD)/placed.odb
