@@ -629,18 +629,23 @@ module crossing_solver #(
 
   assign c2_wide = 66'(c2);
 
+  // The shift is clamped before its register, so the wide shifter starts at flops.
+  logic signed [7:0] c2_shift_raw;
+
+  assign c2_shift_raw = quotient_exponent - 8'(divisor_length) + 8'sd10;
+
   always_comb begin
-    if (c2_shift > 8'sd24) begin
+    if (c2_shift_raw > 8'sd24) begin
       shift_clamped = 8'sd24;
-    end else if (c2_shift < -8'sd48) begin
+    end else if (c2_shift_raw < -8'sd48) begin
       shift_clamped = -8'sd48;
     end else begin
-      shift_clamped = c2_shift;
+      shift_clamped = c2_shift_raw;
     end
-    if (shift_clamped >= 0) begin
-      c2_shifted = c2_wide <<< shift_clamped;
+    if (c2_shift >= 0) begin
+      c2_shifted = c2_wide <<< c2_shift;
     end else begin
-      c2_shifted = c2_wide >>> (-shift_clamped);
+      c2_shifted = c2_wide >>> (-c2_shift);
     end
   end
 
@@ -675,7 +680,7 @@ module crossing_solver #(
       end
       if (cycle == 5'(CYCLE_DIVIDE + 2)) begin
         exponent_first <= quotient_exponent;
-        c2_shift       <= quotient_exponent - 8'(divisor_length) + 8'sd10;
+        c2_shift       <= shift_clamped;
         c0_frame       <= dividend_normalized >> (quotient_high ? 2 : 1);
       end
       if (cycle == 5'(CYCLE_DIVIDE + 3)) begin

@@ -76,6 +76,7 @@ module state_estimator (
     logic               correct_load;
     logic               correcting;
     logic               predict_load;
+    logic               predict_early;
     logic               predict_middle;
     logic               predict_finish;
     logic               correct_finish;
@@ -121,12 +122,6 @@ module state_estimator (
     assign idle = phase == IDLE;
     assign take_start = idle && !frame_valid[axis] && (start_seen[axis] || pending);
     assign first_frame = idle && frame_valid[axis] && !valid;
-    assign correct_load = phase == CORRECT_LOAD;
-    assign correcting = correct_load || (phase == CORRECT);
-    assign correct_finish = phase == CORRECT_FINISH;
-    assign predict_load = phase == PREDICT_LOAD;
-    assign predict_middle = phase == PREDICT_MIDDLE;
-    assign predict_finish = phase == PREDICT_FINISH;
 
     // PREDICTION INTERVAL
     assign interval = start_stamp[axis] - t;
@@ -142,13 +137,9 @@ module state_estimator (
     // forms v * d and a * d, while the third multiplier forms d * d and then
     // a * d * d, which equals hh. Every pass takes nine digits, two bits
     // each, so a pass leaves the product shifted right by 18.
-    assign step_first = (phase == CORRECT) || (phase == PREDICT_FIRST);
-    assign step_a = step_first || (phase == PREDICT_SECOND);
-    assign load_a = correct_load || predict_load || predict_middle;
-
     assign multiplicand_p = correcting ? 32'(r) : v;
     assign multiplicand_v = correcting ? 32'(r) : a;
-    assign multiplicand_a = correcting ? 32'(r) : ((phase == PREDICT_LOAD || phase == PREDICT_FIRST) ? {20'd0, d} : a);
+    assign multiplicand_a = correcting ? 32'(r) : (predict_early ? {20'd0, d} : a);
 
     assign operand_p = correct_load ? {2'b00, gain_p} : {6'd0, d};
     assign operand_v = correct_load ? {2'b00, gain_v} : {6'd0, d};
@@ -227,6 +218,46 @@ module state_estimator (
                     (accumulator_a[33] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}});
 
     // SEQUENCE
+    phase_t phase_next;
+
+    always_comb begin
+      phase_next = phase;
+      if (clear) begin
+        phase_next = IDLE;
+      end else begin
+        case (phase)
+          IDLE: begin
+            if (frame_valid[axis]) begin
+              if (valid) begin
+                phase_next = CORRECT_LOAD;
+              end
+            end else if (take_start && valid) begin
+              phase_next = PREDICT_LOAD;
+            end
+          end
+          CORRECT_LOAD: phase_next = CORRECT;
+          CORRECT: begin
+            if (count == 4'd7) begin
+              phase_next = CORRECT_FINISH;
+            end
+          end
+          PREDICT_LOAD: phase_next = PREDICT_FIRST;
+          PREDICT_FIRST: begin
+            if (count == 4'd7) begin
+              phase_next = PREDICT_MIDDLE;
+            end
+          end
+          PREDICT_MIDDLE: phase_next = PREDICT_SECOND;
+          PREDICT_SECOND: begin
+            if (count == 4'd11) begin
+              phase_next = PREDICT_FINISH;
+            end
+          end
+          default: phase_next = IDLE;
+        endcase
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase <= IDLE;
@@ -234,11 +265,12 @@ module state_estimator (
         pending <= 1'b0;
         valid <= 1'b0;
       end else if (clear) begin
-        phase <= IDLE;
+        phase <= phase_next;
         count <= 4'd0;
         pending <= 1'b0;
         valid <= 1'b0;
       end else begin
+        phase <= phase_next;
         count <= count + 4'd1;
 
         if (start_seen[axis] && !take_start) begin
@@ -247,56 +279,41 @@ module state_estimator (
           pending <= 1'b0;
         end
 
-        case (phase)
-          IDLE: begin
-            count <= 4'd0;
-            if (frame_valid[axis]) begin
-              valid <= 1'b1;
-              if (valid) begin
-                phase <= CORRECT_LOAD;
-              end
-            end else if (take_start && valid) begin
-              phase <= PREDICT_LOAD;
-            end
-          end
+        if (phase == IDLE && frame_valid[axis]) begin
+          valid <= 1'b1;
+        end
+        if (phase inside {IDLE, CORRECT_LOAD, PREDICT_LOAD, PREDICT_MIDDLE}) begin
+          count <= 4'd0;
+        end
+      end
+    end
 
-          CORRECT_LOAD: begin
-            count <= 4'd0;
-            phase <= CORRECT;
-          end
-
-          CORRECT: begin
-            if (count == 4'd7) begin
-              phase <= CORRECT_FINISH;
-            end
-          end
-
-          PREDICT_LOAD: begin
-            count <= 4'd0;
-            phase <= PREDICT_FIRST;
-          end
-
-          PREDICT_FIRST: begin
-            if (count == 4'd7) begin
-              phase <= PREDICT_MIDDLE;
-            end
-          end
-
-          PREDICT_MIDDLE: begin
-            count <= 4'd0;
-            phase <= PREDICT_SECOND;
-          end
-
-          PREDICT_SECOND: begin
-            if (count == 4'd11) begin
-              phase <= PREDICT_FINISH;
-            end
-          end
-
-          default: begin
-            phase <= IDLE;
-          end
-        endcase
+    // PHASE SELECTS
+    // The multiplexers of the state and multiplier operands take their selects from flops decoded
+    // from the next phase, since a decode of the phase register drives about a hundred loads.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        correct_load   <= 1'b0;
+        correcting     <= 1'b0;
+        correct_finish <= 1'b0;
+        predict_load   <= 1'b0;
+        predict_early  <= 1'b0;
+        predict_middle <= 1'b0;
+        predict_finish <= 1'b0;
+        step_first     <= 1'b0;
+        step_a         <= 1'b0;
+        load_a         <= 1'b0;
+      end else begin
+        correct_load   <= phase_next == CORRECT_LOAD;
+        correcting     <= phase_next inside {CORRECT_LOAD, CORRECT};
+        correct_finish <= phase_next == CORRECT_FINISH;
+        predict_load   <= phase_next == PREDICT_LOAD;
+        predict_early  <= phase_next inside {PREDICT_LOAD, PREDICT_FIRST};
+        predict_middle <= phase_next == PREDICT_MIDDLE;
+        predict_finish <= phase_next == PREDICT_FINISH;
+        step_first     <= phase_next inside {CORRECT, PREDICT_FIRST};
+        step_a         <= phase_next inside {CORRECT, PREDICT_FIRST, PREDICT_SECOND};
+        load_a         <= phase_next inside {CORRECT_LOAD, PREDICT_LOAD, PREDICT_MIDDLE};
       end
     end
 
