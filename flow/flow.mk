@@ -19,7 +19,8 @@ flow-force:
 
 # STAGE INPUTS
 # A stamp is rewritten only when the content of its stage's inputs changes, so a stage reruns on
-# an edit and not on a touch. Synthesis sees the RTL and the settings above the floorplan section.
+# an edit and not on a touch. Synthesis sees the RTL and the settings above the floorplan section,
+# and the floorplan and placement the settings above the clock tree section.
 $(FLOW_BUILD)/synth.sha: flow-force
 	@mkdir -p $(@D)
 	@(sha256sum $(FLOW_VERILOG) $(FLOW_SCRIPTS)/synth.tcl; sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
@@ -27,16 +28,16 @@ $(FLOW_BUILD)/synth.sha: flow-force
 
 $(FLOW_BUILD)/floorplan.sha: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_ROOT)/config.mk $(FLOW_ROOT)/constraints/aubisque.sdc \
+	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
 	  $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl macro_plan.tcl pinout.tcl pad_ring.tcl tracks.tcl \
-	  fastroute.tcl scan_cells.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl pdn_check.tcl) > $@.new
+	  fastroute.tcl scan_cells.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl pdn_check.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_ROOT)/config.mk \
+	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum \
 	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl supplies.tcl place_repair.tcl \
-	  place_gate.tcl) > $@.new
+	  place_gate.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # STAGES

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/aubisque/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/aubisque/base/6_final.gds"
 
@@ -38,3 +38,63 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["head0_start", "head0_abort", "head1_start", "head1_abort",
+        "head0_fb_x", "head0_fb_y", "head1_fb_x", "head1_fb_y", "spi_cs_n"]
+reason = "Asynchronous pins, each sampled by a two-flop synchronizer in the clk domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.write_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.confirm_toggle",
+        "u_core.u_reg_file.read_ack", "u_core.u_seg_fifo.write_gray", "u_core.u_seg_fifo.read_gray",
+        "u_core.u_seg_fifo.write_binary[3]", "u_core.u_seg_fifo.read_binary[3]",
+        "u_core.u_seg_receiver.drop_toggle", "u_core.u_seg_receiver.u_reset_request_sync.q",
+        "u_core.u_seg_writer.reset_request"]
+reason = "Toggle handshakes and Gray-coded FIFO pointers, each bit through a two-flop synchronizer. The pointers' top bits are the binary counts' top bits, which synthesis merges."
+
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["rst_n"]
+reason = "In scan mode the reset bypass takes every register's reset straight from rst_n, which the tester holds high while it shifts and captures."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "rst_n asserts at once and is released through a reset synchronizer in the clk and in the seg_clk domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.address", "u_core.u_spi_slave.write_data", "u_core.u_spi_slave.write_msb"]
+reason = "The SPI frame's address and data hold still from the frame's toggle until its acknowledgement, and the clk domain takes them only after the toggle's synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.read_data"]
+reason = "Read data holds from the read acknowledgement on, and the SPI shift register loads it only after that acknowledgement's synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_seg_fifo.g_word[*].word"]
+reason = "FIFO words are written before the Gray write pointer moves, and the clk domain reads a word only after the pointer's synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset_sync.stage2", "u_core.u_reg_file.spi_ready", "u_core.u_reg_file.spi_release"]
+reason = "The SPI registers' asynchronous reset. The clk domain asserts it with the core reset and releases it only while spi_cs_n has been seen high, when spi_sclk is idle."
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lock-up latches where a scan chain passes between clock branches."
+
+# INSERTED TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "Scan flops, chains, lock-up latches and the scan-out multiplexers are added by the flow after synthesis."

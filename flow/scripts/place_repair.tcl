@@ -4,10 +4,42 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
+# REBUFFER CHAINS
+# Setup repair strings rebuffer cells one behind another on side paths and then gives up on them.
+# A round that removes each rebuffer driven by another and repairs again gets past them. Each
+# round ends legal, since legalizing only at the end cost up to 0.8 ns on the divider.
+proc chained_rebuffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # SETUP REPAIR
 # The tree is not built yet, so only setup is repaired here; hold waits for the tree.
-repair_timing -setup -verbose
-detailed_placement
+for {set round 1} {$round <= $::env(PLACE_REPAIR_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    set chained [chained_rebuffers]
+    puts "place_repair: round $round removes [llength $chained] chained rebuffers"
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+    }
+    estimate_parasitics -placement
+  }
+  repair_timing -setup -verbose
+  detailed_placement
+  estimate_parasitics -placement
+  puts "place_repair: round $round slow WNS [format %.3f [sta::worst_slack -corner slow -max]] ns"
+}
 check_placement -verbose
 global_connect
 
