@@ -75,7 +75,7 @@ Reset and clocks
 
 ``rst_n`` resets the whole chip. It is asserted asynchronously and released through reset synchronizers in the ``clk`` and ``seg_clk`` domains, so ``seg_clk`` must run from before ``rst_n`` rises. The first SPI frame may start once ``rst_n`` has been high for 8 ``clk`` cycles with ``spi_cs_n`` high for at least 4 of them. The first segment transfer may start 8 ``seg_clk`` cycles after ``rst_n`` rises.
 
-The SPI logic is held in reset while ``spi_cs_n`` is high and while the core is in reset. After a core reset it stays in reset until ``spi_cs_n`` has been seen high in the ``clk`` domain, so the rest of a frame that was cut by the reset is ignored. It leaves reset at the falling edge of ``spi_cs_n``.
+The SPI logic is held in reset while ``spi_cs_n`` is high and while the core is in reset. After a core reset it stays in reset until ``spi_cs_n`` has been seen high in the ``clk`` domain, so the rest of a frame that was cut by the reset is ignored. It leaves reset at the falling edge of ``spi_cs_n``. Test mode keeps the SPI logic out of this reset, so after ``test_mode`` falls the host holds ``spi_cs_n`` high for at least 4 ``clk`` cycles before the next frame; a frame that starts as test mode ends is not framed.
 
 A reset of one domain alone, and what is kept:
 

@@ -25,6 +25,7 @@ run_step() {
 run_step model make model-test
 run_step bench make bench
 run_step mutants make mutants
+run_step coverage make coverage
 run_step place make place
 run_step early make early
 run_step floorplan make check-floorplan

@@ -18,6 +18,8 @@ module aubisque_tb;
   localparam logic [6:0] SPACING         = 7'h03;
   localparam logic [6:0] GATE_WIDTH      = 7'h04;
   localparam logic [6:0] GAIN_P          = 7'h05;
+  localparam logic [6:0] GAIN_V          = 7'h06;
+  localparam logic [6:0] GAIN_A          = 7'h07;
   localparam logic [6:0] RING            = 7'h08;
   localparam logic [6:0] ERRORS          = 7'h09;
   localparam logic [6:0] PULSES          = 7'h0A;
@@ -36,6 +38,9 @@ module aubisque_tb;
   localparam int H_PITCH     = 5;
   localparam int H_SPACING   = 6;
   localparam int H_GATE      = 7;
+  localparam int H_GAIN_P    = 8;
+  localparam int H_GAIN_V    = 9;
+  localparam int H_GAIN_A    = 10;
   localparam int H_START     = 11;
   localparam int H_END       = 12;
   localparam int H_LATE_MIN  = 13;
@@ -137,7 +142,12 @@ module aubisque_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always #10 seg_clk = ~seg_clk;
+  // seg_clk stops low when the bench clears seg_clk_running
+  bit seg_clk_running = 1'b1;
+
+  always #10
+    if (seg_clk_running || seg_clk)
+      seg_clk = ~seg_clk;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -333,6 +343,7 @@ module aubisque_tb;
   localparam logic [31:0] ECC_ARMED  = 32'h80000000;
   localparam logic [31:0] ECC_TWO    = 32'h00004000;
   localparam logic [31:0] ECC_LOG    = 32'h00100000;
+  localparam logic [31:0] ECC_HEAD1  = 32'h00200000;
 
   bit ecc_readback = 1'b0;
 
@@ -578,6 +589,9 @@ module aubisque_tb;
     spi_write(head_register(h, PITCH), 32'(header(h, H_PITCH)));
     spi_write(head_register(h, SPACING), 32'(header(h, H_SPACING)));
     spi_write(head_register(h, GATE_WIDTH), 32'(header(h, H_GATE)));
+    spi_write(head_register(h, GAIN_P), 32'(header(h, H_GAIN_P)));
+    spi_write(head_register(h, GAIN_V), 32'(header(h, H_GAIN_V)));
+    spi_write(head_register(h, GAIN_A), 32'(header(h, H_GAIN_A)));
   endtask
 
   task automatic preload(input int h);
@@ -730,6 +744,28 @@ module aubisque_tb;
     latency_limit = 2 * interval + 16;
   endtask
 
+  // Runs a case on each head and checks their counters and the first entries of their logs.
+  task automatic run_pair(input string first, input string second, input int pops);
+    prepare(0, first);
+    prepare(1, second);
+    fork
+      begin_case(0);
+      begin_case(1);
+    join
+    fork
+      start_path(0);
+      start_path(1);
+    join
+    fork
+      finish_case(0);
+      finish_case(1);
+    join
+    for (int h = 0; h < 2; h++) begin
+      check_counters(h);
+      check_log(h, pops);
+    end
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     int multipliers, interval;
@@ -860,6 +896,9 @@ module aubisque_tb;
       check_log(h, 8);
     end
     $display("largest latency %0d cycles over %0d steps", latency_max, latency_steps);
+
+    // A crawl over close targets with lower gains on head 0, glitches on the lines of head 1
+    run_pair("creep_h0", "glitch_h1", 4);
   endtask
 
   // ARCS
@@ -885,6 +924,12 @@ module aubisque_tb;
       check_counters(h);
       check_log(h, 6);
     end
+
+    // A wide arc entered with a leftover, queues of one and two entries when one fires and one is pushed,
+    // and a spot far from its path
+    run_pair("wide_arc_h0", "queue_two_h1", 6);
+    run_pair("queue_one_h0", "queue_one_h1", 6);
+    run_pair("queue_two_h0", "far_h1", 6);
   endtask
 
 
@@ -1078,8 +1123,8 @@ module aubisque_tb;
       expect_register(head_register(h, SPACING), 32'hFFFF, 32'd16, "SPACING after rst_n");
       expect_register(head_register(h, GATE_WIDTH), 32'hFF, 32'd4, "GATE_WIDTH after rst_n");
       expect_register(head_register(h, GAIN_P), 32'hFFFF, 32'h8000, "GAIN_P after rst_n");
-      expect_register(head_register(h, GAIN_P + 1), 32'hFFFF, 32'h37B4, "GAIN_V after rst_n");
-      expect_register(head_register(h, GAIN_P + 2), 32'hFFFF, 32'hC15D, "GAIN_A after rst_n");
+      expect_register(head_register(h, GAIN_V), 32'hFFFF, 32'h37B4, "GAIN_V after rst_n");
+      expect_register(head_register(h, GAIN_A), 32'hFFFF, 32'hC15D, "GAIN_A after rst_n");
       expect_register(head_register(h, LOG_LEVEL), 32'h3FF, 32'd256, "LOG_LEVEL after rst_n");
       expect_register(head_register(h, PULSES), 32'hFFFFFFFF, 32'h0, "PULSES after rst_n");
       expect_register(head_register(h, HEAD_STATUS), 32'h0F1F, 32'h0, "HEAD_STATUS after rst_n");
@@ -1138,16 +1183,27 @@ module aubisque_tb;
   endtask
 
   // rst_n pulses low for 0.6 ns just after a rising edge of seg_clk, placed so that the clk side leaves
-  // reset before the next edge of seg_clk. Records already received must not come back after it.
+  // reset before the next edge of seg_clk. Records already received must not come back after it, and
+  // with dropped set, a transfer dropped in a segment-port reset before it must not be counted again.
   real clk_rise_ns = 0.0;
 
   always @(posedge clk) clk_rise_ns = $realtime;
 
-  task automatic short_reset_pulse(input int records);
+  task automatic short_reset_pulse(input int records, input bit dropped);
     int pointer;
     real gap;
+    logic [31:0] data;
     for (int i = 0; i < records; i++)
       send_copy(1, i, i == 0);
+    if (dropped) begin
+      spi_write(REG_CONTROL, 32'h4);
+      send_copy(1, records, 1'b0);
+      spi_write(REG_CONTROL, 32'h0);
+      do
+        spi_read(REG_STATUS, data);
+      while (data[0]);
+      expect_register(REG_RESET_DROPS, 32'hFFFF, 32'h1, "RESET_DROPS after a transfer in segment reset");
+    end
     wait_cycles(60);
     write_pointer(1, pointer);
     expect_equal("head 1 write pointer before a short reset", pointer, records);
@@ -1224,8 +1280,9 @@ module aubisque_tb;
     wait_case_cycle(0, 7000);
     chip_reset_mid_traffic();
     frame_without_cs_high();
-    short_reset_pulse(1);
-    short_reset_pulse(2);
+    short_reset_pulse(1, 1'b0);
+    short_reset_pulse(2, 1'b0);
+    short_reset_pulse(1, 1'b1);
   endtask
 
   // RECORD ECC
@@ -1377,6 +1434,13 @@ module aubisque_tb;
     wait_cycles(60);
     expect_register(head_register(1, RING), 32'h03FF03FF, {6'd0, 10'd2, 6'd0, 10'd0}, "head 1 RING after a wrong pointer and a cut transfer");
     expect_register(head_register(1, ERRORS), 32'hFF000000, 32'h01000000, "head 1 dropped headers after a wrong pointer and a cut transfer");
+
+    // The dropped-header count saturates
+    for (int i = 0; i < 255; i++)
+      send_copy(1, 700, 1'b0);
+    wait_cycles(40);
+    expect_register(head_register(1, ERRORS), 32'hFF000000, 32'hFF000000, "head 1 dropped headers after 256 drops");
+    expect_register(head_register(1, RING), 32'h03FF03FF, {6'd0, 10'd2, 6'd0, 10'd0}, "head 1 RING after 256 drops");
     ecc_record_checks();
   endtask
 
@@ -1453,6 +1517,123 @@ module aubisque_tb;
           expect_register(head_register(1, LOG_FLAGS), 32'h3, 32'h0, $sformatf("head 1 LOG_FLAGS after clean entry %0d", k));
       end
     end
+  endtask
+
+  // Column of a stored log bit: the data columns are the check-bit sets of weight 3, then 5, in ascending
+  // order, and stored bit 26 + i is check bit i alone.
+  function automatic logic [5:0] log_column(input int position);
+    int column;
+    if (position >= 26)
+      return 6'(1 << (position - 26));
+    column = 0;
+    for (int weight = 3; weight <= 5; weight += 2)
+      for (int mask = 1; mask < 64; mask++)
+        if ($countones(mask) == weight) begin
+          if (column == position)
+            return 6'(mask);
+          column++;
+        end
+    return 6'd0;
+  endfunction
+
+  // The first 32 log words each have one stored bit flipped, every bit in turn. The next 31 have two bits
+  // flipped, one pair for each nonzero syndrome of even weight, so that every column comparison of the
+  // decoder is met one bit away. Each request is written after the pulse before its word, so the pulses
+  // must be far enough apart for an SPI write.
+  task automatic ecc_log_bit_sweep();
+    logic [31:0] request [64];
+    logic [31:0] flips [64];
+    logic [31:0] data;
+    logic [31:0] wanted;
+    logic [25:0] time_value;
+    int words;
+    int count;
+
+    words = 0;
+    for (int k = 0; k < 32; k++) begin
+      request[words] = ECC_ARMED | ECC_LOG | ECC_HEAD1 | 32'(k);
+      flips[words] = 32'(1) << k;
+      words++;
+    end
+    for (int syndrome = 1; syndrome < 64; syndrome++) begin
+      bit found;
+      if ($countones(syndrome) % 2 != 0)
+        continue;
+      found = 1'b0;
+      for (int first = 0; first < 32 && !found; first++)
+        for (int second = first + 1; second < 32 && !found; second++)
+          if ((log_column(first) ^ log_column(second)) == 6'(syndrome)) begin
+            request[words] = ECC_ARMED | ECC_LOG | ECC_HEAD1 | ECC_TWO | 32'(second << 8) | 32'(first);
+            flips[words] = (32'(1) << first) | (32'(1) << second);
+            words++;
+            found = 1'b1;
+          end
+    end
+
+    prepare(1, "ecc_log_bits_h1");
+    count = int'(header(1, H_COUNT_MIN));
+    if (count < words + 1)
+      miss($sformatf("%s has %0d pulses for %0d damaged words", case_name[1], count, words));
+    for (int k = 1; k < words; k++)
+      if (model_fire_cycle(1, k) - model_fire_cycle(1, k - 1) < 600)
+        miss($sformatf("%s pulses %0d and %0d too close to arm ECC_TEST between them", case_name[1], k - 1, k));
+    spi_write(REG_ECC_TEST, request[0]);
+    begin_case(1);
+    start_path(1);
+    for (int k = 1; k < words; k++) begin
+      wait (pulses_in_case[1] >= k);
+      wait_cycles(2);
+      spi_write(REG_ECC_TEST, request[k]);
+    end
+    finish_case(1);
+    check_counters(1);
+
+    // A single error comes back with the data corrected and the check bits as stored, a double error
+    // with both as stored
+    for (int k = 0; k < count; k++) begin
+      time_value = 26'((log_queue[1][log_head[1] % 4096] + time_offset) & 64'h3FFFFFF);
+      wanted = {log_check_bits(time_value), time_value};
+      log_head[1]++;
+      if (k < 32)
+        wanted ^= flips[k] & 32'hFC000000;
+      else if (k < words)
+        wanted ^= flips[k];
+      spi_read(head_register(1, LOG_DATA), data);
+      expect_equal($sformatf("head 1 log entry %0d, stored bits 0x%08h flipped", k, k < words ? flips[k] : 0),
+                   data, wanted);
+      expect_register(head_register(1, LOG_FLAGS), 32'h3, k < 32 ? 32'h1 : (k < words ? 32'h2 : 32'h0),
+                      $sformatf("head 1 LOG_FLAGS after entry %0d", k));
+    end
+  endtask
+
+  // In test mode rst_n acts directly, so a pulse between two clock edges resets the chip with no edge
+  // inside the reset. It comes in the cycle after a log write that reaches LOG_LEVEL, while that write's
+  // level pulse is given, and the interrupt bit must not be set after it.
+  task automatic log_level_at_reset();
+    prepare(1, "ecc_log_h1");
+    spi_write(head_register(1, LOG_LEVEL), 32'd1);
+    begin_case(1);
+    start_path(1);
+    @(posedge gate[1]);
+    @(negedge clk);
+    #1;
+    abort_seen[1] = 1'b1;
+    checking[1] = 1'b0;
+    test_mode = 1'b1;
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    #1;
+    rst_n = 1'b1;
+    case_generation[1]++;
+    forget_heads();
+    wait_cycles(4);
+    #1;
+    test_mode = 1'b0;
+    #200;
+    expect_register(REG_IRQ_STATUS, 32'hFFFF, 32'h0, "IRQ_STATUS after rst_n in test mode during a log level pulse");
+    expect_register(head_register(1, LOG_COUNT), 32'hFFF103FF, 32'h0, "head 1 LOG_COUNT after rst_n in test mode");
+    expect_register(head_register(1, HEAD_STATUS), 32'h0F1F, 32'h0, "head 1 HEAD_STATUS after rst_n in test mode");
   endtask
 
   // LOG
@@ -1534,6 +1715,8 @@ module aubisque_tb;
     if (irq)
       miss("irq high after IRQ_STATUS was cleared");
     ecc_log_checks();
+    ecc_log_bit_sweep();
+    log_level_at_reset();
   endtask
 
   // TIMING
@@ -1623,6 +1806,17 @@ module aubisque_tb;
     spi_write(REG_IRQ_STATUS, 32'h0004);
     abort_seen[0] = 1'b0;
 
+    // Arm written 0 again, so a start edge is ignored
+    spi_write(head_register(0, HEAD_CONTROL), 32'h1);
+    expect_register(head_register(0, HEAD_STATUS), 32'h3, 32'h2, "head 0 HEAD_STATUS armed");
+    spi_write(head_register(0, HEAD_CONTROL), 32'h0);
+    expect_register(head_register(0, HEAD_STATUS), 32'h3, 32'h0, "head 0 HEAD_STATUS after arm was written 0");
+    start_pin[0] = 1'b1;
+    wait_cycles(20);
+    if (busy[0])
+      miss("head 0 started on a start edge after arm was written 0");
+    start_pin[0] = 1'b0;
+
     // Time base wrap on head 1
     prepare(1, "wrap_h1");
     spi_write(REG_TIME, 32'h3FFFFFF - 32'(header(1, H_START)) - 32'd2500);
@@ -1633,6 +1827,7 @@ module aubisque_tb;
     check_counters(1);
     check_log(1, 31);
     test_mode_mid_path();
+    test_mode_segment_transfer();
   endtask
 
   // TEST MODE
@@ -1669,6 +1864,43 @@ module aubisque_tb;
       if (due < 3)
         miss($sformatf("test mode window held only %0d pulses of head %0d", due, g));
     end
+  endtask
+
+  // A transfer clocked by clk in test mode, with seg_clk stopped, must be written like any other.
+  task automatic test_mode_segment_transfer();
+    int pointer;
+    int after;
+    write_pointer(0, pointer);
+    for (int i = 0; i < 12; i++)
+      transfer[i] = case_memory[record_base(0) + i][15:0];
+    transfer[0] = {1'b0, 1'b0, 4'b0000, 10'(pointer)};
+    wait (!seg_lock);
+    seg_lock = 1'b1;
+    seg_clk_running = 1'b0;
+    #40;
+    @(negedge clk);
+    #1;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 12; i++) begin
+      seg_valid = 1'b1;
+      seg_data = transfer[i];
+      @(negedge clk);
+    end
+    seg_valid = 1'b0;
+    seg_data = 16'h0000;
+    wait_cycles(40);
+    #1;
+    test_mode = 1'b0;
+    seg_clk_running = 1'b1;
+    seg_lock = 1'b0;
+
+    // Test mode keeps the SPI frame logic out of its spi_cs_n reset, so spi_cs_n stays high for two
+    // spi_sclk periods after it before the next frame starts.
+    #200;
+    write_pointer(0, after);
+    expect_equal("head 0 write pointer after a transfer in test mode", after, (pointer + 1) % 1024);
+    expect_register(head_register(0, ERRORS), 32'hFF000000, 32'h0, "head 0 dropped headers after a transfer in test mode");
   endtask
 
   task automatic test_mode_mid_path();

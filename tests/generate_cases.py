@@ -36,6 +36,10 @@ COARSE_LIMIT = 12.0           # cycles of estimate spread for the 16-cycle check
 PROBE = 1
 BAD_CRC = 2
 BAD_STOP = 4
+GLITCH = 8
+
+GLITCH_BIT_PS = 2500          # a glitch is a frame of 2.5 ns bits whose start bit alone is low
+GLITCH_LEAD = 12              # cycles from a glitch to the frame after it
 
 
 # FEEDBACK LINES
@@ -104,6 +108,23 @@ def build_frames(rng, function, cycles, flags_of=None):
         frame.bits = frame_bits(position & 0xFFFFFF, flags)
         frames.append(frame)
     return frames
+
+
+def add_glitches(frames, indices):
+    """A low pulse of 2.5 ns across a clock edge GLITCH_LEAD cycles before each listed frame.
+
+    The pulse starts a frame whose start bit then reads 1, and the frame after it starts while the axis
+    is still predicting to the glitch's stamp.
+    """
+    lined = []
+    for n, frame in enumerate(frames):
+        if n in indices:
+            edge = (frame.start_ps // PERIOD_PS - GLITCH_LEAD) * PERIOD_PS
+            glitch = Frame(edge - 1000, GLITCH_BIT_PS, 0, GLITCH)
+            glitch.bits = [0] + [1] * (FRAME_BITS - 1)
+            lined.append(glitch)
+        lined.append(frame)
+    return lined
 
 
 def frame_schedule(rng, first_cycle, last_cycle):
@@ -230,6 +251,11 @@ class Scenario:
     x_of: object = None
     y_of: object = None
     damage: dict = field(default_factory=dict)   # record index: (memory, first bit, second bit or None)
+    gain_p: int = model.HeadSettings().gain_p
+    gain_v: int = model.HeadSettings().gain_v
+    gain_a: int = model.HeadSettings().gain_a
+    glitches: tuple = ((), ())    # indices of the X and Y frames that follow a glitch
+    queued_at_push: int = 0       # entries the case must hold when one fires and one is pushed
 
 
 def line_path(x0, y0, dx, dy, lengths, last=True):
@@ -330,7 +356,8 @@ def stored_words(record, damage):
 
 def run_model(scenario, x_frames, y_frames, early_switch=False):
     settings = model.HeadSettings(pitch=scenario.pitch, spacing=scenario.spacing,
-                                  gate_width=scenario.gate_width, multipliers=MULTIPLIERS)
+                                  gate_width=scenario.gate_width, gain_p=scenario.gain_p,
+                                  gain_v=scenario.gain_v, gain_a=scenario.gain_a, multipliers=MULTIPLIERS)
     records = [stored_words(record, scenario.damage[i]) if i in scenario.damage else record
                for i, record in enumerate(scenario.records)]
     head = model.HeadModel(records, settings, model.Timing())
@@ -352,7 +379,9 @@ def case_frames(scenario):
     def y_flags(n):
         return scenario.frame_flags(1, n) if scenario.frame_flags else 0
 
-    return build_frames(rng, x_of, x_cycles, x_flags), build_frames(rng, y_of, y_cycles, y_flags)
+    x_frames = add_glitches(build_frames(rng, x_of, x_cycles, x_flags), scenario.glitches[0])
+    y_frames = add_glitches(build_frames(rng, y_of, y_cycles, y_flags), scenario.glitches[1])
+    return x_frames, y_frames
 
 
 def build(scenario):
@@ -398,6 +427,11 @@ def build(scenario):
             flags |= TIGHT_CHECK
         pulses.append((min(fires), max(fires), ideal64, flags))
 
+    # A change of the schedule can move the fire and push of a queue case apart
+    if scenario.queued_at_push and scenario.queued_at_push not in queued_at_pushes(results[0]):
+        raise ValueError("%s: no pulse fires with %d entries queued as a result is pushed"
+                         % (scenario.name, scenario.queued_at_push))
+
     done = [r.end_cycle for r in results if r.end_cycle is not None]
     summary = {
         "pulses_min": min(counts), "pulses_max": max(counts),
@@ -434,7 +468,7 @@ def write_case(scenario):
     header = [0] * HEADER_WORDS
     values = [FILE_MAGIC, scenario.head, len(scenario.records), len(frames), len(pulses),
               scenario.pitch, scenario.spacing, scenario.gate_width,
-              model.HeadSettings().gain_p, model.HeadSettings().gain_v, model.HeadSettings().gain_a,
+              scenario.gain_p, scenario.gain_v, scenario.gain_a,
               scenario.start_cycle, scenario.end_cycle,
               summary["late_min"], summary["late_max"], summary["held_min"], summary["held_max"],
               summary["done_min"], summary["done_max"], summary["pulses_min"], summary["pulses_max"],
@@ -545,6 +579,23 @@ def arcs_case(seed):
                     tight=True, seed=seed)
 
 
+def wide_arc_case(seed):
+    """Line into an arc of radius 1.5 million counts entered with a leftover; its curvature shift is 12."""
+    pitch = 100
+    heading = -0.2
+    records, x, y = short_lines(0, 0, heading, [530])
+    arc, x, y, heading = arc_then(x, y, heading, 1500000, 1200, pitch, ccw=True)
+    records.append(arc)
+    lines, x, y = short_lines(x, y, heading, [300], last=True)
+    records += lines
+    total = sum(r.length for r in records)
+    speed = 0.4
+    s_of = ramp_profile(-speed * 5000, 0, speed)
+    end = 5000 + int(total / speed) + 800
+    return Scenario("wide_arc_h0", 0, records, pitch, s_of=s_of, start_cycle=4000, end_cycle=end,
+                    tight=True, seed=seed)
+
+
 def circle_case(seed):
     """One arc record of 256 steps, most of a circle, followed by a short closing arc."""
     pitch = 12
@@ -609,6 +660,63 @@ def late_rest_case(seed):
                     ideal=False, seed=seed, marks=[2000])
 
 
+def creep_case(seed):
+    """Spot slowing from 0.01 to 0.0003 counts a cycle over targets one count apart, with lower gains.
+
+    The slow approach gives speed projections whose 50-bit divider operand has up to 35 leading zeros.
+    """
+    records = line_path(0, 0, 5, 12, [39])
+    s_of = speed_profile(-10, [(0, 0.01), (1500, 0.01), (5000, 0.001), (30000, 0.0003)])
+    return Scenario("creep_h0", 0, records, 1, s_of=s_of, start_cycle=1500, end_cycle=31000, ideal=False,
+                    seed=seed, gain_p=0x6000, gain_v=0x2000, gain_a=0x6000)
+
+
+def glitch_case(seed):
+    """Cruising path with glitches on both lines, each followed by a frame while the axis is busy."""
+    scenario = cruise_case("glitch_h1", 1, -5, 12, 130, 0.6, 130 * 24, seed)
+    scenario.glitches = ((18, 23, 28, 33), (19, 24, 29, 34))
+    return scenario
+
+
+def queue_case(name, head, lead, queued, seed):
+    """Pulses 75 cycles apart from the path start, the first in the cycle that a result is pushed.
+
+    With a lead of 4055 cycles the queue holds one entry when it fires and the second result is pushed in
+    the same cycle. With 4109 it holds two when the third result is pushed, and the pushed entry then
+    stays second for 81 cycles, long enough for a re-solve to land.
+    """
+    scenario = cruise_case(name, head, 4, -3, 60, 0.8, 60 * 12, seed, lead=lead, gate_width=0)
+    scenario.queued_at_push = queued
+    return scenario
+
+
+def queued_at_pushes(result):
+    """Entries queued in each cycle where a pulse fires and a new result is pushed."""
+    pushes = sorted(cycle for _, cycle, index, _ in result.solves if index >= 0)
+    fires = sorted(pulse.cycle - 1 for pulse in result.pulses)
+    return [sum(1 for push in pushes if push < cycle) - sum(1 for fire in fires if fire < cycle)
+            for cycle in fires if cycle in pushes]
+
+
+def far_case(seed):
+    """Spot 8.4 million counts from the path on both axes, so the target differences saturate.
+
+    The Y position also steps back 300 counts just before the path starts, which drives the Y acceleration
+    to its negative limit, and later steps 40000 counts forward, beyond the residual's range.
+    """
+    records = line_path(4195000, -4195000, 3, 4, [500])
+
+    def y_of(t):
+        if t < 1300:
+            return 4195000
+        if t < 2400:
+            return 4194700
+        return 4234700
+
+    return Scenario("far_h1", 1, records, 50, start_cycle=1500, end_cycle=4000, ideal=False, seed=seed,
+                    x_of=lambda t: -4195000, y_of=y_of)
+
+
 def ecc_single_case(seed):
     """Short collinear lines, each stored with one flipped bit, every bit of the three words in turn."""
     pitch = 30
@@ -663,6 +771,15 @@ def case_list():
     cases.append(cruise_case("abort_h0", 0, 1, 0, 400, 1.0, 4000, 73, gate_width=200))
     cases.append(cruise_case("wrap_h1", 1, 0, -1, 160, 0.8, 160 * 30, 74))
     cases.append(cruise_case("ecc_log_h1", 1, 3, -4, 400, 0.5, 400 * 12, 85))
+    cases.append(cruise_case("ecc_log_bits_h1", 1, -3, -4, 320, 0.5, 320 * 64, 86))
+    cases.append(creep_case(93))
+    cases.append(queue_case("queue_one_h0", 0, 4055, 1, 90))
+    cases.append(queue_case("queue_one_h1", 1, 4055, 1, 90))
+    cases.append(queue_case("queue_two_h0", 0, 4109, 2, 90))
+    cases.append(queue_case("queue_two_h1", 1, 4109, 2, 90))
+    cases.append(glitch_case(94))
+    cases.append(wide_arc_case(33))
+    cases.append(far_case(95))
     cases.append(ecc_single_case(81))
     cases.append(ecc_double_case(82))
     cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
