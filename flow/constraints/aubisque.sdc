@@ -138,12 +138,14 @@ if {$mode eq "scan"} {
 
   if {$mode eq "flow"} {
     # TEST CLOCK IN THE FLOW
-    # With test_mode free, clk also reaches the port registers through the test clock muxes. Those
-    # paths exist only in test mode, where every port is timed against clk instead.
-    set_false_path -from [get_ports {seg_data[*] seg_valid}] -to [get_clocks clk]
-    # Port registers see clk only through the test clock mux, and test mode times these ports against clk.
-    set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks clk]
-    # Port registers see clk only through the test clock mux, and test mode times these ports against clk.
+    # With test_mode free, clk also reaches the port registers through the test clock muxes. Scan
+    # mode times these inputs against clk with no minimum delay, so the flow keeps that minimum for
+    # hold repair, and their setup against clk is judged in scan mode at the test clock's period.
+    set port_inputs [get_ports {seg_data[*] seg_valid spi_mosi spi_cs_n}]
+    set_input_delay -clock clk -min 0.0 -add_delay $port_inputs
+    # Setup of the port inputs against clk exists only in scan mode, at the test clock's period.
+    set_false_path -setup -from $port_inputs -to [get_clocks clk]
+    # Port registers see clk only through the test clock mux, and test mode times spi_miso against clk.
     set_false_path -from [get_clocks clk] -to [get_ports spi_miso]
   }
 }
