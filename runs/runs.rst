@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow through global placement on the full RTL, at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup uncertainty and ideal clocks, before any timing repair. Hold is at the fast corner. The commit is the one the RTL was taken from; runs marked "working tree" used uncommitted RTL edits made after that commit. DRC is not counted before routing.
+Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty. P1 to P6 end at global placement with ideal clocks, before any timing repair. From P7 on, placement ends with the flow's timing repair, and the clock tree rows have propagated clocks with parasitics estimated from placement. Hold is at the fast corner. The commit is the one the RTL was taken from; runs marked "working tree" used uncommitted RTL edits made after that commit. DRC is not counted before routing.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,36 @@ Every run of the flow through global placement on the full RTL, at the slow corn
      - not routed
      - 1.642
      - 2750
+   * - P7
+     - 3f8a26f
+     - placement, one repair round
+     - -1.48
+     - -1,076
+     - -0.202
+     - 0.099
+     - not routed
+     - 1.913
+     - 2868
+   * - P8
+     - 14c7bf9
+     - placement, three repair rounds
+     - -0.91
+     - -10.4
+     - -0.182
+     - 0.100
+     - not routed
+     - 1.919
+     - 2868
+   * - P8
+     - 14c7bf9
+     - clock tree and repair
+     - -0.50
+     - -7.8
+     - 0.05 in func, -1.49 in scan (fast corner alone)
+     - 
+     - not routed
+     - 2.113
+     - 2868
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -110,3 +140,4 @@ Records of the runs that decided something:
 
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
 - ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains
+- ``synthesis_depth.rst``: P6 to P8, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
