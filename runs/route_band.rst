@@ -1,0 +1,42 @@
+Global routing of P8
+====================
+
+P8's clock-tree database (commit 14c7bf9) went through the global-route stage of the flow: SRAM pin diodes, decap, then ``global_route`` with 30 extra iterations against overflow. After 57 minutes the router stopped::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          914619        465747           50.92%             2 /  6 / 4285
+  Metal3         1115316        548314           49.16%             8 /  1 / 13414
+  Metal4         1117049        285525           25.56%             1 /  8 / 15733
+  Metal5         1367964        218858           16.00%             6 /  2 / 11475
+  Total          4514948       1518444           33.63%            17 / 17 / 44907
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage is a third of the resources, so the chip is not short of wiring as a whole. The congestion report places the overflow. Summed over 100 um tiles (``#`` more than 200, ``+`` more than 50, ``.`` any), with x from 300 um at the left and y upwards::
+
+  2700     ........++.....
+  2600    .+++++++++#+++++.
+  2500    ++++++++++++++++.  .
+  2400    .++.++++++.+##++   .
+  2300    .+##++####++###+   .
+  2200    .+++++#####+#+#+   .
+  2100    .++.++##+###++##   .
+  2000    .#+.++##+##+++##   .
+  1900    .++.++##+#++++#+   +
+  1800    .+#+++####+##+#+   +
+  1700    .+###+####+####+   .
+  1600 .                     .
+       34567890123456789012345
+
+95% of it lies above y = 1700 um, in the band of the six segment SRAMs (x 690 to 2178 um, y 1720 to 2504 um) and between the band and the north pads. The rest of the core routes.
+
+Cause
+-----
+
+- The SRAMs block Metal1 to Metal4. Turned by 90 degrees, each pair's pins face a 100 um channel, so about 300 address, data and control nets of two memories, with their antenna diodes, run 785 um down each of three channels on the two vertical layers.
+- Over the band only Metal5 is left, and the grid's TopMetal1 straps reach the memories' Metal4 supply pins through via stacks at 1408 places, which cut into Metal5 along every strap.
+- The north pads' nets have to pass the band to reach the logic below it.
+
+Next
+----
+
+The floorplan needs more vertical capacity at the band: wider channels between the pairs, the supply vias over the memories kept off Metal5 tracks where the pins allow, and the north pads' nets given a way round. Each change is to be judged at global route before detailed routing starts.
