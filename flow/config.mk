@@ -69,7 +69,7 @@ export SCAN_STRIPE_HEIGHT = 40
 export SCAN_END_EXCLUDE = *sync.stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/supplies.tcl
-export PLACE_REPAIR_ROUNDS = 4
+export PLACE_REPAIR_ROUNDS = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
