@@ -33,6 +33,7 @@ Cause
 -----
 
 - The SRAMs block Metal1 to Metal4. Turned by 90 degrees, each pair's pins face a 100 um channel, so about 300 address, data and control nets of two memories, with their antenna diodes, run 785 um down each of three channels on the two vertical layers.
+- The placer fills those channels with standard cells too (``layout_placed.png``), whose own nets compete for the same tracks.
 - Over the band only Metal5 is left, and the grid's TopMetal1 straps reach the memories' Metal4 supply pins through via stacks at 1408 places, which cut into Metal5 along every strap.
 - The north pads' nets have to pass the band to reach the logic below it.
 
