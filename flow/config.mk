@@ -71,7 +71,46 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/supplies.tcl
 export PLACE_REPAIR_ROUNDS = 3
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/post_cts.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_STEP = 700 # um between trunk buffers
+# The kit's fanout limit of eight holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Repeaters 400 um apart on the upper levels of the tree take a third of a nanosecond off the
+# insertion that 200 um gave.
+export CTS_BUF_DISTANCE = 400
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_TOLERANCE = 0.1 # ns
+export SRAM_CLOCK_ADVANCE = 0.3 # ns ahead of the register mean
+# Repair runs in the post-tree hook, after the SDC is read again with propagated clocks.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SETUP_REPAIR ?= 1
+export HOLD_SLACK_MARGIN = 0.05
+export SPARE_PITCH = 130
+export SPARE_REACH = 150
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 42
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antenna.tcl
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export SRAM_DIODE_CELL = sg13g2_antennanp
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_SHARE = 12 # percent of the logic cell area
+# The stage's own antenna repair runs without a margin, so the post-route hook takes it over.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_REPAIR_ITERATIONS = 5
+export ANTENNA_RATIO_MARGIN = 30
+# Decap among the fillers breaks Metal1 spacing to routed wires, so it goes in before routing.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINISH
+# The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -82,3 +82,71 @@ check-floorplan-bad: $(FLOW_BUILD)/placed.odb
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/cases/rotated_macro.log; test $$? -eq 1
 	grep "^FAIL band macro head1 seg0" $(FLOW_BUILD)/cases/rotated_macro.log
+
+# LAYOUT STAGES
+.PHONY: cts groute route final
+cts: $(FLOW_BUILD)/cts.odb
+groute: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/routed.odb
+final: $(FLOW_BUILD)/final.odb
+
+# Each layout stage sees its own section of the settings, since an earlier section reaches it
+# through the database that its stage writes.
+flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
+
+$(FLOW_BUILD)/cts.sha: flow-force
+	@mkdir -p $(@D)
+	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl post_cts.tcl stage_report.tcl)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/grt.sha: flow-force
+	@mkdir -p $(@D)
+	@($(call flow_section,ROUTING,FINISH); sha256sum \
+	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/route.sha: flow-force
+	@mkdir -p $(@D)
+	@($(call flow_section,ROUTING,FINISH); sha256sum $(FLOW_SCRIPTS)/stage_report.tcl) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/final.sha: flow-force
+	@mkdir -p $(@D)
+	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,fill.drc stage_report.tcl)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Each stage appends its figures and run time to the notes.
+FLOW_REPORT = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl NOTES_FILE=$(FLOW_BUILD)/notes.txt
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/cts.sha
+	$(FLOW_ORFS) do-cts
+	$(FLOW_REPORT) RUN_LOG_NAME_STEM=4_report STAGE=cts STAGE_DB=$(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.sha
+	$(FLOW_ORFS) do-5_1_grt
+	$(FLOW_REPORT) RUN_LOG_NAME_STEM=5_1_report STAGE=grt STAGE_DB=$(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_REPORT) RUN_LOG_NAME_STEM=5_report STAGE=route STAGE_DB=$(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,
+# the SRAMs and the ring.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.sha
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_RESULTS)/6_final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_RESULTS)/6_final.def) \
+	  -rd output=$(FLOW_RESULTS)/sealring.gds
+	$(FLOW_ORFS) do-gds SEAL_GDS=$(FLOW_RESULTS)/sealring.gds
+	mv $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final_unfilled.gds
+	klayout -b -r $(FLOW_SCRIPTS)/fill.drc -rd input=$(FLOW_RESULTS)/6_final_unfilled.gds \
+	  -rd output=$(FLOW_RESULTS)/6_final.gds -rd threads=$(FLOW_CORES) > $(FLOW_LOGS)/6_fill.log 2>&1
+	$(FLOW_REPORT) RUN_LOG_NAME_STEM=6_notes STAGE=final STAGE_DB=$(FLOW_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.odb $@

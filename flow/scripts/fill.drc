@@ -1,0 +1,64 @@
+# Run as: klayout -b -r fill.drc -rd input=IN.gds -rd output=OUT.gds -rd threads=N
+start = Time.now
+source($input)
+deep
+threads(($threads || 4).to_i)
+
+# Returns a pattern holding one box of the given size centred in a cell of the given pitch.
+def centred_pattern(name, layer, width, height, pitch_x, pitch_y)
+  margin_x = (pitch_x - width) / 2.0
+  margin_y = (pitch_y - height) / 2.0
+  pattern = fill_pattern(name)
+  pattern.shape(layer, 22, box(margin_x, margin_y, margin_x + width, margin_y + height))
+  pattern.dim(pitch_x, pitch_y)
+  pattern
+end
+
+# LAYERS
+edge_seal = input(39, 0)
+# The top cell's own boundary covers the die, so only the placed cells' outlines are kept.
+outline = input(189, 4).flatten.raw.with_area(0.0, 1.0e6)
+passiv = input(9, 0)
+trans = input(26, 0)
+no_metal_fill = input(160, 0)
+inside = edge_seal.holes.sized(-2.0)
+
+# ACTIV AND GATPOLY FILL
+# Cell outlines stand in for the front-end layers inside them, so the fill stays in the halos,
+# the core margin and the gaps of the pad ring, and the deck never works through the cells' wells
+# and gates. Both fills share that area on the kit's own staggered grids, since the pads and the
+# empty frame leave the die short of poly.
+front_end_keepout = outline.merged.sized(1.1) + passiv.sized(5.0) + trans.sized(1.1)
+front_end_area = inside - front_end_keepout
+activ = fill_pattern("activ_fill")
+activ.shape(1, 22, box(0.8, 0.8, 4.2, 4.2))
+activ.dim(5.0, 5.0)
+front_end_area.fill(activ, hstep(5.0, 2.5), vstep(0.0, 5.0), multi_origin)
+gatpoly = fill_pattern("gatpoly_fill")
+gatpoly.shape(5, 22, box(0.0, 0.55, 5.0, 1.95))
+gatpoly.dim(10.0, 2.5)
+front_end_area.fill(gatpoly, hstep(10.0, 0.0), vstep(5.0, 2.5), multi_origin)
+
+# METAL FILL
+# Large squares first and small ones in what is left, each layer kept clear of its own shapes. The
+# grid origin is chosen afresh for every gap, since one grid for the die misses most of the
+# gaps between power stripes.
+[[8, "metal1"], [10, "metal2"], [30, "metal3"], [50, "metal4"], [67, "metal5"]].each do |layer, name|
+  drawn = input(layer, 0) + input(layer, 2)
+  keepout = drawn.sized(0.42) + trans.sized(1.0) + input(layer, 23) + input(layer, 24) + no_metal_fill
+  area = inside - keepout
+  large = centred_pattern("#{name}_fill_large", layer, 3.5, 3.5, 5.0, 5.0)
+  small = centred_pattern("#{name}_fill_small", layer, 1.0, 1.0, 2.5, 2.5)
+  left = area.fill_with_left(large, hstep(5.0), vstep(5.0), multi_origin)
+  left.fill(small, hstep(2.5), vstep(2.5), multi_origin)
+end
+
+[[126, "topmetal1"], [134, "topmetal2"]].each do |layer, name|
+  drawn = input(layer, 0) + input(layer, 2)
+  keepout = drawn.sized(3.0) + trans.sized(4.9) + input(layer, 23) + input(layer, 24) + no_metal_fill
+  pattern = centred_pattern("#{name}_fill", layer, 5.0, 10.0, 8.05, 13.05)
+  (inside - keepout).fill(pattern, hstep(8.05), vstep(13.05), multi_origin)
+end
+
+source.layout.write($output)
+puts "fill: #{(Time.now - start).round} s"
