@@ -96,6 +96,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 1.919
      - 2868
+   * - P9
+     - a4e6bff
+     - placement, three repair rounds and a last round by sizing
+     - -0.149
+     - -0.7
+     - -0.182
+     - 0.100
+     - not routed
+     - 1.918
+     - 2868
    * - P8
      - 14c7bf9
      - clock tree and repair
@@ -140,4 +150,5 @@ Records of the runs that decided something:
 
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
 - ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains
-- ``synthesis_depth.rst``: P6 to P8, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
+- ``synthesis_depth.rst``: P6 to P9, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
+- ``route_band.rst``: P8's global route, which overflows in the segment-memory band

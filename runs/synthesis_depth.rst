@@ -95,6 +95,8 @@ The paths left in sB were high-fanout controls buffered with sg13g2_buf_1 trees,
      - -283
      - stopped after about 700
 
-After round 2 the failing endpoints formed a wall near -0.8 ns across many units. The largest groups were the estimator's state registers, fed from a decode of its phase register through buffer trees, and the solver's c2 shift, clamped in front of a 66-bit shifter. Both were moved behind registers without changing a cycle (commit 14c7bf9), and the flow now runs three rounds (``PLACE_REPAIR_ROUNDS``).
+After round 2 the failing endpoints formed a wall near -0.8 ns across many units. The largest groups were the estimator's state registers, fed from a decode of its phase register through buffer trees, and the solver's c2 shift, clamped in front of a 66-bit shifter. Both were moved behind registers without changing a cycle (commit 14c7bf9). P8, with those changes and three rounds, reached -0.11 ns before legalization, but legalizing lost 0.8 ns on the divider, whose worst path ran through 33 rebuffer cells in series left by the last round. Removing the last round's 239 chained rebuffers, legalizing, and one repair by sizing alone, legalized again, gave -0.14 ns on P8's database.
+
+P9 (commit a4e6bff, the CI run on a clean clone) is the flow with that last round: three rounds (-0.651, -0.227 and -0.110 ns), the last round's 239 chained rebuffers removed, and a sizing repair, for a placed WNS of -0.149 ns and TNS of -0.7 ns. The place step of that CI run, synthesis and floorplan included, took 56 minutes.
 
 The fine codes are now bounded like their strobe before the tree is built. With an ideal strobe they showed -5.5 ns in every earlier run, which said nothing about the chip.
