@@ -593,7 +593,7 @@ Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF
 Sizes
 ~~~~~
 
-Utilization is standard-cell area over the core less the macros and their halos. It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of the first placement of the full RTL with two multipliers a head.
+Utilization is standard-cell area over the core less the macros and their halos. It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of run P9 (commit a4e6bff), with two multipliers a head.
 
 .. list-table::
    :header-rows: 1
@@ -602,11 +602,11 @@ Utilization is standard-cell area over the core less the macros and their halos.
      - value
      - source
    * - mapped cell area
-     - 1.252 mm2
+     - 1.593 mm2
      - synthesis, ABC buffers removed
    * - scan flop growth
-     - 0.146 mm2
-     - 10,081 flops to sg13g2_sdfrbpq_1
+     - 0.162 mm2
+     - 11,191 flops to sg13g2_sdfrbpq_1
    * - tie cells
      - 0.022 mm2
      - one tie cell for each tied pin
@@ -614,13 +614,13 @@ Utilization is standard-cell area over the core less the macros and their halos.
      - 1.191 mm2
      - six 512x64 and two 512x32, 10 um halos
    * - core side
-     - sqrt(1.420 / 0.52 + 1.191) = 1.980 mm
+     - sqrt(1.777 / 0.52 + 1.191) = 2.147 mm
      - square core
    * - die side
-     - 2.702 mm
+     - 2.868 mm
      - core, 40 um margin, pad cell, bond pad and seal ring on each side
 
-The cell count is nearly three times the 34,000 of the requirements' estimate, so the core is 1.98 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.15 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
