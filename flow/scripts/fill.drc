@@ -40,17 +40,28 @@ gatpoly.dim(10.0, 2.5)
 front_end_area.fill(gatpoly, hstep(10.0, 0.0), vstep(5.0, 2.5), multi_origin)
 
 # METAL FILL
-# Large squares first and small ones in what is left, each layer kept clear of its own shapes. The
-# grid origin is chosen afresh for every gap, since one grid for the die misses most of the
+# Large squares first, then bars of the kit's smallest filler width along the layer's routing
+# direction, then small squares, each at the smallest filler spacing of 0.42 um and each layer kept
+# clear of its own shapes. The bars and small squares reach the gaps between routed wires over the
+# datapath, where squares on a coarse grid left Metal2 to Metal4 below the 800 um window minimum.
+# The grid origin is chosen afresh for every gap, since one grid for the die misses most of the
 # gaps between power stripes.
-[[8, "metal1"], [10, "metal2"], [30, "metal3"], [50, "metal4"], [67, "metal5"]].each do |layer, name|
+[[8, "metal1", true], [10, "metal2", false], [30, "metal3", true], [50, "metal4", false],
+ [67, "metal5", true]].each do |layer, name, horizontal|
   drawn = input(layer, 0) + input(layer, 2)
   keepout = drawn.sized(0.42) + trans.sized(1.0) + input(layer, 23) + input(layer, 24) + no_metal_fill
   area = inside - keepout
   large = centred_pattern("#{name}_fill_large", layer, 3.5, 3.5, 5.0, 5.0)
-  small = centred_pattern("#{name}_fill_small", layer, 1.0, 1.0, 2.5, 2.5)
   left = area.fill_with_left(large, hstep(5.0), vstep(5.0), multi_origin)
-  left.fill(small, hstep(2.5), vstep(2.5), multi_origin)
+  if horizontal
+    bar = centred_pattern("#{name}_fill_bar", layer, 3.0, 1.0, 3.42, 1.42)
+    left = left.fill_with_left(bar, hstep(3.42), vstep(1.42), multi_origin)
+  else
+    bar = centred_pattern("#{name}_fill_bar", layer, 1.0, 3.0, 1.42, 3.42)
+    left = left.fill_with_left(bar, hstep(1.42), vstep(3.42), multi_origin)
+  end
+  small = centred_pattern("#{name}_fill_small", layer, 1.0, 1.0, 1.42, 1.42)
+  left.fill(small, hstep(1.42), vstep(1.42), multi_origin)
 end
 
 [[126, "topmetal1"], [134, "topmetal2"]].each do |layer, name|
