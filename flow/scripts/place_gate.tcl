@@ -109,7 +109,7 @@ set runtime 0
 foreach stage {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp} {
   set log [open $::env(LOG_DIR)/$stage.log]
   foreach line [split [read $log] \n] {
-    if {[regexp {Elapsed time: (?:(\d+):)?(\d+):(\d+)\.} $line -> hours minutes seconds]} {
+    if {[regexp {Elapsed time: (?:(\d+):)?(\d+):(\d+)[.\[]} $line -> hours minutes seconds]} {
       set hours [expr {$hours eq "" ? 0 : $hours}]
       incr runtime [expr {3600 * [scan $hours %d] + 60 * [scan $minutes %d] + [scan $seconds %d]}]
     }

@@ -20,7 +20,7 @@ proc elapsed {names} {
   set total 0
   foreach name $names {
     foreach line [log_lines $name] {
-      if {[regexp {Elapsed time: (?:(\d+):)?(\d+):(\d+)\.} $line -> hours minutes seconds]} {
+      if {[regexp {Elapsed time: (?:(\d+):)?(\d+):(\d+)[.\[]} $line -> hours minutes seconds]} {
         set hours [expr {$hours eq "" ? 0 : $hours}]
         incr total [expr {3600 * [scan $hours %d] + 60 * [scan $minutes %d] + [scan $seconds %d]}]
       }
