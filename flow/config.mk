@@ -89,7 +89,7 @@ export SRAM_CLOCK_ADVANCE = 0.3 # ns ahead of the register mean
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 0.05
-export SPARE_PITCH = 130
+export SPARE_PITCH = 120
 export SPARE_REACH = 150
 
 # ROUTING

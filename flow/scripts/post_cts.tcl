@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] gate_lift.tcl]
 
 set block [ord::get_db_block]
 protect_spares
@@ -135,11 +136,19 @@ if {$split} {
 }
 puts "post_cts: $split buffers added under clock nets above the fanout limit"
 
+set root [$block findNet clk_root]
+for {set pass 0} {$pass < 2} {incr pass} {
+  if {![lift_late_branches $root $::env(CLOCK_BALANCE_TOLERANCE) 8]} break
+  estimate_parasitics -placement
+}
+if {[lift_clock_gates $root $::env(CLOCK_BALANCE_TOLERANCE) 8]} {
+  estimate_parasitics -placement
+}
+
 # GATED BRANCH BALANCE
 # The tree builder balances each net it is given but not the branches behind the clock gates, so
 # a gate with few registers is clocked about a nanosecond early. Buffers go in ahead of each such
 # gate until its registers are within the tolerance of the mean at the slow corner.
-set root [$block findNet clk_root]
 set stage_delay 0.15 ;# ns, a delay buffer with its wire at the slow corner
 set added 0
 lassign [clock_sinks $root] gates sinks
