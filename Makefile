@@ -43,9 +43,13 @@ CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: checks check-scan-shift check-scan-shift-bad check-reset-state check-reset-state-bad \
   check-clock-tree check-clock-tree-bad check-utilization check-utilization-bad \
-  check-decap check-decap-bad check-spares check-spares-bad
+  check-decap check-decap-bad check-spares check-spares-bad checks-bad
 
 checks: check-scan-shift check-reset-state check-clock-tree check-utilization check-decap check-spares
+
+# Each check against its damaged copy of the final database.
+checks-bad: check-scan-shift-bad check-reset-state-bad check-clock-tree-bad check-utilization-bad \
+  check-decap-bad check-spares-bad
 
 check-scan-shift:
 	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECK_BUILD)/scan_shift $(CHECK_OPENROAD) scripts/check_scan_shift.tcl
@@ -117,6 +121,17 @@ check-spares-bad:
 	CHECK_DB=$(CHECK_CASES)/spares_removed.odb $(CHECK_OPENROAD) scripts/check_spares.tcl \
 	  > $(CHECK_CASES)/spares_removed.log; test $$? -eq 1
 	grep "^FAIL spare distance" $(CHECK_CASES)/spares_removed.log
+
+# SIGN-OFF
+# Builds the layout from the RTL to the merged, filled GDS, runs every check of the sign-off
+# command in both modes, then the project's own checks and their bad inputs. All three run to the
+# end, and the target fails if any of them fails.
+signoff: $(FLOW_BUILD)/final.odb
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; command=$$?; \
+	  $(MAKE) -k checks; own=$$?; \
+	  $(MAKE) -k checks-bad; bad=$$?; \
+	  echo "sign-off command exit $$command, own checks exit $$own, bad inputs exit $$bad"; \
+	  test $$command -eq 0 -a $$own -eq 0 -a $$bad -eq 0
 
 # LAYOUT PICTURE
 # Macros blue, pads grey, head 0 flops red, head 1 flops green, other cells yellow.

@@ -98,3 +98,13 @@ reason = "Lock-up latches where a scan chain passes between clock branches."
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops, chains, lock-up latches and the scan-out multiplexers are added by the flow after synthesis."
+
+# BOARD LOADS
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_head0_gate/pad", "u_pad_head0_busy/pad",
+        "u_pad_head1_gate/pad", "u_pad_head1_busy/pad",
+        "g_head0_fine[0].u_pad/pad", "g_head0_fine[1].u_pad/pad", "g_head0_fine[2].u_pad/pad",
+        "g_head0_fine[3].u_pad/pad", "g_head0_fine[4].u_pad/pad", "g_head0_fine[5].u_pad/pad",
+        "g_head1_fine[0].u_pad/pad", "g_head1_fine[1].u_pad/pad", "g_head1_fine[2].u_pad/pad",
+        "g_head1_fine[3].u_pad/pad", "g_head1_fine[4].u_pad/pad", "g_head1_fine[5].u_pad/pad"]
+reason = "The interface's 10 pF board load on every output is above the output pads' own capacitance limit of 2.1 pF at the slow corner, but inside their delay tables, which reach 15 pF."
