@@ -593,7 +593,7 @@ Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF
 Sizes
 ~~~~~
 
-Utilization is standard-cell area over the core less the macros and their halos. It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of run P9 (commit a4e6bff), with two multipliers a head.
+Utilization is standard-cell area over the core less the macros, their halos and the channel keep-outs (see Macros). It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of run P13 (the netlist of commit a4e6bff with the floorplan that this text describes), with two multipliers a head.
 
 .. list-table::
    :header-rows: 1
@@ -613,21 +613,24 @@ Utilization is standard-cell area over the core less the macros and their halos.
    * - macros with halos
      - 1.191 mm2
      - six 512x64 and two 512x32, 10 um halos
+   * - channel keep-outs
+     - 0.353 mm2
+     - three channels of 200 um, each closed except 25 um beside each pin edge
    * - core side
-     - sqrt(1.777 / 0.52 + 1.191) = 2.147 mm
-     - square core
+     - sqrt(1.777 / 0.52 + 1.544) = 2.228 mm
+     - square core, rounded up to the site width and the row height
    * - die side
-     - 2.868 mm
+     - 2.952 mm
      - core, 40 um margin, pad cell, bond pad and seal ring on each side
 
-The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.15 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.23 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
 Macros
 ~~~~~~
 
-The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 100 um channel holding their registers and decoders. R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
+The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 200 um channel. Each channel is closed to placement except a 15 um strip beyond the 10 um halo along each pin edge, which holds the tie cells, the pin diodes and the memories' clock buffers; the registers and decoders stand below the channel's mouth, which is kept free of logic for 40 um. The plan's 100 um channels filled with logic and overflowed in global routing, and wider open channels still overflowed over the memories, whose only free layer, Metal5, the supply via stacks cut (``runs/route_band.rst``). R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
 
 Power grid
 ~~~~~~~~~~

@@ -45,7 +45,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION_TARGET = 52
 export CORE_IO_MARGIN = 40
 export MACRO_HALO = 10
-export CHANNEL_WIDTH = 100
+export CHANNEL_WIDTH = 200
+export CHANNEL_PIN_STRIP = 15
 export CHANNEL_MOUTH_DEPTH = 40
 export LOG_MACRO_INSET = 60
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/scripts/core_size.tcl
@@ -68,6 +69,7 @@ export SCAN_STRIPE_HEIGHT = 40
 # Synchronizer stages, which no chain may start or end on.
 export SCAN_END_EXCLUDE = *sync.stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/sram_ties.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/scripts/supplies.tcl
 export PLACE_REPAIR_ROUNDS = 3
 

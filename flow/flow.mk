@@ -36,7 +36,7 @@ $(FLOW_BUILD)/floorplan.sha: flow-force
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
 	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl supplies.tcl place_repair.tcl \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl supplies.tcl place_repair.tcl \
 	  place_gate.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 

@@ -41,3 +41,16 @@ Next
 ----
 
 The floorplan needs more vertical capacity at the band: wider channels between the pairs, the supply vias over the memories kept off Metal5 tracks where the pins allow, and the north pads' nets given a way round. Each change is to be judged at global route before detailed routing starts.
+
+Wider channels (P10, P11)
+-------------------------
+
+Two runs from the same netlist as P9 (commit a4e6bff, RTL of 14c7bf9) widened the channels to 200 um (P10) and 240 um (P11), with the clock tree of commit d836668. Both placed close to P9 (WNS -0.066 ns and -0.312 ns) and went through the tree. Global routing still overflowed; after 10 of its 30 extra iterations the congestion reports summed to::
+
+  run   channel   horizontal   of it at zero capacity   vertical
+  P10   200 um    13,945       10,119                   2,538
+  P11   240 um     9,805        7,448                     430
+
+Vertical overflow, the channel mouths' problem in P8, fell to almost nothing at 240 um. What is left is horizontal, and it lies over the memories themselves, at every 20 um across each of them, not in the channels: the reports name nets such as head 0's ``read_word0`` bits and the solver's partial products crossing a memory from one channel to the next or to the strip of logic between the band and the core edge. Horizontal routing over a rotated memory has only Metal5, since its obstructions cover Metal1 to Metal4, and the memory's 200 Metal4 supply pins, 2.81 um wide and covering 72% of its length, each carry a via stack to TopMetal1 at every stripe, which cuts the Metal5 tracks above them. The router reports most of those gcells at zero horizontal capacity.
+
+The placer filled every channel with logic of the whole design, and that logic is wired channel to channel across the memories. The next runs close each channel to placement except a 15 um strip beyond the halo along each pin edge, where the tie cells, pin diodes and SRAM clock buffers stand, so that the memories' nets leave their channel southwards and no logic sits between two memories. The core grows to keep the start utilization at 52% of the area that placement may use.

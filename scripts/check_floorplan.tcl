@@ -51,7 +51,8 @@ set pinout {
 set supply_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
 
 # UTILIZATION AT FLOORPLAN
-# Standard-cell area of the scan-inserted netlist over the core less macros and their halos.
+# Standard-cell area of the scan-inserted netlist over the core less macros, their halos and the
+# channel keep-outs.
 proc keepout_area {block halo} {
   set core [$block getCoreArea]
   set area 0.0
@@ -63,6 +64,12 @@ proc keepout_area {block halo} {
     set x1 [expr {min([$core xMax], [$box xMax] + $halo)}]
     set y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
     set area [expr {$area + ($x1 - $x0) / 1000.0 * ($y1 - $y0) / 1000.0}]
+  }
+  # Hard placement blockages close the channels between the segment macros like a halo.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set area [expr {$area + [$box dx] / 1000.0 * [$box dy] / 1000.0}]
   }
   return $area
 }
@@ -227,13 +234,23 @@ foreach cell [$block getInsts] {
   }
 }
 set soft 0
+set hard 0
+set in_channels 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     incr soft
+    continue
+  }
+  incr hard
+  set keepout [box_list [$blockage getBBox]]
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isCore] && [overlaps [box_list [$cell getBBox]] $keepout]} {
+      incr in_channels
+    }
   }
 }
-report [expr {$rows_in_halo == 0 && $intruders == 0 && $soft >= 3}] "macro keep-outs" \
-  "$rows_in_halo rows inside a [dict get $config MACRO_HALO] um halo, $intruders cells over a macro, $soft channel mouth blockages"
+report [expr {$rows_in_halo == 0 && $intruders == 0 && $soft >= 3 && $hard >= 3 && $in_channels == 0}] "macro keep-outs" \
+  "$rows_in_halo rows inside a [dict get $config MACRO_HALO] um halo, $intruders cells over a macro, $soft channel mouth blockages, $hard channel keep-outs with $in_channels cells in them"
 
 # PADS
 proc pad_of_port {block port} {

@@ -40,9 +40,9 @@ set target [dict get $config CORE_UTILIZATION_TARGET]
 set halo [expr {round([dict get $config MACRO_HALO] * 1000)}]
 
 # AREAS
-# Utilization is standard-cell area over the core less macros and their halos. Fill and decap
-# are spacers that the flow may place as fill, so they are left out, and the decap check
-# counts decap.
+# Utilization is standard-cell area over the core less macros, their halos and the channel
+# keep-outs. Fill and decap are spacers that the flow may place as fill, so they are left out,
+# and the decap check counts decap.
 proc free_area {block halo} {
   set core [$block getCoreArea]
   set area [expr {[$core dx] / 1000.0 * [$core dy] / 1000.0}]
@@ -54,6 +54,12 @@ proc free_area {block halo} {
     set x1 [expr {min([$core xMax], [$box xMax] + $halo)}]
     set y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
     set area [expr {$area - ($x1 - $x0) / 1000.0 * ($y1 - $y0) / 1000.0}]
+  }
+  # Hard placement blockages close the channels between the segment macros like a halo.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set area [expr {$area - [$box dx] / 1000.0 * [$box dy] / 1000.0}]
   }
   return $area
 }

@@ -47,6 +47,12 @@ foreach entry [macro_plan $trial] {
   }
 }
 
+# The channel keep-outs are closed to placement like the halos.
+foreach box [channel_keepouts [macro_plan $trial]] {
+  lassign $box kx0 ky0 kx1 ky1
+  set keepout_area [expr {$keepout_area + ($kx1 - $kx0) * ($ky1 - $ky0)}]
+}
+
 # CORE AND DIE
 set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set side [expr {sqrt($std_area / $target + $keepout_area)}]
@@ -73,7 +79,7 @@ set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) $core
 
 set free [expr {$core_width * $core_height - $keepout_area}]
-puts [format "core_size: cells %.0f um2 (%.0f mapped, %.0f scan, %.0f ties), macro keep-outs %.0f um2" \
+puts [format "core_size: cells %.0f um2 (%.0f mapped, %.0f scan, %.0f ties), macro and channel keep-outs %.0f um2" \
   $std_area $cell_area $scan_growth $tie_growth $keepout_area]
 puts [format "core_size: core %.2f x %.2f um, die %.0f um, start utilization %.1f%%" \
   $core_width $core_height $die [expr {100.0 * $std_area / $free}]]

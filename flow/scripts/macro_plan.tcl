@@ -90,3 +90,38 @@ proc macro_keepout {inst orient x y core} {
   return [list [expr {max($x0, $x - $halo)}] [expr {max($y0, $y - $halo)}] \
     [expr {min($x1, $x + $width + $halo)}] [expr {min($y1, $y + $height + $halo)}]]
 }
+
+# Channel keep-outs, as {x0 y0 x1 y1} in um for a plan. Each channel between facing segment
+# macros is closed to placement except a strip of CHANNEL_PIN_STRIP beyond the halo along each
+# pin edge, where the tie cells, pin diodes and SRAM clock buffers stand. Logic placed in the
+# channels wired one channel to the next over the macros, where only Metal5 is free and the
+# supply via stacks cut most of its tracks. With strips the result is the strips, which global
+# placement keeps free of logic and the flow's scripts fill; without, the closed middles.
+proc channel_keepouts {plan {strips 0}} {
+  set halo $::env(MACRO_HALO)
+  set strip $::env(CHANNEL_PIN_STRIP)
+  set band {}
+  foreach entry $plan {
+    lassign $entry inst orient x y
+    if {$orient in {R90 R270}} {
+      lappend band $entry
+    }
+  }
+  set band [lsort -real -index 2 $band]
+  set boxes {}
+  foreach west [lrange $band 0 end-1] east [lrange $band 1 end] {
+    lassign $west inst orient x y
+    if {$orient ne "R90"} continue
+    set master [$inst getMaster]
+    set x0 [expr {$x + [$master getHeight] / 1000.0 + $halo + $strip}]
+    set x1 [expr {[lindex $east 2] - $halo - $strip}]
+    set y1 [expr {$y + [$master getWidth] / 1000.0}]
+    if {$x1 <= $x0} continue
+    if {$strips} {
+      lappend boxes [list [expr {$x0 - $strip}] $y $x0 $y1] [list $x1 $y [expr {$x1 + $strip}] $y1]
+    } else {
+      lappend boxes [list $x0 $y $x1 $y1]
+    }
+  }
+  return $boxes
+}
