@@ -97,8 +97,8 @@ proc create_spare_group {index x y} {
 }
 
 # SPARE PLACEMENT
-# Groups go on a square grid clear of the macros and their halos, and down the middle of each
-# channel between facing segment macros. Any flop still out of reach gets a group of its own.
+# Groups go on a square grid clear of the macros, their halos and the placement blockages. Any
+# flop still out of reach gets a group of its own.
 proc place_spares {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -106,15 +106,11 @@ proc place_spares {} {
   set halo [expr {round($::env(MACRO_HALO) * 1000)}]
 
   set macros {}
-  set band {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set box [$inst getBBox]
     lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    if {[$inst getOrient] in {R90 R270}} {
-      lappend band [list [$box xMin] $inst]
-    }
   }
 
   set points {}
@@ -123,17 +119,11 @@ proc place_spares {} {
       lappend points [list $x $y]
     }
   }
-  set band [lsort -integer -index 0 $band]
-  foreach west [lrange $band 0 end-1] east [lrange $band 1 end] {
-    set west [lindex $west 1]
-    set east [lindex $east 1]
-    if {[$west getOrient] ne "R90" || [$east getOrient] ne "R270"} continue
-    set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
-    set bottom [[$west getBBox] yMin]
-    set top [[$west getBBox] yMax]
-    for {set y [expr {$bottom + $pitch / 2}]} {$y < $top} {incr y $pitch} {
-      lappend points [list $x $y]
-    }
+  # The channels between the segment macros hold no flops and are closed to placement, so no
+  # group goes inside a placement blockage.
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
   set sites {}
