@@ -28,6 +28,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The channel keep-outs between the segment macros take no cells.
+# Their edges are taken out to the site grid, so that the decap next to them stays on it.
+set first_row [lindex [$block getRows] 0]
+set height [[$first_row getBBox] dy]
+set site [[$first_row getSite] getWidth]
+set origin [[$block getCoreArea] xMin]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set x0 [expr {$origin + (([$box xMin] - $origin) / $site) * $site}]
+  set x1 [expr {$origin + (([$box xMax] - $origin + $site - 1) / $site) * $site}]
+  dict for {y spans} $rows {
+    if {$y + $height > [$box yMin] && $y < [$box yMax]} {
+      dict lappend rows $y [list $x0 $x1]
+    }
+  }
+}
+
 set gaps {}
 set free_area 0
 foreach row [$block getRows] {
