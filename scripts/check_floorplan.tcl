@@ -69,7 +69,7 @@ proc keepout_area {block halo} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    set area [expr {$area + [$box dx] / 1000.0 * [$box dy] / 1000.0}]
+    set area [expr {$area + ([$box xMax] - [$box xMin]) / 1000.0 * ([$box yMax] - [$box yMin]) / 1000.0}]
   }
   return $area
 }
@@ -250,7 +250,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 report [expr {$rows_in_halo == 0 && $intruders == 0 && $soft >= 3 && $hard >= 3 && $in_channels == 0}] "macro keep-outs" \
-  "$rows_in_halo rows inside a [dict get $config MACRO_HALO] um halo, $intruders cells over a macro, $soft channel mouth blockages, $hard channel keep-outs with $in_channels cells in them"
+  "$rows_in_halo rows inside a [dict get $config MACRO_HALO] um halo, $intruders cells over a macro, $soft soft blockages at the channel mouths and pin strips, $hard channel keep-outs with $in_channels cells in them"
 
 # PADS
 proc pad_of_port {block port} {

@@ -59,7 +59,7 @@ proc free_area {block halo} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    set area [expr {$area - [$box dx] / 1000.0 * [$box dy] / 1000.0}]
+    set area [expr {$area - ([$box xMax] - [$box xMin]) / 1000.0 * ([$box yMax] - [$box yMin]) / 1000.0}]
   }
   return $area
 }
