@@ -54,3 +54,21 @@ Two runs from the same netlist as P9 (commit a4e6bff, RTL of 14c7bf9) widened th
 Vertical overflow, the channel mouths' problem in P8, fell to almost nothing at 240 um. What is left is horizontal, and it lies over the memories themselves, at every 20 um across each of them, not in the channels: the reports name nets such as head 0's ``read_word0`` bits and the solver's partial products crossing a memory from one channel to the next or to the strip of logic between the band and the core edge. Horizontal routing over a rotated memory has only Metal5, since its obstructions cover Metal1 to Metal4, and the memory's 200 Metal4 supply pins, 2.81 um wide and covering 72% of its length, each carry a via stack to TopMetal1 at every stripe, which cuts the Metal5 tracks above them. The router reports most of those gcells at zero horizontal capacity.
 
 The placer filled every channel with logic of the whole design, and that logic is wired channel to channel across the memories. The next runs close each channel to placement except a 15 um strip beyond the halo along each pin edge, where the tie cells, pin diodes and SRAM clock buffers stand, so that the memories' nets leave their channel southwards and no logic sits between two memories. The core grows to keep the start utilization at 52% of the area that placement may use.
+
+Closed channels (P12, P13)
+--------------------------
+
+P12 (150 um) and P13 (200 um) close each channel to placement with a hard blockage between two 15 um soft strips along the memories' pin edges. Global placement keeps off both; legalization does not see a soft blockage, so the memories' 1,242 tie cells, put back beside their pins before legalization, stay in the strips, as do the pin diodes and the memories' clock buffers that later scripts place there. The core grows so that cells stay at 52% of the area placement may use: 2227.7 x 2230.2 um and a 2952 um die for P13, against 2147.0 um and 2868 um for P9.
+
+The first tries stopped at legalization, which cannot fit a flop in a 15 um strip: global placement had put logic into the strips while they were open (10 flops more than 100 rows from a legal site), the clock-tree stage's spare column down each channel fell in the keep-out (48 cells), and decap went into the rows under the keep-outs and then off the site grid beside them. Each is fixed in its script.
+
+P13 (placed at commit 6d233eb, tree and global route at 87b2bd6) placed at -0.145 ns and routed globally with no overflow in 136 s::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          990366        402131           40.60%             0 /  0 /  0
+  Metal3         1203242        434433           36.11%             0 /  0 /  0
+  Metal4         1207606        214998           17.80%             0 /  0 /  0
+  Metal5         1471661        105805            7.19%             0 /  0 /  0
+  Total          4872875       1157367           23.75%             0 /  0 /  0
+
+The stage then spent 36 minutes in the flow's timing repair with global-route parasitics, most of it on the fine-code outputs, whose window against the forwarded strobe the two-corner session misjudges, and repaired 481 antenna violations with jumpers and diodes before detailed routing.

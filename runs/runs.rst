@@ -116,6 +116,66 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.113
      - 2868
+   * - P10
+     - a4e6bff
+     - placement, open 200 um channels
+     - -0.066
+     - -0.2
+     - -0.191
+     - 0.099
+     - not routed
+     - 1.917
+     - 2868
+   * - P11
+     - a4e6bff
+     - placement, open 240 um channels
+     - -0.312
+     - -0.9
+     - -0.209
+     - 0.100
+     - not routed
+     - 1.917
+     - 2868
+   * - P11
+     - a4e6bff
+     - clock tree and repair (tree of d836668)
+     - -0.83
+     - -10.2
+     - 0.044 fast alone; -0.616 slow alone (fine-code window)
+     - 
+     - not routed
+     - 2.112
+     - 2868
+   * - P12
+     - a4e6bff
+     - placement, 150 um channels closed but for the pin strips
+     - -0.464
+     - -1.1
+     - -0.199
+     - 0.100
+     - not routed
+     - 1.919
+     - 2924
+   * - P13
+     - a4e6bff
+     - placement, 200 um channels closed but for the pin strips (6d233eb)
+     - -0.145
+     - -1.0
+     - -0.205
+     - 0.100
+     - not routed
+     - 1.920
+     - 2952
+   * - P13
+     - a4e6bff
+     - clock tree and repair (74a551a)
+     - -0.64
+     - -20.1
+     - 0.050 fast alone; -0.699 slow alone (fine-code window)
+     - 
+     - not routed
+     - 2.108
+     - 2952
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -151,4 +211,4 @@ Records of the runs that decided something:
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
 - ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains
 - ``synthesis_depth.rst``: P6 to P9, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
-- ``route_band.rst``: P8's global route, which overflows in the segment-memory band
+- ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13
