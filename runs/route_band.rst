@@ -71,4 +71,4 @@ P13 (placed at commit 6d233eb, tree and global route at 87b2bd6) placed at -0.14
   Metal5         1471661        105805            7.19%             0 /  0 /  0
   Total          4872875       1157367           23.75%             0 /  0 /  0
 
-The stage then spent 36 minutes in the flow's timing repair with global-route parasitics, most of it on the fine-code outputs, whose window against the forwarded strobe the two-corner session misjudges, and repaired 481 antenna violations with jumpers and diodes before detailed routing.
+The stage then spent 36 minutes in the flow's timing repair with global-route parasitics, most of it on the fine-code outputs, whose window against the forwarded strobe the two-corner session misjudges, and its antenna repair, which counts a net within 30% of the ratio limit, went from 481 such nets to none with jumpers and diodes (``check_antennas``: 0 nets, 0 pins) before detailed routing.
