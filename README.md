@@ -62,7 +62,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through placement with timing repair, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 67 minutes on a clean clone at commit a4e6bff, 56 of them in the place step (synthesis, floorplan, placement and its timing repair), with 8 steps passed and none failed. Other targets:
+It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through placement with timing repair, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 64 minutes on a clean clone at commit c97d98f, 56 of them in the place step (synthesis, floorplan, placement and its timing repair), with 8 steps passed and none failed. Other targets:
 
 | target | what it does |
 |---|---|
