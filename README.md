@@ -8,7 +8,7 @@ The picture is run P13 after placement and timing repair (`make picture`). The t
 
 ## Status
 
-Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL through placement, the clock tree and global routing; global routing of P13 ends with no overflow. Detailed routing, fill, the GDS and the full sign-off run in both modes have not completed on it, so routed timing, DRC, LVS, antenna, IR drop and density are not measured. RTL is not frozen.
+Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL through placement, the clock tree and global routing; global routing of P13 ends with no overflow. Detailed routing, fill, the GDS and the full sign-off run in both modes have not completed on it, so routed timing, DRC, LVS, antenna, IR drop and density are not measured. RTL is not frozen: these runs call for RTL changes that are not made yet, each listed under Open with the report behind it (the gate output taken from a flop after its test-mode AND, spi_miso launched on the rising edge in test mode, and a shorter divisor-mantissa-to-remainder path in the divider).
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
