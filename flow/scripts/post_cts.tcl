@@ -320,6 +320,8 @@ detailed_placement
 # SPARE REACH
 set new_groups [extend_spares]
 if {$new_groups} {
+  # global_connect passes over dont_touch cells, so new groups join the supplies first.
+  global_connect
   protect_spares
   detailed_placement
 }
