@@ -176,6 +176,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.108
      - 2952
+   * - P13
+     - a4e6bff
+     - global route with repair (87b2bd6)
+     - -0.61
+     - -13.5
+     - 0.049 fast alone; -0.977 slow alone (fine-code window)
+     - 0
+     - not routed
+     - 2.142
+     - 2952
+   * - P13
+     - a4e6bff
+     - detailed route, fill and GDS; sign-off timing on extracted parasitics
+     - -1.52
+     - -123.9
+     - met in both modes at every corner
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 2.143
+     - 2952
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -211,4 +231,5 @@ Records of the runs that decided something:
 - ``place_first.rst``: P1 to P3, the first placements of the full RTL, and the size of the design
 - ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains
 - ``synthesis_depth.rst``: P6 to P9, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
+- ``route_p13.rst``: P13, the first routed layout: stage times, the own checks on the final database and the sign-off's findings
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

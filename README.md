@@ -8,7 +8,7 @@ The picture is run P13 after placement and timing repair (`make picture`). The t
 
 ## Status
 
-Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL through placement, the clock tree and global routing; global routing of P13 ends with no overflow. Detailed routing, fill, the GDS and the full sign-off run in both modes have not completed on it, so routed timing, DRC, LVS, antenna, IR drop and density are not measured. RTL is not frozen: these runs call for RTL changes that are not made yet, each listed under Open with the report behind it (the gate output taken from a flop after its test-mode AND, spi_miso launched on the rising edge in test mode, and a shorter divisor-mantissa-to-remainder path in the divider).
+Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL to a routed, filled and sealed GDS: run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6) has no router violation and no antenna violation. Every check of the sign-off command has run on it, as seven `--only` runs side by side rather than one whole run (`runs/route_p13.rst`); the misses stand in `signoff/pending`. RTL is not frozen: these runs call for RTL changes that are not made yet, each listed under Open with the report behind it.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -18,20 +18,25 @@ Closed:
 - mutants: 28 of 30 caught over all modules, 19 of 20 in control logic
 - coverage: 99.8% of lines and 98.3% of branches, in CI
 - floorplan, pad ring, power grid, scan replacement and stitching, placement with timing repair, and the floorplan check in CI
-- the segment-memory band routes: channels of 200 um closed to placement but for the pin strips, core grown to keep 52% utilization of the placeable area; global routing of P13 has no overflow (`runs/route_band.rst`)
-- clock tree with the plan's trunk, late branches and clock gates moved up the tree, SRAM clock pins on the register tree; spares on a 120 um grid, farthest flop 129.8 um from a spare (P13)
-- placed timing within 5% of the period (P13: -0.145 ns)
-- crossings and netlist structure pass on the placed netlist, with every crossing listed in `signoff/aubisque.toml`
+- the segment-memory band routes: channels of 200 um closed to placement but for the pin strips, core grown to keep 52% utilization of the placeable area; global routing with no overflow (`runs/route_band.rst`)
+- P13 routed: detailed routing to 0 violations, antenna repair to 0 violations, fill, seal ring and GDS merge
+- sign-off on P13, passing: design, bench, coverage, mutants, goals, equiv, rtl, structure, crossings, placement, macros, antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, lock; hold in both modes at every corner
+- own checks on P13's final database, passing: scan shift through all four chains, four-state reset, clock insertion (2.52 ns slow, 1.21 ns fast; cap 3.5 ns) and skew (0.48 ns slow, 0.27 ns fast; limit 0.6 ns), utilization (51.9% at the floorplan, 62.6% at the end), decap share (11.7%), spare distance (129.8 um; limit 150 um); each fails on its bad input
 - `make signoff`: builds to the filled GDS, then runs the sign-off command, the own checks and their bad inputs
 
-Open:
+Open (each sign-off miss has its row in `signoff/pending`):
 - size: 122,760 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
-- detailed routing, fill, the GDS and the full sign-off run in both modes: not completed on P13
-- slow-corner setup after the tree, one corner at a time with parasitics estimated from placement (P13, global-route database): -0.61 ns on the irq output, -0.50 ns inside head 1's divider (divisor mantissa to remainder), -0.35 ns from the time base to head 0's solver, -0.31 ns on head0_busy
-- fine-code window at the slow corner: the fine code leaves up to 0.98 ns too early against its strobe (P13, same session), because the gate output passes an AND with test_mode (an inverter and a nor2_2) that the fine code does not; delay on the fine-code outputs, which have up to 1.6 ns of setup margin there, is the planned fix
-- scan mode, slow corner: spi_miso misses the tester's 12 ns output budget by 1.86 ns, since it is launched by a falling-edge flop half a 40 ns cycle before the budget's edge
-- clock skew at the slow corner: registers' clock arrivals spread 0.66 ns against the 0.6 ns limit after the tree (P13, parasitics estimated from placement); insertion 3.15 ns at most, within the 3.5 ns cap
-- the project's own checks for the routed layout (scan shift, four-state reset, clock insertion and skew, utilization, decap, spares) exist with their bad-input cases, but have not run on a final database
+- setup at the slow corner in func mode on P13: -1.52 ns, 634 endpoints, TNS -123.9 ns, worst from head 0's busy flop to the stepper; no timing ECO has run on the routed database
+- recovery at the slow corner: -0.44 ns on 35 datapath registers, whose reset passes ten small fanout buffers from repair; the reset needs a buffer tree
+- fine-code window: head 1's fine code misses setup against its strobe by 0.46 ns (slow) and 0.07 ns (typical), because the gate output passes an AND with test_mode that the fine code does not. RTL change called for: take the gate from a flop after the AND
+- scan mode: spi_miso misses the tester's 12 ns output budget by 1.21 ns, since a falling-edge flop launches it. RTL change called for: launch it on the rising edge in test mode
+- gatesim on the final netlist: in test mode with scan_en low, fine-code bits 0 and 1 follow the scan chain, where the RTL drives 0; the scan stitcher's output muxes must be selected by scan_en
+- grid and ir: one spare group added by the tree stage after the supplies were connected has its supply pins on no net, so the drop analysis cannot run; the tree stage's hook is fixed (commit cdc694e), the layout not yet rebuilt
+- routing: 23 port nets have TopMetal2 wire between pad and die edge, where the pad ring joins pads to bond pads
+- electrical: the output pads' slew into 10 pF is over Liberty's 1.2 ns pad limit, and about 114 core pins are over slew and up to 80 over 300 fF at the slow corner
+- record: no `runs/signoff.csv`, since no whole run has completed
+- decap spread (own check): 5 of 170 tiles of 151.2 um hold under 5% decap, worst 2.1%, in dense logic by head 1's log memory
+- drc and lvs on P13's GDS: started, not finished when this was written
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
 
@@ -49,12 +54,14 @@ Bench figures are from commit 5354356. Flow figures name their run in `runs/runs
 | logic cells | at most 1.5 x 68,000 | 122,760 (commit 14c7bf9) | over |
 | start utilization | 52% on the scan-inserted netlist | 51.9% of the core less macros, halos and channel keep-outs (P13) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.145 ns, TNS -1.0 ns (P13, commit 6d233eb) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | 2.50 to 3.15 ns after the tree, skew 0.66 ns (P13, slow corner, parasitics estimated from placement); not measured on a routed database | open |
-| static IR drop at peak | 1.6% | not run | open |
-| decap | at least 10% of cell area | 11.7% inserted at global route (P13) | open until routed |
-| spares within 150 um of every flop | yes | 249 groups, farthest flop 129.8 um (P13, global route) | open until routed |
+| clock insertion, skew | 3.5 ns, 0.6 ns | 2.52 ns and 0.48 ns slow, 1.21 ns and 0.27 ns fast (P13 routed, flow's extraction) | met |
+| static IR drop at peak | 1.6% | not measured: the analysis stops on a spare group without supply (P13) | open |
+| decap | at least 10% of cell area, spread | 11.7% (P13 routed); 5 of 170 tiles under 5% | share met, spread open |
+| spares within 150 um of every flop | yes | 249 groups, farthest flop 129.8 um (P13 routed) | met |
 | global route overflow | none | 0 (P13) | met |
-| antenna, DRC, LVS, density | clean | not routed | open |
+| routed setup and hold, slow and fast | no negative slack | setup -1.52 ns (func, slow), hold met (P13) | open |
+| router violations, antenna | none | 0 and 0 (P13) | met |
+| DRC, LVS, density | clean | running on P13's GDS | open |
 
 ## Use
 
