@@ -80,3 +80,5 @@ Sign-off
      - pass
    * - record
      - fail: no runs/signoff.csv, since no whole run has completed
+   * - drc, lvs
+     - running when this record was written

@@ -8,7 +8,7 @@ The picture is run P13 after placement and timing repair (`make picture`). The t
 
 ## Status
 
-Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL to a routed, filled and sealed GDS: run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6) has no router violation and no antenna violation. Every check of the sign-off command has run on it, as seven `--only` runs side by side rather than one whole run (`runs/route_p13.rst`); the misses stand in `signoff/pending`. RTL is not frozen: these runs call for RTL changes that are not made yet, each listed under Open with the report behind it.
+Not signed off. The RTL, its reference model and the self-checking bench are complete, the bench passes and catches 28 of 30 mutants. The flow runs from the RTL to a routed, filled and sealed GDS: run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6) has no router violation and no antenna violation. The sign-off command's checks ran on it as seven `--only` runs side by side rather than one whole run (`runs/route_p13.rst`); all but drc and lvs had finished when this was written, and their misses stand in `signoff/pending`. RTL is not frozen: these runs call for RTL changes that are not made yet, each listed under Open with the report behind it.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
