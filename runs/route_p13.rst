@@ -80,5 +80,7 @@ Sign-off
      - pass
    * - record
      - fail: no runs/signoff.csv, since no whole run has completed
-   * - drc, lvs
-     - running when this record was written
+   * - drc
+     - density deck: global densities in range (Activ 41.1%, GatPoly 16.2%, Metal1 46.0%, Metal2 36.0%, Metal3 45.4%, Metal4 50.2%, Metal5 52.2%, TopMetal1 42.7%, TopMetal2 39.1%), eight 800 um windows with Metal2 under 25% (M2Fil.h); extra rules parts 1 to 4 and the well rules with no marker; the main deck and the fifth part still running when this record was written
+   * - lvs
+     - Magic's extraction still running when this record was written

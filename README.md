@@ -36,7 +36,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - electrical: the output pads' slew into 10 pF is over Liberty's 1.2 ns pad limit, and about 114 core pins are over slew and up to 80 over 300 fF at the slow corner
 - record: no `runs/signoff.csv`, since no whole run has completed
 - decap spread (own check): 5 of 170 tiles of 151.2 um hold under 5% decap, worst 2.1%, in dense logic by head 1's log memory
-- drc and lvs on P13's GDS: started, not finished when this was written
+- density: every layer's global density is in range on P13's filled GDS (Metal2 36.0% against 35%), but eight 800 um windows hold Metal2 under 25%, where routed wires leave no room for a filler
+- drc and lvs on P13's GDS: the density deck and the extra rules' first five parts had finished (only the eight Metal2 windows above), the main deck and lvs had not when this was written
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
 
@@ -61,7 +62,8 @@ Bench figures are from commit 5354356. Flow figures name their run in `runs/runs
 | global route overflow | none | 0 (P13) | met |
 | routed setup and hold, slow and fast | no negative slack | setup -1.52 ns (func, slow), hold met (P13) | open |
 | router violations, antenna | none | 0 and 0 (P13) | met |
-| DRC, LVS, density | clean | running on P13's GDS | open |
+| density | kit's rules | global in range; 8 Metal2 windows under 25% (P13) | open |
+| DRC, LVS | clean | not finished on P13's GDS | open |
 
 ## Use
 
