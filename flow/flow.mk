@@ -73,7 +73,8 @@ check-floorplan: $(FLOW_BUILD)/placed.odb
 	PLACED_DB=$(FLOW_BUILD)/placed.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl
 
-# A copy with one segment SRAM turned away from its channel must fail the check.
+# A copy with one segment SRAM turned away from its channel, and one with a pad that lost its bond
+# pad and its port's pin, must each fail the check.
 check-floorplan-bad: $(FLOW_BUILD)/placed.odb
 	@mkdir -p $(FLOW_BUILD)/cases
 	PLACED_DB=$(FLOW_BUILD)/placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb \
@@ -82,6 +83,12 @@ check-floorplan-bad: $(FLOW_BUILD)/placed.odb
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/cases/rotated_macro.log; test $$? -eq 1
 	grep "^FAIL band macro head1 seg0" $(FLOW_BUILD)/cases/rotated_macro.log
+	PLACED_DB=$(FLOW_BUILD)/placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/unbonded_pad.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_REPO)/tests/cases/unbonded_pad.tcl
+	PLACED_DB=$(FLOW_BUILD)/cases/unbonded_pad.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/cases/unbonded_pad.log; test $$? -eq 1
+	grep "^FAIL bond pads .*1 without a bond pad.*1 signal ports without a pin" $(FLOW_BUILD)/cases/unbonded_pad.log
 
 # LAYOUT STAGES
 .PHONY: cts groute route final

@@ -318,6 +318,52 @@ dict for {side wanted} $pinout {
     "[llength $placed] pads, [expr {[llength $mismatches] ? [join $mismatches {, }] : {plan order}}], $touching abutting pairs"
 }
 
+# BOND PADS
+# Every pad has its bond pad outside it, touching the pad's outer edge, and every signal port has a
+# pin, which lies on its pad's bond pad.
+set unbonded {}
+set detached {}
+set pinless {}
+set pads 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  incr pads
+  set bond [$block findInst "IO_BOND_[$inst getName]"]
+  if {$bond eq "NULL"} {
+    lappend unbonded [$inst getName]
+    continue
+  }
+  set pbox [$inst getBBox]
+  set bbox [$bond getBBox]
+  set touch [expr {[$bbox xMin] <= [$pbox xMax] && [$bbox xMax] >= [$pbox xMin] && [$bbox yMin] <= [$pbox yMax] && [$bbox yMax] >= [$pbox yMin]}]
+  set outside [expr {[$bbox xMax] <= [$core xMin] || [$bbox xMin] >= [$core xMax] || [$bbox yMax] <= [$core yMin] || [$bbox yMin] >= [$core yMax]}]
+  if {!$touch || !$outside} {
+    lappend detached [$inst getName]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set inside 0
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      foreach iterm [[$bterm getNet] getITerms] {
+        set owner [$iterm getInst]
+        if {[string match IO_BOND_* [$owner getName]]} {
+          set bbox [$owner getBBox]
+          if {[$pin_box xMin] >= [$bbox xMin] && [$pin_box xMax] <= [$bbox xMax] && [$pin_box yMin] >= [$bbox yMin] && [$pin_box yMax] <= [$bbox yMax]} {
+            set inside 1
+          }
+        }
+      }
+    }
+  }
+  if {!$inside} {
+    lappend pinless [$bterm getName]
+  }
+}
+report [expr {[llength $unbonded] == 0 && [llength $detached] == 0 && [llength $pinless] == 0 && $pads > 0}] "bond pads" \
+  "$pads pads, [llength $unbonded] without a bond pad[expr {[llength $unbonded] ? " ([join [lrange $unbonded 0 3] {, }])" : ""}], [llength $detached] apart from their pad, [llength $pinless] signal ports without a pin on a bond pad[expr {[llength $pinless] ? " ([join [lrange $pinless 0 3] {, }])" : ""}]"
+
 # SCAN CHAINS
 # Each chain is traced from its scan-in pad through SCD pins and lock-up latches to its last flop.
 set exclude [dict get $config SCAN_END_EXCLUDE]

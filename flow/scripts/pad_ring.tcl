@@ -31,13 +31,28 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # BOND PADS
+# place_bondpad looks its instances up by name pattern, which misses the escaped names of the
+# generated pads (g_head0_fine\[0\].u_pad and the rest) without a word, so those pads got no bond
+# pad and their ports no pin. The pad instances are handed over as database objects instead.
 set pads {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    lappend pads [$inst getName]
+    lappend pads $inst
   }
 }
-place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+pad::place_bondpads [pad::find_master $::env(IO_BONDPAD_NAME)] $pads R0 [ord::microns_to_dbu 5.0] \
+  [ord::microns_to_dbu [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+set unbonded 0
+foreach inst $pads {
+  if {[[ord::get_db_block] findInst "IO_BOND_[$inst getName]"] eq "NULL"} {
+    puts "pad_ring: no bond pad for [$inst getName]"
+    incr unbonded
+  }
+}
+if {$unbonded > 0} {
+  error "pad_ring: $unbonded of [llength $pads] pads have no bond pad"
+}
+puts "pad_ring: [llength $pads] pads, each with its bond pad"
 remove_io_rows
 
 # PORT NETS
