@@ -565,7 +565,7 @@ Clocks and resets
      - ``headN_gate`` port
      - fine code timing only
 
-In test mode the reset synchronizers are bypassed, the ``spi_cs_n`` reset is gated off, soft resets stay synchronous, and the ``spi_sclk`` and ``seg_clk`` domains are clocked from ``clk`` through the test clock muxes.
+In test mode the reset synchronizers are bypassed, the ``spi_cs_n`` reset is gated off, soft resets stay synchronous, and the ``spi_sclk`` and ``seg_clk`` domains are clocked from ``clk`` through the test clock muxes. In mission mode a falling-edge flop launches each ``spi_miso`` bit half an ``spi_sclk`` period after the shift; in test mode the pin takes the transmit shift register's top bit directly, launched on the rising edge of ``clk``, so that it reaches the pad within the tester's 12 ns budget at the 40 ns test clock.
 
 Crossings between domains use Gray-coded FIFO pointers and toggle handshakes with two-flop synchronizers.
 
@@ -647,4 +647,4 @@ The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at d
 Scan
 ~~~~
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1, or sg13g2_sdfrbp_1 where Q_N is used). Four chains of about equal length are stitched by placement. They enter on ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` and leave on ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` through muxes selected by ``test_mode``. A lock-up latch (sg13g2_dllrq_1) sits where a chain passes from the ``clk`` tree to a branch behind a test clock mux. No chain starts or ends on a synchronizer stage.
+Every flop is a scan flop (sg13g2_sdfrbpq_1, or sg13g2_sdfrbp_1 where Q_N is used). Four chains of about equal length are stitched by placement. They enter on ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` and leave on ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` through muxes selected by ``scan_en``, so that in a capture cycle and in test mode at rest those pins keep the core's value. A lock-up latch (sg13g2_dllrq_1) sits where a chain passes from the ``clk`` tree to a branch behind a test clock mux. No chain starts or ends on a synchronizer stage.

@@ -29,6 +29,7 @@ module spi_slave (
   logic        confirm_edge;
   logic        write_edge;
   logic        read_answered;
+  logic        miso_falling;
 
   // FRAME RESET
   // The frame logic is reset while spi_cs_n is high, and after a core reset
@@ -117,12 +118,19 @@ module spi_slave (
   end
 
   // MISO LAUNCH
+  // In mission mode a falling-edge flop launches each bit half an sclk
+  // period after the shift. In test mode the pin takes the shift register's
+  // top bit straight from its rising edge: launched at the falling edge of
+  // the 40 ns test clock, the bit would reach the pad after the tester's
+  // strobe (12 ns before the next rising edge).
   always_ff @(negedge spi_clock or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
-      spi_miso <= 1'b0;
+      miso_falling <= 1'b0;
     end else begin
-      spi_miso <= transmit_shift[31];
+      miso_falling <= transmit_shift[31];
     end
   end
+
+  assign spi_miso = test_mode ? transmit_shift[31] : miso_falling;
 
 endmodule

@@ -142,7 +142,7 @@ proc place_beside {inst anchor} {
 # STITCHING
 set scan_in {head0_fb_x head0_fb_y head1_fb_x head1_fb_y}
 set scan_out {head0_fine[0] head0_fine[1] head1_fine[0] head1_fine[1]}
-set test_mode [[[pad_instance test_mode] findITerm p2c] getNet]
+set scan_enable [[[pad_instance scan_en] findITerm p2c] getNet]
 set mux_master [$db findMaster sg13g2_mux2_1]
 set low_latch [$db findMaster sg13g2_dllrq_1]
 set high_latch [$db findMaster sg13g2_dlhrq_1]
@@ -195,14 +195,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # SCAN-OUT MUX
   # The core's tied scan outputs fold into its fine code logic during synthesis, so a mux ahead
-  # of the fine code pad puts the chain's last bit out while test_mode is high.
+  # of the fine code pad puts the chain's last bit out while scan_en is high. Selected by scan_en
+  # rather than test_mode, the pin keeps the RTL's value in capture cycles and in test mode at rest.
   set pad [[pad_instance [lindex $scan_out $chain]] findITerm c2p]
   set mission [$pad getNet]
   set mux [odb::dbInst_create $block $mux_master "scan_out_mux_$chain"]
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   [$mux findITerm A0] connect $mission
   [$mux findITerm A1] connect $previous
-  [$mux findITerm S] connect $test_mode
+  [$mux findITerm S] connect $scan_enable
   $pad disconnect
   $pad connect $out_net
   [$mux findITerm X] connect $out_net
