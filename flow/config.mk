@@ -92,6 +92,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 0.05
 export SPARE_PITCH = 120
+# Asynchronous reset nets with this many loads get a tree of their own ahead of the repair.
+export RESET_TREE_MIN_LOADS = 64
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_ROOT_CELL = sg13g2_buf_16
+export RESET_TREE_CELL = sg13g2_buf_8
+export RESET_TREE_LEAF_CELL = sg13g2_buf_4
 export SPARE_REACH = 150
 
 # ROUTING
@@ -101,10 +107,15 @@ export OR_SEED = 42
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antenna.tcl
 export CLOCK_MIN_ROUTING_LAYER = Metal4
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+# P13 used 41% of Metal2 and 36% of Metal3 but 18% of Metal4 and 7% of Metal5 at 0.3 on the lower
+# two, and its dense Metal2 left eight 800 um windows too little room for fill. Heavier adjustments
+# on the lower two move wires up.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export SRAM_DIODE_CELL = sg13g2_antennanp
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
-export DECAP_SHARE = 12 # percent of the logic cell area
+export DECAP_SHARE = 12 # percent of the logic cell area in each tile
+export DECAP_TILE = 151.2 # um, two Metal5 and TopMetal2 strap pitches
+export DECAP_MAX_FILL = 0.75 # of a tile's free sites
 # The stage's own antenna repair runs without a margin, so the post-route hook takes it over.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export ANTENNA_REPAIR_ITERATIONS = 5
@@ -113,6 +124,8 @@ export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISH
+# The timing ECO on the routed database repairs setup to this margin, on the router's extraction.
+export ECO_SETUP_MARGIN = 0.05
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -1,7 +1,9 @@
 # DECAP
-# Every row gap takes the same share of decap, carried from gap to gap, so the decap follows the
-# free sites evenly through the rows. The share is set so that the decap area reaches
-# DECAP_SHARE percent of the logic cell area.
+# The core is cut into tiles of DECAP_TILE um, and each tile takes decap for DECAP_SHARE percent
+# of the logic cell area in it, so that the decap lies next to the logic it serves. Inside a tile
+# every row gap takes the same share of the tile's free sites, carried from gap to gap. A tile whose
+# logic leaves too few free sites fills at most DECAP_MAX_FILL of them, which keeps room for the
+# buffers of later repair.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set masters [lsort -integer -decreasing -index 0 [lmap name $::env(DECAP_CELLS) {
@@ -14,12 +16,22 @@ set rows [dict create]
 foreach row [$block getRows] {
   dict set rows [[$row getBBox] yMin] {}
 }
+set core_box [$block getCoreArea]
+set tile [expr {round($::env(DECAP_TILE) * 1000)}]
+proc tile_of {x y} {
+  upvar core_box core_box tile tile
+  return [list [expr {($x - [$core_box xMin]) / $tile}] [expr {($y - [$core_box yMin]) / $tile}]]
+}
+set logic_by_tile [dict create]
+set free_by_tile [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
   set box [$inst getBBox]
   if {![$master isFiller]} {
-    set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set logic_area [expr {$logic_area + $area}]
+    dict incr logic_by_tile [tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $area
   }
   for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$master getHeight]} {
     if {[dict exists $rows $y]} {
@@ -57,9 +69,15 @@ foreach row [$block getRows] {
     if {$x0 >= [$box xMax]} {
       set x0 [$box xMax]
     }
-    if {$x0 > $x} {
-      lappend gaps [list $x $x0 [$box yMin] [$row getOrient]]
-      incr free_area [expr {($x0 - $x) * [$box dy]}]
+    # A gap is cut at tile edges, so each piece counts in its own tile.
+    while {$x0 > $x} {
+      set key [tile_of $x [$box yMin]]
+      set edge [expr {[$core_box xMin] + ([lindex $key 0] + 1) * $tile}]
+      set end [expr {min($x0, $edge)}]
+      lappend gaps [list $x $end [$box yMin] [$row getOrient] $key]
+      incr free_area [expr {($end - $x) * [$box dy]}]
+      dict incr free_by_tile $key [expr {($end - $x) * [$box dy]}]
+      set x $end
     }
     set x [expr {max($x, $x1)}]
   }
@@ -68,9 +86,19 @@ foreach row [$block getRows] {
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [$row_height dy]
 set target [expr {$::env(DECAP_SHARE) / 100.0 * $logic_area}]
-set share [expr {$target / $free_area}]
-if {$share > 1.0} {
+if {$target > $free_area} {
   error "decap: $target dbu2 of decap does not fit in $free_area dbu2 of free sites"
+}
+set shares [dict create]
+set capped 0
+dict for {key free} $free_by_tile {
+  set logic [expr {[dict exists $logic_by_tile $key] ? [dict get $logic_by_tile $key] : 0}]
+  set share [expr {$::env(DECAP_SHARE) / 100.0 * $logic / $free}]
+  if {$share > $::env(DECAP_MAX_FILL)} {
+    set share $::env(DECAP_MAX_FILL)
+    incr capped
+  }
+  dict set shares $key $share
 }
 
 # A crowded stretch passes its share on for a few gaps only, so decap never piles up behind it.
@@ -78,8 +106,13 @@ set carry_limit [expr {4.0 * [lindex $masters 0 0]}]
 set carry 0.0
 set placed 0
 set decap_area 0.0
+set tile_now ""
 foreach gap $gaps {
-  lassign $gap x0 x1 y orient
+  lassign $gap x0 x1 y orient key
+  if {$key ne $tile_now} {
+    set tile_now $key
+    set share [dict get $shares $key]
+  }
   set carry [expr {min($carry + $share * ($x1 - $x0), $carry_limit)}]
   set x $x0
   foreach entry $masters {
@@ -97,5 +130,6 @@ foreach gap $gaps {
   }
 }
 global_connect
-puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic cells" $placed \
-  [expr {$decap_area / 1.0e6}] [expr {100.0 * $decap_area / $logic_area}] [expr {$logic_area / 1.0e6}]]
+puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic cells, %d of %d tiles of %.1f um at the fill cap" $placed \
+  [expr {$decap_area / 1.0e6}] [expr {100.0 * $decap_area / $logic_area}] [expr {$logic_area / 1.0e6}] \
+  $capped [dict size $shares] $::env(DECAP_TILE)]

@@ -7,6 +7,16 @@ protect_spares
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(AUBISQUE_SDC)
+# FINE-CODE WINDOW IN THE FLOW
+# With both corners loaded, a forwarded strobe's latency mixes them, so the window's hold check
+# compares fast data with a slow strobe, and hold repair pads the fine code with delay that
+# sign-off, one corner at a time, then finds too late (head 1's fine code on P13, 0.46 ns late).
+# The flow bounds the fine code like its strobe, to one core cycle, and leaves the window to
+# sign-off, which times it in func mode at every corner. These two lines exist only in the flow's
+# databases; the committed SDC keeps the window.
+set fine_code [get_ports {head0_fine[*] head1_fine[*]}]
+set_false_path -hold -to $fine_code
+set_max_delay [get_property [get_clocks clk] period] -to $fine_code
 estimate_parasitics -placement
 
 # CLOCK SINKS
@@ -308,6 +318,11 @@ foreach sram $srams {
   set pin [lindex $sram 0]
   puts [format "post_cts: %s clocked at %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
+
+# RESET TREES
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_trees
+estimate_parasitics -placement
 
 # TIMING REPAIR
 if {$::env(CTS_SETUP_REPAIR)} {
