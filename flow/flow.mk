@@ -104,7 +104,7 @@ flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
 $(FLOW_BUILD)/cts.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl post_cts.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/grt.sha: flow-force
@@ -141,19 +141,51 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	$(FLOW_REPORT) RUN_LOG_NAME_STEM=5_report STAGE=route STAGE_DB=$(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# TIMING ECO
+# A variant of the layout under build/flow/eco: the routed database, repaired on its own
+# extraction and routed again where it changed, then finished like the base layout.
+.PHONY: eco
+ECO_BUILD := $(FLOW_WORK)/eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/eco
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/eco
+eco: $(ECO_BUILD)/final.odb
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
+
+$(ECO_BUILD)/eco.sha: flow-force
+	@mkdir -p $(@D)
+	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl stage_report.tcl)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	grep -h "^eco:" $(ECO_LOGS)/5_eco.log | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(@D)/notes.txt
+	cp $(ECO_RESULTS)/5_route.odb $@
+
+# FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,
-# the SRAMs and the ring.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.sha
-	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# the SRAMs and the ring. The base layout and the ECO variant finish alike.
+$(FLOW_BUILD)/final.odb: LAYOUT_ORFS = $(FLOW_ORFS)
+$(FLOW_BUILD)/final.odb: LAYOUT_RESULTS = $(FLOW_RESULTS)
+$(FLOW_BUILD)/final.odb: LAYOUT_LOGS = $(FLOW_LOGS)
+$(ECO_BUILD)/final.odb: LAYOUT_ORFS = $(ECO_ORFS)
+$(ECO_BUILD)/final.odb: LAYOUT_RESULTS = $(ECO_RESULTS)
+$(ECO_BUILD)/final.odb: LAYOUT_LOGS = $(ECO_LOGS)
+$(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb: %/final.odb: %/routed.odb $(FLOW_BUILD)/final.sha
+	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(FLOW_RESULTS)/6_final.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(FLOW_RESULTS)/6_final.def) \
-	  -rd output=$(FLOW_RESULTS)/sealring.gds
-	$(FLOW_ORFS) do-gds SEAL_GDS=$(FLOW_RESULTS)/sealring.gds
-	mv $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final_unfilled.gds
-	klayout -b -r $(FLOW_SCRIPTS)/fill.drc -rd input=$(FLOW_RESULTS)/6_final_unfilled.gds \
-	  -rd output=$(FLOW_RESULTS)/6_final.gds -rd threads=$(FLOW_CORES) > $(FLOW_LOGS)/6_fill.log 2>&1
-	$(FLOW_REPORT) RUN_LOG_NAME_STEM=6_notes STAGE=final STAGE_DB=$(FLOW_RESULTS)/6_final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
-	cp $(FLOW_RESULTS)/6_final.odb $@
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(LAYOUT_RESULTS)/6_final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(LAYOUT_RESULTS)/6_final.def) \
+	  -rd output=$(LAYOUT_RESULTS)/sealring.gds
+	$(LAYOUT_ORFS) do-gds SEAL_GDS=$(LAYOUT_RESULTS)/sealring.gds
+	mv $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final_unfilled.gds
+	klayout -b -r $(FLOW_SCRIPTS)/fill.drc -rd input=$(LAYOUT_RESULTS)/6_final_unfilled.gds \
+	  -rd output=$(LAYOUT_RESULTS)/6_final.gds -rd threads=$(FLOW_CORES) > $(LAYOUT_LOGS)/6_fill.log 2>&1
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl NOTES_FILE=$(@D)/notes.txt \
+	  RUN_LOG_NAME_STEM=6_notes STAGE=final STAGE_DB=$(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.gds $(@D)/final.gds
+	cp $(LAYOUT_RESULTS)/6_final.odb $@

@@ -1,0 +1,151 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Reads the routed database, annotates it with the router's own extraction, repairs slew,
+# capacitance, setup, recovery and hold on those parasitics, and reroutes only the nets whose pins
+# changed or moved. Unchanged cells stay where they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(AUBISQUE_SDC)
+# With both corners loaded in one session, the forwarded strobes get mixed latencies (slow data
+# against a fast strobe), so repair would chase window misses that single-corner timing does not
+# have. The fine-code window is left out of this session's repair only; sign-off times it.
+set_false_path -to [get_ports {head0_fine[*] head1_fine[*]}]
+
+# PARASITICS
+proc extract {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
+  write_spef $spef
+  read_spef $spef
+}
+proc figures {tag} {
+  puts [format "eco: %s slow setup WNS %.3f ns TNS %.1f ns, fast hold WNS %.3f ns" $tag \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min]]
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_eco_${tag}_electrical.rpt
+  set slews 0
+  set handle [open $::env(REPORTS_DIR)/5_eco_${tag}_electrical.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr slews
+    }
+  }
+  close $handle
+  puts "eco: $tag $slews slew and capacitance violators"
+}
+extract before
+figures before
+
+# SNAPSHOT
+# Fillers go first, so the detailed placer may use their sites.
+remove_fillers
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [pin_list $net]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells that kept their master and place are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} continue
+  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net whose pins changed, or one of whose cells moved or changed master, loses its wires and is
+# routed again.
+set changed_cells 0
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+    dict set moved $name 1
+    incr changed_cells
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [pin_list $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$dirty} {
+    incr rerouted
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTING
+set additional_args ""
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
+detailed_route {*}$route_args
+# Rerouted nets can break antenna rules again.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain after three rounds"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract after
+figures after
+write_db $::env(RESULTS_DIR)/5_route.odb
+# The stage's constraints go on unchanged, without this session's false path.
+file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
