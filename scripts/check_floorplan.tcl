@@ -376,16 +376,27 @@ proc synchronizer {inst patterns} {
   return 0
 }
 # The port that a scan-out mux input reaches through its pad.
+# The port that a scan-out mux drives, looking through repair buffers between mux and pad.
 proc scan_out_port {iterm} {
-  foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "c2p"} {
-      return [[lindex [[[[$load getInst] findITerm pad] getNet] getBTerms] 0] getName]
+  set net [[[$iterm getInst] findITerm X] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "c2p"} {
+        return [[lindex [[[[$load getInst] findITerm pad] getNet] getBTerms] 0] getName]
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        set next [[[$load getInst] findITerm X] getNet]
+      }
     }
+    set net $next
   }
   return none
 }
 
-# Scan inputs, latch inputs and scan-out mux inputs on a net, looking through repair buffers.
+# Scan inputs, latch inputs and scan-out mux inputs on a net, looking through repair buffers. A
+# scan-out mux is a mux2 whose A1 leads to one of the four scan-out pins.
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -401,7 +412,7 @@ proc scan_loads {net} {
       }
     } elseif {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* $master])} {
       lappend found $iterm
-    } elseif {$pin eq "A1" && [string match sg13g2_mux2* $master] && [scan_out_port $iterm] ne "none"} {
+    } elseif {$pin eq "A1" && [string match sg13g2_mux2* $master] && [scan_out_port $iterm] in {head0_fine[0] head0_fine[1] head1_fine[0] head1_fine[1]}} {
       lappend found $iterm
     }
   }
