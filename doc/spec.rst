@@ -627,6 +627,10 @@ The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times th
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
+Decap goes in before routing, tile by tile: each tile of 151.2 um (two strap pitches) takes decap for 12% of the logic cell area in it, on at most three quarters of its free sites, so that the decap lies within a strap pitch of the logic it serves and the densest logic still has some.
+
+Every pad has a 70 um bond pad outside it that touches the pad's outer edge, and each signal port's pin lies on its bond pad.
+
 Macros
 ~~~~~~
 
@@ -643,6 +647,8 @@ Clock
 ~~~~~
 
 The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at double width and spacing runs from it to a root near the core centre, and the tree is built below the root. The insertion budget at the slow corner is 0.3 ns in the pad, 0.9 ns in the trunk and 1.6 ns in the tree, 2.8 ns within the 3.5 ns limit, with a skew of at most 0.6 ns. Insertion is measured at each register's active edge. The SRAM clock pins hang on the register tree, so a macro and the registers beside it share a branch.
+
+Each asynchronous reset net with 64 loads or more gets a buffer tree of its own once the clock tree is built: an sg13g2_buf_16 beside the reset synchronizer, then levels of sg13g2_buf_8 and sg13g2_buf_4 leaves, at most eight loads a buffer, with every register the same number of levels down. Fanout repair alone built the core reset as chains of up to ten small buffers, which missed recovery.
 
 Scan
 ~~~~
