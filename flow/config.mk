@@ -108,9 +108,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antenna.tcl
 export CLOCK_MIN_ROUTING_LAYER = Metal4
 # P13 used 41% of Metal2 and 36% of Metal3 but 18% of Metal4 and 7% of Metal5 at 0.3 on the lower
-# two, and its dense Metal2 left eight 800 um windows too little room for fill. Heavier adjustments
-# on the lower two move wires up.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# two, and its dense Metal2 left eight 800 um windows too little room for fill. A heavier
+# adjustment on Metal2 moves vertical wires up to Metal4. Metal3 stays at 0.3: at 0.4 global
+# routing overflowed horizontally at the ends of the memory band, where Metal3 and Metal5 are the
+# only horizontal layers.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export SRAM_DIODE_CELL = sg13g2_antennanp
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export DECAP_SHARE = 12 # percent of the logic cell area in each tile
@@ -126,6 +128,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # FINISH
 # The timing ECO on the routed database repairs setup to this margin, on the router's extraction.
 export ECO_SETUP_MARGIN = 0.05
+# Delay cells that may balance a fine-code pin in its window, tried in this order.
+export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

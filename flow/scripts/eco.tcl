@@ -61,8 +61,50 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [pin_list $net]
 }
 
-# REPAIR
+# FINE-CODE WINDOW
+# Balanced by delay cells that a session with the slow corner alone chooses (window_balance.tcl),
+# since this session's two corners give the strobes mixed latencies. Each cell goes in at the core
+# edge nearest its pad.
 global_route -start_incremental
+write_db $::env(RESULTS_DIR)/5_eco_balance.odb
+set balance_log $::env(LOG_DIR)/5_eco_balance.log
+exec env BALANCE_DB=$::env(RESULTS_DIR)/5_eco_balance.odb BALANCE_SPEF=$::env(RESULTS_DIR)/5_eco_before.spef \
+  BALANCE_SDC=$::env(AUBISQUE_SDC) openroad -exit -no_init -no_splash -threads 1 \
+  [file join [file dirname [info script]] window_balance.tcl] > $balance_log 2>@1
+set core [$block getCoreArea]
+set inset [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set window_cells 0
+set balanced 0
+set handle [open $balance_log]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^window_balance: (\S+) (\S+) (\S+) -> (\S+) (\S+) ?(.*)$} $line -> port setup hold new_setup new_hold chosen]} continue
+  incr balanced
+  puts "eco: window of $port, setup $setup hold $hold ns, with [llength $chosen] delay cells $new_setup and $new_hold ns"
+  set pad_pin ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin "[[$iterm getInst] getName]/c2p"
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
+  set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  foreach cell $chosen {
+    insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $cell -location $location \
+      -buffer_name "window_delay_$window_cells" -net_name "window_delay_net_$window_cells"
+    incr window_cells
+  }
+}
+close $handle
+if {$balanced != 12} {
+  error "eco: window_balance.tcl reported $balanced of 12 fine-code pins (see $balance_log)"
+}
+puts "eco: $window_cells window delay cells"
+
+# REPAIR
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -1,0 +1,99 @@
+# FINE-CODE WINDOW BALANCE
+# Run in a session of its own with the slow corner alone, since with both corners loaded a
+# forwarded strobe's latency mixes them. Reads BALANCE_DB and BALANCE_SPEF, times each fine-code
+# pin against its strobe in func mode, and where a pin sits nearer the early edge of its +/-1.5 ns
+# window than the late one, puts delay cells between its driver and its pad while each one makes
+# the nearer edge's slack larger. Prints one line a pin, 'window_balance: PIN SETUP HOLD CELLS...',
+# which the ECO session repeats on its own database; nothing is written here.
+set libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  lappend libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(BALANCE_DB)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(BALANCE_SDC)
+if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
+  read_spef $::env(BALANCE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+proc window_slacks {port} {
+  set setup [get_property [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0] slack]
+  return [list $setup $hold]
+}
+
+# The cell that drives a pad's input pin.
+proc pad_driver {pad_pin} {
+  lassign [split $pad_pin /] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+set cells $::env(WINDOW_DELAY_CELLS)
+set count 0
+set ports {}
+foreach head {0 1} {
+  foreach bit {0 1 2 3 4 5} {
+    lappend ports "head${head}_fine\[$bit\]"
+  }
+}
+foreach port $ports {
+  lassign [window_slacks $port] setup hold
+  set chosen {}
+  # The pad's input pin, behind which the delay goes.
+  set pad_pin ""
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin "[[$iterm getInst] getName]/c2p"
+    }
+  }
+  if {$pad_pin eq ""} {
+    error "window_balance: no pad found for $port"
+  }
+  set start_setup $setup
+  set start_hold $hold
+  # Each round tries every cell and keeps the one that leaves the larger of the two slacks' minimum,
+  # as long as that minimum grows.
+  while {$hold < $setup} {
+    set best ""
+    set best_min [expr {min($setup, $hold)}]
+    foreach cell $cells {
+      set name "window_trial_$count"
+      insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $cell -buffer_name $name -net_name "${name}_net"
+      lassign [window_slacks $port] trial_setup trial_hold
+      # remove_buffers strips every buffer when its argument matches nothing, so the trial cell is
+      # found as the pad's new driver and checked first.
+      set trial [pad_driver $pad_pin]
+      if {![string match *window_trial_* $trial]} {
+        error "window_balance: trial cell $name not found ahead of $pad_pin, found $trial"
+      }
+      remove_buffers [get_cells $trial]
+      if {min($trial_setup, $trial_hold) > $best_min + 0.005} {
+        set best $cell
+        set best_min [expr {min($trial_setup, $trial_hold)}]
+      }
+      incr count
+    }
+    if {$best eq ""} break
+    set name "window_kept_$count"
+    insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $best -buffer_name $name -net_name "${name}_net"
+    incr count
+    lappend chosen $best
+    lassign [window_slacks $port] setup hold
+  }
+  puts [format "window_balance: %s %.3f %.3f -> %.3f %.3f %s" $port $start_setup $start_hold $setup $hold $chosen]
+}
