@@ -593,7 +593,7 @@ Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF
 Sizes
 ~~~~~
 
-Utilization is standard-cell area over the core less the macros, their halos and the channel keep-outs (see Macros). It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of run P13 (the netlist of commit a4e6bff with the floorplan that this text describes), with two multipliers a head.
+Utilization is standard-cell area over the core less the macros, their halos and the channel keep-outs (see Macros). It is 52% on the scan-inserted netlist at the floorplan, and the floorplan script derives the core from it. The figures below are those of run P15 (the netlist of commit a267418 with the floorplan that this text describes), with two multipliers a head.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +602,7 @@ Utilization is standard-cell area over the core less the macros, their halos and
      - value
      - source
    * - mapped cell area
-     - 1.593 mm2
+     - 1.581 mm2
      - synthesis, ABC buffers removed
    * - scan flop growth
      - 0.162 mm2
@@ -616,14 +616,17 @@ Utilization is standard-cell area over the core less the macros, their halos and
    * - channel keep-outs
      - 0.353 mm2
      - three channels of 200 um, each closed except 25 um beside each pin edge
+   * - band-end keep-outs
+     - 0.394 mm2 at the final core side
+     - the strips between the outer segment macros' halos and the core edges, beside the band; their width is the core side less the band's 1.808 mm, so they grow with the core
    * - core side
-     - sqrt(1.777 / 0.52 + 1.544) = 2.228 mm
+     - s with s^2 = 1.765 / 0.52 + 1.544 + (s - 1.808) x 0.784, s = 2.309 mm
      - square core, rounded up to the site width and the row height
    * - die side
-     - 2.952 mm
+     - 3.030 mm
      - core, 40 um margin, pad cell, bond pad and seal ring on each side
 
-The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.23 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.31 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
@@ -634,7 +637,7 @@ Every pad has a 70 um bond pad outside it that touches the pad's outer edge, and
 Macros
 ~~~~~~
 
-The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 200 um channel. Each channel is closed to placement except a 15 um strip beyond the 10 um halo along each pin edge, which holds the tie cells, the pin diodes and the memories' clock buffers; the registers and decoders stand below the channel's mouth, which is kept free of logic for 40 um. The plan's 100 um channels filled with logic and overflowed in global routing, and wider open channels still overflowed over the memories, whose only free layer, Metal5, the supply via stacks cut (``runs/route_band.rst``). R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
+The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 200 um channel. Each channel is closed to placement except a 15 um strip beyond the 10 um halo along each pin edge, which holds the tie cells, the pin diodes and the memories' clock buffers; the registers and decoders stand below the channel's mouth, which is kept free of logic for 40 um. The plan's 100 um channels filled with logic and overflowed in global routing, and wider open channels still overflowed over the memories, whose only free layer, Metal5, the supply via stacks cut (``runs/route_band.rst``). The band is centred, and the strips between its outer macros' halos and the core's east and west edges, 250 um wide, are closed to placement too: on P14 placement put logic there that the outer macros' read data reached across the macro, and global routing overflowed horizontally at both band ends (``runs/route_p14.rst``). R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
 
 Power grid
 ~~~~~~~~~~

@@ -107,12 +107,10 @@ export OR_SEED = 42
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antenna.tcl
 export CLOCK_MIN_ROUTING_LAYER = Metal4
-# P13 used 41% of Metal2 and 36% of Metal3 but 18% of Metal4 and 7% of Metal5 at 0.3 on the lower
-# two, and its dense Metal2 left eight 800 um windows too little room for fill. A heavier
-# adjustment on Metal2 moves vertical wires up to Metal4. Metal3 stays at 0.3: at 0.4 global
-# routing overflowed horizontally at the ends of the memory band, where Metal3 and Metal5 are the
-# only horizontal layers.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15
+# P13 routed with 0.3 on Metal2 and Metal3. Heavier adjustments, meant to leave Metal2 room for fill,
+# overflowed horizontally at the east and west ends of the memory band: 0.5 and 0.4 left about 630
+# gcells after 20 extra iterations, and 0.5 on Metal2 alone about 690 after 10.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export SRAM_DIODE_CELL = sg13g2_antennanp
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export DECAP_SHARE = 12 # percent of the logic cell area in each tile

@@ -196,6 +196,36 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations, 0 antenna nets
      - 2.143
      - 2952
+   * - P14
+     - a267418
+     - placement, every pad bonded, scan-out muxes on scan_en (5f20cc3)
+     - -0.428
+     - -2.0
+     - -0.201
+     - 0.099
+     - not routed
+     - 1.911
+     - 2944
+   * - P14
+     - a267418
+     - clock tree, reset trees and repair (2a0cd2a)
+     - -0.724
+     - -9.1
+     - 0.049 fast; -0.55 slow alone (head 1's fine-code window, early edge)
+     - 
+     - not routed
+     - 2.096
+     - 2944
+   * - P14
+     - a267418
+     - global route (98ce979): overflow at both band ends, stopped (``runs/route_p14.rst``)
+     - 
+     - 
+     - 
+     - about 630 to 830 gcells
+     - not routed
+     - 
+     - 2944
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

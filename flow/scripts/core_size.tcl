@@ -54,8 +54,12 @@ foreach box [channel_keepouts [macro_plan $trial]] {
 }
 
 # CORE AND DIE
+# The band-end keep-outs span the core's width less the band, beside the band's depth, so they
+# grow with the core: side^2 = cells / target + keep-outs + (side - band) * depth.
 set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set side [expr {sqrt($std_area / $target + $keepout_area)}]
+set band_depth [expr {[[[lindex [macro_plan $trial] 0 0] getMaster] getWidth] / 1000.0}]
+set fixed [expr {$std_area / $target + $keepout_area - ($band_east - $band_west) * $band_depth}]
+set side [expr {($band_depth + sqrt($band_depth * $band_depth + 4.0 * $fixed)) / 2.0}]
 # The segment band with its halos sets the smallest core.
 set side [expr {max($side, $band_east - $band_west)}]
 set core_width [expr {ceil($side / 0.48) * 0.48}]
@@ -78,8 +82,12 @@ set core [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $
 set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) $core
 
+foreach box [band_end_keepouts [macro_plan $core] $core] {
+  lassign $box kx0 ky0 kx1 ky1
+  set keepout_area [expr {$keepout_area + ($kx1 - $kx0) * ($ky1 - $ky0)}]
+}
 set free [expr {$core_width * $core_height - $keepout_area}]
-puts [format "core_size: cells %.0f um2 (%.0f mapped, %.0f scan, %.0f ties), macro and channel keep-outs %.0f um2" \
+puts [format "core_size: cells %.0f um2 (%.0f mapped, %.0f scan, %.0f ties), macro, channel and band-end keep-outs %.0f um2" \
   $std_area $cell_area $scan_growth $tie_growth $keepout_area]
 puts [format "core_size: core %.2f x %.2f um, die %.0f um, start utilization %.1f%%" \
   $core_width $core_height $die [expr {100.0 * $std_area / $free}]]

@@ -41,6 +41,13 @@ foreach box $channel_boxes {
   odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
   puts [format "macro_place: channel keep-out %.2f %.2f %.2f %.2f" {*}$box]
 }
+# BAND-END KEEP-OUTS
+set band_end_boxes [band_end_keepouts [macro_plan $core] $core]
+foreach box $band_end_boxes {
+  lassign [lmap value $box {expr {round($value * 1000)}}] kx0 ky0 kx1 ky1
+  odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
+  puts [format "macro_place: band-end keep-out %.2f %.2f %.2f %.2f" {*}$box]
+}
 # Global placement keeps to the strips beside the pins free; legalization does not see a soft
 # blockage, so the tie cells, diodes and clock buffers that the flow puts there stay.
 foreach box [channel_keepouts [macro_plan $core] 1] {
@@ -61,11 +68,11 @@ foreach entry [macro_plan $core] {
   lassign [macro_keepout {*}$entry $core] kx0 ky0 kx1 ky1
   set keepout_area [expr {$keepout_area + ($kx1 - $kx0) * ($ky1 - $ky0)}]
 }
-foreach box $channel_boxes {
+foreach box [concat $channel_boxes $band_end_boxes] {
   lassign $box kx0 ky0 kx1 ky1
   set keepout_area [expr {$keepout_area + ($kx1 - $kx0) * ($ky1 - $ky0)}]
 }
 lassign $core x0 y0 x1 y1
 set free [expr {($x1 - $x0) * ($y1 - $y0) - $keepout_area}]
-puts [format "macro_place: cells %.0f um2 over %.0f um2 free of macros, halos and channel keep-outs, start utilization %.1f%%" \
+puts [format "macro_place: cells %.0f um2 over %.0f um2 free of macros, halos, channel and band-end keep-outs, start utilization %.1f%%" \
   $cell_area $free [expr {100.0 * $cell_area / $free}]]

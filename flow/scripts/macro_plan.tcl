@@ -125,3 +125,37 @@ proc channel_keepouts {plan {strips 0}} {
   }
   return $boxes
 }
+
+# Band-end keep-outs, as {x0 y0 x1 y1} in um for a plan and its core. The band is centred, so a
+# strip of core lies between each outer segment macro's halo and the core edge, beside the
+# macro's back. On P14 placement put logic there that the macro's read data reached across the
+# macro, where Metal5 is the only horizontal layer and the supply via stacks cut most of its
+# tracks, and global routing overflowed at both band ends. The strips are closed to placement.
+proc band_end_keepouts {plan core} {
+  lassign $core cx0 cy0 cx1 cy1
+  set halo $::env(MACRO_HALO)
+  set west ""
+  set east ""
+  set band_y ""
+  foreach entry $plan {
+    lassign $entry inst orient x y
+    if {$orient ni {R90 R270}} continue
+    set master [$inst getMaster]
+    set x1 [expr {$x + [$master getHeight] / 1000.0}]
+    if {$west eq "" || $x < $west} {
+      set west $x
+    }
+    if {$east eq "" || $x1 > $east} {
+      set east $x1
+    }
+    set band_y $y
+  }
+  set boxes {}
+  if {$west - $halo > $cx0} {
+    lappend boxes [list $cx0 $band_y [expr {$west - $halo}] $cy1]
+  }
+  if {$east + $halo < $cx1} {
+    lappend boxes [list [expr {$east + $halo}] $band_y $cx1 $cy1]
+  }
+  return $boxes
+}
