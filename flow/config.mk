@@ -87,6 +87,9 @@ export CTS_BUF_DISTANCE = 400
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.1 # ns
 export SRAM_CLOCK_ADVANCE = 0.3 # ns ahead of the register mean
+# The status outputs' flops, bounded to one period into their pads, are clocked earlier still.
+export STATUS_OUTPUTS = irq head0_busy head1_busy
+export STATUS_CLOCK_ADVANCE = 1.3 # ns ahead of the register mean
 # Repair runs in the post-tree hook, after the SDC is read again with propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_REPAIR ?= 1

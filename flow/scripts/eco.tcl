@@ -82,7 +82,7 @@ foreach line [split [read $handle] \n] {
   puts "eco: window of $port, setup $setup hold $hold ns, with [llength $chosen] delay cells $new_setup and $new_hold ns"
   set pad_pin ""
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
       set pad_pin "[[$iterm getInst] getName]/c2p"
       set box [[$iterm getInst] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -189,17 +189,59 @@ puts [format "post_cts: %d delay buffers ahead of clock gates, register mean %.3
 # promising nets of the register tree that have room under the fanout limit of eight, and the net
 # that clocks the SRAM closest to SRAM_CLOCK_ADVANCE ahead of the register mean is kept, since the
 # read path from the macro binds and its address inputs have slack to spare.
+# STATUS OUTPUT FLOPS
+# irq and the busy pins are bounded to one clk period from the clock edge, and their pads take
+# 4.9 to 5.4 ns into 10 pF at the slow corner, so with the registers' 3 ns of insertion they
+# missed by up to 0.76 ns on P14's tree. Each one's flop is clocked STATUS_CLOCK_ADVANCE ahead of
+# the register mean, by the same means as the SRAMs.
+proc output_flop {block port} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm c2p] getNet]
+    }
+  }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "post_cts: no driver found for $port"
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      error "post_cts: $port is driven by [$driver getName], not by a flop through buffers"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "post_cts: no flop found within eight buffers of $port"
+}
+set advanced_pins {}
+foreach entry $::sram_clock_pins {
+  lappend advanced_pins [list {*}$entry $::env(SRAM_CLOCK_ADVANCE)]
+}
+foreach port $::env(STATUS_OUTPUTS) {
+  set flop [output_flop $block $port]
+  [$flop findITerm CLK] disconnect
+  lappend advanced_pins [list [$flop getName] CLK $::env(STATUS_CLOCK_ADVANCE)]
+}
+
 set sram_buffer_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set reach [expr {round(($::env(MACRO_HALO) + 1.0) * 1000)}]
-set goal [expr {$target - $::env(SRAM_CLOCK_ADVANCE)}]
 # Only nets that feed registers alone are candidates, so no clock gate's branch is slowed.
 set fanouts [dict create]
 register_nets $root fanouts
 
 set srams {}
 set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin
+foreach entry $advanced_pins {
+  lassign $entry inst_name pin advance
+  set goal [expr {$target - $advance}]
   set sram [$block findInst $inst_name]
   set iterm [$sram findITerm $pin]
   set box [$iterm getBBox]
@@ -243,7 +285,7 @@ foreach entry $::sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  lappend srams [list $inst_name/$pin $buffer [lrange $ranked 0 3]]
+  lappend srams [list $inst_name/$pin $buffer [lrange $ranked 0 3] $goal]
   incr index
 }
 
@@ -270,7 +312,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 foreach sram $srams {
-  lassign $sram pin buffer candidates
+  lassign $sram pin buffer candidates goal
   set best ""
   foreach trial [dict get $trials $pin] {
     lassign $trial arrival distance name
@@ -299,7 +341,7 @@ estimate_parasitics -placement
 for {set pass 0} {$pass < 6} {incr pass} {
   set early 0
   foreach sram $srams {
-    lassign $sram pin buffer
+    lassign $sram pin buffer candidates goal
     set gap [expr {$goal - [get_property [get_pins $pin] arrival_max_rise]}]
     if {$gap <= $::env(CLOCK_BALANCE_TOLERANCE)} continue
     incr early

@@ -57,7 +57,7 @@ foreach port $ports {
   set pad_pin ""
   set bterm [[ord::get_db_block] findBTerm $port]
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
       set pad_pin "[[$iterm getInst] getName]/c2p"
     }
   }
