@@ -226,6 +226,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 
      - 2944
+   * - P15
+     - a267418
+     - placement, band ends closed to placement (1c192fa)
+     - -0.116
+     - -0.6
+     - -0.189
+     - 0.099
+     - not routed
+     - 1.904
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

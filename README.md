@@ -12,7 +12,7 @@ Not signed off. RTL is frozen at commit a267418. The RTL, its reference model an
 
 The flow has reached a routed, filled and sealed GDS once, run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6), with no router or antenna violation. The sign-off command's checks ran on P13 as seven `--only` runs side by side; all but drc and lvs finished, and their misses stand in `signoff/pending` (`runs/route_p13.rst`). P13's databases and reports no longer exist, and the flow has changed since, so P13's figures below describe that run only.
 
-Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement; its placement was running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
+Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its clock tree and global routing were running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -61,7 +61,7 @@ Bench figures are from commit a267418 (the same as at 5354356). Flow figures nam
 | multipliers | 2 to 4 | 2 | met |
 | logic cells | at most 1.5 x 68,000 | 122,760 (commit 14c7bf9) | over |
 | start utilization | 52% on the scan-inserted netlist | 52.0% of the core less macros, halos, channel and band-end keep-outs (P15) | met |
-| placed WNS, slow corner | no worse than -0.43 ns | -0.428 ns, TNS -2.0 ns (P14, commit 5f20cc3); P15 running | met on P14 |
+| placed WNS, slow corner | no worse than -0.43 ns | -0.116 ns, TNS -0.6 ns (P15, commit 1c192fa) | met |
 | clock insertion, skew | 3.5 ns, 0.6 ns | 2.52 ns and 0.48 ns slow, 1.21 ns and 0.27 ns fast (P13 routed, flow's extraction) | met on P13 |
 | static IR drop at peak | 1.6% | not measured: the analysis stopped on a spare group without supply (P13) | open |
 | decap | at least 10% of cell area, spread | 11.7% (P13 routed), 5 of 170 tiles under 5%; 12.0% and no tile under 5% placed by tile (P14, before routing) | open until routed |
