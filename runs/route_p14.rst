@@ -67,3 +67,5 @@ Most of the overflowing gcells name wire buffers from repair, each driving one g
 The buffers sit in the pin strip west of head 0's memory 0, whose pins face west, and the gates that read its data were placed in the strip east of it, behind the memory's back. Each such net crosses the memory horizontally, where Metal5 is the only free layer and the memory's supply via stacks leave most gcells no horizontal track (``runs/route_band.rst``). P13's placement had left those strips to other logic.
 
 Fix, in the floorplan of the next run: the strips between the outer memories' halos and the core edges are closed to placement like the channels (``band_end_keepouts`` in ``flow/scripts/macro_plan.tcl``). The core grows so that cells keep 52% of the area placement may use: 2309.28 x 2309.58 um, a 3030 um die. The adjustments go back to P13's 0.3 on Metal2 and Metal3, so the eight Metal2 windows under 25% density on P13 stay open.
+
+P15 (RTL a267418, floorplan and placement of commit 1c192fa) placed with both strips empty at -0.116 ns, TNS -0.6 ns and fast hold -0.189 ns with ideal clocks, against P14's -0.428 ns; the floorplan check passes on it. Its tree stage adds the status-output flops' early clocks (commit da30c77).
