@@ -11,12 +11,14 @@ read_sdc $::env(AUBISQUE_SDC)
 # With both corners loaded, a forwarded strobe's latency mixes them, so the window's hold check
 # compares fast data with a slow strobe, and hold repair pads the fine code with delay that
 # sign-off, one corner at a time, then finds too late (head 1's fine code on P13, 0.46 ns late).
-# The flow bounds the fine code like its strobe, to one core cycle, and leaves the window to
-# sign-off, which times it in func mode at every corner. These two lines exist only in the flow's
-# databases; the committed SDC keeps the window.
+# The flow bounds the fine code to one core cycle from its register's clock pin, and leaves the
+# window to sign-off, which times it in func mode at every corner, and to the ECO's balance. The
+# bound leaves out the clock's insertion, since with it the pads' 4.9 ns into 10 pF alone miss a
+# cycle, which the strobe does too. These lines exist only in the flow's databases; the
+# committed SDC keeps the window.
 set fine_code [get_ports {head0_fine[*] head1_fine[*]}]
 set_false_path -hold -to $fine_code
-set_max_delay [get_property [get_clocks clk] period] -to $fine_code
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -to $fine_code
 estimate_parasitics -placement
 
 # CLOCK SINKS
