@@ -78,7 +78,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through placement with timing repair, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 64 minutes on a clean clone at commit c97d98f, 56 of them in the place step (synthesis, floorplan, placement and its timing repair), with 8 steps passed and none failed. Other targets:
+It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through placement with timing repair, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 82 minutes on a clean clone at commit 1c192fa, 67 of them in the place step (synthesis, floorplan, placement and its timing repair), with 8 steps passed and none failed; its placement equals P15's (-0.116 ns, TNS -0.6 ns). Other targets:
 
 | target | what it does |
 |---|---|
@@ -87,6 +87,7 @@ It runs the model's self-test, the bench, the mutants and coverage through the s
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
+| `make eco` | the timing ECO variant of the routed layout, finished to its own filled GDS under `build/flow/eco` (not run yet) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
