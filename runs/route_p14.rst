@@ -69,3 +69,6 @@ The buffers sit in the pin strip west of head 0's memory 0, whose pins face west
 Fix, in the floorplan of the next run: the strips between the outer memories' halos and the core edges are closed to placement like the channels (``band_end_keepouts`` in ``flow/scripts/macro_plan.tcl``). The core grows so that cells keep 52% of the area placement may use: 2309.28 x 2309.58 um, a 3030 um die. The adjustments go back to P13's 0.3 on Metal2 and Metal3, so the eight Metal2 windows under 25% density on P13 stay open.
 
 P15 (RTL a267418, floorplan and placement of commit 1c192fa) placed with both strips empty at -0.116 ns, TNS -0.6 ns and fast hold -0.189 ns with ideal clocks, against P14's -0.428 ns; the floorplan check passes on it. Its tree stage adds the status-output flops' early clocks (commit da30c77).
+
+P15's tree stage (commit 5fd1e96, 2,437 s on 12 threads) ended at slow WNS -0.594 ns, TNS -12.4 ns, 147,357 cells and 243 spare groups (farthest flop 125.2 um); the status-output flops are clocked at 2.04 ns (irq) and 2.39 and 2.18 ns (busy) against a register mean of 3.05 ns. Its hold repair went once over 10,648 violating endpoints and left six: the first stages of the start, abort and feedback synchronizers, whose input pads reach them in 1.3 to 2.4 ns while their clock arrives at up to 3.47 ns (slow corner alone: -1.90 ns at head 1's start synchronizer; fast: -1.25 ns), and one scan input at -0.09 ns. The global-route stage's repair and the ECO take hold again. These inputs are asynchronous and each first stage is a synchronizer, so their hold check means nothing: a hold false path from them, with that reason, is the fix, and since it changes the constraints it takes a new placement.
+

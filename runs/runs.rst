@@ -236,6 +236,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 1.904
      - 3030
+   * - P15
+     - a267418
+     - clock tree, reset trees, early status-output clocks and repair (5fd1e96)
+     - -0.594
+     - -12.4
+     - -1.221 fast, -1.863 slow (the start, abort and feedback synchronizers' first stages, from their input pads)
+     - 
+     - not routed
+     - 2.101
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

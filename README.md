@@ -12,7 +12,7 @@ Not signed off. RTL is frozen at commit a267418. The RTL, its reference model an
 
 The flow has reached a routed, filled and sealed GDS once, run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6), with no router or antenna violation. The sign-off command's checks ran on P13 as seven `--only` runs side by side; all but drc and lvs finished, and their misses stand in `signoff/pending` (`runs/route_p13.rst`). P13's databases and reports no longer exist, and the flow has changed since, so P13's figures below describe that run only.
 
-Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its clock tree and global routing were running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
+Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its tree stage ended at -0.594 ns with six asynchronous-input synchronizers short of hold (up to -1.90 ns at the slow corner alone), and its global routing was running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -36,6 +36,7 @@ Open (each sign-off miss of P13 has its row in `signoff/pending`, with what has 
 - recovery: -0.44 ns on P13 through chains of repair buffers; +4.67 ns on P14's tree database with reset trees, not yet routed
 - fine-code window: head 1 0.46 ns late on P13 after the flow's two-corner hold repair padded it; on P14's tree database 0.55 ns early at the slow corner alone; the ECO's window balance centres it on that database, not yet on a routed one
 - scan mode: `spi_miso` 1.21 ns past the tester's budget on P13; +6.84 ns on P14's tree database after the RTL change, not yet routed
+- hold at the asynchronous inputs' synchronizers: the flow's hold repair left the first stages of the start, abort and feedback synchronizers up to 1.90 ns short on P15's tree (the input delay of 0 ns against clk makes a hold check that a synchronizer does not need); a hold false path from those inputs, with its reason, is the fix and takes a new placement
 - gatesim on the final netlist: P13's fine-code bits 0 and 1 followed the scan chain with `scan_en` low; the stitcher's muxes now use `scan_en`, not yet in a final netlist
 - grid and ir: P13's spare group without supply is fixed in the tree stage's hook (commit cdc694e), not yet in a routed layout, so no drop figure exists
 - routing: port pins lie on their bond pads on TopMetal2, and the router joined 23 of them to their pads on that layer on P13; with every port now pinned, up to 51 may show
