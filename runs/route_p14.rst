@@ -72,3 +72,14 @@ P15 (RTL a267418, floorplan and placement of commit 1c192fa) placed with both st
 
 P15's tree stage (commit 5fd1e96, 2,437 s on 12 threads) ended at slow WNS -0.594 ns, TNS -12.4 ns, 147,357 cells and 243 spare groups (farthest flop 125.2 um); the status-output flops are clocked at 2.04 ns (irq) and 2.39 and 2.18 ns (busy) against a register mean of 3.05 ns. Its hold repair went once over 10,648 violating endpoints and left six: the first stages of the start, abort and feedback synchronizers, whose input pads reach them in 1.3 to 2.4 ns while their clock arrives at up to 3.47 ns (slow corner alone: -1.90 ns at head 1's start synchronizer; fast: -1.25 ns), and one scan input at -0.09 ns. The global-route stage's repair and the ECO take hold again. These inputs are asynchronous and each first stage is a synchronizer, so their hold check means nothing: a hold false path from them, with that reason, is the fix, and since it changes the constraints it takes a new placement.
 
+P15's global routing (pin access 556 s, routing 158 s) ended with no overflow after 7 extra iterations, where P14's had about 830 gcells at the same adjustments; after 5 iterations 381 gcells were left, spread over the band's middle rather than its ends::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2         1031453        374597           36.32%             0 /  0 /  0
+  Metal3         1258872        431861           34.31%             0 /  0 /  0
+  Metal4         1258996        169037           13.43%             0 /  0 /  0
+  Metal5         1534239         92278            6.01%             0 /  0 /  0
+  Total          5083560       1067773           21.00%             0 /  0 /  0
+
+The stage's repair, detailed routing and everything after it had not finished when this record was written.
+

@@ -246,6 +246,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.101
      - 3030
+   * - P15
+     - a267418
+     - global route (5fd1e96), before its repair
+     - 
+     - 
+     - 
+     - 0 after 7 extra iterations, 21.0% usage
+     - not routed
+     - 
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

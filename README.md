@@ -12,7 +12,7 @@ Not signed off. RTL is frozen at commit a267418. The RTL, its reference model an
 
 The flow has reached a routed, filled and sealed GDS once, run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6), with no router or antenna violation. The sign-off command's checks ran on P13 as seven `--only` runs side by side; all but drc and lvs finished, and their misses stand in `signoff/pending` (`runs/route_p13.rst`). P13's databases and reports no longer exist, and the flow has changed since, so P13's figures below describe that run only.
 
-Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its tree stage ended at -0.594 ns with six asynchronous-input synchronizers short of hold (up to -1.90 ns at the slow corner alone), and its global routing was running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
+Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its tree stage ended at -0.594 ns with six asynchronous-input synchronizers short of hold (up to -1.90 ns at the slow corner alone), and it routed globally with no overflow (`runs/route_p14.rst`); the global-route stage's repair and detailed routing were running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -30,7 +30,7 @@ Closed:
 - `make eco`: a layout variant with a timing ECO on the routed database (repair on the router's extraction, fine-code window balanced by delay cells chosen at the slow corner alone, reroute of the changed nets); written and its window step tried on P14's tree database, not yet run on a routed database
 
 Open (each sign-off miss of P13 has its row in `signoff/pending`, with what has changed since):
-- a whole sign-off on a routed, filled GDS of the frozen RTL: P14 stopped at global routing; P15 is the next try
+- a whole sign-off on a routed, filled GDS of the frozen RTL: P14 stopped at global routing; P15 routes globally with no overflow and goes on to detailed routing, the ECO and sign-off
 - size: 122,760 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
 - setup at the slow corner in func mode: -1.52 ns on P13 after routing (634 endpoints); on P14's tree database the worst path is the `irq` output at -0.72 ns (3.0 ns of clock insertion and the pad's 4.9 ns into 10 pF against the one-cycle bound on status outputs); the ECO stage has not run
 - recovery: -0.44 ns on P13 through chains of repair buffers; +4.67 ns on P14's tree database with reset trees, not yet routed
@@ -67,7 +67,7 @@ Bench figures are from commit a267418 (the same as at 5354356). Flow figures nam
 | static IR drop at peak | 1.6% | not measured: the analysis stopped on a spare group without supply (P13) | open |
 | decap | at least 10% of cell area, spread | 11.7% (P13 routed), 5 of 170 tiles under 5%; 12.0% and no tile under 5% placed by tile (P14, before routing) | open until routed |
 | spares within 150 um of every flop | yes | 249 groups, farthest flop 129.8 um (P13 routed); 250 groups, 136.2 um (P14 tree) | met on P13 |
-| global route overflow | none | 0 (P13); about 830 gcells (P14) | open |
+| global route overflow | none | 0 (P13); about 830 gcells (P14); 0 (P15, before the stage's repair) | met on P15 |
 | routed setup and hold, slow and fast | no negative slack | setup -1.52 ns (func, slow), hold met (P13) | open |
 | router violations, antenna | none | 0 and 0 (P13) | met on P13 |
 | density | kit's rules | global in range; 8 Metal2 windows under 25% (P13) | open |
