@@ -154,7 +154,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 $(ECO_BUILD)/eco.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl stage_report.tcl)) > $@.new
+	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl hold_mend.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha

@@ -108,6 +108,8 @@ puts "eco: $window_cells window delay cells"
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source [file join [file dirname [info script]] hold_mend.tcl]
+hold_mend $block
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and resized cells move.
