@@ -2,10 +2,15 @@ include = "signoff/aubisque.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout signed off: "base" from the flow, or "eco" from the timing ECO on the routed database
+# (signoff run ... -D layout=eco). Both come from the same synthesized netlist.
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/aubisque/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/aubisque/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/aubisque/$layout/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/aubisque/$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -100,6 +105,10 @@ stage = "layout"
 reason = "Scan flops, chains, lock-up latches and the scan-out multiplexers are added by the flow after synthesis."
 
 # BOARD LOADS
+[[timing.offset]]
+name = ["u_core.u_reg_file.irq$_DFF_PN0_", "u_core.u_head0.busy$_DFFE_PN0P_", "u_core.u_head1.busy$_DFFE_PN0P_"]
+reason = "irq and the busy pins are bounded to one clk period from the clock edge, and their pads take 4.9 to 5.4 ns into the 10 pF board load at the slow corner, so their flops are clocked 1.3 ns ahead of the register mean."
+
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_head0_gate/pad", "u_pad_head0_busy/pad",
         "u_pad_head1_gate/pad", "u_pad_head1_busy/pad",
