@@ -156,8 +156,10 @@ proc scan_loads {net} {
     } elseif {$pin eq "D" && [regexp {^sg13g2_dl} $master]} {
       lappend found [list latch $inst]
     } elseif {$pin eq "A1" && [regexp {^sg13g2_mux2} $master]} {
+      # Only the stitcher's muxes in front of the four scan-out pads end a chain: spi_miso's test-mode
+      # mux also takes a flop's Q on A1, but its flop's chain goes on through a scan input.
       set port [output_port [[$inst findITerm X] getNet]]
-      if {$port ne ""} {
+      if {[lsearch -exact $::scan_out $port] >= 0} {
         lappend found [list out $inst $port]
       }
     }
