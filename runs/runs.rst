@@ -248,13 +248,23 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 3030
    * - P15
      - a267418
-     - global route (5fd1e96), before its repair
-     - 
-     - 
-     - 
+     - global route (2297295), after its repair, decap, SRAM diodes and antenna repair; global-route parasitics
+     - -1.057
+     - -149.6
+     - 0.056 fast, 0.183 slow
      - 0 after 7 extra iterations, 21.0% usage
      - not routed
-     - 
+     - 2.129
+     - 3030
+   * - P15
+     - a267418
+     - detailed route and two rounds of antenna repair (2297295), filled GDS; sign-off's extraction and timing (whole run)
+     - -1.078
+     - -127.5
+     - -0.053 (scan mode, fast, ``seg_data[0]``); func mode met
+     - 0
+     - 0 router violations, 0 antenna nets; DRC and LVS not ended when recorded
+     - 2.130
      - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
@@ -292,4 +302,6 @@ Records of the runs that decided something:
 - ``place_timing.rst``: P3 to P6, the paths fixed in the RTL and what remains
 - ``synthesis_depth.rst``: P6 to P9, why the adders came out at ripple depth, the synthesis script that keeps them fast, and the repair rounds at placement
 - ``route_p13.rst``: P13, the first routed layout: stage times, the own checks on the final database and the sign-off's findings
+- ``route_p14.rst``: P14, rebuilt from the committed files, which overflowed at the band ends, and P15's placement, tree and global route with the band ends closed
+- ``route_p15.rst``: P15, the frozen RTL routed, filled and taken through a whole sign-off run
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

@@ -10,9 +10,9 @@ The picture is run P15 after placement and timing repair (`make picture`). The t
 
 Not signed off. RTL is frozen at commit a267418. The RTL, its reference model and the self-checking bench are complete; on a267418 the bench passes (12 of 12 items), the mutants pass (28 of 30 caught) and coverage passes, through the sign-off command.
 
-The flow has reached a routed, filled and sealed GDS once, run P13 (netlist of commit a4e6bff, floorplan of 6d233eb, clock tree to detailed routing of 87b2bd6), with no router or antenna violation. The sign-off command's checks ran on P13 as seven `--only` runs side by side; all but drc and lvs finished, and their misses stand in `signoff/pending` (`runs/route_p13.rst`). P13's databases and reports no longer exist, and the flow has changed since, so P13's figures below describe that run only.
+Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation, and the first layout that went through a whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners), with the configuration of commit dc9df18 (`runs/route_p15.rst`). Its misses stand in `signoff/pending` with their figures and causes: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, and the port pins on TopMetal2. The run had not ended when this was committed: the kit's main DRC deck, its extra rules and density deck, Magic's extraction for LVS, and the checks queued behind them (mutants, rtl, goals, faults, levels, record) were still running, so DRC, LVS and the record are still open and no `runs/signoff.csv` exists. P15's run cleared four rows that P13 had left: the gate-level simulation of the final netlist, the grid's supply pins, recovery, and `spi_miso` in scan mode.
 
-Since P13 the RTL and flow carry the fixes its sign-off called for (the last RTL change, `spi_miso`'s test-mode launch; scan-out muxes on `scan_en`; every pad bonded; reset trees; decap by tile; the fine-code window left to sign-off in the flow and balanced in an ECO stage). Run P14 rebuilt the layout with them and stopped at global routing, which overflowed at both ends of the memory band because placement had put logic behind the outer memories (`runs/route_p14.rst`). Run P15 closes those strips to placement and placed at -0.116 ns, TNS -0.6 ns (commit 1c192fa, core 2309.3 um, die 3030 um); its tree stage ended at -0.594 ns with six asynchronous-input synchronizers short of hold (up to -1.90 ns at the slow corner alone), and it routed globally with no overflow (`runs/route_p14.rst`); the global-route stage's repair and detailed routing were running when this was written. No layout with these fixes has reached detailed routing or sign-off yet, so a whole sign-off in both modes on a routed, filled GDS is still open.
+After P15 the flow gained fixes that its reports called for, on the next layout, P16 (commits 02b4409 and 02f1e4f): every signal port's pin on Metal5 over its pad's own pad pin instead of on the TopMetal2 bond pad (the routing check's 51 nets above Metal5); a hold false path from the head pins in func mode only, since scan mode times them from the tester; and a hold-mending step after the tree and in the ECO (`flow/scripts/hold_mend.tcl`), since the tree stage's repair stalled on those pins' synchronizers. P16 has been placed, its tree built and globally routed (hold met at both corners after the tree: +0.018 ns fast); its detailed routing had not finished at this commit. The timing ECO (`make eco`) was run on P15's routed database for the first time and stopped in its detailed route (DRT-1010, non-orthogonal wire segments read back at SRAM pins), so no repaired layout exists yet.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -22,29 +22,22 @@ Closed:
 - mutants: 28 of 30 caught over all modules, 19 of 20 in control logic
 - coverage: 99.8% of lines and 98.3% of branches, in CI
 - floorplan, pad ring with a bond pad on every pad, power grid, scan replacement and stitching, placement with timing repair, and the floorplan check (with two bad inputs) in CI
-- the segment-memory band routes globally on P13's placement (`runs/route_band.rst`); the band's ends are closed to placement since P15
-- P13 routed: detailed routing to 0 violations, antenna repair to 0 violations, fill, seal ring and GDS merge
-- sign-off on P13, passing: design, bench, coverage, mutants, goals, equiv, rtl, structure, crossings, placement, macros, antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, lock; hold in both modes at every corner
-- own checks on P13's final database, passing: scan shift through all four chains, four-state reset, clock insertion (2.52 ns slow, 1.21 ns fast; cap 3.5 ns) and skew (0.48 ns slow, 0.27 ns fast; limit 0.6 ns), utilization (51.9% at the floorplan, 62.6% at the end), decap share (11.7%), spare distance (129.8 um; limit 150 um); each fails on its bad input
+- P15 routed: 0 overflow at global routing, 0 detailed-route violations after four iterations, 0 antenna violations after two repair rounds, fill, seal ring and GDS merge
+- sign-off on P15's filled GDS in both modes (the whole run, `make signoff`'s command with `--record`; these checks ended before this commit), passing: lock, design, bench, coverage, structure, crossings, equiv, gatesim, placement, macros, grid, antenna, power, ir (1.27% on VDD, 1.23% on VSS; limit 1.6%), corners, parasitics, clocks, sdc, constrained, exceptions; hold in func mode at every corner
+- own checks on P15's final database, passing: scan shift through all four chains (after the chain tracer learned that `spi_miso`'s test-mode mux is no scan-out mux), four-state reset, clock insertion (2.695 ns slow, 1.276 ns fast; cap 3.5 ns), utilization (52.0% at the floorplan, 62.7% at the end), decap share (11.8%), spare distance (125.2 um; limit 150 um); every bad input fails its check
 - `make signoff`: builds to the filled GDS, then runs the sign-off command, the own checks and their bad inputs
-- `make eco`: a layout variant with a timing ECO on the routed database (repair on the router's extraction, fine-code window balanced by delay cells chosen at the slow corner alone, reroute of the changed nets); written and its window step tried on P14's tree database, not yet run on a routed database
 
-Open (each sign-off miss of P13 has its row in `signoff/pending`, with what has changed since):
-- a whole sign-off on a routed, filled GDS of the frozen RTL: P14 stopped at global routing; P15 routes globally with no overflow and goes on to detailed routing, the ECO and sign-off
+Open (each sign-off miss has its row in `signoff/pending`):
+- setup in func mode at the slow corner: -1.078 ns on P15, 579 of 22,962 endpoints, TNS -127.5 ns; the worst paths run from the time base into head 0's solver, through an o21ai_1 driving 153 fF (1.77 ns) after six chained rebuffer cells; the ECO that should repair it on the routed database stopped on DRT-1010
+- fine-code window on P15: bits 1 of both heads up to 0.041 ns past the late edge, head 1's bit 4 0.058 ns before the early edge, at the slow corner
+- hold in scan mode at the fast corner: `seg_data[0]` into the segment receiver, -0.053 ns
+- electrical: 61 core pins over slew (worst 4.25 ns against 2.51 ns) and 45 over capacitance at the slow corner, `spi_miso`'s pad at 10.25 pF against 10 pF; the output pads' slew into 10 pF is no longer judged
+- routing: 51 port pins on their TopMetal2 bond pads (fixed on P16, not yet routed)
 - size: 122,760 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
-- setup at the slow corner in func mode: -1.52 ns on P13 after routing (634 endpoints); on P14's tree database the worst path is the `irq` output at -0.72 ns (3.0 ns of clock insertion and the pad's 4.9 ns into 10 pF against the one-cycle bound on status outputs); the ECO stage has not run
-- recovery: -0.44 ns on P13 through chains of repair buffers; +4.67 ns on P14's tree database with reset trees, not yet routed
-- fine-code window: head 1 0.46 ns late on P13 after the flow's two-corner hold repair padded it; on P14's tree database 0.55 ns early at the slow corner alone; the ECO's window balance centres it on that database, not yet on a routed one
-- scan mode: `spi_miso` 1.21 ns past the tester's budget on P13; +6.84 ns on P14's tree database after the RTL change, not yet routed
-- hold at the asynchronous inputs' synchronizers: the flow's hold repair left the first stages of the start, abort and feedback synchronizers up to 1.90 ns short on P15's tree (the input delay of 0 ns against clk makes a hold check that a synchronizer does not need); a hold false path from those inputs, with its reason, is the fix and takes a new placement
-- gatesim on the final netlist: P13's fine-code bits 0 and 1 followed the scan chain with `scan_en` low; the stitcher's muxes now use `scan_en`, not yet in a final netlist
-- grid and ir: P13's spare group without supply is fixed in the tree stage's hook (commit cdc694e), not yet in a routed layout, so no drop figure exists
-- routing: port pins lie on their bond pads on TopMetal2, and the router joined 23 of them to their pads on that layer on P13; with every port now pinned, up to 51 may show
-- electrical: the output pads' slew into 10 pF is over Liberty's 1.2 ns pad limit, and on P13 114 core pins were over slew and up to 80 over 300 fF at the slow corner
-- record: no `runs/signoff.csv`, since no whole run has completed
-- density: eight 800 um Metal2 windows under 25% on P13; lighter Metal2 routing overflowed on P14, so this stays open
-- drc and lvs: the main deck and LVS had not finished on P13's GDS; neither has passed on any layout
-- decap spread (own check): 5 of 170 tiles under 5% on P13; decap is now placed by tile (worst tile 10.9% on P14's placed database, before routing)
+- drc, lvs and the record: the main deck, the extra rules, the density deck (eight Metal2 windows under 25% on P13, with the fill's smaller shapes since) and Magic's extraction had not ended on P15's GDS when this was committed; neither DRC nor LVS has finished on any layout yet
+- the checks queued behind them in P15's run (mutants, rtl, goals, faults, levels) had not run when this was committed; the mutants passed on a267418, and rtl and goals on P13
+- own checks: clock skew 1.348 ns at the slow corner and 0.651 ns at the fast one against 0.6 ns, all of it from the irq and busy flops, which the tree stage clocks 1.3 ns early on purpose so that their pads meet the one-cycle bound (the sign-off's clock check takes them as listed offsets; the own check does not yet); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
+- the ECO variant (`make eco`): stopped on DRT-1010 on P15; the guide's remedy, destroying the wires of the nets named and routing them again, is not written yet
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
 - the band-end keep-outs cost die area: the core grows from 2222.9 to 2309.3 um and the die from 2944 to 3030 um to keep 52% utilization of the placeable area
@@ -53,7 +46,7 @@ Gate and fine-code skew into 10 pF is judged by the sign-off command's timing ch
 
 ## Targets and results
 
-Bench figures are from commit a267418 (the same as at 5354356). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. P13's figures come from a flow that has changed since (see Status).
+Bench figures are from commit a267418 (the same as at 5354356). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P15's (layout of commit 2297295), from the whole sign-off run and the own checks on its final database.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -63,15 +56,15 @@ Bench figures are from commit a267418 (the same as at 5354356). Flow figures nam
 | logic cells | at most 1.5 x 68,000 | 122,760 (commit 14c7bf9) | over |
 | start utilization | 52% on the scan-inserted netlist | 52.0% of the core less macros, halos, channel and band-end keep-outs (P15) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.116 ns, TNS -0.6 ns (P15, commit 1c192fa) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | 2.52 ns and 0.48 ns slow, 1.21 ns and 0.27 ns fast (P13 routed, flow's extraction) | met on P13 |
-| static IR drop at peak | 1.6% | not measured: the analysis stopped on a spare group without supply (P13) | open |
-| decap | at least 10% of cell area, spread | 11.7% (P13 routed), 5 of 170 tiles under 5%; 12.0% and no tile under 5% placed by tile (P14, before routing) | open until routed |
-| spares within 150 um of every flop | yes | 249 groups, farthest flop 129.8 um (P13 routed); 250 groups, 136.2 um (P14 tree) | met on P13 |
-| global route overflow | none | 0 (P13); about 830 gcells (P14); 0 (P15, before the stage's repair) | met on P15 |
-| routed setup and hold, slow and fast | no negative slack | setup -1.52 ns (func, slow), hold met (P13) | open |
-| router violations, antenna | none | 0 and 0 (P13) | met on P13 |
-| density | kit's rules | global in range; 8 Metal2 windows under 25% (P13) | open |
-| DRC, LVS | clean | not finished on P13's GDS | open |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.695 ns slow, 1.276 ns fast; skew 1.348 ns slow, 0.651 ns fast, all of it from the three status-output flops clocked 1.3 ns early on purpose (P15, flow's extraction) | insertion met, skew open |
+| static IR drop at peak | 1.6% | 1.27% on VDD, 1.23% on VSS, fed from the pads (P15) | met |
+| decap | at least 10% of cell area, spread | 11.8% (P15 routed), 1 of 159 tiles of 151.2 um under 5% (2.2%) | share met, spread open |
+| spares within 150 um of every flop | yes | 243 groups, farthest flop 125.2 um (P15 routed) | met |
+| global route overflow | none | 0 (P13); about 830 gcells (P14); 0 (P15) | met |
+| routed setup and hold, slow and fast | no negative slack | setup -1.078 ns, TNS -127.5 ns (func, slow); hold -0.053 ns (scan, fast, one input); fine-code window up to 0.058 ns outside (P15) | open |
+| router violations, antenna | none | 0 and 0 (P15) | met |
+| density | kit's rules | global in range; 8 Metal2 windows under 25% (P13); P15's not finished | open |
+| DRC, LVS | clean | not finished on P13's or P15's GDS | open |
 
 ## Use
 
@@ -88,7 +81,7 @@ It runs the model's self-test, the bench, the mutants and coverage through the s
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco` | the timing ECO variant of the routed layout, finished to its own filled GDS under `build/flow/eco` (not run yet) |
+| `make eco` | the timing ECO variant of the routed layout, finished to its own filled GDS under `build/flow/eco`; `signoff run signoff/aubisque.toml -D layout=eco` signs it off (on P15 the ECO stopped in its detailed route, see Status) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
