@@ -320,7 +320,7 @@ dict for {side wanted} $pinout {
 
 # BOND PADS
 # Every pad has its bond pad outside it, touching the pad's outer edge, and every signal port has a
-# pin, which lies on its pad's bond pad.
+# pin on Metal5, the top signal layer, which lies on its pad's pad pin.
 set unbonded {}
 set detached {}
 set pinless {}
@@ -346,12 +346,23 @@ foreach bterm [$block getBTerms] {
   set inside 0
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
+      if {[[$pin_box getTechLayer] getName] ne "Metal5"} continue
       foreach iterm [[$bterm getNet] getITerms] {
         set owner [$iterm getInst]
-        if {[string match IO_BOND_* [$owner getName]]} {
-          set bbox [$owner getBBox]
-          if {[$pin_box xMin] >= [$bbox xMin] && [$pin_box xMax] <= [$bbox xMax] && [$pin_box yMin] >= [$bbox yMin] && [$pin_box yMax] <= [$bbox yMax]} {
-            set inside 1
+        if {![string match sg13g2_IOPad* [[$owner getMaster] getName]] || [[$iterm getMTerm] getName] ne "pad"} continue
+        if {[$block findInst "IO_BOND_[$owner getName]"] eq "NULL"} continue
+        set transform [$owner getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "Metal5"} continue
+            set low [odb::new_Point [$box xMin] [$box yMin]]
+            set high [odb::new_Point [$box xMax] [$box yMax]]
+            $transform apply $low
+            $transform apply $high
+            if {[$pin_box xMin] >= min([$low getX], [$high getX]) && [$pin_box xMax] <= max([$low getX], [$high getX]) &&
+                [$pin_box yMin] >= min([$low getY], [$high getY]) && [$pin_box yMax] <= max([$low getY], [$high getY])} {
+              set inside 1
+            }
           }
         }
       }
@@ -362,7 +373,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 report [expr {[llength $unbonded] == 0 && [llength $detached] == 0 && [llength $pinless] == 0 && $pads > 0}] "bond pads" \
-  "$pads pads, [llength $unbonded] without a bond pad[expr {[llength $unbonded] ? " ([join [lrange $unbonded 0 3] {, }])" : ""}], [llength $detached] apart from their pad, [llength $pinless] signal ports without a pin on a bond pad[expr {[llength $pinless] ? " ([join [lrange $pinless 0 3] {, }])" : ""}]"
+  "$pads pads, [llength $unbonded] without a bond pad[expr {[llength $unbonded] ? " ([join [lrange $unbonded 0 3] {, }])" : ""}], [llength $detached] apart from their pad, [llength $pinless] signal ports without a pin on their bonded pad's pad pin at Metal5[expr {[llength $pinless] ? " ([join [lrange $pinless 0 3] {, }])" : ""}]"
 
 # SCAN CHAINS
 # Each chain is traced from its scan-in pad through SCD pins and lock-up latches to its last flop.

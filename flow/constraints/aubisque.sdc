@@ -110,6 +110,13 @@ if {$mode eq "scan"} {
   set_input_delay -clock clk 0.0 $async_inputs
   # The synchronizer resolves any arrival, so only the wire to its first stage is bounded, to one core cycle.
   set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
+  if {$mode eq "func"} {
+    # In functional mode a head's control and feedback pins change at any time against clk, and each
+    # is taken only by its synchronizer's second stage, so the first stage has no hold relation to clk.
+    # The flow keeps the check, since scan mode times the same pins from the tester with no minimum
+    # delay. rst_n keeps its removal checks, which scan mode's reset bypass shares.
+    set_false_path -hold -from [get_ports {head0_start head0_abort head1_start head1_abort head0_fb_x head0_fb_y head1_fb_x head1_fb_y}]
+  }
   if {$mode eq "flow"} {
     # With test_mode free, rst_n also reaches every register through the test reset bypass. That path
     # exists only in scan mode, so the flow bounds it to the scan clock's period.

@@ -62,3 +62,41 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+
+# PORT PINS
+# The bond pad lies on TopMetal2, above the signal layers, so each signal port's pin goes on the
+# pad's own pad pin at Metal5, which the pad joins to its bond pad through its own stack. The port
+# net needs no routing: the pin lies on the pad's pin.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set pin_box {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "pad"} continue
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $metal5} continue
+        set low [odb::new_Point [$box xMin] [$box yMin]]
+        set high [odb::new_Point [$box xMax] [$box yMax]]
+        $transform apply $low
+        $transform apply $high
+        set pin_box [list [expr {min([$low getX], [$high getX])}] [expr {min([$low getY], [$high getY])}] \
+          [expr {max([$low getX], [$high getX])}] [expr {max([$low getY], [$high getY])}]]
+      }
+    }
+  }
+  if {$pin_box eq {}} {
+    error "pad_ring: port [$bterm getName] has no pad with a Metal5 pad pin"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal5 {*}$pin_box
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "pad_ring: $moved port pins on Metal5 over their pads' pad pins"
