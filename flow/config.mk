@@ -103,6 +103,12 @@ export RESET_TREE_CELL = sg13g2_buf_8
 export RESET_TREE_LEAF_CELL = sg13g2_buf_4
 export SPARE_REACH = 150
 
+# Register data pins that repair leaves short of hold, after the tree and in the ECO, get this delay
+# cell, one a round, while their setup slack stays above the floor (ns).
+export HOLD_MEND_CELL = sg13g2_dlygate4sd3_1
+export HOLD_MEND_SETUP_FLOOR = 1.0
+export HOLD_MEND_ROUNDS = 6
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -131,11 +137,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.05
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
-# Register data pins that repair leaves short of hold get this delay cell, one a round, while their
-# setup slack stays above the floor (ns).
-export HOLD_MEND_CELL = sg13g2_dlygate4sd3_1
-export HOLD_MEND_SETUP_FLOOR = 1.0
-export HOLD_MEND_ROUNDS = 6
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

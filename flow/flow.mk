@@ -104,7 +104,7 @@ flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
 $(FLOW_BUILD)/cts.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl hold_mend.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/grt.sha: flow-force
@@ -154,7 +154,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 $(ECO_BUILD)/eco.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl hold_mend.tcl stage_report.tcl)) > $@.new
+	@($(call flow_section,CLOCK TREE,ROUTING); $(call flow_section,FINISH,END); \
+	  sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl hold_mend.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha

@@ -374,6 +374,8 @@ if {$::env(CTS_SETUP_REPAIR)} {
 } else {
   repair_timing_helper -hold
 }
+source [file join [file dirname [info script]] hold_mend.tcl]
+hold_mend $block
 detailed_placement
 
 # SPARE REACH
