@@ -632,7 +632,7 @@ Site use builds up from 52% through placement and repair (56% at global placemen
 
 Decap goes in before routing, tile by tile: each tile of 151.2 um (two strap pitches) takes decap for 12% of the logic cell area in it, on at most three quarters of its free sites, so that the decap lies within a strap pitch of the logic it serves and the densest logic still has some.
 
-Every pad has a 70 um bond pad outside it that touches the pad's outer edge, and each signal port's pin lies on its bond pad.
+Every pad has a 70 um bond pad outside it that touches the pad's outer edge. Each signal port's pin lies on its pad's own pad pin at Metal5, the top signal layer, which the pad joins to the bond pad on TopMetal2 through its own stack.
 
 Macros
 ~~~~~~
