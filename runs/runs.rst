@@ -266,6 +266,36 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations, 0 antenna nets; DRC and LVS not ended when recorded
      - 2.130
      - 3030
+   * - P16
+     - a267418
+     - placement (02b4409: port pins on Metal5, func-mode hold false path at the head pins)
+     - -0.116
+     - -0.6
+     - -0.189
+     - 0.099
+     - not routed
+     - 1.904
+     - 3030
+   * - P16
+     - a267418
+     - clock tree and repair with hold mending (02f1e4f; 91 delay cells)
+     - -0.594
+     - -12.4
+     - 0.018 fast, 0.132 slow
+     - 
+     - not routed
+     - 2.103
+     - 3030
+   * - P16
+     - a267418
+     - global route with its repair (02f1e4f); global-route parasitics; detailed routing stopped unfinished
+     - -1.155
+     - -128.6
+     - 0.059 fast, 0.183 slow
+     - 0
+     - not routed
+     - 2.130
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
