@@ -81,13 +81,18 @@ check-clock-tree:
 	  fast=$$?; \
 	  test $$slow -eq 0 -a $$fast -eq 0
 
-# A copy with three delay cells ahead of one flop's clock pin must fail on skew.
+# A copy with three delay cells ahead of one flop's clock pin must fail on skew, and a copy of the
+# configuration that lists a register the design lacks must fail on the listed offsets.
 check-clock-tree-bad:
 	@mkdir -p $(CHECK_CASES)
 	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/clock_detour.odb $(CHECK_OPENROAD) tests/cases/clock_detour.tcl
 	CHECK_DB=$(CHECK_CASES)/clock_detour.odb CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_CORNER=slow \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_CASES)/clock_detour.log; test $$? -eq 1
 	grep "^FAIL clock skew at slow" $(CHECK_CASES)/clock_detour.log
+	sed 's/u_core.u_reg_file.irq\$$_DFF_PN0_/u_core.u_reg_file.no_such_flop/' $(CONFIG) > $(CHECK_CASES)/offset_unknown.toml
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SLOW) CHECK_CORNER=slow CHECK_CONFIG=$(CHECK_CASES)/offset_unknown.toml \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_CASES)/offset_unknown.log; test $$? -eq 1
+	grep "^FAIL listed offsets at slow .*2 of 3 listed registers" $(CHECK_CASES)/offset_unknown.log
 
 check-utilization:
 	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl

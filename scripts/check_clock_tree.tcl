@@ -10,6 +10,7 @@ set database [setting CHECK_DB $results/6_final.odb]
 set spef [setting CHECK_SPEF $results/6_final.spef]
 set sdc [setting CHECK_SDC $repo/flow/constraints/aubisque.sdc]
 set corner [setting CHECK_CORNER slow]
+set config [setting CHECK_CONFIG $repo/signoff/aubisque.toml]
 set insertion_limit 3.5
 set skew_limit 0.6
 
@@ -43,6 +44,28 @@ if {![dict exists $libraries $corner]} {
 lassign [dict get $libraries $corner] stdcell io sram_corner
 set files [list $platform/$stdcell.lib $platform/$io.lib \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib $sram/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib]
+
+# LISTED OFFSETS
+# Registers clocked early on purpose stand in the sign-off configuration under [[timing.offset]],
+# each entry with its reason. They are set apart from the skew and reported on their own.
+if {![file exists $config]} {
+  report 0 "listed offsets" "missing $config"
+  finish
+}
+set handle [open $config]
+set text [read $handle]
+close $handle
+set offset_names {}
+set entries [regexp -all -inline {\[\[timing\.offset\]\][^\[]*?name\s*=\s*\[([^\]]*)\]} $text]
+foreach {whole names} $entries {
+  foreach {quoted name} [regexp -all -inline {"([^"]*)"} $names] {
+    lappend offset_names $name
+  }
+}
+if {[regexp -all {\[\[timing\.offset\]\]} $text] != [llength $entries] / 2} {
+  report 0 "listed offsets" "an \[\[timing.offset\]\] entry of $config has no name list that this check can read"
+  finish
+}
 
 # DESIGN
 # One corner a session, so generated clocks and parasitics never mix corners.
@@ -85,6 +108,7 @@ if {$pad eq ""} {
 set pad_rise [get_property $pad arrival_max_rise]
 set pad_fall [get_property $pad arrival_max_fall]
 set arrivals {}
+set offsets {}
 set unclocked {}
 set mixed {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -102,6 +126,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set arrival [expr {$rise > $fall ? $rise - $pad_fall : $rise - $pad_rise}]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {$cell in $offset_names} {
+    lappend offsets [list $arrival [get_full_name $pin]]
+    continue
+  }
   lappend arrivals [list $arrival [get_full_name $pin]]
 }
 if {[llength $arrivals] == 0} {
@@ -120,5 +149,23 @@ lassign [lindex $arrivals end] latest latest_pin
 report [expr {$latest <= $insertion_limit}] "clock insertion at $corner" \
   [format "%.3f ns at %s (limit %.1f ns)" $latest $latest_pin $insertion_limit]
 report [expr {$latest - $earliest <= $skew_limit}] "clock skew at $corner" \
-  [format "%.3f ns, %.3f ns at %s to %.3f ns (limit %.1f ns)" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit]
+  [format "%.3f ns, %.3f ns at %s to %.3f ns (limit %.1f ns), %d listed offsets set apart" \
+  [expr {$latest - $earliest}] $earliest $earliest_pin $latest $skew_limit [llength $offsets]]
+
+# The listed registers must all be found on clk, and each is reported with its lead on the
+# earliest of the others. A lead is what the configuration's reason asks for; only its sign is
+# judged here, since a listed register clocked late would eat into its own path's period.
+set leads {}
+foreach entry $offsets {
+  lassign $entry arrival pin
+  lappend leads [format "%s %.3f ns" $pin [expr {$earliest - $arrival}]]
+}
+set late {}
+foreach entry $offsets {
+  if {[lindex $entry 0] > $earliest} {
+    lappend late [lindex $entry 1]
+  }
+}
+report [expr {[llength $offsets] == [llength $offset_names] && [llength $late] == 0}] "listed offsets at $corner" \
+  "[llength $offsets] of [llength $offset_names] listed registers found on clk[expr {[llength $late] ? ", [llength $late] later than the earliest other register" : ""}]; lead on the earliest other: [join $leads {, }]"
 finish
