@@ -133,7 +133,7 @@ export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISH
-# The timing ECO on the routed database repairs setup to this margin, on the router's extraction.
+# The timing ECO on the routed database repairs setup to this margin, on the sign-off extraction.
 export ECO_SETUP_MARGIN = 0.05
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1

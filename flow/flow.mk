@@ -142,8 +142,9 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # TIMING ECO
-# A variant of the layout under build/flow/eco: the routed database, repaired on its own
-# extraction and routed again where it changed, then finished like the base layout.
+# A variant of the layout under build/flow/eco: the routed database, repaired on the sign-off
+# command's extraction of the finished base layout and routed again where it changed, then finished
+# like the base layout.
 .PHONY: eco
 ECO_BUILD := $(FLOW_WORK)/eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/eco
@@ -158,11 +159,17 @@ $(ECO_BUILD)/eco.sha: flow-force
 	  sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl hold_mend.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha
+ECO_PARASITICS := $(FLOW_REPO)/build/signoff/eco_parasitics
+$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FLOW_BUILD)/final.odb
+	signoff run $(CONFIG) --only parasitics --out $(ECO_PARASITICS)
+
+$(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	grep -h "^eco:" $(ECO_LOGS)/5_eco.log | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(@D)/notes.txt
 	cp $(ECO_RESULTS)/5_route.odb $@
 

@@ -1,7 +1,9 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# Reads the routed database, annotates it with the router's own extraction, repairs slew,
-# capacitance, setup, recovery and hold on those parasitics, and reroutes only the nets whose pins
-# changed or moved. Unchanged cells stay where they are.
+# Reads the routed database, annotates it with the sign-off command's own extraction of the base
+# layout (one SPEF a corner), repairs setup, recovery and hold on those
+# parasitics, and reroutes only the nets whose pins changed or moved. Unchanged cells stay where
+# they are. The router's extraction reads about 0.4 ns better than sign-off's on the worst paths
+# (P15), so repair on it stopped short of what sign-off needs.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -16,7 +18,19 @@ read_sdc $::env(AUBISQUE_SDC)
 set_false_path -to [get_ports {head0_fine[*] head1_fine[*]}]
 
 # PARASITICS
+# Before repair: the sign-off command's SPEF of each corner, from its parasitics check on the base
+# layout (ECO_PARASITICS). After repair, the router's extraction, for the stage's own figures.
+foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+  if {![file readable $file]} {
+    error "eco: no sign-off SPEF for the $corner corner at $file"
+  }
+}
 proc extract {tag} {
+  if {$tag eq "before"} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
@@ -68,7 +82,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 write_db $::env(RESULTS_DIR)/5_eco_balance.odb
 set balance_log $::env(LOG_DIR)/5_eco_balance.log
-exec env BALANCE_DB=$::env(RESULTS_DIR)/5_eco_balance.odb BALANCE_SPEF=$::env(RESULTS_DIR)/5_eco_before.spef \
+exec env BALANCE_DB=$::env(RESULTS_DIR)/5_eco_balance.odb BALANCE_SPEF=$::env(ECO_SPEF_SLOW) \
   BALANCE_SDC=$::env(AUBISQUE_SDC) openroad -exit -no_init -no_splash -threads 1 \
   [file join [file dirname [info script]] window_balance.tcl] > $balance_log 2>@1
 set core [$block getCoreArea]
@@ -105,7 +119,10 @@ if {$balanced != 12} {
 puts "eco: $window_cells window delay cells"
 
 # REPAIR
-repair_design -verbose
+# Setup by resizing and pin swaps on the sign-off parasitics, then hold. No design repair: new nets
+# have no parasitics in this session, so its buffers are sized for no wire. On P15 it put a buf_1
+# on a fanout net that then carried 394 fF (1.8 ns), and the ECO came out at -1.883 ns against
+# -1.078 ns before it.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
@@ -163,6 +180,27 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route again"
+
+# WIRES THE ROUTER CANNOT READ BACK
+# A path that ends in an extended point (at an off-grid SRAM or pad pin) is read back by the
+# detailed router as a non-orthogonal segment, which stops it (DRT-1010: 67 errors on 62 untouched
+# nets of P15). Every net whose wire holds such a point loses its wire too and is routed again.
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+puts "eco: $extended nets with extended points to route again"
 global_route -end_incremental
 
 # DETAILED ROUTING
