@@ -28,7 +28,9 @@ inside = edge_seal.holes.sized(-2.0)
 # the core margin and the gaps of the pad ring, and the deck never works through the cells' wells
 # and gates. Both fills share that area on the kit's own staggered grids, since the pads and the
 # empty frame leave the die short of poly.
-front_end_keepout = outline.merged.sized(1.1) + passiv.sized(5.0) + trans.sized(1.1)
+# The cells' NWell reaches 0.39 um and pSD 0.3 um beyond their outlines, and the fillers keep 1.1 um
+# from those, so the outlines are widened by 1.55 um (P15: 579 AFil.d and 99 GFil.e markers at 1.1).
+front_end_keepout = outline.merged.sized(1.55) + passiv.sized(5.0) + trans.sized(1.1)
 front_end_area = inside - front_end_keepout
 activ = fill_pattern("activ_fill")
 activ.shape(1, 22, box(0.8, 0.8, 4.2, 4.2))
@@ -45,31 +47,51 @@ front_end_area.fill(gatpoly, hstep(10.0, 0.0), vstep(5.0, 2.5), multi_origin)
 # clear of its own shapes. The bars and small squares reach the gaps between routed wires over the
 # datapath, where squares on a coarse grid left Metal2 to Metal4 below the 800 um window minimum.
 # The grid origin is chosen afresh for every gap, since one grid for the die misses most of the
-# gaps between power stripes.
+# gaps between power stripes; the cells are put on the 5 nm drawing grid at the end, so keep-outs
+# and filler spacing carry 5 nm more than the rules.
 [[8, "metal1", true], [10, "metal2", false], [30, "metal3", true], [50, "metal4", false],
  [67, "metal5", true]].each do |layer, name, horizontal|
   drawn = input(layer, 0) + input(layer, 2)
-  keepout = drawn.sized(0.42) + trans.sized(1.0) + input(layer, 23) + input(layer, 24) + no_metal_fill
+  keepout = drawn.sized(0.425) + trans.sized(1.005) + input(layer, 23) + input(layer, 24) + no_metal_fill
   area = inside - keepout
   large = centred_pattern("#{name}_fill_large", layer, 3.5, 3.5, 5.0, 5.0)
   left = area.fill_with_left(large, hstep(5.0), vstep(5.0), multi_origin)
   if horizontal
-    bar = centred_pattern("#{name}_fill_bar", layer, 3.0, 1.0, 3.42, 1.42)
-    left = left.fill_with_left(bar, hstep(3.42), vstep(1.42), multi_origin)
+    bar = centred_pattern("#{name}_fill_bar", layer, 3.0, 1.0, 3.43, 1.43)
+    left = left.fill_with_left(bar, hstep(3.43), vstep(1.43), multi_origin)
   else
-    bar = centred_pattern("#{name}_fill_bar", layer, 1.0, 3.0, 1.42, 3.42)
-    left = left.fill_with_left(bar, hstep(1.42), vstep(3.42), multi_origin)
+    bar = centred_pattern("#{name}_fill_bar", layer, 1.0, 3.0, 1.43, 3.43)
+    left = left.fill_with_left(bar, hstep(1.43), vstep(3.43), multi_origin)
   end
-  small = centred_pattern("#{name}_fill_small", layer, 1.0, 1.0, 1.42, 1.42)
-  left.fill(small, hstep(1.42), vstep(1.42), multi_origin)
+  small = centred_pattern("#{name}_fill_small", layer, 1.0, 1.0, 1.43, 1.43)
+  left.fill(small, hstep(1.43), vstep(1.43), multi_origin)
 end
 
 [[126, "topmetal1"], [134, "topmetal2"]].each do |layer, name|
   drawn = input(layer, 0) + input(layer, 2)
-  keepout = drawn.sized(3.0) + trans.sized(4.9) + input(layer, 23) + input(layer, 24) + no_metal_fill
+  # 3.1 um, since sizing about the seal ring's chamfer fell short of the 3.0 um rule (P15: TM2Fil.c).
+  keepout = drawn.sized(3.1) + trans.sized(4.9) + input(layer, 23) + input(layer, 24) + no_metal_fill
   pattern = centred_pattern("#{name}_fill", layer, 5.0, 10.0, 8.05, 13.05)
   (inside - keepout).fill(pattern, hstep(8.05), vstep(13.05), multi_origin)
 end
+
+# DRAWING GRID
+# The fill cells' origins go to the nearest 5 nm; their patterns' sizes and pitches are multiples of
+# it (P15: 1,491,156 Offgrid markers with origins at 1 nm).
+layout = source.layout
+grid = (0.005 / layout.dbu).round
+snapped = 0
+instances = []
+source.cell_obj.each_inst { |inst| instances << inst if inst.cell.name =~ /\A(activ|gatpoly|metal\d|topmetal\d)_fill/ }
+instances.each do |inst|
+  trans = inst.trans
+  x = (trans.disp.x.to_f / grid).round * grid
+  y = (trans.disp.y.to_f / grid).round * grid
+  next if x == trans.disp.x && y == trans.disp.y
+  inst.trans = RBA::Trans::new(trans.rot, trans.is_mirror?, x, y)
+  snapped += 1
+end
+puts "fill: #{instances.size} fill instances, #{snapped} moved to the #{grid * layout.dbu} um grid"
 
 source.layout.write($output)
 puts "fill: #{(Time.now - start).round} s"
