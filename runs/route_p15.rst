@@ -104,6 +104,99 @@ The worst setup path (func, slow)::
 
 A weak gate on a long wire and a chain of single-drive rebuffer cells, both left by the global-route stage's repair: the first is what the ECO's ``repair_design`` is for, and the second is the pattern that ``signoff help closing`` advises removing.
 
+Whole run to its end
+--------------------
+
+The first run above was stopped unfinished. A second one, ``signoff run signoff/aubisque.toml -j 10 --record`` with the configuration of commit 80d6c09, ran on the same final database and GDS to its end in 3 h 13 min, beside the ECO runs of ``runs/eco_p15.rst``. The command reads ``signoff/pending`` when it starts, so its rows are those of 80d6c09. Its last line::
+
+  SIGNOFF FAIL aubisque (not signed off): 23 passed; failed: lvs, record; open: size, routing, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (seconds from the start at which it ended)
+     - result on P15
+   * - lock, design, structure (108), placement (123), bench (151), antenna (279), coverage (287), grid (300), crossings (369), macros (468), equiv (517), parasitics (635), corners (689), exceptions, sdc, constrained, clocks (908), mutants (915), gatesim (1,278), power (1,743), ir (2,301), rtl (2,742), goals
+     - pass; the same figures as in the first run where both ended (ir 1.27% and 1.23%); power 125.5 mW at the typical corner on the workload run
+   * - size (84), slack (682), electrical (661), routing (2,324)
+     - open, with the figures of the first run
+   * - lvs (4,706)
+     - every item passed: 0 opens, 0 shorts, 0 port faults, 0 devices outside the netlist's cells, 327,648 instances, 149,080 nets and 55 ports compared; failed only because the row ``lvs:run`` still said it had not finished (row removed)
+   * - drc (11,642)
+     - open: the sixth part of the kit's extra rules (flat front-end rules) had printed no rule after 2 h 41 min and was stopped, which the command reports as the deck not run (``run``, matched by the old row); it then judges no rule item, so the figures below are read from the decks' own reports
+   * - record
+     - 21 figures written to ``runs/signoff.csv``; failed only because the row ``record:run`` said the file was missing (row removed)
+
+The kit's decks on P15's filled GDS, each ended but for the sixth part of the extra rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - minutes
+     - markers
+   * - main deck, well tables
+     - 14
+     - none
+   * - main deck, front end
+     - 21
+     - AFil.c 1,747, AFil.d 579, GFil.d 142, GFil.e 99: Activ and GatPoly fillers within 1.0 to 1.1 um of the cells' contacts, wells and edge devices, which reach up to 0.39 um beyond their outlines, along the SRAMs and the band's south edge
+   * - main deck, back end
+     - 33
+     - 1,491,156 metal fillers off the 5 nm grid (Metal5 825,796, Metal4 558,648, Metal3 58,084, Metal1 38,860, TopMetal2 9,768); TM2Fil.c 2, at the seal ring's chamfer; Pad.fR 872, the kit's bond pad against its I/O cell, which the command notes and does not count
+   * - density
+     - 59
+     - M2Fil.h: Metal2 under 25% in 12 windows of 800 um over the datapath
+   * - extra rules, parts 1 to 5
+     - 20 to 60
+     - none
+   * - extra rules, part 0
+     - stopped at 161
+     - none printed
+
+All but M2Fil.h come from the project's fill script, which the next commit changes (on-grid fill cells, wider front-end keep-out, wider TopMetal keep-out). The configuration now leaves the extra rules out, as a release does above 10,000 cells.
+
+Per mode and corner (worst slack; TNS is 0 where the slack is positive):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - output window late edge (ns)
+     - hold (ns)
+     - output window early edge (ns)
+   * - func, slow
+     - -1.078, TNS -127.5
+     - -0.041 (2 endpoints, -0.067 in all)
+     - +0.178
+     - -0.058 (1 endpoint)
+   * - func, typical
+     - +2.637
+     - +0.503
+     - +0.087
+     - +0.323
+   * - func, fast
+     - +4.675
+     - +0.802
+     - +0.039
+     - +0.584
+   * - scan, slow
+     - +3.514
+     - +6.519
+     - +0.178
+     - +2.990
+   * - scan, typical
+     - +5.315
+     - +10.173
+     - +0.087
+     - +1.691
+   * - scan, fast
+     - +6.246
+     - +12.055
+     - -0.053 (1 endpoint)
+     - +1.125
+
 Own checks on the final database (``make -k checks``, flow's extraction read at both corners)::
 
   FAIL chain from head1_fb_y        2 scan loads on net u_core.u_spi_slave.transmit_shift\[31\]
@@ -125,5 +218,11 @@ The scan-chain failure was the check's: the tracer took ``spi_miso``'s test-mode
   PASS chains cover every flop      11191 of 11191 scan flops on traced chains, 486 spare flops left out
   PASS shift chain 0 ... 3          256 bits out unchanged after 2797 and 2798 cycles
 
-The skew misses are the status-output flops alone, clocked 1.3 ns ahead of the register mean on purpose (the tree stage's ``STATUS_CLOCK_ADVANCE``); the own check does not yet set listed offsets apart as the sign-off's clock check does. The decap spread miss is one tile in dense logic. ``make -k checks-bad`` passed: each check failed on its damaged copy.
+The skew misses of that run are the status-output flops, clocked 1.3 ns ahead of the register mean on purpose (the tree stage's ``STATUS_CLOCK_ADVANCE``). The clock-tree check now sets the registers listed under ``[[timing.offset]]`` apart (commit 6ec3765); on the same database it reads::
+
+  FAIL clock skew at slow           0.675 ns, 2.020 ns at u_core.u_head0.u_solver.partial_negated[38]$_DFFE_PN0P_/CLK to 2.695 ns (limit 0.6 ns), 3 listed offsets set apart
+  PASS listed offsets at slow       3 of 3 listed registers found on clk; lead on the earliest other: u_core.u_head0.busy$_DFFE_PN0P_/CLK 0.284 ns, u_core.u_head1.busy$_DFFE_PN0P_/CLK 0.650 ns, u_core.u_reg_file.irq$_DFF_PN0_/CLK 0.672 ns
+  PASS clock skew at fast           0.331 ns, 0.945 ns at u_core.u_head0.u_solver.partial_negated[38]$_DFFE_PN0P_/CLK to 1.276 ns (limit 0.6 ns), 3 listed offsets set apart
+
+so the tree itself spreads the other registers by 0.675 ns at the slow corner, over the 0.6 ns limit. Its bad inputs both fail: the clock detour on skew (2.133 ns) and a configuration copy that lists a register the design lacks on the listed offsets (2 of 3 found). The decap spread miss is one tile in dense logic. ``make -k checks-bad`` passed: each check failed on its damaged copy.
 

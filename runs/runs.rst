@@ -263,7 +263,7 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - -127.5
      - -0.053 (scan mode, fast, ``seg_data[0]``); func mode met
      - 0
-     - 0 router violations, 0 antenna nets; DRC and LVS not ended when recorded
+     - 0 router violations, 0 antenna nets, LVS clean; the kit's decks: 1,493,725 markers from the project's fill script (off-grid metal fillers, front-end fillers near cells, 2 TopMetal2 fillers) and 12 Metal2 density windows
      - 2.130
      - 3030
    * - P16

@@ -12,6 +12,12 @@ synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/aubisque/$layout/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/aubisque/$layout/6_final.gds"
 
+# The kit's extra rules are left out, as a release of over 10,000 cells does. On P15's filled GDS
+# (3030 um die) five of their six parts found nothing in 20 to 60 minutes each, and the sixth, the
+# flat front-end rules, had printed no rule after 2 h 41 min and was stopped.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
