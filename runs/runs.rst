@@ -266,6 +266,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations, 0 antenna nets, LVS clean; the kit's decks: 1,493,725 markers from the project's fill script (off-grid metal fillers, front-end fillers near cells, 2 TopMetal2 fillers) and 12 Metal2 density windows
      - 2.130
      - 3030
+   * - P15 ECO-1
+     - a267418
+     - timing ECO on P15's routed database (sign-off SPEF, design repair, setup and hold repair: the ECO of commit 1c89c7d with its design repair still in); the router's extraction after its detailed route
+     - -1.883
+     - -173.6
+     - 0.062 fast
+     - 
+     - 0 router violations, 0 antenna nets after two repair rounds; not finished
+     - 
+     - 3030
    * - P16
      - a267418
      - placement (02b4409: port pins on Metal5, func-mode hold false path at the head pins)
@@ -334,4 +344,5 @@ Records of the runs that decided something:
 - ``route_p13.rst``: P13, the first routed layout: stage times, the own checks on the final database and the sign-off's findings
 - ``route_p14.rst``: P14, rebuilt from the committed files, which overflowed at the band ends, and P15's placement, tree and global route with the band ends closed
 - ``route_p15.rst``: P15, the frozen RTL routed, filled and taken through a whole sign-off run
+- ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

@@ -10,9 +10,14 @@ The picture is run P15 after placement and timing repair (`make picture`). The t
 
 Not signed off. RTL is frozen at commit a267418. The RTL, its reference model and the self-checking bench are complete; on a267418 the bench passes (12 of 12 items), the mutants pass (28 of 30 caught) and coverage passes, through the sign-off command.
 
-Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation, and the first layout that went through a whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners), with the configuration of commit dc9df18 (`runs/route_p15.rst`). Its misses stand in `signoff/pending` with their figures and causes: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, and the port pins on TopMetal2. The run had not ended when this was committed: the kit's main DRC deck, its extra rules and density deck, Magic's extraction for LVS, and the checks queued behind them (mutants, rtl, goals, faults, levels, record) were still running, so DRC, LVS and the record are still open and no `runs/signoff.csv` exists. P15's run cleared four rows that P13 had left: the gate-level simulation of the final netlist, the grid's supply pins, recovery, and `spi_miso` in scan mode.
+Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation. A whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners; `-j 10 --record`, configuration of commit 80d6c09) ran on it to the end, in 3 h 13 min (`runs/route_p15.rst`). Its verdict was FAIL, on two stale rows of `signoff/pending` only: LVS passed every item (0 opens, 0 shorts, 0 port and 0 device faults over 327,648 instances, 149,080 nets and 55 ports) under a row that still said it had not finished, and the record was written (`runs/signoff.csv`) under a row that said it was missing; both rows are gone. Open in that run: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, the port pins on TopMetal2, and DRC. DRC: the kit's main deck and density deck finished and found only fill faults of the project's own fill script (1,491,156 metal fillers off the 5 nm grid, 2,567 front-end fillers too close to the cells' wells and edge devices, 2 TopMetal2 fillers at the seal ring's chamfer, and Metal2 under 25% in twelve 800 um windows); five of the six parts of the kit's extra rules found nothing, and the sixth, the flat front-end rules, was stopped after 2 h 41 min without having printed a rule, so the command reported that deck as not run and judged no rule item. The configuration now leaves the extra rules out, as a release does above 10,000 cells.
 
-After P15 the flow gained fixes that its reports called for, on the next layout, P16 (commits 02b4409 and 02f1e4f): every signal port's pin on Metal5 over its pad's own pad pin instead of on the TopMetal2 bond pad (the routing check's 51 nets above Metal5); a hold false path from the head pins in func mode only, since scan mode times them from the tester; and a hold-mending step after the tree and in the ECO (`flow/scripts/hold_mend.tcl`), since the tree stage's repair stalled on those pins' synchronizers. P16 has been placed, its tree built and globally routed (hold met at both corners after the tree: +0.018 ns fast); its detailed routing had not finished at this commit. The timing ECO (`make eco`) was run on P15's routed database for the first time and stopped in its detailed route (DRT-1010, non-orthogonal wire segments read back at SRAM pins), so no repaired layout exists yet.
+Since P15 (each from a report of that run):
+- the fill puts its cells on the 5 nm grid and keeps the front-end fill 1.55 um from the cells' outlines (`flow/scripts/fill.drc`, commit e104028). P15's unfilled GDS filled again with it (1,686 s) and put through `signoff run --only drc` leaves the main deck's well, front-end and back-end tables with no marker but the kit's Pad.fR at its own pads (872, which the command notes and does not count); the density deck had not ended at this commit
+- the timing ECO reads the sign-off command's own SPEF of each corner, routes again the nets whose wires the router reads back as non-orthogonal (the DRT-1010 stop), and no longer runs design repair (`runs/eco_p15.rst`). On P15 the first such ECO came out at -1.883 ns through one buffer of its design repair; the third, with setup and hold repair only, reached -0.750 ns in its own session and routed to 0 violations, and had not been finished or judged when this was committed
+- the clock-tree check sets the registers listed under `[[timing.offset]]` apart: P15's skew then reads 0.675 ns at the slow corner (still over 0.6 ns) and 0.331 ns at the fast one.
+
+P16 (commits 02b4409 and 02f1e4f: port pins on Metal5 over the pads' pad pins, a func-mode hold false path at the head pins, hold mending after the tree) has been placed, its tree built and globally routed (hold met at both corners after the tree: +0.018 ns fast); its detailed routing has not been run to the end.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
@@ -23,21 +28,21 @@ Closed:
 - coverage: 99.8% of lines and 98.3% of branches, in CI
 - floorplan, pad ring with a bond pad on every pad, power grid, scan replacement and stitching, placement with timing repair, and the floorplan check (with two bad inputs) in CI
 - P15 routed: 0 overflow at global routing, 0 detailed-route violations after four iterations, 0 antenna violations after two repair rounds, fill, seal ring and GDS merge
-- sign-off on P15's filled GDS in both modes (the whole run, `make signoff`'s command with `--record`; these checks ended before this commit), passing: lock, design, bench, coverage, structure, crossings, equiv, gatesim, placement, macros, grid, antenna, power, ir (1.27% on VDD, 1.23% on VSS; limit 1.6%), corners, parasitics, clocks, sdc, constrained, exceptions; hold in func mode at every corner
-- own checks on P15's final database, passing: scan shift through all four chains (after the chain tracer learned that `spi_miso`'s test-mode mux is no scan-out mux), four-state reset, clock insertion (2.695 ns slow, 1.276 ns fast; cap 3.5 ns), utilization (52.0% at the floorplan, 62.7% at the end), decap share (11.8%), spare distance (125.2 um; limit 150 um); every bad input fails its check
+- the whole sign-off run on P15's filled GDS in both modes, to its end; passing: lock, design, bench, coverage, mutants, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, antenna, power (125.5 mW at the typical corner on the workload), ir (1.27% on VDD, 1.23% on VSS; limit 1.6%), corners, parasitics, clocks, sdc, constrained, exceptions, goals; LVS clean; hold in func mode at every corner; setup in both modes at the typical and fast corners and in scan mode at every corner
+- own checks on P15's final database, passing: scan shift through all four chains, four-state reset, clock insertion (2.695 ns slow, 1.276 ns fast; cap 3.5 ns), clock skew at the fast corner (0.331 ns), utilization (52.0% at the floorplan, 62.7% at the end), decap share (11.8%), spare distance (125.2 um; limit 150 um); every bad input fails its check
 - `make signoff`: builds to the filled GDS, then runs the sign-off command, the own checks and their bad inputs
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- setup in func mode at the slow corner: -1.078 ns on P15, 579 of 22,962 endpoints, TNS -127.5 ns; the worst paths run from the time base into head 0's solver, through an o21ai_1 driving 153 fF (1.77 ns) after six chained rebuffer cells; the ECO that should repair it on the routed database stopped on DRT-1010
+- setup in func mode at the slow corner: -1.078 ns on P15, 579 of 22,962 endpoints, TNS -127.5 ns; the worst paths run from the time base into head 0's solver, through an o21ai_1 driving 153 fF (1.77 ns) after six chained rebuffer cells
 - fine-code window on P15: bits 1 of both heads up to 0.041 ns past the late edge, head 1's bit 4 0.058 ns before the early edge, at the slow corner
 - hold in scan mode at the fast corner: `seg_data[0]` into the segment receiver, -0.053 ns
-- electrical: 61 core pins over slew (worst 4.25 ns against 2.51 ns) and 45 over capacitance at the slow corner, `spi_miso`'s pad at 10.25 pF against 10 pF; the output pads' slew into 10 pF is no longer judged
+- electrical: 61 core pins over slew (worst 4.25 ns against 2.51 ns) and 45 over capacitance at the slow corner, `spi_miso`'s pad at 10.25 pF against 10 pF
 - routing: 51 port pins on their TopMetal2 bond pads (fixed on P16, not yet routed)
-- size: 122,760 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
-- drc, lvs and the record: the main deck, the extra rules, the density deck (eight Metal2 windows under 25% on P13, with the fill's smaller shapes since) and Magic's extraction had not ended on P15's GDS when this was committed; neither DRC nor LVS has finished on any layout yet
-- the checks queued behind them in P15's run (mutants, rtl, goals, faults, levels) had not run when this was committed; the mutants passed on a267418, and rtl and goals on P13
-- own checks: clock skew 1.348 ns at the slow corner and 0.651 ns at the fast one against 0.6 ns, all of it from the irq and busy flops, which the tree stage clocks 1.3 ns early on purpose so that their pads meet the one-cycle bound (the sign-off's clock check takes them as listed offsets; the own check does not yet); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
-- the ECO variant (`make eco`): stopped on DRT-1010 on P15; the guide's remedy, destroying the wires of the nets named and routing them again, is not written yet
+- size: 122,440 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
+- DRC on P15's GDS: the fill faults above, and Metal2 density in twelve windows; the fill fix has not yet gone through a whole run
+- own checks: clock skew 0.675 ns at the slow corner against 0.6 ns, with the listed offsets set apart (earliest register head 0's `partial_negated[38]` at 2.020 ns, latest 2.695 ns); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
+- the timing ECO has not yet produced a layout that sign-off has judged (see `runs/eco_p15.rst`)
+- the rebuffer chains that repair at global route leaves (383 of P15's 1,639 rebuffer cells drive only the next one) are to be removed in the global-route stage; the ECO cannot remove them (GRT-0703)
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
 - the band-end keep-outs cost die area: the core grows from 2222.9 to 2309.3 um and the die from 2944 to 3030 um to keep 52% utilization of the placeable area
@@ -56,15 +61,15 @@ Bench figures are from commit a267418 (the same as at 5354356). Flow figures nam
 | logic cells | at most 1.5 x 68,000 | 122,760 (commit 14c7bf9) | over |
 | start utilization | 52% on the scan-inserted netlist | 52.0% of the core less macros, halos, channel and band-end keep-outs (P15) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.116 ns, TNS -0.6 ns (P15, commit 1c192fa) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.695 ns slow, 1.276 ns fast; skew 1.348 ns slow, 0.651 ns fast, all of it from the three status-output flops clocked 1.3 ns early on purpose (P15, flow's extraction) | insertion met, skew open |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.695 ns slow, 1.276 ns fast; skew 0.675 ns slow, 0.331 ns fast, with the three status-output flops that are clocked early on purpose set apart (P15, flow's extraction, clock-tree check of commit 6ec3765) | insertion met, skew open at the slow corner |
 | static IR drop at peak | 1.6% | 1.27% on VDD, 1.23% on VSS, fed from the pads (P15) | met |
 | decap | at least 10% of cell area, spread | 11.8% (P15 routed), 1 of 159 tiles of 151.2 um under 5% (2.2%) | share met, spread open |
 | spares within 150 um of every flop | yes | 243 groups, farthest flop 125.2 um (P15 routed) | met |
 | global route overflow | none | 0 (P13); about 830 gcells (P14); 0 (P15) | met |
-| routed setup and hold, slow and fast | no negative slack | setup -1.078 ns, TNS -127.5 ns (func, slow); hold -0.053 ns (scan, fast, one input); fine-code window up to 0.058 ns outside (P15) | open |
+| routed setup and hold, slow and fast | no negative slack | setup -1.078 ns, TNS -127.5 ns (func, slow; func typical +2.637, fast +4.675; scan +3.514, +5.315, +6.246 ns); hold +0.178, +0.087, +0.039 ns in func, -0.053 ns in scan at the fast corner (one input); fine-code window up to 0.058 ns outside at the slow corner (P15, whole run) | open |
 | router violations, antenna | none | 0 and 0 (P15) | met |
-| density | kit's rules | global in range; 8 Metal2 windows under 25% (P13); P15's not finished | open |
-| DRC, LVS | clean | not finished on P13's or P15's GDS | open |
+| density | kit's rules | Metal2 under 25% in 12 windows of 800 um over the datapath, every other layer in range (P15) | open |
+| DRC, LVS | clean | LVS clean (P15, whole run); DRC: 1,491,156 metal fillers off the grid, 2,567 front-end fillers too close to cells, 2 TopMetal2 fillers, all from the project's fill, and the 12 density windows; the extra rules' flat front-end part stopped after 2 h 41 min (P15) | LVS met, DRC open |
 
 ## Use
 
@@ -81,7 +86,7 @@ It runs the model's self-test, the bench, the mutants and coverage through the s
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco` | the timing ECO variant of the routed layout, finished to its own filled GDS under `build/flow/eco`; `signoff run signoff/aubisque.toml -D layout=eco` signs it off (on P15 the ECO stopped in its detailed route, see Status) |
+| `make eco` | the timing ECO variant of the routed layout, on the sign-off command's extraction of the finished base layout (`signoff run --only parasitics` first), finished to its own filled GDS under `build/flow/eco`; `signoff run signoff/aubisque.toml -D layout=eco` signs it off (`runs/eco_p15.rst`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
