@@ -154,7 +154,14 @@ The kit's decks on P15's filled GDS, each ended but for the sixth part of the ex
      - stopped at 161
      - none printed
 
-All but M2Fil.h come from the project's fill script, which the next commit changes (on-grid fill cells, wider front-end keep-out, wider TopMetal keep-out). The configuration now leaves the extra rules out, as a release does above 10,000 cells.
+All but M2Fil.h come from the project's fill script, which commit e104028 changes: fill cells on the 5 nm grid, with keep-outs and pitches 5 nm wider; the front-end fill 1.55 um from the cells' outlines instead of 1.1 um, since the standard cells' NWell reaches 0.39 um, their pSD 0.3 um and their contacts 0.08 um beyond them; the TopMetal fill 3.1 um from TopMetal. The configuration now leaves the extra rules out, as a release does above 10,000 cells.
+
+P15's unfilled GDS, filled again with that script (1,686 s, 481,107 fill instances, 74,014 of them moved to the grid) and put through ``signoff run --only drc`` with the extra rules left out (5,342 s), keeps one miss::
+
+  fail rule/M2Fil.h: 12 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in aubisque, (1600.00, 800.00) in aubisque, (800.00, 800.00) in aubisque and 9 more
+  note: not counted: 872 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The well, front-end and back-end tables found nothing else. That refilled GDS was made by hand from P15's unfilled GDS for this check and is not the layout of the whole run.
 
 Per mode and corner (worst slack; TNS is 0 where the slack is positive):
 
