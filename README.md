@@ -10,10 +10,10 @@ The picture is run P15 after placement and timing repair (`make picture`). The t
 
 Not signed off. RTL is frozen at commit a267418. The RTL, its reference model and the self-checking bench are complete; on a267418 the bench passes (12 of 12 items), the mutants pass (28 of 30 caught) and coverage passes, through the sign-off command.
 
-Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation. A whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners; `-j 10 --record`, configuration of commit 80d6c09) ran on it to the end, in 3 h 13 min (`runs/route_p15.rst`). Its verdict was FAIL, on two stale rows of `signoff/pending` only: LVS passed every item (0 opens, 0 shorts, 0 port and 0 device faults over 327,648 instances, 149,080 nets and 55 ports) under a row that still said it had not finished, and the record was written (`runs/signoff.csv`) under a row that said it was missing; both rows are gone. Open in that run: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, the port pins on TopMetal2, and DRC. DRC: the kit's main deck and density deck finished and found only fill faults of the project's own fill script (1,491,156 metal fillers off the 5 nm grid, 2,567 front-end fillers too close to the cells' wells and edge devices, 2 TopMetal2 fillers at the seal ring's chamfer, and Metal2 under 25% in twelve 800 um windows); five of the six parts of the kit's extra rules found nothing, and the sixth, the flat front-end rules, was stopped after 2 h 41 min without having printed a rule, so the command reported that deck as not run and judged no rule item. The configuration now leaves the extra rules out, as a release does above 10,000 cells.
+Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation. A whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners; `-j 10 --record`, configuration of commit 80d6c09) ran on it to the end, in 3 h 13 min (`runs/route_p15.rst`). Its verdict was FAIL, on two stale rows of `signoff/pending` only: LVS passed every item (0 opens, 0 shorts, 0 port and 0 device faults over 327,648 instances, 149,080 nets and 55 ports) under a row that still said it had not finished, and the record was written (`runs/signoff.csv`) under a row that said it was missing; both rows are gone. Open in that run: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, the port pins on TopMetal2, and DRC. DRC: the kit's main deck and density deck finished and found faults of the project's own fill script only (1,491,156 metal fillers off the 5 nm grid, 2,567 front-end fillers too close to the cells' wells and edge devices, 2 TopMetal2 fillers at the seal ring's chamfer) and Metal2 under 25% in twelve 800 um windows, where the routed wires leave gaps too narrow for any filler; five of the six parts of the kit's extra rules found nothing, and the sixth, the flat front-end rules, was stopped after 2 h 41 min without having printed a rule, so the command reported that deck as not run and judged no rule item. The configuration now leaves the extra rules out, as a release does above 10,000 cells.
 
 Since P15 (each from a report of that run):
-- the fill puts its cells on the 5 nm grid and keeps the front-end fill 1.55 um from the cells' outlines (`flow/scripts/fill.drc`, commit e104028). P15's unfilled GDS filled again with it (1,686 s) and put through `signoff run --only drc` leaves the main deck's well, front-end and back-end tables with no marker but the kit's Pad.fR at its own pads (872, which the command notes and does not count), so that the drc check's only miss is Metal2 density in the same 12 windows (5,342 s, extra rules left out); that GDS is not P15's signed layout, which keeps its old fill
+- the fill puts its cells on the 5 nm grid and keeps the front-end fill 1.55 um from the cells' outlines (`flow/scripts/fill.drc`, commit e104028). P15's unfilled GDS filled again with it (1,686 s) and put through `signoff run --only drc` leaves the main deck's well, front-end and back-end tables with no marker but the kit's Pad.fR at its own pads (872, which the command notes and does not count), so that the drc check's only miss is Metal2 density in the same 12 windows (5,342 s, extra rules left out); that refilled GDS is a copy made for the check, not the layout of the whole run
 - the timing ECO reads the sign-off command's own SPEF of each corner, routes again the nets whose wires the router reads back as non-orthogonal (the DRT-1010 stop), and no longer runs design repair (`runs/eco_p15.rst`). On P15 the first such ECO came out at -1.883 ns through one buffer of its design repair; the third, with setup and hold repair only, reached -0.750 ns in its own session and routed to 0 violations, and had not been finished or judged when this was committed
 - the clock-tree check sets the registers listed under `[[timing.offset]]` apart: P15's skew then reads 0.675 ns at the slow corner (still over 0.6 ns) and 0.331 ns at the fast one.
 
