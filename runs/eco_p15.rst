@@ -84,13 +84,38 @@ The ECO of commit 1c89c7d: sign-off's SPEF, the window balance, ``repair_timing 
 - ``repair_timing -hold``: 7 endpoints, 7 hold buffers, +0.065 ns; hold mending found nothing left
 - 266 cells new, resized or moved, 1,214 nets with changed pins and 2,504 with extended points
   routed again
-- detailed route: no DRT-1010; 6,954, 1,145, 865, 13 and 0 violations; then an antenna repair
-  round (22 nets, 25 diodes)
+- detailed route: no DRT-1010; 6,954, 1,145, 865, 13 and 0 violations; then one antenna repair
+  round (22 nets, 25 diodes), after which the router went from 529 to 0 violations and the
+  antenna check found none
+- after, on the router's extraction (the flow's two-corner session)::
 
-ECO-3 had not finished its antenna rounds when this record was committed, so its layout has not
-been finished or judged. Each antenna round reruns the router's pin access over every cell (about
-15 minutes at 4 threads on this machine while other runs shared it), which is most of an ECO's
-time here.
+    eco: after slow setup WNS -0.602 ns TNS -11.9 ns, fast hold WNS 0.064 ns
+    eco: after 78 slew and capacitance violators
+
+  On the same extraction the base layout read -0.679 ns and TNS -15.7 ns (the first attempt, in
+  ``runs/route_p15.rst``). The router's extraction reads the worst paths about 0.4 ns better than
+  sign-off's, so this is no sign-off figure.
+
+The ECO took 2 h 10 min at 4 threads beside other runs, most of it in the router: each antenna
+round reruns its pin access over every cell (about 15 minutes here).
+
+Sign-off's timing on ECO-3's database (``signoff run signoff/aubisque.toml -D layout=eco --only
+parasitics,slack,electrical``, the database after the ECO's fill cells, ahead of its GDS; the
+pending rows of commit 4ed5fb9)::
+
+  fail setup/func/slow_1p08V_125C: -1.0045 ns (at least 0), u_core.u_time_base.now[2]$_DFF_PN0_/Q to u_core.u_head0.u_solver.selected_x[2]$_DFFE_PN0P_/D; 163 of 22964 endpoints miss, by 44.05 ns in all
+  fail output_setup/func/slow_1p08V_125C: -0.038608 ns (at least 0), u_core.u_head1.u_scheduler.fine[1]$_DFFE_PN0P_/Q to head1_fine[1]; 1 of 16 endpoints miss, by 0.03861 ns in all
+  fail pending/output_hold/func/slow_1p08V_125C: nothing fails under the pending row aubisque:slack:output_hold/func/slow_1p08V_125C: remove the row
+  fail pending/hold/scan/fast_1p32V_m40C: nothing fails under the pending row aubisque:slack:hold/scan/fast_1p32V_m40C: remove the row
+  figures: period_ns=8.51 setup_slack_ns=-1.0045 hold_slack_ns=0.06348
+
+Against the base layout's whole run: setup -1.078 ns, 579 endpoints and TNS -127.5 ns become
+-1.0045 ns, 163 endpoints and TNS -44.05 ns; the window's early edge (head 1's bit 4) and the
+scan-mode hold of ``seg_data[0]`` now pass; one late-edge miss is left (-0.039 ns). Electrical:
+57 pins over slew and 43 over capacitance at the slow corner, against 61 and 45. The worst path
+is the base layout's, through the o21ai_1 into 153 fF, which resizing cannot mend. ECO-3's GDS
+(fill, seal ring) had not been made when this was committed, so its DRC, LVS and the rest of a
+whole run are not run.
 
 Open
 ----

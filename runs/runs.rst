@@ -276,6 +276,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations, 0 antenna nets after two repair rounds; not finished
      - 
      - 3030
+   * - P15 ECO-3
+     - a267418
+     - timing ECO on P15's routed database, setup and hold repair only (1c89c7d); the router's extraction after its detailed route
+     - -0.602
+     - -11.9
+     - 0.064 fast
+     - 
+     - 0 router violations, 0 antenna nets after one repair round
+     - 
+     - 3030
+   * - P15 ECO-3
+     - a267418
+     - the same database, sign-off's extraction and timing (``--only parasitics,slack,electrical``)
+     - -1.0045
+     - -44.05
+     - 0.063 (every mode and corner met)
+     - 
+     - GDS not made
+     - 
+     - 3030
    * - P16
      - a267418
      - placement (02b4409: port pins on Metal5, func-mode hold false path at the head pins)

@@ -14,7 +14,7 @@ Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96,
 
 Since P15 (each from a report of that run):
 - the fill puts its cells on the 5 nm grid and keeps the front-end fill 1.55 um from the cells' outlines (`flow/scripts/fill.drc`, commit e104028). P15's unfilled GDS filled again with it (1,686 s) and put through `signoff run --only drc` leaves the main deck's well, front-end and back-end tables with no marker but the kit's Pad.fR at its own pads (872, which the command notes and does not count), so that the drc check's only miss is Metal2 density in the same 12 windows (5,342 s, extra rules left out); that refilled GDS is a copy made for the check, not the layout of the whole run
-- the timing ECO reads the sign-off command's own SPEF of each corner, routes again the nets whose wires the router reads back as non-orthogonal (the DRT-1010 stop), and no longer runs design repair (`runs/eco_p15.rst`). On P15 the first such ECO came out at -1.883 ns through one buffer of its design repair; the third, with setup and hold repair only, reached -0.750 ns in its own session and routed to 0 violations, and had not been finished or judged when this was committed
+- the timing ECO reads the sign-off command's own SPEF of each corner, routes again the nets whose wires the router reads back as non-orthogonal (the DRT-1010 stop), and no longer runs design repair (`runs/eco_p15.rst`). On P15 the first such ECO came out at -1.883 ns through one buffer of its design repair; the third, with setup and hold repair only, routed to 0 violations and 0 antenna nets, and sign-off's timing on its database reads -1.0045 ns, 163 endpoints and TNS -44.05 ns (from -1.078 ns, 579 and -127.5 ns), with the window's early edge and the scan-mode hold now met and one late-edge miss left (-0.039 ns); its GDS was not made, so it has had no whole run
 - the clock-tree check sets the registers listed under `[[timing.offset]]` apart: P15's skew then reads 0.675 ns at the slow corner (still over 0.6 ns) and 0.331 ns at the fast one.
 
 P16 (commits 02b4409 and 02f1e4f: port pins on Metal5 over the pads' pad pins, a func-mode hold false path at the head pins, hold mending after the tree) has been placed, its tree built and globally routed (hold met at both corners after the tree: +0.018 ns fast); its detailed routing has not been run to the end.
@@ -41,7 +41,7 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - size: 122,440 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
 - DRC on P15's GDS: the fill faults above, and Metal2 density in twelve windows; with the new fill only the density windows remain, on a refilled copy that has not gone through a whole run
 - own checks: clock skew 0.675 ns at the slow corner against 0.6 ns, with the listed offsets set apart (earliest register head 0's `partial_negated[38]` at 2.020 ns, latest 2.695 ns); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
-- the timing ECO has not yet produced a layout that sign-off has judged (see `runs/eco_p15.rst`)
+- the timing ECO's layout (ECO-3 on P15) has been judged on timing and electrical checks only; its GDS and whole run are still to come (see `runs/eco_p15.rst`)
 - the rebuffer chains that repair at global route leaves (383 of P15's 1,639 rebuffer cells drive only the next one) are to be removed in the global-route stage; the ECO cannot remove them (GRT-0703)
 - accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
 - two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
