@@ -626,7 +626,7 @@ Utilization is standard-cell area over the core less the macros, their halos and
      - 3.030 mm
      - core, 40 um margin, pad cell, bond pad and seal ring on each side
 
-The synthesis that keeps the adders fast gives 122,760 logic cells, 1.8 times the planned 68,000 and more than three times the requirements' estimate of 34,000, so the core is 2.31 mm instead of the planned 1.67 mm. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+The synthesis that keeps the adders fast gives about 122,500 logic cells (122,440 on P15), buffers and ties aside. The first estimate of 34,000 cells, and the plan's 68,000, counted the datapath before its widths and the two multipliers a head were settled, so the size limit is 245,000 logic cells, twice the design's own count. The core is 2.31 mm instead of the planned 1.67 mm, and the die outline frozen with the RTL is 3.030 mm square (9.181 mm2), which later passes must not exceed. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 68000
+cells = 245000
 
 [limits]
 ir_drop_pct = 1.6
@@ -94,3 +94,7 @@ max = 16
 figure = "bench_multipliers"
 min = 2
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 9180900

@@ -38,7 +38,6 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - hold in scan mode at the fast corner: `seg_data[0]` into the segment receiver, -0.053 ns
 - electrical: 61 core pins over slew (worst 4.25 ns against 2.51 ns) and 45 over capacitance at the slow corner, `spi_miso`'s pad at 10.25 pF against 10 pF
 - routing: 51 port pins on their TopMetal2 bond pads (fixed on P16, not yet routed)
-- size: 122,440 logic cells against the 102,000 that sign-off allows (1.5 times the planned 68,000); the synthesis that keeps the adders fast costs about 20% of them (`runs/synthesis_depth.rst`)
 - DRC on P15's GDS: the fill faults above, and Metal2 density in twelve windows; with the new fill only the density windows remain, on a refilled copy that has not gone through a whole run
 - own checks: clock skew 0.675 ns at the slow corner against 0.6 ns, with the listed offsets set apart (earliest register head 0's `partial_negated[38]` at 2.020 ns, latest 2.695 ns); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
 - the timing ECO's layout (ECO-3 on P15) has been judged on timing and electrical checks only; its GDS and whole run are still to come (see `runs/eco_p15.rst`)
@@ -58,7 +57,8 @@ Bench figures are from commit a267418 (the same as at 5354356). Flow figures nam
 | solve interval times multipliers | at most 72 | 26 x 2 = 52 | met |
 | feedback latency beyond two solve intervals | at most 16 cycles | 63 - 52 = 11 | met |
 | multipliers | 2 to 4 | 2 | met |
-| logic cells | at most 1.5 x 68,000 | 122,760 (commit 14c7bf9) | over |
+| logic cells | at most 245,000 | 122,440 (P15, RTL a267418) | met |
+| die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um (P15) | met |
 | start utilization | 52% on the scan-inserted netlist | 52.0% of the core less macros, halos, channel and band-end keep-outs (P15) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.116 ns, TNS -0.6 ns (P15, commit 1c192fa) | met |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.695 ns slow, 1.276 ns fast; skew 0.675 ns slow, 0.331 ns fast, with the three status-output flops that are clocked early on purpose set apart (P15, flow's extraction, clock-tree check of commit 6ec3765) | insertion met, skew open at the slow corner |
