@@ -33,8 +33,8 @@ Architecture
      - FIFO read, header check, record assembly, three (64,57) encoders, SRAM write
    * - time base
      - ``time_base``
-     - 1
-     - 26-bit free-running cycle counter shared by both heads
+     - 3
+     - 26-bit free-running cycle counter, one for the registers and one beside each head; all three load and count together, so they hold the same value in every cycle and a head reads its own copy with no lag
    * - head
      - ``head``
      - 2

@@ -36,6 +36,8 @@ module aubisque_core #(
   logic              spi_clock;
   logic              seg_clock;
   logic [25:0]       now;
+  logic [25:0]       head0_now;
+  logic [25:0]       head1_now;
   logic              time_load;
   logic [25:0]       time_value;
   logic [3:0]        scan_out;   // scan chain ends, connected by scan stitching
@@ -148,12 +150,31 @@ module aubisque_core #(
     .rst_n_out (seg_rst_n)
   );
 
+  // Each head counts with its own copy of the time base, placed beside its datapath, since one
+  // count register set across the die missed setup into both heads' solvers. The copies load and
+  // count with the register file's, so all three hold the same value in every cycle.
   time_base u_time_base (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .load       (time_load),
     .load_value (time_value),
     .now        (now)
+  );
+
+  time_base u_time_base_head0 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .load       (time_load),
+    .load_value (time_value),
+    .now        (head0_now)
+  );
+
+  time_base u_time_base_head1 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .load       (time_load),
+    .load_value (time_value),
+    .now        (head1_now)
   );
 
   // SPI PORT
@@ -312,7 +333,7 @@ module aubisque_core #(
     .fb_y                   (head0_fb_y),
     .start                  (head0_start),
     .abort                  (head0_abort),
-    .now                    (now),
+    .now                    (head0_now),
     .pitch                  (pitch[0]),
     .spacing                (spacing[0]),
     .gate_width             (gate_width[0]),
@@ -374,7 +395,7 @@ module aubisque_core #(
     .fb_y                   (head1_fb_y),
     .start                  (head1_start),
     .abort                  (head1_abort),
-    .now                    (now),
+    .now                    (head1_now),
     .pitch                  (pitch[1]),
     .spacing                (spacing[1]),
     .gate_width             (gate_width[1]),

@@ -1,4 +1,4 @@
-// Free-running cycle counter shared by both heads.
+// Free-running cycle counter.
 module time_base (
   input  logic        clk,
   input  logic        rst_n,
