@@ -26,8 +26,8 @@ coverage:
 # FLOW
 include flow/flow.mk
 
-early: $(FLOW_BUILD)/placed.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.odb --out $(SIGNOFF_OUT)/early
+early: $(FLOW_BUILD)/global_placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.odb --out $(SIGNOFF_OUT)/early
 
 # OWN SIGN-OFF CHECKS
 # Each check reads the flow's final results, or the databases and SPEF named on the command line.

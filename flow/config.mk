@@ -43,6 +43,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 export CORE_UTILIZATION_TARGET = 52
+export DIE_SIDE = 3030 # um, the outline frozen with the RTL
 export CORE_IO_MARGIN = 40
 export MACRO_HALO = 10
 export CHANNEL_WIDTH = 200
@@ -108,13 +109,21 @@ export SPARE_REACH = 150
 export HOLD_MEND_CELL = sg13g2_dlygate4sd3_1
 export HOLD_MEND_SETUP_FLOOR = 1.0
 export HOLD_MEND_ROUNDS = 6
+# Hold margin on paths from the input ports (ns), in the tree and global-route stages.
+export INPUT_HOLD_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 42
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antenna.tcl
+# The stage's own repair strung rebuffer chains on P15 (383 of 1,639 rebuffer cells driving only
+# the next), so the post-route hook repairs instead, then repairs antennas.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/grt_repair.tcl
+# Slew and capacitance margins (percent) for the drivers sized for their wires at global route.
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
 export CLOCK_MIN_ROUTING_LAYER = Metal4
 # P13 routed with 0.3 on Metal2 and Metal3. Heavier adjustments, meant to leave Metal2 room for fill,
 # overflowed horizontally at the east and west ends of the memory band: 0.5 and 0.4 left about 630

@@ -11,9 +11,10 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
 FLOW_SCRIPTS := $(FLOW_ROOT)/scripts
 
-.PHONY: synth floorplan place flow-force
+.PHONY: synth floorplan global-place place flow-force
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
+global-place: $(FLOW_BUILD)/global_placed.odb
 place: $(FLOW_BUILD)/placed.odb
 flow-force:
 
@@ -36,7 +37,7 @@ $(FLOW_BUILD)/floorplan.sha: flow-force
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
 	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl supplies.tcl place_repair.tcl \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl window_group.tcl supplies.tcl place_repair.tcl rebuffer_chains.tcl \
 	  place_gate.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -59,31 +60,38 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_BUILD)/floorplan.sha
 	  $(FLOW_LOGS)/2_*.log | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(FLOW_BUILD)/notes.txt
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
-$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.sha
-	$(FLOW_ORFS) do-place
+# CI stops at the legalized global placement, which the gate, the early sign-off and the floorplan
+# check judge; timing repair follows in the placed database.
+$(FLOW_BUILD)/global_placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.sha
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate_global \
+	  PLACED_DB=$(FLOW_RESULTS)/3_5_place_dp.odb NOTES_FILE=$(FLOW_BUILD)/notes.txt
+	cp $(FLOW_RESULTS)/3_5_place_dp.odb $@
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/global_placed.odb $(FLOW_BUILD)/place.sha
+	$(FLOW_ORFS) do-3_place do-3_place.sdc
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate \
-	  PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
-	  NOTES_FILE=$(FLOW_BUILD)/notes.txt
+	  PLACED_DB=$(FLOW_RESULTS)/3_place.odb NOTES_FILE=$(FLOW_BUILD)/notes.txt
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(FLOW_BUILD)/placed.odb
-	PLACED_DB=$(FLOW_BUILD)/placed.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
+check-floorplan: $(FLOW_BUILD)/global_placed.odb
+	PLACED_DB=$(FLOW_BUILD)/global_placed.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl
 
 # A copy with one segment SRAM turned away from its channel, and one with a pad that lost its bond
 # pad and its port's pin, must each fail the check.
-check-floorplan-bad: $(FLOW_BUILD)/placed.odb
+check-floorplan-bad: $(FLOW_BUILD)/global_placed.odb
 	@mkdir -p $(FLOW_BUILD)/cases
-	PLACED_DB=$(FLOW_BUILD)/placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb \
+	PLACED_DB=$(FLOW_BUILD)/global_placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/tests/cases/rotated_macro.tcl
 	PLACED_DB=$(FLOW_BUILD)/cases/rotated_macro.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/cases/rotated_macro.log; test $$? -eq 1
 	grep "^FAIL band macro head1 seg0" $(FLOW_BUILD)/cases/rotated_macro.log
-	PLACED_DB=$(FLOW_BUILD)/placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/unbonded_pad.odb \
+	PLACED_DB=$(FLOW_BUILD)/global_placed.odb DAMAGED_DB=$(FLOW_BUILD)/cases/unbonded_pad.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/tests/cases/unbonded_pad.tcl
 	PLACED_DB=$(FLOW_BUILD)/cases/unbonded_pad.odb FLOORPLAN_DB=$(FLOW_BUILD)/floorplan.odb \
 	  openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/check_floorplan.tcl \
@@ -104,13 +112,13 @@ flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
 $(FLOW_BUILD)/cts.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl hold_mend.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl hold_mend.tcl rebuffer_chains.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/grt.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,ROUTING,FINISH); sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl grt_repair.tcl hold_mend.tcl rebuffer_chains.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/route.sha: flow-force

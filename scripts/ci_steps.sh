@@ -26,7 +26,7 @@ run_step model make model-test
 run_step bench make bench
 run_step mutants make mutants
 run_step coverage make coverage
-run_step place make place
+run_step global-place make global-place
 run_step early make early
 run_step floorplan make check-floorplan
 run_step floorplan-bad-input make check-floorplan-bad

@@ -75,6 +75,14 @@ dict for {side items} $::pinout {
 set pad_row [expr {$pads_per_side * $::env(IO_WIDTH) + ($pads_per_side + 1) * 2.0}]
 set die [expr {max(max($core_width, $core_height) + 2 * ($::env(CORE_IO_MARGIN) + $frame), $pad_row + 2 * $frame)}]
 set die [expr {2.0 * ceil($die / 2.0)}]
+# The outline is frozen with the RTL, so a later netlist takes the largest core inside it, even
+# a little above the target utilization, and the die never grows.
+if {[info exists ::env(DIE_SIDE)] && $::env(DIE_SIDE) ne ""} {
+  set die $::env(DIE_SIDE)
+  set core_side [expr {$die - 2 * ($::env(CORE_IO_MARGIN) + $frame)}]
+  set core_width [expr {floor($core_side / 0.48) * 0.48}]
+  set core_height [expr {floor($core_side / 3.78) * 3.78}]
+}
 set core_x [snap [expr {($die - $core_width) / 2.0}] 0.48]
 set core_y [snap [expr {($die - $core_height) / 2.0}] 3.78]
 set core [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

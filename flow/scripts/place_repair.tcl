@@ -4,32 +4,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# REBUFFER CHAINS
-# Setup repair strings rebuffer cells one behind another on side paths, up to 33 in a row, and
-# then gives up on them. Removing each rebuffer driven by another gets past them.
-proc chained_rebuffers {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
-          lappend names [$inst getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-
-proc remove_chained_rebuffers {round} {
-  set chained [chained_rebuffers]
-  puts "place_repair: $round removes [llength $chained] chained rebuffers"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-  }
-}
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 # SETUP REPAIR
 # The tree is not built yet, so only setup is repaired here; hold waits for the tree.

@@ -369,13 +369,25 @@ build_reset_trees
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The rebuffer chains that setup repair strings are removed, and sizing alone takes up what they
+# held, as at placement.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {$::env(CTS_SETUP_REPAIR)} {
-  repair_timing_helper
-} else {
-  repair_timing_helper -hold
+  repair_timing_helper -setup
+  remove_chained_rebuffers "the tree stage"
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" -verbose
+  detailed_placement
+  estimate_parasitics -placement
 }
+repair_timing_helper -hold
+
+# Paths from the ports get a wider hold margin, since sign-off's extraction read P15's
+# seg_data[0] 0.10 ns shorter than the flow did.
 source [file join [file dirname [info script]] hold_mend.tcl]
 hold_mend $block
+hold_mend $block $::env(INPUT_HOLD_MARGIN) [all_inputs -no_clocks]
 detailed_placement
 
 # SPARE REACH

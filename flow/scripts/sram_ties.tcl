@@ -32,3 +32,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "sram_ties: $moved tie cells beside their segment memory pins"
+
+source [file join [file dirname [info script]] window_group.tcl]
