@@ -20,6 +20,9 @@ from aubisque.solver import Solution
 from aubisque.stepper import arc_start, arc_tangent, entry_angle, entry_rotation, rotate
 
 CLOCK_NS = 8.51
+# Frames that a test expects in full begin this late, after the receiver has seen the idle line for
+# its 26 cycles. A whole number of cycles keeps every sampling phase of the test as it was.
+IDLE_LEAD_NS = 30 * CLOCK_NS
 KNOWN_MISSES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "known_misses.txt")
 
 # Check bit equations of Implementing CANopen in hardware, Figure 5: data bits of EB(0) to EB(6).
@@ -88,7 +91,7 @@ def test_receiver_frames_and_stamps():
     random.seed(11)
     positions = [random.randrange(1 << 24) for _ in range(6)]
     for phase in range(8):
-        offset = 40.0 + phase * CLOCK_NS / 8
+        offset = IDLE_LEAD_NS + 40.0 + phase * CLOCK_NS / 8
         stream = FrameStream(lambda n, t: positions[n], 2000.0, offset_ns=offset, count=6)
         events = run_receiver(stream, int((offset + 12000) / CLOCK_NS) + 50)
         starts = [e for e in events if e[1] == "start"]
@@ -115,9 +118,10 @@ def test_receiver_rejects_bad_frames():
             bits[28] ^= 1
         return bits
 
-    stream = FrameStream(lambda n, t: 0x1234 * (n + 1), 2000.0, offset_ns=100.0, count=5,
-                         corrupt=corrupt)
-    kinds = [e[1] for e in run_receiver(stream, 1300) if e[1] != "start"]
+    stream = FrameStream(lambda n, t: 0x1234 * (n + 1), 2000.0, offset_ns=IDLE_LEAD_NS + 100.0,
+                         count=5, corrupt=corrupt)
+    kinds = [e[1] for e in run_receiver(stream, 1330) if e[1] != "start"]
+    report("reports of five frames, the middle three bad", kinds)
     assert kinds == ["frame", "error", "error", "error", "frame"]
 
 
@@ -150,13 +154,262 @@ def test_receiver_recovers_after_waking_inside_frames():
     assert not stuck
 
 
+def run_levels(levels, clears=()):
+    receiver = FeedbackReceiver()
+    events = []
+    for now, level in enumerate(levels):
+        for event in receiver.clock(level, now, now in clears):
+            events.append((now,) + event)
+    return events
+
+
+def test_receiver_idle_before_start():
+    # The synchronized line is high in cycles 1 to high, so the fall is seen in cycle high + 1.
+    for high in (25, 26, 40):
+        events = run_levels([1] * high + [0] * 8 + [1] * 300)
+        expected = [(high + 2, "start", high - 1)] if high >= 26 else []
+        assert [e for e in events if e[1] == "start"] == expected, (high, events)
+
+    # A glitch starts a frame whose start bit reads 1, and its low cycle clears the count.
+    for high in (25, 26):
+        events = run_levels([1] * 40 + [0] + [1] * high + [0] * 8 + [1] * 300)
+        starts = [e[0] for e in events if e[1] == "start"]
+        assert starts == [42] + ([43 + high] if high >= 26 else []), events
+
+    # A soft reset leaves the count running.
+    events = run_levels([1] * 30 + [0] * 8 + [1] * 300, clears=set(range(5, 31)))
+    assert [e for e in events if e[1] == "start"] == [(32, "start", 29)]
+    events = run_levels([1] * 30 + [0] * 8 + [1] * 300, clears=set(range(5, 32)))
+    assert not events
+
+    # A frame that starts too soon after reset is missed, and 0x555555 has no run of five ones.
+    stream = FrameStream(lambda n, t: 0x555555, 2000.0, offset_ns=40.0, count=3)
+    events = run_receiver(stream, int(6100 / CLOCK_NS))
+    assert [e[1] for e in events] == ["start", "frame", "start", "frame"]
+    assert events[0][2] == math.floor(stream.start_ns(1) / CLOCK_NS)
+
+
+class JoinedLines:
+    def __init__(self, *lines):
+        self.lines = lines
+
+    def level(self, time_ns):
+        return min(line.level(time_ns) for line in self.lines)
+
+
+def test_receiver_waits_after_repeated_bad_frames():
+    def bad_crc(n, bits):
+        bits = list(bits)
+        bits[30] ^= 1
+        return bits
+
+    def bad_stop(n, bits):
+        return bits[:33] + [0]
+
+    def bad_first(n, bits):
+        return bad_crc(n, bits) if n == 0 else bits
+
+    def bad_all_but_1(n, bits):
+        return bits if n == 1 else bad_stop(n, bits)
+
+    # Frames ahead of the probe frame, the probe's fall seen this many cycles after the last stop
+    # sample, and whether the probe is taken.
+    cases = [
+        (2, bad_crc, 55, False),
+        (2, bad_crc, 56, True),
+        (2, bad_stop, 55, False),
+        (2, bad_stop, 56, True),
+        (1, bad_crc, 30, True),
+        (2, bad_first, 30, True),
+        (3, bad_all_but_1, 30, True),
+    ]
+    position = 0x123456
+    for count, corrupt, lead, taken in cases:
+        ahead = FrameStream(lambda n, t: position, 2000.0, offset_ns=IDLE_LEAD_NS + 100.0,
+                            count=count, corrupt=corrupt)
+        reports = [e for e in run_receiver(ahead, 250 * count + 60) if e[1] != "start"]
+        assert len(reports) == count
+        stop_sample = reports[-1][0] - 1
+        fall_ns = (stop_sample + lead - 1) * CLOCK_NS - 2.0
+        probe = FrameStream(lambda n, t: position, 2000.0, offset_ns=fall_ns, count=1)
+        events = run_receiver(JoinedLines(ahead, probe), stop_sample + lead + 260)
+        late = [e[1:] for e in events if e[0] > stop_sample + 1]
+        probe_start = ("start", stop_sample + lead - 2)
+        assert (probe_start in late) == taken, (count, corrupt.__name__, lead, late)
+        assert (late[:2] == [probe_start, ("frame", position)]) == taken
+
+    # A soft reset between two bad frames ends the run of bad frames.
+    ahead = FrameStream(lambda n, t: position, 2000.0, offset_ns=IDLE_LEAD_NS + 100.0, count=2,
+                        corrupt=bad_crc)
+    clear_cycle = int((IDLE_LEAD_NS + 2000.0) / CLOCK_NS)
+    receiver = FeedbackReceiver()
+    reports = []
+    for now in range(560):
+        for event in receiver.clock(ahead.level(now * CLOCK_NS), now, now == clear_cycle):
+            if event[0] != "start":
+                reports.append(now)
+    assert len(reports) == 2 and receiver.wait == 0
+
+    # Two bad frames on a receiver in step lose at least the next frame's start.
+    lost = {}
+    for position in LONG_RUNS:
+        for period, rate in ((1900.0, 19.8e6), (2100.0, 20.2e6), (2000.0, 20e6)):
+            stream = FrameStream(lambda n, t: position, period, rate,
+                                 offset_ns=IDLE_LEAD_NS + 100.0,
+                                 corrupt=lambda n, bits: bad_crc(n, bits) if n in (1, 2) else bits)
+            events = run_receiver(stream, int(12 * period / CLOCK_NS))
+            taken = [stream_frame(stream, e[2]) for e in events if e[1] == "start"]
+            assert taken[:3] == [0, 1, 2]
+            again = next(frame for frame in taken[3:] if frame is not None)
+            lost[(hex(position), period, rate)] = again - 3
+    worst = max(lost, key=lost.get)
+    report("frames lost after two bad frames in a row, least and most (case)",
+           f"{min(lost.values())}, {lost[worst]} {worst}")
+    assert 1 <= min(lost.values()) and max(lost.values()) <= LOCK_FRAMES
+
+
+def stream_frame(stream, stamp):
+    """Index of the frame whose start edge the stamp belongs to, or None for a start inside a frame."""
+    n = round((stamp * CLOCK_NS - stream.offset_ns) / stream.period_ns)
+    fall = stream.start_ns(n) / CLOCK_NS
+    return n if stamp < fall <= stamp + 1 else None
+
+
+# Constant positions with long runs of ones, 0xFBEFBE with four runs of five
+LONG_RUNS = [(-6000) & 0xFFFFFF, 0xFFFFFF, 0x0F0F0F, 0x1F1F1F, 0x123456, 0xFBEFBE, 0x7FFFFF,
+             0x000000]
+
+# The frame format allows 5 qualifying edges in a frame, each after five ones, so a woken receiver
+# takes at most 6 starts inside frames before it takes a frame's own start.
+LOCK_FRAMES = 7
+
+
+def lock_after_wake(position, period_ns, rate, wake_ns):
+    """Frame number, counted from 1 at the first frame that starts after wake, whose start is the
+    first the receiver takes at a frame start, or ("good", n) for a start inside a frame that read
+    as a good frame first."""
+    stream = FrameStream(lambda n, t: position, period_ns, rate, offset_ns=-wake_ns)
+    first = 0 if wake_ns <= 0 else 1
+    expected = position - ((position >> 23) << 24)
+    receiver = FeedbackReceiver()
+    locked = None
+    misplaced = 0
+    for now in range(int((LOCK_FRAMES + 3) * period_ns / CLOCK_NS)):
+        for event in receiver.clock(stream.level(now * CLOCK_NS), now):
+            if event[0] == "start":
+                frame = stream_frame(stream, event[1])
+                if locked is None and frame is not None:
+                    locked = frame
+                elif locked is not None:
+                    assert frame == locked + 1, (hex(position), wake_ns, event)
+                    return locked - first + 1, misplaced
+                elif frame is None:
+                    misplaced += 1
+            elif locked is None and event[0] == "frame":
+                return ("good", misplaced), misplaced
+            elif locked is not None:
+                assert event == ("frame", expected), (hex(position), wake_ns, event)
+    return None, misplaced
+
+
+def test_receiver_locks_within_seven_frames():
+    random.seed(23)
+    positions = LONG_RUNS + [random.randrange(1 << 24) for _ in range(4)]
+    step = 2.125 * CLOCK_NS
+    worst = (0, None)
+    misplaced_most = 0
+    reading_good = []
+    failures = []
+    runs = 0
+    for period in (1900.0, 2100.0):
+        for rate in (19.8e6, 20.2e6):
+            for position in positions:
+                for index in range(int(period / step) + 1):
+                    wake = index * step
+                    runs += 1
+                    lock, misplaced = lock_after_wake(position, period, rate, wake)
+                    misplaced_most = max(misplaced_most, misplaced)
+                    if isinstance(lock, tuple):
+                        reading_good.append((hex(position), period, rate, round(wake, 1)))
+                    elif lock is None or lock > LOCK_FRAMES:
+                        failures.append((hex(position), period, rate, round(wake, 1), lock))
+                    elif lock > worst[0]:
+                        worst = (lock, (hex(position), period, rate, round(wake, 1)))
+    report("woken receiver, latest frame whose start is taken first (frame, case)", worst)
+    report("woken receiver, most starts taken inside frames before the first frame start",
+           misplaced_most)
+    report("woken receiver, a start inside a frame read as good first (runs, cases)",
+           f"{len(reading_good)} of {runs} {reading_good[:4]}")
+    report("woken receiver, no frame start taken by frame 7", f"{len(failures)} {failures[:4]}")
+    assert not failures
+
+
+def qualifying_edges(bits):
+    return [k for k in range(6, 33) if bits[k] == 0 and all(bits[k - 5:k])]
+
+
+def test_receiver_frame_holds_four_qualifying_edges():
+    # Every string of the 32 position and CRC bits with five or more qualifying edges, built bit
+    # by bit and cut off once the bits left cannot hold the edges still missing.
+    def strings(bits, run, edges):
+        left = 32 - len(bits)
+        if edges + (left + min(run, 5)) // 6 < 5:
+            return
+        if not left:
+            yield bits
+            return
+        yield from strings(bits + [1], run + 1, edges)
+        yield from strings(bits + [0], 0, edges + (run >= 5))
+
+    candidates = list(strings([], 0, 0))
+    good = [s for s in candidates if crc8_bits(s) == 0]
+    most = max(len(qualifying_edges(frame_bits(position)))
+               for position in (0xFBEFBE, 0x3EFEF, 0x7DFDF, 0x123456))
+    report("bit strings with five qualifying edges, of these with a good CRC",
+           f"{len(candidates)}, {len(good)}")
+    assert len(candidates) > 0 and not good and most == 4
+    assert all(len(qualifying_edges([0] + s + [1])) >= 5 for s in candidates)
+
+
+def start_reads_good(position, period_ns, rate, bit):
+    """Whether a start taken at the falling edge into the given bit of a frame reads a good frame."""
+    lead_ns = 40 * CLOCK_NS + 3.1
+    stream = FrameStream(lambda n, t: position, period_ns, rate, offset_ns=lead_ns - bit * 1e9 / rate)
+    receiver = FeedbackReceiver()
+    for now in range(40 + 220):
+        level = 1 if now * CLOCK_NS < lead_ns else stream.level(now * CLOCK_NS)
+        for kind, value in receiver.clock(level, now):
+            if kind != "start":
+                return kind == "frame"
+    return False
+
+
+def test_receiver_starts_inside_frames_reading_good():
+    random.seed(29)
+    timings = [(1900.0, 19.8e6), (1900.0, 20.2e6), (2000.0, 20e6), (2100.0, 19.8e6), (2100.0, 20.2e6)]
+    positions = [random.randrange(1 << 24) for _ in range(4000)]
+    starts = good = 0
+    exposed = set()
+    for position in positions:
+        for bit in qualifying_edges(frame_bits(position)):
+            for period, rate in timings:
+                starts += 1
+                if start_reads_good(position, period, rate, bit):
+                    good += 1
+                    exposed.add(position)
+    report("starts at qualifying edges that read as a good frame (good, starts)", f"{good} of {starts}")
+    report("random positions with such a start at one of the timings",
+           f"{len(exposed)} of {len(positions)}")
+    assert starts > 5000 and good < starts / 64
+
+
 def test_receiver_bit_rate_tolerance():
     failures = []
     for rate in (19.8e6, 20.2e6):
         for position in (0x000000, 0xFFFFFF, 0x7FFFFF, 0x800000, 0x0F0F0F):
             expected = position - ((position >> 23) << 24)
             for phase in range(24):
-                offset = 50.0 + phase * CLOCK_NS / 24
+                offset = IDLE_LEAD_NS + 50.0 + phase * CLOCK_NS / 24
                 stream = FrameStream(lambda n, t: position, 1900.0, rate, offset, count=3)
                 events = run_receiver(stream, int((offset + 5700) / CLOCK_NS) + 40)
                 frames = [e[1:] for e in events if e[1] != "start"]
@@ -657,13 +910,13 @@ def test_estimator_converges():
 
 
 def test_estimator_timing():
-    stream = FrameStream(lambda n, t: 1000 + 50 * n, 2000.0, offset_ns=100.0, count=5,
+    stream = FrameStream(lambda n, t: 1000 + 50 * n, 2000.0, offset_ns=IDLE_LEAD_NS + 100.0, count=5,
                          corrupt=lambda n, bits: bits[:33] + [0] if n == 2 else bits)
     receiver = FeedbackReceiver()
     axis = AxisUnit()
     updates = []
     expected = []
-    for now in range(1300):
+    for now in range(1330):
         start_stamp = good = None
         for kind, value in receiver.clock(stream.level(now * CLOCK_NS), now):
             if kind == "start":

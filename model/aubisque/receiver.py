@@ -5,25 +5,30 @@ BIT_SIXTEENTHS = 94
 EDGE_COUNT = 47
 FRAME_SAMPLES = 34
 STAMP_OFFSET = 2
+IDLE_CYCLES = 26
+REPEAT_WAIT = 55
 
 
 class FeedbackReceiver:
     """Cycle model of one feedback line.
 
-    clock(level, now) takes the pin level captured at the clock edge that starts cycle now and
-    returns the pulses given in that cycle: ("start", stamp), ("frame", position) or
-    ("error", position).
+    clock(level, now, clear) takes the pin level captured at the clock edge that starts cycle now
+    and returns the pulses given in that cycle: ("start", stamp), ("frame", position) or
+    ("error", position).  clear is the head's soft reset, high in cycle now.
     """
 
     def __init__(self):
         self.sync = [0, 0]
         self.previous = 0
+        self.idle = 0
+        self.wait = 0
+        self.last_bad = False
         self.in_frame = False
         self.count = 0
         self.bits = []
         self.pulses = []
 
-    def clock(self, level, now):
+    def clock(self, level, now, clear=False):
         given = self.pulses
         self.pulses = []
         self.previous = self.sync[1]
@@ -31,8 +36,20 @@ class FeedbackReceiver:
         line = self.sync[1]
         edge = line != self.previous
 
+        # The idle count and the wait are the values held in cycle now.
+        idle = self.idle
+        wait = self.wait
+        self.idle = min(idle + 1, IDLE_CYCLES) if line else 0
+        self.wait = max(wait - 1, 0)
+
+        if clear:
+            self.in_frame = False
+            self.last_bad = False
+            self.wait = 0
+            return given
+
         if not self.in_frame:
-            if edge and line == 0:
+            if edge and line == 0 and idle >= IDLE_CYCLES and wait == 0:
                 self.in_frame = True
                 self.count = EDGE_COUNT + 16
                 self.bits = []
@@ -55,4 +72,7 @@ class FeedbackReceiver:
             position -= (position >> 23) << 24
             good = crc8_bits(self.bits[1:33]) == 0 and self.bits[33] == 1
             self.pulses.append(("frame" if good else "error", position))
+            if not good and self.last_bad:
+                self.wait = REPEAT_WAIT
+            self.last_bad = not good
         return given
