@@ -275,9 +275,10 @@ def stream_frame(stream, stamp):
     return n if stamp < fall <= stamp + 1 else None
 
 
-# Constant positions with long runs of ones, 0xFBEFBE with four runs of five
-LONG_RUNS = [(-6000) & 0xFFFFFF, 0xFFFFFF, 0x0F0F0F, 0x1F1F1F, 0x123456, 0xFBEFBE, 0x7FFFFF,
-             0x000000]
+# Constant positions with long runs of ones. 0xFBEFBE has four qualifying edges, and 0x3EFEF and
+# 0x7DFDF have their last on bits 32 and 31, where the wait comes closest to the next frame's start.
+LONG_RUNS = [(-6000) & 0xFFFFFF, 0xFFFFFF, 0x0F0F0F, 0x1F1F1F, 0x123456, 0xFBEFBE, 0x3EFEF, 0x7DFDF,
+             0x7FFFFF, 0x000000]
 
 # The frame format allows 5 qualifying edges in a frame, each after five ones, so a woken receiver
 # takes at most 6 starts inside frames before it takes a frame's own start.
