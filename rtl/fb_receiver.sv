@@ -17,11 +17,20 @@ module fb_receiver (
   localparam logic [6:0] STEP       = 7'd16;
   localparam logic [5:0] STOP_BIT   = 6'd33;
   localparam logic [7:0] CRC_POLY   = 8'h07;
+  localparam logic [4:0] IDLE_CYCLES = 5'd26;
+  localparam logic [5:0] REPEAT_WAIT = 6'd55;
 
   logic       line_sync;
   logic       line_last;
   logic       edge_seen;
   logic       falling;
+  logic [4:0] idle_count;      // cycles of high line, saturating
+  logic       line_idle;
+  logic       start;
+  logic       stop_sample;
+  logic       frame_good;
+  logic       last_bad;        // the last frame reported was bad
+  logic [5:0] wait_count;
   logic       in_frame;
   logic [6:0] phase;           // sixteenths since the last bit centre
   logic [6:0] phase_base;
@@ -53,6 +62,43 @@ module fb_receiver (
   assign edge_seen = line_sync != line_last;
   assign falling = line_last && !line_sync;
 
+  // IDLE LINE AND WAIT
+  // The idle count keeps running through a soft reset, since the synchronizer does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 5'd0;
+    end else if (!line_sync) begin
+      idle_count <= 5'd0;
+    end else if (idle_count != IDLE_CYCLES) begin
+      idle_count <= idle_count + 5'd1;
+    end
+  end
+
+  assign line_idle = idle_count == IDLE_CYCLES;
+  assign start = !in_frame && falling && line_idle && wait_count == 6'd0;
+  assign stop_sample = sample && bit_index == STOP_BIT;
+  assign frame_good = line_sync && crc == 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_bad <= 1'b0;
+      wait_count <= 6'd0;
+    end else if (clear) begin
+      last_bad <= 1'b0;
+      wait_count <= 6'd0;
+    end else begin
+      if (stop_sample) begin
+        last_bad <= !frame_good;
+      end
+
+      if (stop_sample && !frame_good && last_bad) begin
+        wait_count <= REPEAT_WAIT;
+      end else if (wait_count != 6'd0) begin
+        wait_count <= wait_count - 6'd1;
+      end
+    end
+  end
+
   // BIT TIMER
   assign phase_base = (edge_seen || !in_frame) ? HALF_BIT : phase;
   assign phase_sum = phase_base + STEP;
@@ -79,7 +125,7 @@ module fb_receiver (
       phase <= sample ? phase_sum - BIT_LENGTH : phase_sum;
 
       if (!in_frame) begin
-        in_frame <= falling;
+        in_frame <= start;
         bit_index <= 6'd0;
         crc <= 8'd0;
       end else if (sample) begin
@@ -119,17 +165,17 @@ module fb_receiver (
       frame_error <= 1'b0;
       position <= 24'd0;
     end else begin
-      start_seen <= !in_frame && falling;
+      start_seen <= start;
       frame_valid <= 1'b0;
       frame_error <= 1'b0;
 
       // The pin fell two cycles before the synchronized edge is seen.
-      if (!in_frame && falling) begin
+      if (start) begin
         start_stamp <= now - 26'd2;
       end
 
-      if (sample && bit_index == STOP_BIT) begin
-        if (line_sync && crc == 8'd0) begin
+      if (stop_sample) begin
+        if (frame_good) begin
           frame_valid <= 1'b1;
           position <= shift;
         end else begin
