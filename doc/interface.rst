@@ -398,6 +398,10 @@ Feedback frames
 
 Each axis sends a frame every 2 us, within 5% (1.9 to 2.1 us). The line idles high. A frame is a start bit 0, the 24-bit position most significant bit first, the CRC-8 of the position (polynomial 0x07, initial value 0, most significant bit first), and a stop bit 1: 34 bits at 20 Mbit/s, 1.7 us. The drive samples the position at the falling edge of the start bit. A frame with a bad CRC or a stop bit of 0 is dropped and counted in ``ERRORS``. The receiver tolerates a bit rate within 1% of 20 Mbit/s.
 
+A start bit is taken only after the line has been high for 26 ``clk`` cycles. At the pin this means it is always taken after 27 cycles (229.8 ns) of high line and never after fewer than 25 (212.8 ns). The shortest gap ahead of a frame, stop bit included, is 233.5 ns, at 1.9 us and a rate 1% slow. The first frame after ``rst_n`` is received if its start bit falls at least 30 cycles after ``rst_n`` rises. A head's soft reset leaves this count running. A low glitch less than 25 cycles before a start bit loses that frame.
+
+After two bad frames in a row, with no good frame, reset or soft reset between them, the receiver takes no start for 55 cycles after the second one's stop bit. The next frame is then missed and not counted in ``ERRORS``, and the receiver can miss up to four more while it finds a frame's start. A receiver that leaves reset inside a frame, with a constant position, receives one of the first 7 frames that start after it leaves reset and every frame after it, unless a start inside a frame reads as a good frame, which the specification's Feedback receiver section bounds.
+
 SEC-DED codes
 -------------
 

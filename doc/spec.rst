@@ -73,7 +73,9 @@ The memories are behind ``sram_512x64`` (three a head, segment records) and ``sr
 Feedback receiver
 -----------------
 
-The line passes a two-flop synchronizer, and an edge is seen in the cycle in which the synchronizer's output differs from its value in the cycle before. Both synchronizer flops and the edge flop reset low, so a line held low through reset starts no frame. Outside a frame, a falling edge starts one.
+The line passes a two-flop synchronizer, and an edge is seen in the cycle in which the synchronizer's output differs from its value in the cycle before. Both synchronizer flops and the edge flop reset low, so a line held low through reset starts no frame.
+
+Outside a frame, a falling edge starts one if the synchronized line was high in each of the 26 cycles before it and no wait is running (see Start rules). The idle count behind this is a count of consecutive cycles with the synchronized line high, saturating at 26. A low line clears it. It counts in every state, inside a frame and during a soft reset, and ``rst_n`` sets it to 0, so after reset the line must be seen high for 26 cycles before a start is taken.
 
 The time stamp of a frame is the time base value in the cycle the synchronized falling edge of its start bit is seen, less 2. For a line that does not change at a clock edge, this is the time base value of the cycle in which the line fell at the pin. The drive samples the position at that edge, so the position is taken as sampled at the stamp. The receiver gives a one-cycle start pulse with the stamp in the cycle after the edge is seen.
 
@@ -93,9 +95,32 @@ The bit timer counts in sixteenths of a cycle, and a bit lasts 94 sixteenths (5.
    * - 33
      - stop bit
 
-The CRC register starts at 0 with each frame and takes every position and CRC bit, most significant first, with polynomial 0x07. The frame is good when the register is 0 after the 32 bits and the stop bit reads 1. This is the same as comparing the CRC of the position with the received one. In the cycle after the stop bit is sampled, the receiver gives a one-cycle pulse for a good frame, and then holds its position until the next good frame, or a one-cycle pulse for a bad one. It is then idle. A frame whose stop bit reads 0 is bad, and because a frame starts only on a falling edge, the receiver waits for the line to go high again.
+The CRC register starts at 0 with each frame and takes every position and CRC bit, most significant first, with polynomial 0x07. The frame is good when the register is 0 after the 32 bits and the stop bit reads 1. This is the same as comparing the CRC of the position with the received one. In the cycle after the stop bit is sampled, the receiver gives a one-cycle pulse for a good frame, and then holds its position until the next good frame, or a one-cycle pulse for a bad one. It is then idle. A frame whose stop bit reads 0 is bad, and the next start again needs 26 cycles of high line.
 
-A soft reset returns the receiver to idle but leaves the synchronizer running. If a frame is on the line when the soft reset ends, a later falling edge inside it starts a frame, which is then reported as bad.
+Start rules
+~~~~~~~~~~~
+
+The receiver keeps a flag that says whether the last frame it reported was bad. A bad report sets it, and a good report, ``rst_n`` and a soft reset clear it. When a bad frame is reported with the flag already set, no start is taken in the 55 cycles that follow the cycle in which its stop bit was sampled, so a falling edge seen 56 cycles after that sample is the first that can start a frame. A single bad frame waits nothing, so a receiver in step loses no frame to one damaged frame. A start whose start bit reads 1 ends without a report and leaves the flag and any wait as they were.
+
+Together with the idle count, this rule keeps a receiver that leaves reset inside a frame from taking the same wrong edge in every frame. With a constant position the frames are identical, and without the rules a start taken inside one frame repeats in every frame after it. The numbers follow from bits of 49.5 to 50.5 ns, periods of 1.9 to 2.1 us and the cycle of 8.511 ns.
+
+- Idle count. Ahead of a frame's own start the line is high for at least the stop bit and the shortest gap, 1900 - 33 x 50.5 = 233.5 ns or 27.4 cycles, which the synchronizer sees as at least 27 high cycles. Four ones inside a frame last at most 202 ns (23.7 cycles) and are seen as at most 24. The limit of 26 leaves one cycle of margin on a frame's own start and two on four ones. Inside a frame, only a falling edge after five or more ones can then start a frame. We call it a qualifying edge.
+- Wait. A start taken k bits into a frame samples its stop bit at k + 33.5 bits. For the search to resume later in the next frame than k, 33.5 x 49.5 ns + W > 2100 ns, so W > 51.9 cycles. For it not to pass the start of the frame after that, even for k = 32, 65.5 x 50.5 ns + W < 3800 ns, so W < 57.8 cycles. Each repeated bad frame therefore moves the next start strictly later within the frame, until no qualifying edge is left and a frame's own start is taken. We use 55 cycles. With the wait changed and all else as at commit c1a4337, the model's wake-up sweep below keeps its bound for waits of 53 to 60 cycles and fails at 52 and 61.
+
+The pins then guarantee the following. The figures are from the model's self-test at commit c1a4337.
+
+- The 32 position and CRC bits of a frame hold at most four qualifying edges. Five would need five groups of five ones and a zero, and none of the 84 such bit strings has a good CRC.
+- For a constant position, a receiver that leaves reset or soft reset anywhere in the frames takes the start of one of the first 7 frames that begin after it wakes, and stays in step from then on. Its first start inside a frame lies in the frame it wakes in, or in the next one if that frame started too soon after the wake. Because a single bad frame waits nothing, the second can be at any qualifying edge of the frame after. Every later one lies at a later qualifying edge of the frame after the one before, so at most five starts inside frames are taken, and the wait after the last of them passes the start of the frame that follows it. The sweep (6,244 runs over 14 positions, including 0xFBEFBE with four qualifying edges, periods of 1.9 and 2.1 us, rates 1% off each way and the wake stepped by 18.1 ns over a whole period) reaches the 7th frame for 0xFBEFBE at 1.9 us and 19.8 Mbit/s.
+- The exception is a start inside a frame whose 34 samples also read as a good frame, which the frame format cannot exclude. The receiver then reports a wrong position as good, and with a constant position it keeps taking that edge until the position changes. Over 4,000 random positions at five period and rate corners, 56 of 8,595 starts at qualifying edges read good (0.65%), and 30 of the 4,000 positions (0.75%) have such an edge at one corner or more. None of the sweep's runs met one.
+- For a position that changes from frame to frame, each repeated bad frame still moves the start at least one bit later, and qualifying edges lie on bits 6 to 32, so the same argument bounds the search at 30 frames. This bound is derived only.
+
+The rules cost the following.
+
+- Two bad frames in a row on a receiver in step make it wait past the next frame's start, so that frame is neither received nor counted, and the receiver then searches as one that has just woken, but with the wait already armed. At most five frames are lost this way, and the model loses 1 to 5 for the positions of the sweep.
+- A frame is missed if the line was seen high for less than 26 cycles before its start bit, as when it starts soon after ``rst_n`` or soon after a low glitch on the line.
+- At 1.9 us and 19.8 Mbit/s the gap leaves 3.7 ns at the pin above the 27 cycles that always give 26 high samples. A line whose falling edges lag its rising edges by more than that can lose frames at that corner.
+
+A soft reset returns the receiver to idle, ends any wait and clears the bad-frame flag, but leaves the synchronizer and the idle count running. A frame that starts after the soft reset ends is therefore received if the line was high for 26 cycles before it, even partly during the soft reset. If a frame is on the line when the soft reset ends, the receiver takes a start inside it only at a qualifying edge, and finds its way into step as after a wake.
 
 State estimator
 ---------------
