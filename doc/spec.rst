@@ -270,7 +270,10 @@ An arc keeps the radius vector d = T - centre in s24.8 (32 bits per axis, arithm
 
 The target is T = (centre << 8) + d'. The tangent is t = (-dy', dx') for a counter-clockwise arc and (dy', -dx') for a clockwise one, as 32-bit values. Let h be the highest bit position from 0 to 30 at which either component differs from its own sign bit, and n = 30 - h (n = 30 when there is none). Each tangent component is (t << n) >> 17, with the left shift taken modulo 2^32, so the larger component has 14 significant bits and no component reaches -2^15. The length of the tangent does not move the crossing.
 
-Each rotation step rounds d by at most 2^-8 counts a component, so an arc record of at most 256 steps ends within one count of the true arc. The interface limits arc records to 256 pitches for that reason.
+The interface limits arc records to 256 pitches so that an arc ends within one count of the true arc. That target is not met, and the end point is bounded as follows (model self-test, commit c1a4337).
+
+- Rounding. Every shift above rounds down, and over 256 steps the rounding builds up. Against an exact rotation by the stored S and C the model's worst end point is 1.021 counts off (radius 2^23, pitch 1000), so the pins hold the end point to about 1.03 counts of that rotation, not one count.
+- Mantissas. S and C hold 16 bits, so for a step angle of 2^-16 rad or more the stored angle is off the true one by up to 2^-16 of itself. The error grows with the arc length L, and the end point lies within L / 2^16 counts of the true arc, plus the rounding above. The model's worst case is 6.7 counts (radius 33,000, pitch 4096, L = 2^20 counts, where L / 2^16 is 16 counts).
 
 Arc entry
 ~~~~~~~~~
@@ -292,7 +295,7 @@ When an arc record is entered with s > 0 (the leftover of the previous record), 
    Se   = S0 - ((S0 * h6) >> 22)                  sin(phi) * 2^(16 + ke), one pass
    Ce   = C0 - ((C0 * h6) >> 23)                  (1 - cos(phi)) * 2^(17 + 2ke), one pass
 
-These are the series sin(phi) = phi (1 - phi^2 / 6) and 1 - cos(phi) = phi^2 / 2 (1 - phi^2 / 12), whose next terms are below 2^-15 of the result for phi up to 1/8 rad. With 16-bit mantissas the entry angle is held to about 2^-15 of phi, so the first target of the arc lies within s / 2^15 counts, less than ``PITCH`` / 2^15, of the true point.
+These are the series sin(phi) = phi (1 - phi^2 / 6) and 1 - cos(phi) = phi^2 / 2 (1 - phi^2 / 12), whose next terms are below 2^-15 of the result for phi up to 1/8 rad. These 16-bit mantissas hold the sine and versine to about 2^-15 of phi. The target for the first arc target was s / 2^15 counts of the true point, but phi is formed from the 12-bit curvature mantissa K, which a record holds to 2^-12 of itself. The pins therefore hold the first target after an entry only within about s / 2^12 counts of the true point, plus one step's rounding, which is less than ``PITCH`` / 2^12. The model's worst case is 7.63 times s / 2^15 (0.54 counts at radius 63,058, pitch 6660 and s = 2268), model self-test at commit c1a4337.
 
 Crossing solver
 ---------------
@@ -313,7 +316,7 @@ The Y estimate is referred to its own stamp t_y, so the solver shifts it by delt
    c1  = u_x * V_x + u_y * V_y + ((An * w) >> 12)            LSB 2^-31
    c2  = u_x * A_x + u_y * A_y                               LSB 2^-51
 
-Each of u_x * ex and u_y * ey takes two passes, e[31:8] * u shifted left by 8 and e[7:0] * u. The delta squared term is left out. It is below 0.4 counts at the largest acceleration the estimator format holds and a delta of one frame period.
+Each of u_x * ex and u_y * ey takes two passes, e[31:8] * u shifted left by 8 and e[7:0] * u. The delta squared term, u_y A_y delta^2 / 2, is left out. It was meant to stay below 0.4 counts, but at the largest acceleration the estimator format holds (1.2e-4 counts a cycle squared) and a delta of one frame period (235 cycles) it moves the crossing by up to 3.3 counts along the path. The model's worst case there is 3.28 counts (model self-test, commit c1a4337). The error grows with delta squared, so at that acceleration it stays below 0.4 counts only for delta up to 80 cycles.
 
 Divider
 ~~~~~~~
@@ -382,7 +385,13 @@ Solve
 
 An entry solved without a valid estimate stays unscheduled. Otherwise the first applicable case in this order sets the state. A late or unscheduled result carries time 0 and fine code 0.
 
-With the truncated operands the divider's quotient is within 2^-14 of the true ratio, and the Newton step brings the crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration.
+With the truncated operands the divider's quotient is within 2^-14 of the true ratio. The target for the Newton step was a crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration. One solve gives less than that, against the exact root of the estimate's quadratic (model self-test, commit c1a4337):
+
+- At constant velocity (0.03 to 10 counts a cycle, up to 1000 cycles ahead) the time lies within -1.42/64 to +0.96/64 cycle, so within 1.5/64 cycle. Both tau0_64 and corr are rounded down.
+- At the largest acceleration (1.2e-4 counts a cycle squared) and 4 to 16 counts a cycle, it lies within -1.85/64 to +1.04/64 cycle.
+- At the largest acceleration and lower speeds, one Newton step from the linear first guess leaves large errors far ahead. Up to 1000 cycles ahead the worst errors are 1066/64 cycle (16.7 cycles) at 0.25 counts a cycle, 109/64 at 0.5, 12.8/64 at 1, 2.0/64 at 2 and 1.9/64 at 4.
+
+These are errors of a single solve. The solve schedule solves the two oldest entries again after each correction while they are 54 cycles or more ahead, which shortens the horizon of the solve that a pulse fires on.
 
 Solve schedule
 --------------
