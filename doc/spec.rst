@@ -73,7 +73,9 @@ The memories are behind ``sram_512x64`` (three a head, segment records) and ``sr
 Feedback receiver
 -----------------
 
-The line passes a two-flop synchronizer, and an edge is seen in the cycle in which the synchronizer's output differs from its value in the cycle before. Both synchronizer flops and the edge flop reset low, so a line held low through reset starts no frame. Outside a frame, a falling edge starts one.
+The line passes a two-flop synchronizer, and an edge is seen in the cycle in which the synchronizer's output differs from its value in the cycle before. Both synchronizer flops and the edge flop reset low, so a line held low through reset starts no frame.
+
+Outside a frame, a falling edge starts one if the synchronized line was high in each of the 26 cycles before it and no wait is running (see Start rules). The idle count behind this is a count of consecutive cycles with the synchronized line high, saturating at 26. A low line clears it. It counts in every state, inside a frame and during a soft reset, and ``rst_n`` sets it to 0, so after reset the line must be seen high for 26 cycles before a start is taken.
 
 The time stamp of a frame is the time base value in the cycle the synchronized falling edge of its start bit is seen, less 2. For a line that does not change at a clock edge, this is the time base value of the cycle in which the line fell at the pin. The drive samples the position at that edge, so the position is taken as sampled at the stamp. The receiver gives a one-cycle start pulse with the stamp in the cycle after the edge is seen.
 
@@ -93,9 +95,32 @@ The bit timer counts in sixteenths of a cycle, and a bit lasts 94 sixteenths (5.
    * - 33
      - stop bit
 
-The CRC register starts at 0 with each frame and takes every position and CRC bit, most significant first, with polynomial 0x07. The frame is good when the register is 0 after the 32 bits and the stop bit reads 1. This is the same as comparing the CRC of the position with the received one. In the cycle after the stop bit is sampled, the receiver gives a one-cycle pulse for a good frame, and then holds its position until the next good frame, or a one-cycle pulse for a bad one. It is then idle. A frame whose stop bit reads 0 is bad, and because a frame starts only on a falling edge, the receiver waits for the line to go high again.
+The CRC register starts at 0 with each frame and takes every position and CRC bit, most significant first, with polynomial 0x07. The frame is good when the register is 0 after the 32 bits and the stop bit reads 1. This is the same as comparing the CRC of the position with the received one. In the cycle after the stop bit is sampled, the receiver gives a one-cycle pulse for a good frame, and then holds its position until the next good frame, or a one-cycle pulse for a bad one. It is then idle. A frame whose stop bit reads 0 is bad, and the next start again needs 26 cycles of high line.
 
-A soft reset returns the receiver to idle but leaves the synchronizer running. If a frame is on the line when the soft reset ends, a later falling edge inside it starts a frame, which is then reported as bad.
+Start rules
+~~~~~~~~~~~
+
+The receiver keeps a flag that says whether the last frame it reported was bad. A bad report sets it, and a good report, ``rst_n`` and a soft reset clear it. When a bad frame is reported with the flag already set, no start is taken in the 55 cycles that follow the cycle in which its stop bit was sampled, so a falling edge seen 56 cycles after that sample is the first that can start a frame. A single bad frame waits nothing, so a receiver in step loses no frame to one damaged frame. A start whose start bit reads 1 ends without a report and leaves the flag and any wait as they were.
+
+Together with the idle count, this rule keeps a receiver that leaves reset inside a frame from taking the same wrong edge in every frame. With a constant position the frames are identical, and without the rules a start taken inside one frame repeats in every frame after it. The numbers follow from bits of 49.5 to 50.5 ns, periods of 1.9 to 2.1 us and the cycle of 8.511 ns.
+
+- Idle count. Ahead of a frame's own start the line is high for at least the stop bit and the shortest gap, 1900 - 33 x 50.5 = 233.5 ns or 27.4 cycles, which the synchronizer sees as at least 27 high cycles. Four ones inside a frame last at most 202 ns (23.7 cycles) and are seen as at most 24. The limit of 26 leaves one cycle of margin on a frame's own start and two on four ones. Inside a frame, only a falling edge after five or more ones can then start a frame. We call it a qualifying edge.
+- Wait. A start taken k bits into a frame samples its stop bit at k + 33.5 bits. For the search to resume later in the next frame than k, 33.5 x 49.5 ns + W > 2100 ns, so W > 51.9 cycles. For it not to pass the start of the frame after that, even for k = 32, 65.5 x 50.5 ns + W < 3800 ns, so W < 57.8 cycles. Each repeated bad frame therefore moves the next start strictly later within the frame, until no qualifying edge is left and a frame's own start is taken. We use 55 cycles. With the wait changed and all else as at commit c1a4337, the model's wake-up sweep below keeps its bound for waits of 53 to 60 cycles and fails at 52 and 61.
+
+The pins then guarantee the following. The figures are from the model's self-test at commit c1a4337.
+
+- The 32 position and CRC bits of a frame hold at most four qualifying edges. Five would need five groups of five ones and a zero, and none of the 84 such bit strings has a good CRC.
+- For a constant position, a receiver that leaves reset or soft reset anywhere in the frames takes the start of one of the first 7 frames that begin after it wakes, and stays in step from then on. Its first start inside a frame lies in the frame it wakes in, or in the next one if that frame started too soon after the wake. Because a single bad frame waits nothing, the second can be at any qualifying edge of the frame after. Every later one lies at a later qualifying edge of the frame after the one before, so at most five starts inside frames are taken, and the wait after the last of them passes the start of the frame that follows it. The sweep (6,244 runs over 14 positions, including 0xFBEFBE with four qualifying edges, periods of 1.9 and 2.1 us, rates 1% off each way and the wake stepped by 18.1 ns over a whole period) reaches the 7th frame for 0xFBEFBE at 1.9 us and 19.8 Mbit/s.
+- The exception is a start inside a frame whose 34 samples also read as a good frame, which the frame format cannot exclude. The receiver then reports a wrong position as good, and with a constant position it keeps taking that edge until the position changes. Over 4,000 random positions at five period and rate corners, 56 of 8,595 starts at qualifying edges read good (0.65%), and 30 of the 4,000 positions (0.75%) have such an edge at one corner or more. None of the sweep's runs met one.
+- For a position that changes from frame to frame, each repeated bad frame still moves the start at least one bit later, and qualifying edges lie on bits 6 to 32, so the same argument bounds the search at 30 frames. This bound is derived only.
+
+The rules cost the following.
+
+- Two bad frames in a row on a receiver in step make it wait past the next frame's start, so that frame is neither received nor counted, and the receiver then searches as one that has just woken, but with the wait already armed. At most five frames are lost this way, and the model loses 1 to 5 for the positions of the sweep.
+- A frame is missed if the line was seen high for less than 26 cycles before its start bit, as when it starts soon after ``rst_n`` or soon after a low glitch on the line.
+- At 1.9 us and 19.8 Mbit/s the gap leaves 3.7 ns at the pin above the 27 cycles that always give 26 high samples. A line whose falling edges lag its rising edges by more than that can lose frames at that corner.
+
+A soft reset returns the receiver to idle, ends any wait and clears the bad-frame flag, but leaves the synchronizer and the idle count running. A frame that starts after the soft reset ends is therefore received if the line was high for 26 cycles before it, even partly during the soft reset. If a frame is on the line when the soft reset ends, the receiver takes a start inside it only at a qualifying edge, and finds its way into step as after a wake.
 
 State estimator
 ---------------
@@ -245,7 +270,10 @@ An arc keeps the radius vector d = T - centre in s24.8 (32 bits per axis, arithm
 
 The target is T = (centre << 8) + d'. The tangent is t = (-dy', dx') for a counter-clockwise arc and (dy', -dx') for a clockwise one, as 32-bit values. Let h be the highest bit position from 0 to 30 at which either component differs from its own sign bit, and n = 30 - h (n = 30 when there is none). Each tangent component is (t << n) >> 17, with the left shift taken modulo 2^32, so the larger component has 14 significant bits and no component reaches -2^15. The length of the tangent does not move the crossing.
 
-Each rotation step rounds d by at most 2^-8 counts a component, so an arc record of at most 256 steps ends within one count of the true arc. The interface limits arc records to 256 pitches for that reason.
+The interface limits arc records to 256 pitches so that an arc ends within one count of the true arc. That target is not met, and the end point is bounded as follows (model self-test, commit c1a4337).
+
+- Rounding. Every shift above rounds down, and over 256 steps the rounding builds up. Against an exact rotation by the stored S and C the model's worst end point is 1.021 counts off (radius 2^23, pitch 1000), so the pins hold the end point to about 1.03 counts of that rotation, not one count.
+- Mantissas. S and C hold 16 bits, so for a step angle of 2^-16 rad or more the stored angle is off the true one by up to 2^-16 of itself. The error grows with the arc length L, and the end point lies within L / 2^16 counts of the true arc, plus the rounding above. The model's worst case is 6.7 counts (radius 33,000, pitch 4096, L = 2^20 counts, where L / 2^16 is 16 counts).
 
 Arc entry
 ~~~~~~~~~
@@ -267,7 +295,7 @@ When an arc record is entered with s > 0 (the leftover of the previous record), 
    Se   = S0 - ((S0 * h6) >> 22)                  sin(phi) * 2^(16 + ke), one pass
    Ce   = C0 - ((C0 * h6) >> 23)                  (1 - cos(phi)) * 2^(17 + 2ke), one pass
 
-These are the series sin(phi) = phi (1 - phi^2 / 6) and 1 - cos(phi) = phi^2 / 2 (1 - phi^2 / 12), whose next terms are below 2^-15 of the result for phi up to 1/8 rad. With 16-bit mantissas the entry angle is held to about 2^-15 of phi, so the first target of the arc lies within s / 2^15 counts, less than ``PITCH`` / 2^15, of the true point.
+These are the series sin(phi) = phi (1 - phi^2 / 6) and 1 - cos(phi) = phi^2 / 2 (1 - phi^2 / 12), whose next terms are below 2^-15 of the result for phi up to 1/8 rad. These 16-bit mantissas hold the sine and versine to about 2^-15 of phi. The target for the first arc target was s / 2^15 counts of the true point, but phi is formed from the 12-bit curvature mantissa K, which a record holds to 2^-12 of itself. The pins therefore hold the first target after an entry only within about s / 2^12 counts of the true point, plus one step's rounding, which is less than ``PITCH`` / 2^12. The model's worst case is 7.63 times s / 2^15 (0.54 counts at radius 63,058, pitch 6660 and s = 2268), model self-test at commit c1a4337.
 
 Crossing solver
 ---------------
@@ -288,7 +316,7 @@ The Y estimate is referred to its own stamp t_y, so the solver shifts it by delt
    c1  = u_x * V_x + u_y * V_y + ((An * w) >> 12)            LSB 2^-31
    c2  = u_x * A_x + u_y * A_y                               LSB 2^-51
 
-Each of u_x * ex and u_y * ey takes two passes, e[31:8] * u shifted left by 8 and e[7:0] * u. The delta squared term is left out. It is below 0.4 counts at the largest acceleration the estimator format holds and a delta of one frame period.
+Each of u_x * ex and u_y * ey takes two passes, e[31:8] * u shifted left by 8 and e[7:0] * u. The delta squared term, u_y A_y delta^2 / 2, is left out. It was meant to stay below 0.4 counts, but at the largest acceleration the estimator format holds (1.2e-4 counts a cycle squared) and a delta of one frame period (235 cycles) it moves the crossing by up to 3.3 counts along the path. The model's worst case there is 3.28 counts (model self-test, commit c1a4337). The error grows with delta squared, so at that acceleration it stays below 0.4 counts only for delta up to 80 cycles.
 
 Divider
 ~~~~~~~
@@ -357,7 +385,13 @@ Solve
 
 An entry solved without a valid estimate stays unscheduled. Otherwise the first applicable case in this order sets the state. A late or unscheduled result carries time 0 and fine code 0.
 
-With the truncated operands the divider's quotient is within 2^-14 of the true ratio, and the Newton step brings the crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration.
+With the truncated operands the divider's quotient is within 2^-14 of the true ratio. The target for the Newton step was a crossing time within 1/64 cycle for crossings up to 1000 cycles ahead at the largest acceleration. One solve gives less than that, against the exact root of the estimate's quadratic (model self-test, commit c1a4337):
+
+- At constant velocity (0.03 to 10 counts a cycle, up to 1000 cycles ahead) the time lies within -1.42/64 to +0.96/64 cycle, so within 1.5/64 cycle. Both tau0_64 and corr are rounded down.
+- At the largest acceleration (1.2e-4 counts a cycle squared) and 4 to 16 counts a cycle, it lies within -1.85/64 to +1.04/64 cycle.
+- At the largest acceleration and lower speeds, one Newton step from the linear first guess leaves large errors far ahead. Up to 1000 cycles ahead the worst errors are 1066/64 cycle (16.7 cycles) at 0.25 counts a cycle, 109/64 at 0.5, 12.8/64 at 1, 2.0/64 at 2 and 1.9/64 at 4.
+
+These are errors of a single solve. The solve schedule solves the two oldest entries again after each correction while they are 54 cycles or more ahead, which shortens the horizon of the solve that a pulse fires on.
 
 Solve schedule
 --------------
