@@ -87,6 +87,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 400
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.1 # ns
+# Leaf nets whose registers are clocked more than this below the register mean are delayed (ns).
+export CLOCK_LEAF_WINDOW = 0.2
 export SRAM_CLOCK_ADVANCE = 0.3 # ns ahead of the register mean
 # The status outputs' flops, bounded to one period into their pads, are clocked earlier still.
 export STATUS_OUTPUTS = irq head0_busy head1_busy

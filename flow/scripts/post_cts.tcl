@@ -186,6 +186,12 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 puts [format "post_cts: %d delay buffers ahead of clock gates, register mean %.3f ns" $added $target]
 
+source [file join [file dirname [info script]] leaf_balance.tcl]
+balance_early_leaves $block $target $::env(CLOCK_LEAF_WINDOW) $::env(CLOCK_DELAY_CELL) $stage_delay clkleaf
+lassign [clock_sinks $root] gates sinks
+set target [mean_arrival $sinks]
+puts [format "post_cts: register mean %.3f ns after the early leaves" $target]
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of the trunk size beside its clock pin. Its input is tried on the most
 # promising nets of the register tree that have room under the fanout limit of eight, and the net

@@ -59,25 +59,42 @@ proc window_drivers {block port} {
   return [list $pad_pin $cells]
 }
 
-set grouped {}
+# Buffers that repair put between a flop and its far pad are removed first: they serve no short
+# route, and global_connect, which passes over cells held at their size, has not reached them yet.
+set ports {}
 foreach head {head0 head1} {
-  foreach port [list ${head}_gate {*}[lmap bit {0 1 2 3 4 5} {string cat ${head}_fine\[$bit\]}]] {
-    lassign [window_drivers $block $port] pad_pin cells
-    set box [$pad_pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach cell $cells {
-      set master [$cell getMaster]
-      set cell_x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
-      set cell_y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
-      $cell setLocation $cell_x $cell_y
-      $cell setPlacementStatus PLACED
-      $cell setDoNotTouch 1
-      lappend grouped $cell
+  lappend ports ${head}_gate {*}[lmap bit {0 1 2 3 4 5} {string cat ${head}_fine\[$bit\]}]
+}
+set buffers {}
+foreach port $ports {
+  foreach cell [lindex [window_drivers $block $port] 1] {
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      lappend buffers [$cell getName]
     }
-    puts [format "window_group: %s from %s at %.1f %.1f um" $port [[lindex $cells end] getName] \
-      [expr {$cell_x / 1000.0}] [expr {$cell_y / 1000.0}]]
   }
+}
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+puts "window_group: [llength $buffers] buffers removed between the flops and their pads"
+
+set grouped {}
+foreach port $ports {
+  lassign [window_drivers $block $port] pad_pin cells
+  set box [$pad_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach cell $cells {
+    set master [$cell getMaster]
+    set cell_x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set cell_y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    $cell setLocation $cell_x $cell_y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    lappend grouped $cell
+  }
+  puts [format "window_group: %s from %s at %.1f %.1f um" $port [[lindex $cells end] getName] \
+    [expr {$cell_x / 1000.0}] [expr {$cell_y / 1000.0}]]
 }
 
 detailed_placement
