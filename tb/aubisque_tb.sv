@@ -899,6 +899,9 @@ module aubisque_tb;
 
     // A crawl over close targets with lower gains on head 0, glitches on the lines of head 1
     run_pair("creep_h0", "glitch_h1", 4);
+
+    // Head 0's lines go idle while its X estimate creeps, so each target keeps the solve of its push
+    run_pair("lost_feedback_h0", "timing_h1", 4);
   endtask
 
   // ARCS

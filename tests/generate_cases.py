@@ -256,6 +256,7 @@ class Scenario:
     gain_a: int = model.HeadSettings().gain_a
     glitches: tuple = ((), ())    # indices of the X and Y frames that follow a glitch
     queued_at_push: int = 0       # entries the case must hold when one fires and one is pushed
+    frames: tuple = None          # X and Y frames fixed by the case itself
 
 
 def line_path(x0, y0, dx, dy, lengths, last=True):
@@ -366,6 +367,8 @@ def run_model(scenario, x_frames, y_frames, early_switch=False):
 
 
 def case_frames(scenario):
+    if scenario.frames is not None:
+        return scenario.frames
     rng = random.Random(scenario.seed)
     x_of, y_of = scenario_functions(scenario)
     x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.end_cycle - 300)
@@ -749,6 +752,63 @@ def ecc_word_case(name, record, damage, seed):
                     x_of=lambda t: -300, y_of=lambda t: -300, damage={0: damage})
 
 
+def frozen_estimates(scenario, x_frames, y_frames, end_cycle):
+    """Estimates published by the model for the given frames, with no path started."""
+    quiet = Scenario(scenario.name, scenario.head, [model.line_record(0, 0, 100, 0, last=True)], 100,
+                     start_cycle=end_cycle + 1, end_cycle=end_cycle, gain_p=scenario.gain_p,
+                     gain_v=scenario.gain_v, gain_a=scenario.gain_a)
+    return run_model(quiet, x_frames, y_frames).estimates
+
+
+def lost_feedback_case(seed):
+    """X steps up one count; both lines go idle once the X estimate creeps at 1 to 4 LSB a cycle.
+
+    The estimate then stays frozen, and every target is solved once, at its push, with that estimate.
+    Each target lies 1 to 31 LSB (1/256 count) ahead of the frozen X position on a tangent of (1, 16384),
+    with Y on the target's own line, so the first division's dividend c0n is below 32 and its divisor
+    c1 is the X velocity of a few LSB. The Newton step then moves each crossing by many cycles.
+    """
+    level_x, level_y = 1000, -2000
+    step = 3000
+    pitch = 16500
+    scenario = Scenario("lost_feedback_h0", 0, [], pitch, start_cycle=0, end_cycle=16000, ideal=False,
+                        seed=seed, x_of=lambda t: level_x if t < step else level_x + 1,
+                        y_of=lambda t: level_y, gain_p=0x4000, gain_v=0x1000, gain_a=0x2000)
+    x_frames, y_frames = case_frames(scenario)
+
+    # Cut both lines after the X frame whose correction leaves the slowest forward creep
+    chosen = None
+    for cycle, axis, estimate, corrected in frozen_estimates(scenario, x_frames, y_frames, 16000):
+        if axis == 0 and corrected and cycle > step and 1 <= estimate.v <= 4 and estimate.a > 0:
+            chosen = estimate
+            break
+    if chosen is None:
+        raise ValueError("lost_feedback_h0: the X estimate never creeps at 1 to 4 LSB a cycle")
+    last_start = max(f.start_ps for f in x_frames if f.start_ps < (chosen.t + 3) * PERIOD_PS)
+    x_frames = [f for f in x_frames if f.start_ps <= last_start]
+    y_frames = [f for f in y_frames if f.start_ps <= last_start]
+    estimates = frozen_estimates(scenario, x_frames, y_frames, 16000)
+    frozen = [estimate for _, axis, estimate, _ in estimates if axis == 0][-1]
+    if frozen != chosen:
+        raise ValueError("lost_feedback_h0: the X estimate moved after its lines went idle")
+
+    # A late target behind the spot, then one record a target, each at (x, level_y)
+    targets = [frozen.p + ahead for ahead in range(1, 32)]
+    leftovers = [64 * (x & 255) + 32 for x in targets]
+    records = [model.Record(arc=False, last=False, x0=(targets[0] >> 8) - 4, y0=level_y,
+                            length=pitch - leftovers[0], ux=256, uy=1 << 22)]
+    for k, (x, s) in enumerate(zip(targets, leftovers)):
+        following = leftovers[k + 1] if k + 1 < len(leftovers) else None
+        records.append(model.Record(arc=False, last=following is None, x0=x >> 8, y0=level_y - s,
+                                    length=s + pitch - following if following is not None else s,
+                                    ux=256, uy=1 << 22))
+    scenario.records = records
+    scenario.frames = (x_frames, y_frames)
+    scenario.start_cycle = max(cycle for cycle, _, _, _ in estimates) + 30
+    scenario.end_cycle = scenario.start_cycle + 6000
+    return scenario
+
+
 def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
@@ -780,6 +840,7 @@ def case_list():
     cases.append(glitch_case(94))
     cases.append(wide_arc_case(33))
     cases.append(far_case(95))
+    cases.append(lost_feedback_case(96))
     cases.append(ecc_single_case(81))
     cases.append(ecc_double_case(82))
     cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
