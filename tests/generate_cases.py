@@ -761,33 +761,34 @@ def frozen_estimates(scenario, x_frames, y_frames, end_cycle):
 
 
 def lost_feedback_case(seed):
-    """X steps up one count; both lines go idle once the X estimate creeps at 1 to 4 LSB a cycle.
+    """X steps up one count; both lines go idle once the X estimate creeps at 1 LSB a cycle.
 
     The estimate then stays frozen, and every target is solved once, at its push, with that estimate.
     Each target lies 1 to 31 LSB (1/256 count) ahead of the frozen X position on a tangent of (1, 16384),
     with Y on the target's own line, so the first division's dividend c0n is below 32 and its divisor
-    c1 is the X velocity of a few LSB. The Newton step then moves each crossing by many cycles.
+    c1 is the X velocity of 1 LSB. One Newton step leaves these crossings sensitive to every quotient bit.
     """
     level_x, level_y = 1000, -2000
     step = 3000
     pitch = 16500
-    scenario = Scenario("lost_feedback_h0", 0, [], pitch, start_cycle=0, end_cycle=16000, ideal=False,
+    frames_end = 20000
+    scenario = Scenario("lost_feedback_h0", 0, [], pitch, start_cycle=0, end_cycle=frames_end, ideal=False,
                         seed=seed, x_of=lambda t: level_x if t < step else level_x + 1,
-                        y_of=lambda t: level_y, gain_p=0x4000, gain_v=0x1000, gain_a=0x2000)
+                        y_of=lambda t: level_y, gain_p=0x6000, gain_v=0x2000, gain_a=0x6000)
     x_frames, y_frames = case_frames(scenario)
 
-    # Cut both lines after the X frame whose correction leaves the slowest forward creep
+    # Cut both lines after the first X correction that leaves a creep of 1 LSB with little acceleration
     chosen = None
-    for cycle, axis, estimate, corrected in frozen_estimates(scenario, x_frames, y_frames, 16000):
-        if axis == 0 and corrected and cycle > step and 1 <= estimate.v <= 4 and estimate.a > 0:
+    for cycle, axis, estimate, corrected in frozen_estimates(scenario, x_frames, y_frames, frames_end):
+        if axis == 0 and corrected and cycle > step and estimate.v == 1 and 0 < estimate.a < 2048:
             chosen = estimate
             break
     if chosen is None:
-        raise ValueError("lost_feedback_h0: the X estimate never creeps at 1 to 4 LSB a cycle")
+        raise ValueError("lost_feedback_h0: the X estimate never creeps at 1 LSB with little acceleration")
     last_start = max(f.start_ps for f in x_frames if f.start_ps < (chosen.t + 3) * PERIOD_PS)
     x_frames = [f for f in x_frames if f.start_ps <= last_start]
     y_frames = [f for f in y_frames if f.start_ps <= last_start]
-    estimates = frozen_estimates(scenario, x_frames, y_frames, 16000)
+    estimates = frozen_estimates(scenario, x_frames, y_frames, frames_end)
     frozen = [estimate for _, axis, estimate, _ in estimates if axis == 0][-1]
     if frozen != chosen:
         raise ValueError("lost_feedback_h0: the X estimate moved after its lines went idle")
@@ -840,7 +841,7 @@ def case_list():
     cases.append(glitch_case(94))
     cases.append(wide_arc_case(33))
     cases.append(far_case(95))
-    cases.append(lost_feedback_case(96))
+    cases.append(lost_feedback_case(99))
     cases.append(ecc_single_case(81))
     cases.append(ecc_double_case(82))
     cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
