@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=errors",
       "+test=log",
-      "+test=timing"
+      "+test=timing",
+      "+test=receiver"
     ]
   },
   "spec": "doc/spec.rst",

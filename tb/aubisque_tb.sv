@@ -57,6 +57,7 @@ module aubisque_tb;
   localparam int H_RESTART   = 24;
   localparam int H_MULTIPLIERS = 26;
   localparam int H_CORRECTED = 27;
+  localparam int H_RELEASE   = 28;
   localparam int H_MARKS     = 32;
 
   // Pulse and frame flags, as the generator writes them
@@ -372,6 +373,7 @@ module aubisque_tb;
   // HEAD STATE SEEN BY THE BENCH
   longint epoch [2];
   real    epoch_ns [2];
+  real    frame_origin_ns [2];
   bit     checking [2] = '{0, 0};
   int     pulses_in_case [2] = '{0, 0};
   int     spacing_set [2] = '{16, 16};
@@ -548,7 +550,7 @@ module aubisque_tb;
       second = case_memory[base + 2 * n + 1];
       if (int'(first[57:56]) != axis)
         continue;
-      start_ns = epoch_ns[h] + real'(first[47:0]) / 1000.0;
+      start_ns = frame_origin_ns[h] + real'(first[47:0]) / 1000.0;
       bit_ns = real'(second[59:40]) / 1000.0;
       wait_ns = start_ns - $realtime;
       if (wait_ns > 0.0)
@@ -617,6 +619,7 @@ module aubisque_tb;
     #0.001;
     epoch[h] = cycle;
     epoch_ns[h] = $realtime - 0.001;
+    frame_origin_ns[h] = epoch_ns[h];
     case_generation[h]++;
     pulses_in_case[h] = 0;
     model_distance[h] = 0;
@@ -1944,6 +1947,104 @@ module aubisque_tb;
     end
   endtask
 
+  // FEEDBACK RECEIVER WAKE-UP
+  task automatic arm_and_start(input int h);
+    spi_write(head_register(h, HEAD_CONTROL), 32'h1);
+    if (cycle + 20 > epoch[h] + header(h, H_START))
+      miss($sformatf("%s armed too late for its start", case_name[h]));
+    start_path(h);
+  endtask
+
+  // rst_n rises while both heads' lines carry frames. The two cases share the release cycle, which is
+  // the receivers' first clock out of reset, and their frames are timed from that many cycles before it.
+  task automatic wake_inside_frames(input string first, input string second);
+    longint origin;
+    real    origin_ns;
+    longint release_cycle;
+    int     order [2];
+
+    load_case(0, first);
+    load_case(1, second);
+    for (int h = 0; h < 2; h++)
+      if (header(h, H_PITCH) != 1024 || header(h, H_SPACING) != 16 || header(h, H_GATE) != 4 ||
+          header(h, H_GAIN_P) != 'h8000 || header(h, H_GAIN_V) != 'h37B4 || header(h, H_GAIN_A) != 'hC15D)
+        miss($sformatf("%s needs settings other than those after rst_n", case_name[h]));
+    release_cycle = header(0, H_RELEASE);
+    if (header(1, H_RELEASE) != release_cycle)
+      miss($sformatf("%s and %s release rst_n in different cycles", first, second));
+    rst_n = 1'b0;
+    monitor_on = 1'b0;
+    start_pin = 2'b00;
+    wait_cycles(4);
+
+    @(posedge clk);
+    #0.001;
+    origin = cycle;
+    origin_ns = $realtime - 0.001;
+    for (int h = 0; h < 2; h++) begin
+      frame_origin_ns[h] = origin_ns;
+      case_generation[h]++;
+    end
+    fork
+      drive_frames(0, 0);
+      drive_frames(0, 1);
+      drive_frames(1, 0);
+      drive_frames(1, 1);
+    join_none
+
+    // The reset synchronizer lets go at the second clock edge after rst_n rises, so the receivers take
+    // their first sample at the third
+    while (cycle < origin + release_cycle - 3)
+      @(negedge clk);
+    rst_n = 1'b1;
+    forget_heads();
+    for (int h = 0; h < 2; h++) begin
+      epoch[h] = origin + release_cycle;
+      epoch_ns[h] = origin_ns + real'(release_cycle) * period_ns;
+      pulses_in_case[h] = 0;
+      model_distance[h] = 0;
+      probes_sent[h] = 0;
+      abort_seen[h] = 1'b0;
+      checking[h] = 1'b1;
+    end
+    wait_cycles(8);
+    monitor_on = 1'b1;
+
+    // Records, and each head armed and started in turn, the earlier start first
+    order[0] = header(0, H_START) <= header(1, H_START) ? 0 : 1;
+    order[1] = 1 - order[0];
+    fork
+      begin
+        repeat (8) @(posedge seg_clk);
+        preload(0);
+        preload(1);
+      end
+      arm_and_start(order[0]);
+      begin
+        #1;
+        arm_and_start(order[1]);
+      end
+    join
+    fork
+      finish_case(0);
+      finish_case(1);
+    join
+    for (int h = 0; h < 2; h++) begin
+      check_counters(h);
+      check_log(h, 3);
+    end
+  endtask
+
+  task automatic run_receiver();
+    int multipliers, interval;
+    reset_chip();
+    check_identity(multipliers, interval);
+
+    // Head 0 starts first, then head 1 first, each with its own offsets into the frames
+    wake_inside_frames("wake_one_h0", "wake_one_h1");
+    wake_inside_frames("wake_two_h0", "wake_two_h1");
+  endtask
+
   // MAIN
   initial begin
     #2;
@@ -1955,6 +2056,7 @@ module aubisque_tb;
       "errors":      run_errors();
       "log":         run_log();
       "timing":      run_timing();
+      "receiver":    run_receiver();
       default:       miss({"unknown test ", test_name});
     endcase
     finish_run();

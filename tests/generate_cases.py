@@ -38,6 +38,9 @@ BAD_CRC = 2
 BAD_STOP = 4
 GLITCH = 8
 
+WAKE_RELEASE = 600            # case cycle of the first receiver clock after rst_n rises
+WAKE_FRAME_LIMIT = 7          # frames after the release by which a line gives a good frame
+
 GLITCH_BIT_PS = 2500          # a glitch is a frame of 2.5 ns bits whose start bit alone is low
 GLITCH_LEAD = 12              # cycles from a glitch to the frame after it
 
@@ -56,12 +59,13 @@ class Frame:
 class FrameLine:
     """One feedback line built from explicit frames; the level is read at whole picoseconds."""
 
-    def __init__(self, frames):
+    def __init__(self, frames, offset_ps=0):
         self.frames = frames
         self.index = 0
+        self.offset_ps = offset_ps
 
     def level(self, time_ns):
-        t = round(time_ns * 1000)
+        t = round(time_ns * 1000) + self.offset_ps
         frames = self.frames
         if not frames or t < frames[0].start_ps:
             return 1
@@ -257,6 +261,7 @@ class Scenario:
     glitches: tuple = ((), ())    # indices of the X and Y frames that follow a glitch
     queued_at_push: int = 0       # entries the case must hold when one fires and one is pushed
     frames: tuple = None          # X and Y frames fixed by the case itself
+    release: int = 0              # rst_n release: frames are timed from this many cycles before cycle 0
 
 
 def line_path(x0, y0, dx, dy, lengths, last=True):
@@ -362,8 +367,10 @@ def run_model(scenario, x_frames, y_frames, early_switch=False):
     records = [stored_words(record, scenario.damage[i]) if i in scenario.damage else record
                for i, record in enumerate(scenario.records)]
     head = model.HeadModel(records, settings, model.Timing())
-    return head.run(FrameLine(x_frames), FrameLine(y_frames), scenario.start_cycle + START_TO_BUSY,
-                    scenario.end_cycle, clock_period_ns=PERIOD_NS, early_switch=early_switch)
+    offset_ps = scenario.release * PERIOD_PS
+    return head.run(FrameLine(x_frames, offset_ps), FrameLine(y_frames, offset_ps),
+                    scenario.start_cycle + START_TO_BUSY, scenario.end_cycle, clock_period_ns=PERIOD_NS,
+                    early_switch=early_switch)
 
 
 def case_frames(scenario):
@@ -371,7 +378,7 @@ def case_frames(scenario):
         return scenario.frames
     rng = random.Random(scenario.seed)
     x_of, y_of = scenario_functions(scenario)
-    x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.end_cycle - 300)
+    x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.release + scenario.end_cycle - 300)
 
     def x_flags(n):
         flags = PROBE if n in scenario.probes else 0
@@ -476,7 +483,7 @@ def write_case(scenario):
               summary["late_min"], summary["late_max"], summary["held_min"], summary["held_max"],
               summary["done_min"], summary["done_max"], summary["pulses_min"], summary["pulses_max"],
               summary["bad_x"], summary["bad_y"], scenario.stream_from, scenario.record_restart,
-              summary["targets"], MULTIPLIERS, summary["corrected"]]
+              summary["targets"], MULTIPLIERS, summary["corrected"], scenario.release]
     header[:len(values)] = values
     for i, mark in enumerate(scenario.marks[:16]):
         header[32 + i] = mark & ((1 << 64) - 1)
@@ -810,6 +817,33 @@ def lost_feedback_case(seed):
     return scenario
 
 
+def wake_case(name, head, x_position, y_position, offset, start_cycle, seed):
+    """rst_n rises offset cycles into an X frame, with both positions constant.
+
+    The three targets lie behind the spot, so each pulse fires late from the first solve that has a good
+    frame on both lines, and the pulses show when the receivers have found the frames again.
+    """
+    records = line_path(x_position - 3000, y_position, 1, 0, [2048])
+    scenario = Scenario(name, head, records, 1024, start_cycle=start_cycle, end_cycle=4000, ideal=False,
+                        seed=seed, first_frame=WAKE_RELEASE - offset, x_of=lambda t: x_position,
+                        y_of=lambda t: y_position, release=WAKE_RELEASE)
+
+    # Each line must have a good frame by the frame count the specification allows
+    x_frames, y_frames = case_frames(scenario)
+    result = run_model(scenario, x_frames, y_frames)
+    release_ps = WAKE_RELEASE * PERIOD_PS
+    for axis, frames in enumerate((x_frames, y_frames)):
+        good = [cycle for cycle, line, kind, _ in result.frames if line == axis and kind == "frame"]
+        if not good:
+            raise ValueError("%s: no good frame on axis %d" % (name, axis))
+        found_ps = release_ps + good[0] * PERIOD_PS
+        taken = sum(1 for f in frames if f.start_ps >= release_ps and f.start_ps < found_ps)
+        if taken > WAKE_FRAME_LIMIT:
+            raise ValueError("%s: axis %d has its first good frame in frame %d after the release"
+                             % (name, axis, taken))
+    return scenario
+
+
 def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
@@ -842,6 +876,10 @@ def case_list():
     cases.append(wide_arc_case(33))
     cases.append(far_case(95))
     cases.append(lost_feedback_case(99))
+    cases.append(wake_case("wake_one_h0", 0, -6000, -6000, 65, 560, 1))
+    cases.append(wake_case("wake_one_h1", 1, 1000, -1, 55, 1060, 1))
+    cases.append(wake_case("wake_two_h0", 0, -6000, -6000, 40, 1060, 3))
+    cases.append(wake_case("wake_two_h1", 1, -6000, -6000, 10, 560, 2))
     cases.append(ecc_single_case(81))
     cases.append(ecc_double_case(82))
     cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
