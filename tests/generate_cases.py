@@ -114,6 +114,26 @@ def build_frames(rng, function, cycles, flags_of=None):
     return frames
 
 
+def move_followers(frames, function, indices):
+    """Starts the frame after each listed frame in the first mid-cycle after the listed frame's stop bit.
+
+    A listed frame's CRC ends in four ones, so the line is high for 29 cycles before the moved start bit,
+    which therefore starts a frame while the axis is still busy with the listed frame's correction.
+    """
+    for n in indices:
+        frame = frames[n]
+        if frame.bits[FRAME_BITS - 5:] != [1] * 5:
+            raise ValueError("frame %d does not end in five ones" % n)
+        follower = frames[n + 1]
+        cycle = (frame.start_ps + FRAME_BITS * frame.bit_ps) // PERIOD_PS
+        while not clear_of_clock(cycle * PERIOD_PS + PERIOD_PS // 2, follower.bit_ps):
+            cycle += 1
+        follower.start_ps = cycle * PERIOD_PS + PERIOD_PS // 2
+        follower.position = int(math.floor(function(cycle) + 0.5))
+        follower.bits = frame_bits(follower.position & 0xFFFFFF, follower.flags)
+    return frames
+
+
 def add_glitches(frames, indices):
     """A low pulse of 2.5 ns across a clock edge GLITCH_LEAD cycles before each listed frame.
 
@@ -259,6 +279,7 @@ class Scenario:
     gain_v: int = model.HeadSettings().gain_v
     gain_a: int = model.HeadSettings().gain_a
     glitches: tuple = ((), ())    # indices of the X and Y frames that follow a glitch
+    followers: tuple = ((), ())   # indices of the X and Y frames whose next frame follows at once
     queued_at_push: int = 0       # entries the case must hold when one fires and one is pushed
     frames: tuple = None          # X and Y frames fixed by the case itself
     release: int = 0              # rst_n release: frames are timed from this many cycles before cycle 0
@@ -389,8 +410,10 @@ def case_frames(scenario):
     def y_flags(n):
         return scenario.frame_flags(1, n) if scenario.frame_flags else 0
 
-    x_frames = add_glitches(build_frames(rng, x_of, x_cycles, x_flags), scenario.glitches[0])
-    y_frames = add_glitches(build_frames(rng, y_of, y_cycles, y_flags), scenario.glitches[1])
+    x_frames = move_followers(build_frames(rng, x_of, x_cycles, x_flags), x_of, scenario.followers[0])
+    y_frames = move_followers(build_frames(rng, y_of, y_cycles, y_flags), y_of, scenario.followers[1])
+    x_frames = add_glitches(x_frames, scenario.glitches[0])
+    y_frames = add_glitches(y_frames, scenario.glitches[1])
     return x_frames, y_frames
 
 
@@ -682,9 +705,16 @@ def creep_case(seed):
 
 
 def glitch_case(seed):
-    """Cruising path with glitches on both lines, each followed by a frame while the axis is busy."""
+    """Cruising path with glitches on both lines, and frames that start while the axis is busy.
+
+    A glitch starts a frame whose start bit reads 1, and the frame GLITCH_LEAD cycles after it finds too
+    short an idle line, so the receiver misses it and searches for the frames again. A frame sent straight
+    after one whose CRC ends in four ones starts while that frame's correction is running, and its start
+    is held until the axis is free.
+    """
     scenario = cruise_case("glitch_h1", 1, -5, 12, 130, 0.6, 130 * 24, seed)
     scenario.glitches = ((18, 23, 28, 33), (19, 24, 29, 34))
+    scenario.followers = ((20, 36), (39,))
     return scenario
 
 
