@@ -38,6 +38,9 @@ BAD_CRC = 2
 BAD_STOP = 4
 GLITCH = 8
 
+WAKE_RELEASE = 600            # case cycle of the first receiver clock after rst_n rises
+WAKE_FRAME_LIMIT = 7          # frames after the release by which a line gives a good frame
+
 GLITCH_BIT_PS = 2500          # a glitch is a frame of 2.5 ns bits whose start bit alone is low
 GLITCH_LEAD = 12              # cycles from a glitch to the frame after it
 
@@ -56,12 +59,13 @@ class Frame:
 class FrameLine:
     """One feedback line built from explicit frames; the level is read at whole picoseconds."""
 
-    def __init__(self, frames):
+    def __init__(self, frames, offset_ps=0):
         self.frames = frames
         self.index = 0
+        self.offset_ps = offset_ps
 
     def level(self, time_ns):
-        t = round(time_ns * 1000)
+        t = round(time_ns * 1000) + self.offset_ps
         frames = self.frames
         if not frames or t < frames[0].start_ps:
             return 1
@@ -107,6 +111,26 @@ def build_frames(rng, function, cycles, flags_of=None):
         frame = Frame(start_ps, bit_ps, position, flags)
         frame.bits = frame_bits(position & 0xFFFFFF, flags)
         frames.append(frame)
+    return frames
+
+
+def move_followers(frames, function, indices):
+    """Starts the frame after each listed frame in the first mid-cycle after the listed frame's stop bit.
+
+    A listed frame's CRC ends in four ones, so the line is high for 29 cycles before the moved start bit,
+    which therefore starts a frame while the axis is still busy with the listed frame's correction.
+    """
+    for n in indices:
+        frame = frames[n]
+        if frame.bits[FRAME_BITS - 5:] != [1] * 5:
+            raise ValueError("frame %d does not end in five ones" % n)
+        follower = frames[n + 1]
+        cycle = (frame.start_ps + FRAME_BITS * frame.bit_ps) // PERIOD_PS
+        while not clear_of_clock(cycle * PERIOD_PS + PERIOD_PS // 2, follower.bit_ps):
+            cycle += 1
+        follower.start_ps = cycle * PERIOD_PS + PERIOD_PS // 2
+        follower.position = int(math.floor(function(cycle) + 0.5))
+        follower.bits = frame_bits(follower.position & 0xFFFFFF, follower.flags)
     return frames
 
 
@@ -255,7 +279,10 @@ class Scenario:
     gain_v: int = model.HeadSettings().gain_v
     gain_a: int = model.HeadSettings().gain_a
     glitches: tuple = ((), ())    # indices of the X and Y frames that follow a glitch
+    followers: tuple = ((), ())   # indices of the X and Y frames whose next frame follows at once
     queued_at_push: int = 0       # entries the case must hold when one fires and one is pushed
+    frames: tuple = None          # X and Y frames fixed by the case itself
+    release: int = 0              # rst_n release: frames are timed from this many cycles before cycle 0
 
 
 def line_path(x0, y0, dx, dy, lengths, last=True):
@@ -361,14 +388,18 @@ def run_model(scenario, x_frames, y_frames, early_switch=False):
     records = [stored_words(record, scenario.damage[i]) if i in scenario.damage else record
                for i, record in enumerate(scenario.records)]
     head = model.HeadModel(records, settings, model.Timing())
-    return head.run(FrameLine(x_frames), FrameLine(y_frames), scenario.start_cycle + START_TO_BUSY,
-                    scenario.end_cycle, clock_period_ns=PERIOD_NS, early_switch=early_switch)
+    offset_ps = scenario.release * PERIOD_PS
+    return head.run(FrameLine(x_frames, offset_ps), FrameLine(y_frames, offset_ps),
+                    scenario.start_cycle + START_TO_BUSY, scenario.end_cycle, clock_period_ns=PERIOD_NS,
+                    early_switch=early_switch)
 
 
 def case_frames(scenario):
+    if scenario.frames is not None:
+        return scenario.frames
     rng = random.Random(scenario.seed)
     x_of, y_of = scenario_functions(scenario)
-    x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.end_cycle - 300)
+    x_cycles, y_cycles = frame_schedule(rng, scenario.first_frame, scenario.release + scenario.end_cycle - 300)
 
     def x_flags(n):
         flags = PROBE if n in scenario.probes else 0
@@ -379,8 +410,10 @@ def case_frames(scenario):
     def y_flags(n):
         return scenario.frame_flags(1, n) if scenario.frame_flags else 0
 
-    x_frames = add_glitches(build_frames(rng, x_of, x_cycles, x_flags), scenario.glitches[0])
-    y_frames = add_glitches(build_frames(rng, y_of, y_cycles, y_flags), scenario.glitches[1])
+    x_frames = move_followers(build_frames(rng, x_of, x_cycles, x_flags), x_of, scenario.followers[0])
+    y_frames = move_followers(build_frames(rng, y_of, y_cycles, y_flags), y_of, scenario.followers[1])
+    x_frames = add_glitches(x_frames, scenario.glitches[0])
+    y_frames = add_glitches(y_frames, scenario.glitches[1])
     return x_frames, y_frames
 
 
@@ -473,7 +506,7 @@ def write_case(scenario):
               summary["late_min"], summary["late_max"], summary["held_min"], summary["held_max"],
               summary["done_min"], summary["done_max"], summary["pulses_min"], summary["pulses_max"],
               summary["bad_x"], summary["bad_y"], scenario.stream_from, scenario.record_restart,
-              summary["targets"], MULTIPLIERS, summary["corrected"]]
+              summary["targets"], MULTIPLIERS, summary["corrected"], scenario.release]
     header[:len(values)] = values
     for i, mark in enumerate(scenario.marks[:16]):
         header[32 + i] = mark & ((1 << 64) - 1)
@@ -672,9 +705,16 @@ def creep_case(seed):
 
 
 def glitch_case(seed):
-    """Cruising path with glitches on both lines, each followed by a frame while the axis is busy."""
+    """Cruising path with glitches on both lines, and frames that start while the axis is busy.
+
+    A glitch starts a frame whose start bit reads 1, and the frame GLITCH_LEAD cycles after it finds too
+    short an idle line, so the receiver misses it and searches for the frames again. A frame sent straight
+    after one whose CRC ends in four ones starts while that frame's correction is running, and its start
+    is held until the axis is free.
+    """
     scenario = cruise_case("glitch_h1", 1, -5, 12, 130, 0.6, 130 * 24, seed)
     scenario.glitches = ((18, 23, 28, 33), (19, 24, 29, 34))
+    scenario.followers = ((20, 36), (39,))
     return scenario
 
 
@@ -749,6 +789,91 @@ def ecc_word_case(name, record, damage, seed):
                     x_of=lambda t: -300, y_of=lambda t: -300, damage={0: damage})
 
 
+def frozen_estimates(scenario, x_frames, y_frames, end_cycle):
+    """Estimates published by the model for the given frames, with no path started."""
+    quiet = Scenario(scenario.name, scenario.head, [model.line_record(0, 0, 100, 0, last=True)], 100,
+                     start_cycle=end_cycle + 1, end_cycle=end_cycle, gain_p=scenario.gain_p,
+                     gain_v=scenario.gain_v, gain_a=scenario.gain_a)
+    return run_model(quiet, x_frames, y_frames).estimates
+
+
+def lost_feedback_case(seed):
+    """X steps up one count; both lines go idle once the X estimate creeps at 1 LSB a cycle.
+
+    The estimate then stays frozen, and every target is solved once, at its push, with that estimate.
+    Each target lies 1 to 31 LSB (1/256 count) ahead of the frozen X position on a tangent of (1, 16384),
+    with Y on the target's own line, so the first division's dividend c0n is below 32 and its divisor
+    c1 is the X velocity of 1 LSB. One Newton step leaves these crossings sensitive to every quotient bit.
+    """
+    level_x, level_y = 1000, -2000
+    step = 3000
+    pitch = 16500
+    frames_end = 20000
+    scenario = Scenario("lost_feedback_h0", 0, [], pitch, start_cycle=0, end_cycle=frames_end, ideal=False,
+                        seed=seed, x_of=lambda t: level_x if t < step else level_x + 1,
+                        y_of=lambda t: level_y, gain_p=0x6000, gain_v=0x2000, gain_a=0x6000)
+    x_frames, y_frames = case_frames(scenario)
+
+    # Cut both lines after the first X correction that leaves a creep of 1 LSB with little acceleration
+    chosen = None
+    for cycle, axis, estimate, corrected in frozen_estimates(scenario, x_frames, y_frames, frames_end):
+        if axis == 0 and corrected and cycle > step and estimate.v == 1 and 0 < estimate.a < 2048:
+            chosen = estimate
+            break
+    if chosen is None:
+        raise ValueError("lost_feedback_h0: the X estimate never creeps at 1 LSB with little acceleration")
+    last_start = max(f.start_ps for f in x_frames if f.start_ps < (chosen.t + 3) * PERIOD_PS)
+    x_frames = [f for f in x_frames if f.start_ps <= last_start]
+    y_frames = [f for f in y_frames if f.start_ps <= last_start]
+    estimates = frozen_estimates(scenario, x_frames, y_frames, frames_end)
+    frozen = [estimate for _, axis, estimate, _ in estimates if axis == 0][-1]
+    if frozen != chosen:
+        raise ValueError("lost_feedback_h0: the X estimate moved after its lines went idle")
+
+    # A late target behind the spot, then one record a target, each at (x, level_y)
+    targets = [frozen.p + ahead for ahead in range(1, 32)]
+    leftovers = [64 * (x & 255) + 32 for x in targets]
+    records = [model.Record(arc=False, last=False, x0=(targets[0] >> 8) - 4, y0=level_y,
+                            length=pitch - leftovers[0], ux=256, uy=1 << 22)]
+    for k, (x, s) in enumerate(zip(targets, leftovers)):
+        following = leftovers[k + 1] if k + 1 < len(leftovers) else None
+        records.append(model.Record(arc=False, last=following is None, x0=x >> 8, y0=level_y - s,
+                                    length=s + pitch - following if following is not None else s,
+                                    ux=256, uy=1 << 22))
+    scenario.records = records
+    scenario.frames = (x_frames, y_frames)
+    scenario.start_cycle = max(cycle for cycle, _, _, _ in estimates) + 30
+    scenario.end_cycle = scenario.start_cycle + 6000
+    return scenario
+
+
+def wake_case(name, head, x_position, y_position, offset, start_cycle, seed):
+    """rst_n rises offset cycles into an X frame, with both positions constant.
+
+    The three targets lie behind the spot, so each pulse fires late from the first solve that has a good
+    frame on both lines, and the pulses show when the receivers have found the frames again.
+    """
+    records = line_path(x_position - 3000, y_position, 1, 0, [2048])
+    scenario = Scenario(name, head, records, 1024, start_cycle=start_cycle, end_cycle=4000, ideal=False,
+                        seed=seed, first_frame=WAKE_RELEASE - offset, x_of=lambda t: x_position,
+                        y_of=lambda t: y_position, release=WAKE_RELEASE)
+
+    # Each line must have a good frame by the frame count the specification allows
+    x_frames, y_frames = case_frames(scenario)
+    result = run_model(scenario, x_frames, y_frames)
+    release_ps = WAKE_RELEASE * PERIOD_PS
+    for axis, frames in enumerate((x_frames, y_frames)):
+        good = [cycle for cycle, line, kind, _ in result.frames if line == axis and kind == "frame"]
+        if not good:
+            raise ValueError("%s: no good frame on axis %d" % (name, axis))
+        found_ps = release_ps + good[0] * PERIOD_PS
+        taken = sum(1 for f in frames if f.start_ps >= release_ps and f.start_ps < found_ps)
+        if taken > WAKE_FRAME_LIMIT:
+            raise ValueError("%s: axis %d has its first good frame in frame %d after the release"
+                             % (name, axis, taken))
+    return scenario
+
+
 def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
@@ -780,6 +905,11 @@ def case_list():
     cases.append(glitch_case(94))
     cases.append(wide_arc_case(33))
     cases.append(far_case(95))
+    cases.append(lost_feedback_case(99))
+    cases.append(wake_case("wake_one_h0", 0, -6000, -6000, 65, 560, 1))
+    cases.append(wake_case("wake_one_h1", 1, 1000, -1, 55, 1060, 1))
+    cases.append(wake_case("wake_two_h0", 0, -6000, -6000, 40, 1060, 3))
+    cases.append(wake_case("wake_two_h1", 1, -6000, -6000, 10, 560, 2))
     cases.append(ecc_single_case(81))
     cases.append(ecc_double_case(82))
     cases.append(ecc_word_case("ecc_zero_h1", model.line_record(0, 0, 1000, 0, last=True), (2, 57, 58), 83))
