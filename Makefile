@@ -25,6 +25,7 @@ coverage:
 
 # FLOW
 include flow/flow.mk
+include flow/views.mk
 
 early: $(FLOW_BUILD)/global_placed.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/global_placed.odb --out $(SIGNOFF_OUT)/early
