@@ -628,6 +628,80 @@ Utilization is standard-cell area over the core less the macros, their halos and
 
 The synthesis that keeps the adders fast gives about 122,500 logic cells (122,440 on P15), buffers and ties aside. The first estimate of 34,000 cells, and the plan's 68,000, counted the datapath before its widths and the two multipliers a head were settled, so the size limit is 245,000 logic cells, twice the design's own count. The core is 2.31 mm instead of the planned 1.67 mm, and the die outline frozen with the RTL is 3.030 mm square (9.181 mm2), which later passes must not exceed. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
+The table gives the logic cells and flops of each unit, summed over its instances. They come from a synthesis with the flow's settings that keeps the hierarchy (``make unit-cells``, RTL of commit 8b70dd6), in which every instance is mapped alone. That loses the optimization across unit edges, so its total is 7.7% above the flat netlist of the same RTL (122,522 logic cells and 11,243 flops in P17's trial synthesis). A unit includes the synchronizers, clock gates and SEC-DED encoders and decoders inside it, and the state estimator its serial multipliers. The crossing solver is given without its divider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - logic cells
+     - flops
+   * - SPI slave
+     - 1
+     - 382
+     - 105
+   * - register file
+     - 1
+     - 2,364
+     - 412
+   * - segment receiver
+     - 1
+     - 79
+     - 28
+   * - segment FIFO
+     - 1
+     - 521
+     - 166
+   * - segment writer
+     - 1
+     - 1,867
+     - 242
+   * - time base
+     - 3
+     - 636
+     - 78
+   * - head, own logic
+     - 2
+     - 1,870
+     - 272
+   * - feedback receiver
+     - 4
+     - 2,124
+     - 404
+   * - state estimator
+     - 2
+     - 26,562
+     - 1,570
+   * - path stepper
+     - 2
+     - 23,513
+     - 1,842
+   * - multiplier
+     - 4
+     - 9,748
+     - 676
+   * - crossing solver
+     - 2
+     - 31,456
+     - 1,900
+   * - divider
+     - 2
+     - 11,876
+     - 508
+   * - pulse scheduler
+     - 2
+     - 18,967
+     - 3,048
+   * - pads, reset synchronizers, clock muxes
+     - 1
+     - 27
+     - 4
+   * - total
+     - 
+     - 131,992
+     - 11,255
+
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
 Decap goes in before routing, tile by tile: each tile of 151.2 um (two strap pitches) takes decap for 12% of the logic cell area in it, on at most three quarters of its free sites, so that the decap lies within a strap pitch of the logic it serves and the densest logic still has some.
