@@ -138,6 +138,7 @@ signoff: $(FLOW_BUILD)/final.odb
 	  $(MAKE) -k checks-bad; bad=$$?; \
 	  echo "sign-off command exit $$command, own checks exit $$own, bad inputs exit $$bad"; \
 	  test $$command -eq 0 -a $$own -eq 0 -a $$bad -eq 0
+	$(MAKE) views
 
 # LAYOUT PICTURE
 # Macros blue, pads grey, head 0 flops red, head 1 flops green, other cells yellow.
