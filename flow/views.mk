@@ -22,8 +22,8 @@ pad-table-bad:
 	grep "^pad_table: 71 pads .* 1 without a bond pad" $(VIEWS_CASES)/unbonded_pad.log
 
 # CELLS BY UNIT
-# The flow's synthesis script with each source file mapped by ABC on its own, so that every cell
-# keeps the name of its file. Its own folder keeps it apart from the flow's results.
+# The flow's synthesis settings with the hierarchy kept, so that each instance is mapped and
+# counted alone, in a folder of its own apart from the flow's results.
 UNIT_CELLS_WORK := $(FLOW_REPO)/build/unit_cells
 .PHONY: unit-cells
 unit-cells:
