@@ -134,7 +134,7 @@ views-check:
 	    file=$(VIEWS_DIR)/$${entry%%:*}; pattern=$${entry#*:}; \
 	    if [ ! -s $$file ]; then echo "views: FAIL $$file missing or empty"; missing=$$((missing + 1)); \
 	    elif ! grep -a -q -F -e "$$pattern" $$file; then echo "views: FAIL $$file without $$pattern"; missing=$$((missing + 1)); \
-	    else echo "views: PASS $$file"; fi; \
+	    else echo "views: PASS $$file with $$pattern"; fi; \
 	  done; \
 	  echo "views: $$missing of $(words $(VIEWS_EXPECTED)) items failed"; test $$missing -eq 0
 
