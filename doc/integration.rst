@@ -185,9 +185,9 @@ Views
      - constraints of each mode with the built tree
      - ``write_sdc`` after reading the project's SDC in that mode
 
-Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. No layout since P15 has been finished, so the views have been written from P17's trial placement only, where the GDS, the SPEF and the netlist's spares are absent and the check fails on them.
+Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. No layout since P15 has been finished, so the views have been written only from P17's trial placement and P17's clock-tree database. There the GDS and the SPEF are absent and the check fails on them, and on the placement also on the netlist's spares, which the tree stage adds.
 
-``make pad-table``, ``make spare-map`` and ``make unit-cells`` give the pad table, the spare map and the cells of each unit in the specification's section "Sizes".
+``make pad-table``, ``make spare-map`` and ``make unit-cells`` give the pad table, the spare map and the cells of each unit in the specification's section "Sizes". On P17's clock-tree database the spare map has 242 complete groups, with no flop farther than 124.0 um from one (limit 150 um).
 
 Open items
 ----------
