@@ -1,7 +1,7 @@
 Aubisque-PSO integration notes
 ==============================
 
-Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. P15 is the last layout taken through a whole sign-off run, and P17's trial is the current RTL and floorplan, placed.
+Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. P15 is the last layout taken through a whole sign-off run, and P17 is the current RTL and floorplan, which has reached its clock tree.
 
 Supplies and pads
 -----------------
@@ -72,27 +72,27 @@ Test mode and scan
    * - chain
      - scan in
      - scan out
-     - flops (P17 trial)
+     - flops (P17)
      - lock-up latches
    * - 0
      - ``head0_fb_x``
      - ``head0_fine[0]``
-     - 2,810
+     - 2,822
      - none
    * - 1
      - ``head0_fb_y``
      - ``head0_fine[1]``
-     - 2,811
+     - 2,823
      - none
    * - 2
      - ``head1_fb_x``
      - ``head1_fine[0]``
-     - 2,811
+     - 2,823
      - none
    * - 3
      - ``head1_fb_y``
      - ``head1_fine[1]``
-     - 2,811
+     - 2,823
      - 2
 
 Chain 3 passes from the ``clk`` tree to the SPI and segment-port branches behind the test clock muxes, which is where its two lock-up latches (sg13g2_dllrq_1) sit, and it holds the one flop on the falling edge. The scan outputs leave through muxes selected by ``scan_en``, so in a capture cycle those pins keep the core's value. On P15 the scan-shift check shifted 256 bits through each of the four chains unchanged, and scan-mode timing passed at every corner but one input hold (below).
