@@ -89,6 +89,12 @@ export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.1 # ns
 # Leaf nets whose registers are clocked more than this below the register mean are delayed (ns).
 export CLOCK_LEAF_WINDOW = 0.2
+# Registers that capture failing paths earlier than their launches get delay cells on their clock
+# pins: the delay of one cell at the slow corner, the setup slack their own launches keep (ns), and
+# the most cells a register takes.
+export SKEW_MEND_STAGE_DELAY = 0.15
+export SKEW_MEND_SETUP_FLOOR = 0.2
+export SKEW_MEND_MAX_STAGES = 4
 export SRAM_CLOCK_ADVANCE = 0.3 # ns ahead of the register mean
 # The status outputs' flops, bounded to one period into their pads, are clocked earlier still.
 export STATUS_OUTPUTS = irq head0_busy head1_busy

@@ -123,6 +123,8 @@ puts "eco: $window_cells window delay cells"
 # have no parasitics in this session, so its buffers are sized for no wire. On P15 it put a buf_1
 # on a fanout net that then carried 394 fF (1.8 ns), and the ECO came out at -1.883 ns against
 # -1.078 ns before it.
+source [file join [file dirname [info script]] skew_mend.tcl]
+skew_mend $block 1 {}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]

@@ -374,6 +374,12 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 build_reset_trees
 estimate_parasitics -placement
 
+# CAPTURE CLOCKS
+source [file join [file dirname [info script]] skew_mend.tcl]
+skew_mend $block 2 {detailed_placement; estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The rebuffer chains that setup repair strings are removed, and sizing alone takes up what they
 # held, as at placement.

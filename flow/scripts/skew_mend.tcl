@@ -1,0 +1,54 @@
+# CAPTURE CLOCK MEND
+# On P17's global route every failing setup path lost 0.26 to 0.59 ns (0.43 ns on average) to a
+# capture register clocked earlier than its launch register: the solvers' and dividers' registers
+# sat at 2.3 to 2.4 ns against launches at 2.7 ns and more. Such a register gets delay cells in
+# front of its own clock pin, up to the skew it loses and no further, while the paths that it
+# launches keep SKEW_MEND_SETUP_FLOOR of setup slack after the shift. Hold into it is left to the
+# hold repair that follows. Between rounds the caller's refresh script legalizes and updates the
+# parasitics. Returns the number of delay cells.
+proc skew_mend {block rounds refresh} {
+  set cell $::env(CLOCK_DELAY_CELL)
+  set stage_delay $::env(SKEW_MEND_STAGE_DELAY)
+  set floor $::env(SKEW_MEND_SETUP_FLOOR)
+  set most $::env(SKEW_MEND_MAX_STAGES)
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Capture register, its clock pin and the stages to add, for each failing register data pin.
+    set plans [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max 0.0] {
+      set name [get_full_name [$path_end pin]]
+      if {![regexp {^(.*)/(D|SCD)$} $name -> register]} continue
+      set slack [expr {[$path_end slack] * 1e9}]
+      set skew [expr {[$path_end clk_skew] * 1e9}]
+      set stages [expr {min($most, int(floor($skew / $stage_delay)), int(ceil(-$slack / $stage_delay)))}]
+      if {$stages < 1 || [dict exists $plans $register]} continue
+      dict set plans $register $stages
+    }
+    set mended 0
+    dict for {register stages} $plans {
+      # The register's own launches must keep their floor once it is clocked later.
+      set launches [find_timing_paths -path_delay max -from [get_pins $register/CLK] -group_path_count 1]
+      if {[llength $launches]} {
+        set launch_slack [expr {[[lindex $launches 0] slack] * 1e9}]
+        set stages [expr {min($stages, int(floor(($launch_slack - $floor) / $stage_delay)))}]
+      }
+      if {$stages < 1} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $register/CLK]]]
+      set box [$inst getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      for {set i 0} {$i < $stages} {incr i} {
+        # The buffer and net names get a number appended.
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $register/CLK] -buffer_cell $cell \
+          -location $location -buffer_name skew_mend -net_name skew_mend_net]]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        incr added
+      }
+      incr mended
+    }
+    puts "skew_mend: round $round, [dict size $plans] failing registers clocked early, $mended delayed, $added delay cells in all"
+    if {!$mended || $round == $rounds} break
+    uplevel #0 $refresh
+  }
+  return $added
+}
