@@ -622,7 +622,9 @@ The chip is one flat level. The core sits in a square die inside a ring of 71 pa
    * - south (16)
      - VDD, VSS, VDD, VSS, IOVDD, head1_busy, head1_fine[5] to head1_fine[0], head1_gate, IOVSS, head1_fb_y, head1_fb_x
 
-Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF tables. ``spi_miso`` uses sg13g2_IOPadTriOut16mA. The pad side and order are checked on the placed database by ``scripts/check_floorplan.tcl``.
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF tables. ``spi_miso`` uses sg13g2_IOPadTriOut16mA, whose delay tables end at 10 pF and whose own pad pin adds 0.25 pF to the board's 10 pF. The pad side and order are checked on the placed database by ``scripts/check_floorplan.tcl``.
+
+Each head's gate flop and six fine-code flops, with the scan-out mux between a flop and its pad where there is one, are placed at the core edge beside their own pads before legalization and then locked, so that all seven pins of a head have the same short route from flop to pad. Before this, the scan-out muxes stood beside the chains' last flops, far from their pads, and on P15 three fine-code pins ended up to 0.058 ns outside the window.
 
 Sizes
 ~~~~~
@@ -660,7 +662,7 @@ Utilization is standard-cell area over the core less the macros, their halos and
      - 3.030 mm
      - core, 40 um margin, pad cell, bond pad and seal ring on each side
 
-The synthesis that keeps the adders fast gives about 122,500 logic cells (122,440 on P15), buffers and ties aside. The first estimate of 34,000 cells, and the plan's 68,000, counted the datapath before its widths and the two multipliers a head were settled, so the size limit is 245,000 logic cells, twice the design's own count. The core is 2.31 mm instead of the planned 1.67 mm, and the die outline frozen with the RTL is 3.030 mm square (9.181 mm2), which later passes must not exceed. The north side's 20 pads need only 2.24 mm, so the core sets the die.
+The synthesis that keeps the adders fast gives about 122,500 logic cells (122,440 on P15), buffers and ties aside. The first estimate of 34,000 cells, and the plan's 68,000, counted the datapath before its widths and the two multipliers a head were settled, so the size limit is 245,000 logic cells, twice the design's own count. The core is 2.31 mm instead of the planned 1.67 mm, and the die outline frozen with the RTL is 3.030 mm square (9.181 mm2), which later passes must not exceed. The floorplan takes the largest core inside the frozen outline (2309.76 x 2309.58 um), so a later netlist can start slightly above 52%, as the netlist of commit f42e9f7 does at 52.4%. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
 The table gives the logic cells and flops of each unit, summed over its instances. They come from a synthesis with the flow's settings that keeps the hierarchy (``make unit-cells``, RTL of commit 8b70dd6), in which every instance is mapped alone. That loses the optimization across unit edges, so its total is 7.7% above the flat netlist of the same RTL (122,522 logic cells and 11,243 flops in P17's trial synthesis). A unit includes the synchronizers, clock gates and SEC-DED encoders and decoders inside it, and the state estimator its serial multipliers. The crossing solver is given without its divider.
 
@@ -758,6 +760,10 @@ Clock
 ~~~~~
 
 The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at double width and spacing runs from it to a root near the core centre, and the tree is built below the root. The insertion budget at the slow corner is 0.3 ns in the pad, 0.9 ns in the trunk and 1.6 ns in the tree, 2.8 ns within the 3.5 ns limit, with a skew of at most 0.6 ns. Insertion is measured at each register's active edge. The SRAM clock pins hang on the register tree, so a macro and the registers beside it share a branch.
+
+After the tree is built, a leaf net whose registers are clocked more than 0.2 ns ahead of the register mean gets delay buffers in front of its driver. Registers that capture failing setup paths earlier than their launch registers are clocked later by up to four delay cells on their own clock pins, as far as the paths they launch keep 0.2 ns of setup slack. On P17's global route every failing path lost 0.26 to 0.59 ns to such early capture clocks.
+
+Timing repair after the tree and at global route removes the chains of single-load buffers that setup repair strings, and repairs by sizing, pin swaps, cloning and load splitting. At global route, drivers are first sized and buffered for their routed wires with 30% margin on slew and 20% on capacitance. Hold is repaired to 0.05 ns everywhere and to 0.2 ns on paths from the input ports, since sign-off's extraction read P15's ``seg_data[0]`` 0.10 ns shorter than the flow.
 
 Each asynchronous reset net with 64 loads or more gets a buffer tree of its own once the clock tree is built: an sg13g2_buf_16 beside the reset synchronizer, then levels of sg13g2_buf_8 and sg13g2_buf_4 leaves, at most eight loads a buffer, with every register the same number of levels down. Fanout repair alone built the core reset as chains of up to ten small buffers, which missed recovery.
 
