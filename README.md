@@ -77,20 +77,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through placement with timing repair, the early sign-off on the placed database, and the floorplan check with its bad-input case, and ends with a line of passed and failed steps. It took 82 minutes on a clean clone at commit 1c192fa, 67 of them in the place step (synthesis, floorplan, placement and its timing repair), with 8 steps passed and none failed; its placement equals P15's (-0.116 ns, TNS -0.6 ns). Other targets:
+It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 27 minutes on a clean clone of commit 105680c with an empty HOME, beside a detailed route on 12 threads (model 17 s, bench 73 s, mutants 345 s, coverage 83 s, global placement 945 s, early sign-off 93 s, floorplan check 19 s, bad inputs 44 s), with 8 steps passed and none failed. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | bench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make mutants`, `make coverage` | mutant and coverage runs |
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes; `global-place` ends at the legalized global placement, `place` adds the timing repair |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
 | `make eco` | the timing ECO variant of the routed layout, on the sign-off command's extraction of the finished base layout (`signoff run --only parasitics` first), finished to its own filled GDS under `build/flow/eco`; `signoff run signoff/aubisque.toml -D layout=eco` signs it off (`runs/eco_p15.rst`) |
-| `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make early` | `signoff run --early` on the legalized global placement |
+| `make check-floorplan` | the floorplan and scan check on the legalized global placement |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
-| `make signoff` | builds to the filled GDS, then runs `signoff run signoff/aubisque.toml`, `make checks` and `make checks-bad`, and fails if any of them fails |
+| `make signoff` | builds to the filled GDS, then runs `signoff run signoff/aubisque.toml`, `make checks` and `make checks-bad`, and fails if any of them fails; when all pass it builds the views |
+| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco` for the ECO's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
+| `make pad-table`, `make spare-map`, `make unit-cells` | regenerate `doc/pad_table.rst`, `doc/spare_map.rst` and the specification's cells-per-unit table from the database or a synthesis of their own |
 | `make model-test` | the model's self-test, with its listed misses |
 | `make picture` | the layout picture from the placed database |
 
@@ -105,4 +107,6 @@ The project needs the `signoff` command (the sign-off, configured in `signoff/`)
 - `doc/spec.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: pins, registers, transfers and the measurement methods
 - `doc/design_review.rst`: the review of the plan and what covers each finding
+- `doc/integration.rst`: supplies, clocks, reset, test mode and scan, board loads, pin budgets, the fine-code window and the views
+- `doc/pad_table.rst`, `doc/spare_map.rst` (generated), `doc/ir_result.rst`: the pads, the spare groups and the static drop
 - `runs/`: the run table and the records of runs that decided something
