@@ -624,7 +624,7 @@ The chip is one flat level. The core sits in a square die inside a ring of 71 pa
 
 Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, chosen from its 10 pF tables. ``spi_miso`` uses sg13g2_IOPadTriOut16mA, whose delay tables end at 10 pF and whose own pad pin adds 0.25 pF to the board's 10 pF. The pad side and order are checked on the placed database by ``scripts/check_floorplan.tcl``.
 
-Each head's gate flop and six fine-code flops, with the scan-out mux between a flop and its pad where there is one, are placed at the core edge beside their own pads before legalization and then locked, so that all seven pins of a head have the same short route from flop to pad. Before this, the scan-out muxes stood beside the chains' last flops, far from their pads, and on P15 three fine-code pins ended up to 0.058 ns outside the window.
+The gate and fine-code flops are placed with the rest of their head's logic. On P17 they were moved to the core edge beside their own pads and locked, which left the gate flop and its inverter, which also feed the scheduler, driving 164 and 171 fF of wire back into the datapath at 1 ns of slew, so the strobe reached its pad 3.7 ns after the fine code and twelve fine-code pins of head 1 left before the window's early edge at the slow corner (by up to 2.25 ns). A group beside the pads needs output registers that drive only their pads.
 
 Sizes
 ~~~~~

@@ -37,7 +37,7 @@ $(FLOW_BUILD)/floorplan.sha: flow-force
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
 	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl window_group.tcl supplies.tcl place_repair.tcl rebuffer_chains.tcl \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl supplies.tcl place_repair.tcl rebuffer_chains.tcl \
 	  place_gate.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 

@@ -7,16 +7,6 @@ set core [$block getCoreArea]
 set pad [pad_instance clk]
 set pad_net [[$pad findITerm p2c] getNet]
 
-# The gate and fine-code flops beside their pads were held at their size through placement. The
-# builder must reconnect their clock pins, so they are released and stay locked in place.
-set released 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
-    $inst setDoNotTouch 0
-    incr released
-  }
-}
-puts "cts: $released locked cells released for the tree and repair"
 
 # CLOCK TRUNK
 # Buffers stand at even steps on the line from the pad to the core centre, moved along it past any

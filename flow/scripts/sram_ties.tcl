@@ -32,5 +32,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "sram_ties: $moved tie cells beside their segment memory pins"
-
-source [file join [file dirname [info script]] window_group.tcl]
