@@ -326,6 +326,66 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.130
      - 3030
+   * - P17
+     - f42e9f7
+     - placement with repair (105680c; frozen 3030 um outline, start utilization 52.4%, gate and fine-code flops beside their pads)
+     - -0.142
+     - -0.3
+     - -0.203
+     - 0.0996
+     - not routed
+     - 1.920
+     - 3030
+   * - P17
+     - f42e9f7
+     - clock tree and repair (105680c; rebuffer chains removed, early leaves delayed)
+     - -0.579
+     - -7.6
+     - 0.050 fast, 0.076 slow
+     - 
+     - not routed
+     - 2.108
+     - 3030
+   * - P17
+     - f42e9f7
+     - global route with its repair (105680c; design repair with margins, setup repair without rebuffering); global-route parasitics
+     - -0.826
+     - -32.0
+     - 0.052 fast, 0.112 slow
+     - 0
+     - not routed
+     - 2.134
+     - 3030
+   * - P18
+     - f42e9f7
+     - P17's placement; clock tree and repair with the capture clock mend (ad879d6; 1,543 delay cells, on 915 registers in its first round and 354 in its second)
+     - -0.088
+     - -0.2
+     - 0.027 fast, 0.076 slow
+     - 
+     - not routed
+     - 2.123
+     - 3030
+   * - P18
+     - f42e9f7
+     - global route with its repair and the capture clock mend (ad879d6; 2,142 more delay cells); global-route parasitics
+     - -0.839
+     - -16.0
+     - 0.052 fast, 0.111 slow
+     - 0
+     - not routed
+     - 2.166
+     - 3030
+   * - P17
+     - f42e9f7
+     - detailed route (0 violations after four iterations, then antenna rounds: 0 nets) and finish with the fill of e104028 (105680c)
+     - see route_p17.rst
+     - 
+     - 
+     - 
+     - 0
+     - 2.135
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -364,5 +424,6 @@ Records of the runs that decided something:
 - ``route_p13.rst``: P13, the first routed layout: stage times, the own checks on the final database and the sign-off's findings
 - ``route_p14.rst``: P14, rebuilt from the committed files, which overflowed at the band ends, and P15's placement, tree and global route with the band ends closed
 - ``route_p15.rst``: P15, the frozen RTL routed, filled and taken through a whole sign-off run
+- ``route_p17.rst``: P17, the RTL change set with the repair plan at global route, the skew that its failing paths lose, and the capture clock mend
 - ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

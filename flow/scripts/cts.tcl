@@ -7,7 +7,6 @@ set core [$block getCoreArea]
 set pad [pad_instance clk]
 set pad_net [[$pad findITerm p2c] getNet]
 
-
 # CLOCK TRUNK
 # Buffers stand at even steps on the line from the pad to the core centre, moved along it past any
 # macro and its halo. The last one is the root that the tree is built below.
