@@ -141,11 +141,12 @@ signoff: $(FLOW_BUILD)/final.odb
 	$(MAKE) views
 
 # LAYOUT PICTURE
-# Macros blue, pads grey, head 0 flops red, head 1 flops green, other cells yellow.
-picture: $(FLOW_BUILD)/placed.odb
-	PICTURE_DB=$(FLOW_BUILD)/placed.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt \
+# Macros blue, pads grey, head 0 cells red, head 1 cells green, other cells yellow; fill and decap
+# are left out.
+picture: $(FLOW_BUILD)/final.odb
+	PICTURE_DB=$(FLOW_BUILD)/final.odb PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt \
 	  openroad -exit -no_splash scripts/layout_boxes.tcl
-	PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt PICTURE_PNG=runs/layout_placed.png \
+	PICTURE_BOXES=$(FLOW_BUILD)/boxes.txt PICTURE_PNG=runs/layout_routed.png \
 	  klayout -zz -r scripts/layout_picture.py
 
 # CONTINUOUS INTEGRATION

@@ -15,6 +15,9 @@ foreach inst [$block getInsts] {
     set kind head0
   } elseif {[string match u_core.u_head1.* $name] || [string match u_core/u_head1/* $name]} {
     set kind head1
+  } elseif {[$master isFiller] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    # Fill and decap would hide the logic once routed.
+    continue
   } elseif {[$master isCore]} {
     set kind other
   } else {

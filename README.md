@@ -2,74 +2,72 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Placed layout: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 flops red (east), head 1 flops green (west), other cells yellow, pads grey](runs/layout_placed.png)
+![Routed layout P17: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is run P15 after placement and timing repair (`make picture`). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges; at this scale the pin strips blur into the channels.
+The picture is run P17 after detailed routing and finish (`make picture` on its final database). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges.
 
 ## Status
 
-Not signed off. RTL is frozen at commit a267418. The RTL, its reference model and the self-checking bench are complete; on a267418 the bench passes (12 of 12 items), the mutants pass (28 of 30 caught) and coverage passes, through the sign-off command.
+Not signed off. RTL is frozen at commit f42e9f7, with two changes since a267418, each from a report: each head reads its own copy of the time base, which loads and counts with the registers' copy (P15's worst setup paths started at the one shared count), and the feedback receiver takes a start only after 26 cycles of idle line and holds off starts for 55 cycles after a repeated bad frame (a receiver woken inside a frame could stay out of step on a constant position). On 9c1809c the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.32% of branches), through the sign-off command.
 
-Run P15 (RTL a267418; floorplan and placement of 1c192fa, tree stage of 5fd1e96, routing and finish of 2297295) is the frozen RTL routed to a filled, sealed GDS with no router or antenna violation. A whole `signoff run` in both modes (func and scan, at the slow, typical and fast corners; `-j 10 --record`, configuration of commit 80d6c09) ran on it to the end, in 3 h 13 min (`runs/route_p15.rst`). Its verdict was FAIL, on two stale rows of `signoff/pending` only: LVS passed every item (0 opens, 0 shorts, 0 port and 0 device faults over 327,648 instances, 149,080 nets and 55 ports) under a row that still said it had not finished, and the record was written (`runs/signoff.csv`) under a row that said it was missing; both rows are gone. Open in that run: setup in func mode at the slow corner (-1.078 ns, TNS -127.5 ns), the fine-code window (up to 0.058 ns outside it at the slow corner), one scan-mode input hold (-0.053 ns at the fast corner), slew and capacitance on long core nets, the size, the port pins on TopMetal2, and DRC. DRC: the kit's main deck and density deck finished and found faults of the project's own fill script only (1,491,156 metal fillers off the 5 nm grid, 2,567 front-end fillers too close to the cells' wells and edge devices, 2 TopMetal2 fillers at the seal ring's chamfer) and Metal2 under 25% in twelve 800 um windows, where the routed wires leave gaps too narrow for any filler; five of the six parts of the kit's extra rules found nothing, and the sixth, the flat front-end rules, was stopped after 2 h 41 min without having printed a rule, so the command reported that deck as not run and judged no rule item. The configuration now leaves the extra rules out, as a release does above 10,000 cells.
+Run P17 (RTL f42e9f7, flow of commit 105680c, `runs/route_p17.rst`) is the frozen RTL placed, routed with 0 router violations and 0 antenna nets, and finished with the fill of e104028. Its finish was built with `make final -o build/flow/routed.odb`, since the tree stage's scripts had changed after its tree was built. A partial sign-off on it (`signoff run --only parasitics,slack,electrical,routing,clocks,antenna`, configuration of commit b87f9fb) reads:
+- setup in func mode at the slow corner -0.939 ns, 308 of 23,163 endpoints, TNS -55.1 ns (P15: -1.078 ns, 579, -127.5 ns); the time base no longer appears, and the worst paths end at the segment memories' inputs and in the dividers and solvers
+- the window's early edge missed at every corner (slow -2.253 ns, 12 of 13 endpoints; typical -0.878 ns; fast -0.045 ns), because P17 placed the gate flop beside its pad while it also feeds the scheduler; the flow no longer does this (commit 490ac04)
+- the window's late edge met, and the scan-mode input hold that P15 missed met, with the wider hold margin on input paths
+- routing passes, with every port pin on Metal5: the top-layer miss of P15 is gone
+- antenna and clocks pass; electrical: 29 slew and 44 capacitance misses at the slow corner (P15: 61 and 45), `spi_miso`'s pad at 10.25 pF
+- own checks on P17's final database: scan shift through all four chains, four-state reset, clock insertion 2.762 ns slow and 1.254 ns fast, clock skew 0.584 ns slow and 0.303 ns fast (limit 0.6 ns, now met), utilization 52.4% at the floorplan and 62.8% at the end, decap share 11.8%, spares 124.0 um: pass; decap spread fails (one tile at 0.5%)
 
-Since P15 (each from a report of that run):
-- the fill puts its cells on the 5 nm grid and keeps the front-end fill 1.55 um from the cells' outlines (`flow/scripts/fill.drc`, commit e104028). P15's unfilled GDS filled again with it (1,686 s) and put through `signoff run --only drc` leaves the main deck's well, front-end and back-end tables with no marker but the kit's Pad.fR at its own pads (872, which the command notes and does not count), so that the drc check's only miss is Metal2 density in the same 12 windows (5,342 s, extra rules left out); that refilled GDS is a copy made for the check, not the layout of the whole run
-- the timing ECO reads the sign-off command's own SPEF of each corner, routes again the nets whose wires the router reads back as non-orthogonal (the DRT-1010 stop), and no longer runs design repair (`runs/eco_p15.rst`). On P15 the first such ECO came out at -1.883 ns through one buffer of its design repair; the third, with setup and hold repair only, routed to 0 violations and 0 antenna nets, and sign-off's timing on its database reads -1.0045 ns, 163 endpoints and TNS -44.05 ns (from -1.078 ns, 579 and -127.5 ns), with the window's early edge and the scan-mode hold now met and one late-edge miss left (-0.039 ns); its GDS was not made, so it has had no whole run
-- the clock-tree check sets the registers listed under `[[timing.offset]]` apart: P15's skew then reads 0.675 ns at the slow corner (still over 0.6 ns) and 0.331 ns at the fast one.
+The rest of the whole run (DRC, LVS, IR, power and the function checks on the netlist) has not run on P17, so P15's whole run (`runs/route_p15.rst`) is still the last one: LVS clean, IR 1.27% and 1.23%, power 125.5 mW, and DRC faults that came from the fill script (fixed in e104028 and seen clean on a refill of P15) and Metal2 under 25% in twelve 800 um windows.
 
-P16 (commits 02b4409 and 02f1e4f: port pins on Metal5 over the pads' pad pins, a func-mode hold false path at the head pins, hold mending after the tree) has been placed, its tree built and globally routed (hold met at both corners after the tree: +0.018 ns fast); its detailed routing has not been run to the end.
+P18 takes P17's placement through the tree and global route with the capture clock mend, which delays the clock pins of registers that capture failing paths earlier than their launch: tree stage -0.088 ns and TNS -0.2 ns (P17: -0.579, -7.6), global route -0.839 ns and TNS -16.0 ns (P17: -0.826, -32.0) at the global-route parasitics. P18 has not been routed.
 
 Closed:
-- specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`)
-- bit-accurate reference model with its self-test (`model/`), and the generated expected values (`tests/cases/`)
-- RTL of every unit, two multipliers a head; frozen at commit a267418
-- bench: seven runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle
-- mutants: 28 of 30 caught over all modules, 19 of 20 in control logic
-- coverage: 99.8% of lines and 98.3% of branches, in CI
-- floorplan, pad ring with a bond pad on every pad, power grid, scan replacement and stitching, placement with timing repair, and the floorplan check (with two bad inputs) in CI
-- P15 routed: 0 overflow at global routing, 0 detailed-route violations after four iterations, 0 antenna violations after two repair rounds, fill, seal ring and GDS merge
-- the whole sign-off run on P15's filled GDS in both modes, to its end; passing: lock, design, bench, coverage, mutants, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, antenna, power (125.5 mW at the typical corner on the workload), ir (1.27% on VDD, 1.23% on VSS; limit 1.6%), corners, parasitics, clocks, sdc, constrained, exceptions, goals; LVS clean; hold in func mode at every corner; setup in both modes at the typical and fast corners and in scan mode at every corner
-- own checks on P15's final database, passing: scan shift through all four chains, four-state reset, clock insertion (2.695 ns slow, 1.276 ns fast; cap 3.5 ns), clock skew at the fast corner (0.331 ns), utilization (52.0% at the floorplan, 62.7% at the end), decap share (11.8%), spare distance (125.2 um; limit 150 um); every bad input fails its check
-- `make signoff`: builds to the filled GDS, then runs the sign-off command, the own checks and their bad inputs
+- specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`)
+- bit-accurate reference model with its self-test (53 tests pass, 8 listed misses in `model/known_misses.txt`), and the generated expected values (`tests/cases/`)
+- RTL of every unit, two multipliers a head; frozen at commit f42e9f7
+- bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
+- mutants: 29 of 30 caught; the divider's leading-zero survivor is caught by a case with dividends of 1 to 31 (`lost_feedback_h0`)
+- coverage and CI (27 minutes, stopping at the legalized global placement)
+- floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains (983 s on P17, against 4,941 s for the stock repair on P15)
+- P17 routed and finished: 0 overflow, 0 router violations, 0 antenna nets; routing, antenna and clocks pass in sign-off; clock skew met in the own check
+- hand-off: `make views` written and checked on the tree database; pad table, spare map (242 groups, farthest flop 124.0 um) and IR note generated or written
 
-Open (each sign-off miss has its row in `signoff/pending`):
-- setup in func mode at the slow corner: -1.078 ns on P15, 579 of 22,962 endpoints, TNS -127.5 ns; the worst paths run from the time base into head 0's solver, through an o21ai_1 driving 153 fF (1.77 ns) after six chained rebuffer cells
-- fine-code window on P15: bits 1 of both heads up to 0.041 ns past the late edge, head 1's bit 4 0.058 ns before the early edge, at the slow corner
-- hold in scan mode at the fast corner: `seg_data[0]` into the segment receiver, -0.053 ns
-- electrical: 61 core pins over slew (worst 4.25 ns against 2.51 ns) and 45 over capacitance at the slow corner, `spi_miso`'s pad at 10.25 pF against 10 pF
-- routing: 51 port pins on their TopMetal2 bond pads (fixed on P16, not yet routed)
-- DRC on P15's GDS: the fill faults above, and Metal2 density in twelve windows; with the new fill only the density windows remain, on a refilled copy that has not gone through a whole run
-- own checks: clock skew 0.675 ns at the slow corner against 0.6 ns, with the listed offsets set apart (earliest register head 0's `partial_negated[38]` at 2.020 ns, latest 2.695 ns); decap spread, 1 of 159 tiles of 151.2 um under 5% (2.2% at 1570, 1871 um)
-- the timing ECO's layout (ECO-3 on P15) has been judged on timing and electrical checks only; its GDS and whole run are still to come (see `runs/eco_p15.rst`)
-- the rebuffer chains that repair at global route leaves (383 of P15's 1,639 rebuffer cells drive only the next one) are to be removed in the global-route stage; the ECO cannot remove them (GRT-0703)
-- accuracy claims of the specification that the model's self-test does not meet, listed in `model/known_misses.txt`: arc end point against the true arc (6.7 counts after 256 steps), rounding build-up on arcs (1.02 counts), arc entry point (7.6 times the stated bound), crossing time at constant velocity and at the largest acceleration (1.4/64 and 1.9/64 cycle against 1/64), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts against 0.4), and a feedback receiver that wakes inside a frame and can stay out of step with a position that does not change
-- two surviving mutants: the divider's dividend leading-zero bit 5, which matters only for dividends below 16 whose lost precision the Newton step repairs, and a segment SRAM read enable held on during writes, which no read can observe because reads never share a cycle with a write
-- the band-end keep-outs cost die area: the core grows from 2222.9 to 2309.3 um and the die from 2944 to 3030 um to keep 52% utilization of the placeable area
+Open (each miss has its row in `signoff/pending`):
+- setup: -0.939 ns on P17 at the slow corner; the paths lose 0.2 to 0.6 ns to early capture clocks at global route, which the capture clock mend (P18) takes on, and the divider's radix-16 digit path stays near -0.55 ns without its skew
+- fine-code window: early edge on P17 (-2.253 ns) from the moved gate flop; output registers that drive only their pads are the way to place the group beside the pads; the flow has returned to P15's placement of these flops (-0.058 ns on P15)
+- electrical: 29 slew, 44 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF, since every tristate pad of the kit has tables that end at 10 pF and a pad pin of 0.25 pF or more; head 0's log memory outputs at 84.8 fF against 64 fF
+- DRC: the fill faults of P15 have not been confirmed gone on a whole run; Metal2 under 25% in twelve 800 um windows, where the kit keeps Metal2 fill 1 um from transistors and the routed wires leave gaps too narrow for its 1 um fillers
+- decap spread: one tile at the band's south edge at 0.5%
+- no whole run on P17 (DRC, LVS, IR, power, function checks on the netlist), no ECO on P17, P18 not routed, `make views` not yet run on a finished layout
+- model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
+- mutants: the segment memory's read enable held on during writes survives; the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it
 
 Gate and fine-code skew into 10 pF is judged by the sign-off command's timing check, which holds the fine code to a +/-1.5 ns window around the forwarded strobe at the pins, so the project has no script of its own for it. The design is one level, so flat timing is the sign-off's own.
 
 ## Targets and results
 
-Bench figures are from commit a267418 (the same as at 5354356). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P15's (layout of commit 2297295), from the whole sign-off run and the own checks on its final database.
+Bench figures are from commit 9c1809c. Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P17's (RTL f42e9f7, flow 105680c), from the partial sign-off run and the own checks on its final database, except where P15's whole run is named.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | solve interval times multipliers | at most 72 | 26 x 2 = 52 | met |
 | feedback latency beyond two solve intervals | at most 16 cycles | 63 - 52 = 11 | met |
 | multipliers | 2 to 4 | 2 | met |
-| logic cells | at most 245,000 | 122,440 (P15, RTL a267418) | met |
-| die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um (P15) | met |
-| start utilization | 52% on the scan-inserted netlist | 52.0% of the core less macros, halos, channel and band-end keep-outs (P15) | met |
-| placed WNS, slow corner | no worse than -0.43 ns | -0.116 ns, TNS -0.6 ns (P15, commit 1c192fa) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.695 ns slow, 1.276 ns fast; skew 0.675 ns slow, 0.331 ns fast, with the three status-output flops that are clocked early on purpose set apart (P15, flow's extraction, clock-tree check of commit 6ec3765) | insertion met, skew open at the slow corner |
-| static IR drop at peak | 1.6% | 1.27% on VDD, 1.23% on VSS, fed from the pads (P15) | met |
-| decap | at least 10% of cell area, spread | 11.8% (P15 routed), 1 of 159 tiles of 151.2 um under 5% (2.2%) | share met, spread open |
-| spares within 150 um of every flop | yes | 243 groups, farthest flop 125.2 um (P15 routed) | met |
-| global route overflow | none | 0 (P13); about 830 gcells (P14); 0 (P15) | met |
-| routed setup and hold, slow and fast | no negative slack | setup -1.078 ns, TNS -127.5 ns (func, slow; func typical +2.637, fast +4.675; scan +3.514, +5.315, +6.246 ns); hold +0.178, +0.087, +0.039 ns in func, -0.053 ns in scan at the fast corner (one input); fine-code window up to 0.058 ns outside at the slow corner (P15, whole run) | open |
-| router violations, antenna | none | 0 and 0 (P15) | met |
-| density | kit's rules | Metal2 under 25% in 12 windows of 800 um over the datapath, every other layer in range (P15) | open |
-| DRC, LVS | clean | LVS clean (P15, whole run); DRC: 1,491,156 metal fillers off the grid, 2,567 front-end fillers too close to cells, 2 TopMetal2 fillers, all from the project's fill, and the 12 density windows; the extra rules' flat front-end part stopped after 2 h 41 min (P15). With the fill of e104028 on P15's unfilled GDS: the 12 density windows only | LVS met, DRC open |
+| logic cells | at most 245,000 | 122,522 (flat netlist of RTL 8b70dd6; P15: 122,440) | met |
+| die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um (P17) | met |
+| start utilization | 52% on the scan-inserted netlist | 52.4% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P17) | met |
+| placed WNS, slow corner | no worse than -0.43 ns | -0.142 ns, TNS -0.3 ns (P17) | met |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.762 ns slow, 1.254 ns fast; skew 0.584 ns slow, 0.303 ns fast, with the three status-output flops that are clocked early on purpose set apart (P17, sign-off's SPEF) | met |
+| static IR drop at peak | 1.6% | 1.27% on VDD, 1.23% on VSS, fed from the pads (P15; not run on P17) | met on P15 |
+| decap | at least 10% of cell area, spread | 11.8%; 1 of 159 tiles of 151.2 um under 5% (0.5%) (P17) | share met, spread open |
+| spares within 150 um of every flop | yes | 242 groups, farthest flop 124.0 um (P17) | met |
+| global route overflow | none | 0 (P17) | met |
+| routed setup and hold, slow and fast | no negative slack | setup -0.939 ns, TNS -55.1 ns, 308 endpoints (func, slow); fine-code window early edge -2.253 ns slow, -0.878 ns typical, -0.045 ns fast; every other hold check and the scan-mode input hold met (P17) | open |
+| router violations, antenna | none | 0 and 0 (P17) | met |
+| port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (P17, routing check) | met |
+| density | kit's rules | Metal2 under 25% in 12 windows of 800 um over the datapath, every other layer in range (P15; not run on P17) | open |
+| DRC, LVS | clean | LVS clean (P15); DRC on P15: fill faults, fixed in e104028 and clean on a refill of P15, and the 12 density windows; not run on P17 | LVS met on P15, DRC open |
 
 ## Use
 
