@@ -98,7 +98,88 @@ Each register that captures a failing path earlier than its launch gets delay ce
 
 The worst path does not move, because the divider's remainder registers launch failing paths themselves. The mend now runs in the tree stage (twice, legalizing between rounds), at global route ahead of setup repair, and in the ECO ahead of its repair. A version that also delayed registers whose failing launches end at registers delayed as much read -0.881 ns and -26.0 ns, and was dropped.
 
-Not run on P17
---------------
+Detailed route and finish
+-------------------------
 
-P18 takes P17's placement through the tree and global route with the mend; its figures are in the run table. P17's detailed routing was started from its global route as it stands, so that the routed database, the ECO and a whole sign-off run can follow from it.
+Detailed routing reached 0 violations after four iterations (70,470, 36,713, 34,107, 812, then 0), and five antenna rounds left 0 nets (3,059 diodes), in 5,484 s on 12 threads. The finish (fill of e104028, seal ring, GDS merge) took 23 minutes. Before the finish ran, the tree stage's scripts had changed (the capture clock mend), so ``make final`` would have built P17's tree again; the finish was made with ``make final -o build/flow/routed.odb``, which keeps the routed database as it is.
+
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run signoff/aubisque.toml --only parasitics,slack,electrical,routing,clocks,antenna -j 8`` on P17's final database (sign-off's own extraction at every corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - P15 (whole run)
+     - P17
+   * - setup, func, slow
+     - -1.078 ns, 579 endpoints, TNS -127.5 ns
+     - -0.939 ns, 308 of 23,163 endpoints, TNS -55.1 ns
+   * - window, late edge (output setup)
+     - -0.041 ns, 2 endpoints
+     - met
+   * - window, early edge (output hold), slow / typical / fast
+     - -0.058 ns / met / met
+     - -2.253 ns (12 of 13) / -0.878 ns (10) / -0.045 ns (4)
+   * - hold, scan, fast
+     - -0.053 ns (``seg_data[0]``)
+     - met
+   * - routing
+     - 51 port pins on TopMetal2
+     - pass
+   * - electrical, slow
+     - 61 slew, 45 capacitance
+     - 29 slew, 44 capacitance
+   * - antenna, clocks
+     - pass
+     - pass
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.93878 ns (at least 0), u_core.u_reg_file.ecc_armed$_DFFE_PN0P_/Q
+     to u_core.u_head1.u_seg_sram1.u_macro/A_DIN[33]; 308 of 23163 endpoints miss, by 55.12 ns in all
+   fail output_hold/func/slow_1p08V_125C: -2.2527 ns (at least 0), u_core.u_head1.u_scheduler.fine[4]$_DFFE_PN0P_/Q
+     to head1_fine[4]; 12 of 13 endpoints miss, by 18.31 ns in all
+
+The window's early edge is a fault of P17's placement. The gate and fine-code flops were moved to the core edge beside their pads, but the gate flop and its inverter also feed the scheduler, so they drove 164 and 171 fF of wire back into the datapath at about 1 ns of slew, and the strobe reached its pad 3.7 ns after the fine code:
+
+.. code-block:: text
+
+     3  164.2920    1.0383    1.0253    3.9628 ^ u_core.u_head1.u_scheduler.gate$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     3  170.5874    1.0439    1.3001    5.2629 v _367146_/Y (sg13g2_inv_1)
+     1   45.2492    0.7379    0.9400    6.2028 ^ _368134_/Y (sg13g2_nor2_1)
+     2 10000.0000    3.7487    4.9308   11.1337 ^ u_pad_head1_gate/pad (sg13g2_IOPadOut16mA)
+
+The worst slew miss, head 0's gate flop's data input at 2.873 ns, has the same cause. The flow places these flops with the datapath again (commit 490ac04). A group beside the pads needs output registers that drive only their pads; synthesis merges a plain copy register with its original, so the copies need a form that synthesis keeps.
+
+The own checks on P17's final database (the clock check on sign-off's SPEF of each corner): scan shift through all four chains, four-state reset, utilization (52.4% and 62.8%), decap share (11.8%), spares (124.0 um) and the clock tree (insertion 2.762 and 1.254 ns, skew 0.584 and 0.303 ns, limit 0.6 ns) pass; decap spread fails with one tile at 0.5%, at 1570, 1871 um.
+
+P18: the capture clock mend in the tree stage and at global route
+-----------------------------------------------------------------
+
+P18 takes P17's placement through the tree stage and global route with the mend (commit ad879d6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P17 WNS / TNS (ns)
+     - P18 WNS / TNS (ns)
+     - P18 delay cells
+   * - tree and repair (placement parasitics)
+     - -0.579 / -7.6
+     - -0.088 / -0.2
+     - 1,543 (915 registers, then 354)
+   * - global route and repair (global-route parasitics)
+     - -0.826 / -32.0
+     - -0.839 / -16.0
+     - 2,142 more
+
+At global route the mend runs after design repair, whose buffers first take the worst slack from -1.651 to -2.670 ns, so it saw 1,650 failing registers and delayed 1,559 of them; running it after the first setup repair would judge fewer registers on truer slack. The worst path stays in head 1's divider, whose remainder registers launch failing paths themselves. P18 is not routed.
+
+Not run
+-------
+
+The rest of the whole run on P17 (DRC, LVS, IR, power, the function checks on the netlist), the ECO on P17, and P18's detailed routing.
