@@ -101,7 +101,7 @@ The worst path does not move, because the divider's remainder registers launch f
 Detailed route and finish
 -------------------------
 
-Detailed routing reached 0 violations after four iterations (70,470, 36,713, 34,107, 812, then 0), and five antenna rounds left 0 nets (3,059 diodes), in 5,484 s on 12 threads. The finish (fill of e104028, seal ring, GDS merge) took 23 minutes. Before the finish ran, the tree stage's scripts had changed (the capture clock mend), so ``make final`` would have built P17's tree again; the finish was made with ``make final -o build/flow/routed.odb``, which keeps the routed database as it is.
+Detailed routing reached 0 violations after four iterations (70,470, 36,713, 34,107, 812, then 0), and five antenna rounds left 0 nets (3,059 diodes), in 5,484 s on 12 threads. The finish (fill of e104028, seal ring, GDS merge) took about 20 minutes. Before the finish ran, the tree stage's scripts had changed (the capture clock mend), so ``make final`` would have built P17's tree again; the finish was made with ``make final -o build/flow/routed.odb``, which keeps the routed database as it is.
 
 Sign-off on the routed layout
 -----------------------------

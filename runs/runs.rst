@@ -378,12 +378,12 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 3030
    * - P17
      - f42e9f7
-     - detailed route (0 violations after four iterations, then antenna rounds: 0 nets) and finish with the fill of e104028 (105680c)
-     - see route_p17.rst
+     - detailed route (0 violations after four iterations, then antenna rounds: 0 nets) and finish with the fill of e104028 (105680c); sign-off's extraction
+     - -0.939
+     - -55.1
+     - -2.253 (window's early edge, slow); every other hold check met
      - 
-     - 
-     - 
-     - 0
+     - 0 router violations; kit decks not run
      - 2.135
      - 3030
 
