@@ -28,7 +28,7 @@ Closed:
 - RTL of every unit, two multipliers a head; frozen at commit f42e9f7
 - bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
 - mutants: 29 of 30 caught; the divider's leading-zero survivor is caught by a case with dividends of 1 to 31 (`lost_feedback_h0`)
-- coverage and CI (27 minutes, stopping at the legalized global placement)
+- coverage and CI (16 minutes, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains (983 s on P17, against 4,941 s for the stock repair on P15)
 - P17 routed and finished: 0 overflow, 0 router violations, 0 antenna nets; routing, antenna and clocks pass in sign-off; clock skew met in the own check
 - hand-off: `make views` written and checked on the tree database; pad table, spare map (242 groups, farthest flop 124.0 um) and IR note generated or written
@@ -75,7 +75,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 27 minutes on a clean clone of commit 105680c with an empty HOME, beside a detailed route on 12 threads (model 17 s, bench 73 s, mutants 345 s, coverage 83 s, global placement 945 s, early sign-off 93 s, floorplan check 19 s, bad inputs 44 s), with 8 steps passed and none failed. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 16 minutes on a clean clone of commit e7a46a4 with an empty HOME (model 13 s, bench 48 s, mutants 203 s, coverage 58 s, global placement 510 s, early sign-off 57 s, floorplan check 13 s, bad inputs 26 s), with 8 steps passed and none failed; an earlier run at 105680c, beside a detailed route on 12 threads, took 27 minutes. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
