@@ -31,7 +31,7 @@ Closed:
 - coverage and CI (16 minutes, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains (983 s on P17, against 4,941 s for the stock repair on P15)
 - P17 routed and finished: 0 overflow, 0 router violations, 0 antenna nets; routing, antenna and clocks pass in sign-off; clock skew met in the own check
-- hand-off: `make views` written and checked on the tree database; pad table, spare map (242 groups, farthest flop 124.0 um) and IR note generated or written
+- hand-off: `make views` built all twelve views from P17's final database with sign-off's SPEF (GDS, LEF with antenna data, Liberty and SPEF at three corners, netlist with spares and supply pins, func and scan SDC; about 6 minutes), and its check fails on a copy without the LEF; pad table, spare map (242 groups, farthest flop 124.0 um) and IR note generated or written
 
 Open (each miss has its row in `signoff/pending`):
 - setup: -0.939 ns on P17 at the slow corner; the paths lose 0.2 to 0.6 ns to early capture clocks at global route, which the capture clock mend (P18) takes on, and the divider's radix-16 digit path stays near -0.55 ns without its skew
@@ -39,7 +39,7 @@ Open (each miss has its row in `signoff/pending`):
 - electrical: 29 slew, 44 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF, since every tristate pad of the kit has tables that end at 10 pF and a pad pin of 0.25 pF or more; head 0's log memory outputs at 84.8 fF against 64 fF
 - DRC: the fill faults of P15 have not been confirmed gone on a whole run; Metal2 under 25% in twelve 800 um windows, where the kit keeps Metal2 fill 1 um from transistors and the routed wires leave gaps too narrow for its 1 um fillers
 - decap spread: one tile at the band's south edge at 0.5%
-- no whole run on P17 (DRC, LVS, IR, power, function checks on the netlist), no ECO on P17, P18 not routed, `make views` not yet run on a finished layout
+- no whole run on P17 (DRC, LVS, IR, power, function checks on the netlist), no ECO on P17, P18 not routed; release 1.0 is not declared
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants: the segment memory's read enable held on during writes survives; the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it
 
