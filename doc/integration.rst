@@ -1,7 +1,7 @@
 Aubisque-PSO integration notes
 ==============================
 
-Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. P15 is the last layout taken through a whole sign-off run, and P17 is the current RTL and floorplan, which has reached its clock tree.
+Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. P15 is the last layout taken through a whole sign-off run, and P17 is the current RTL and floorplan, routed and finished and taken through sign-off's timing, electrical, routing, clock and antenna checks.
 
 Supplies and pads
 -----------------
@@ -152,8 +152,11 @@ Each head's gate pin is the strobe of its fine code: both leave on the same ``cl
    * - P15 with ECO-3, sign-off timing only
      - met
      - head 1's bit 1 0.039 ns outside
+   * - P17, slow / typical / fast corner
+     - head 1 up to 2.253 / 0.878 / 0.045 ns outside
+     - met
 
-The window was met at the typical and fast corners on P15.
+The window was met at the typical and fast corners on P15. P17 placed the gate and fine-code flops beside their pads, and the gate flop's wires back into the scheduler put the strobe 3.7 ns behind the fine code; the flow now places them with the datapath again, as on P15.
 
 Views
 -----
@@ -185,26 +188,25 @@ Views
      - constraints of each mode with the built tree
      - ``write_sdc`` after reading the project's SDC in that mode
 
-Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. No layout since P15 has been finished, so the views have been written only from P17's trial placement and P17's clock-tree database. There the GDS and the SPEF are absent and the check fails on them, and on the placement also on the netlist's spares, which the tree stage adds.
+Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. On P17's final database, with sign-off's SPEF, ``make views`` built all twelve views and passed its check in about 6 minutes.
 
 ``make pad-table``, ``make spare-map`` and ``make unit-cells`` give the pad table, the spare map and the cells of each unit in the specification's section "Sizes". On P17's clock-tree database the spare map has 242 complete groups, with no flop farther than 124.0 um from one (limit 150 um).
 
 Open items
 ----------
 
-Sign-off misses on P15, each with its row in the project's pending list:
+Sign-off misses on P17 (partial run: timing, electrical, routing, clocks, antenna), each with its row in the project's pending list:
 
-- setup in functional mode at the slow corner: -1.078 ns, TNS -127.5 ns over 579 endpoints (ECO-3: -1.0045 ns, TNS -44.05 ns over 163)
-- the fine-code window at the slow corner, as in the table above
-- hold in scan mode at the fast corner: ``seg_data[0]`` into the segment receiver, -0.053 ns (met on ECO-3)
-- slew on 61 core pins and capacitance on 45 pins at the slow corner, ``spi_miso``'s pad pin at 10.25 pF against 10 pF
-- 51 port pins on their TopMetal2 bond pads, above the signal layers; the port pins are on Metal5 since P16, which is not yet routed
-- DRC on P15's GDS: fill shapes off the 5 nm grid or too close to the cells and the seal ring, all from the project's fill, and Metal2 under 25% in twelve 800 um windows; with the corrected fill only the density windows remain, on a refilled copy
+- setup in functional mode at the slow corner: -0.939 ns, TNS -55.1 ns over 308 endpoints (P15: -1.078 ns, TNS -127.5 ns over 579)
+- the fine-code window's early edge at every corner, as in the table above
+- slew on 29 pins and capacitance on 44 pins at the slow corner; ``spi_miso``'s pad pin at 10.25 pF, since every tristate pad of the kit has delay tables that end at 10 pF and a pad pin of 0.25 pF or more
+
+Met on P17 where P15 missed: the port pins (all on Metal5), the scan-mode input hold of ``seg_data[0]``, the window's late edge and the clock skew (0.584 ns at the slow corner).
 
 Other open items:
 
-- clock skew 0.675 ns at the slow corner against 0.6 ns with the three status-output flops set apart (P15), and decap under 5% in 1 of 159 tiles of 151.2 um
-- ECO-3 has been judged on timing and electrical checks only, with no GDS and no whole run
-- the rebuffer chains that the global-route stage's repair leaves are to be removed in that stage
-- accuracy claims of the specification that the model's self-test does not meet, and two surviving mutants, as listed in the README
-- the IR drop's location and the views' first build on a finished layout wait for the next whole run
+- DRC, LVS, IR and power have not run on P17; P15's DRC found fill faults (corrected in the fill since) and Metal2 under 25% in twelve 800 um windows
+- decap under 5% in 1 of 159 tiles of 151.2 um (0.5% on P17)
+- no ECO has run on P17
+- accuracy claims of the specification that the model's self-test does not meet, and one surviving mutant, as listed in the README
+- the IR drop's location waits for the next whole run
