@@ -6,7 +6,7 @@ The core grid has Metal1 rails, Metal5 straps over the rows, and TopMetal1 and T
 Result
 ------
 
-The figures are those of the last whole sign-off run, on P15's final database (RTL of commit a267418, layout of commit 2297295, configuration of commit 80d6c09), as given in the P15 run record ("P15: the frozen RTL routed, filled and signed off", sections "Sign-off" and "Whole run to its end"). The check passed on both nets.
+The figures are those of ``signoff run signoff/aubisque.toml --only power,ir`` on P17's final database (RTL of commit f42e9f7, layout of commit 105680c). The check passed on both nets.
 
 .. list-table::
    :header-rows: 1
@@ -15,16 +15,19 @@ The figures are those of the last whole sign-off run, on P15's final database (R
      - drop at the peak window
      - at 1.25 times that power
      - limit at the peak window
+     - worst point
    * - VDD
-     - 1.27%
-     - 1.59%
+     - 1.240%, 14.9 mV
+     - 1.55%
      - 1.6%
+     - 1512.2, 634.5 um (fanout14525, Metal1 rail), in head 1's datapath south of the core centre
    * - VSS
-     - 1.23%
-     - 1.54%
+     - 1.192%, 14.3 mV
+     - 1.49%
      - 1.6%
+     - 1747.4, 835.0 um (clkbuf_7_78__f_clk_root_regs), in head 0's datapath south of the core centre
 
-The power behind these figures is 125.5 mW at the typical corner (1.20 V, 25 C), which is also the corner whose supply the percentages refer to. At 1.20 V, 1.27% is about 15.2 mV.
+The power behind these figures is 120.8 mW at the typical corner (1.20 V, 25 C), which is also the corner whose supply the percentages refer to: clock 58.2 mW, sequential 53.0 mW, switching 27.2 mW, macros 0.18 mW, pads 1.17 mW. The worst points lie where the rails are farthest from the pads along the straps, near the middle of the core's south half. P15's whole run read 1.27% on VDD and 1.23% on VSS at 125.5 mW.
 
 Peak window
 -----------
@@ -54,11 +57,7 @@ The 1.25 factor
 
 The requirement is a static drop of at most 2% on each net at 1.25 times the peak workload. A static drop is the grid's resistance times the cells' currents, and every current scales with the power, so the drop at 1.25 times the peak power is 1.25 times the drop at the peak power. The limit is therefore applied as 2% / 1.25 = 1.6% at the peak power itself, which is the ``ir_drop_pct`` of the locked limits. The sign-off measures the drop at the peak power and holds it to 1.6%, and the two middle columns above are the same figures scaled by 1.25. VDD keeps 0.33 points of margin, about a fifth of the limit.
 
-Not available
--------------
+Not judged
+----------
 
-P15's reports no longer exist, and no layout since has been routed to the end. These items wait for the next whole run:
-
-- where the worst drop lies on each net, which the check writes per segment and pin (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the run's folder)
-- the drop in millivolts as the check reports it (``ir_drop_mv``), and both figures for the current RTL and layout (P17), whose repair and port pins differ from P15's
-- current density on the straps and vias, which the check does not judge
+Current density on the straps and vias is not judged by the check, and the pads' own current is left out of the drop.
