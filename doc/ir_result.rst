@@ -20,12 +20,12 @@ The figures are those of ``signoff run signoff/aubisque.toml --only power,ir`` o
      - 1.240%, 14.9 mV
      - 1.55%
      - 1.6%
-     - 1512.2, 634.5 um (fanout14525, Metal1 rail), in head 1's datapath south of the core centre
+     - 1512.2, 634.5 um (fanout14525, Metal1 rail), on the core's north-south centre line, 275 um above the core's south edge
    * - VSS
      - 1.192%, 14.3 mV
      - 1.49%
      - 1.6%
-     - 1747.4, 835.0 um (clkbuf_7_78__f_clk_root_regs), in head 0's datapath south of the core centre
+     - 1747.4, 835.0 um (clkbuf_7_78__f_clk_root_regs), 230 um east of that line and 475 um above the core's south edge
 
 The power behind these figures is 120.8 mW at the typical corner (1.20 V, 25 C), which is also the corner whose supply the percentages refer to: clock 58.2 mW, sequential 53.0 mW, switching 27.2 mW, macros 0.18 mW, pads 1.17 mW. The worst points lie where the rails are farthest from the pads along the straps, near the middle of the core's south half. P15's whole run read 1.27% on VDD and 1.23% on VSS at 125.5 mW.
 

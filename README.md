@@ -18,7 +18,7 @@ Run P17 (RTL f42e9f7, flow of commit 105680c, `runs/route_p17.rst`) is the froze
 - antenna and clocks pass; electrical: 29 slew and 44 capacitance misses at the slow corner (P15: 61 and 45), `spi_miso`'s pad at 10.25 pF
 - own checks on P17's final database: scan shift through all four chains, four-state reset, clock insertion 2.762 ns slow and 1.254 ns fast, clock skew 0.584 ns slow and 0.303 ns fast (limit 0.6 ns, now met), utilization 52.4% at the floorplan and 62.8% at the end, decap share 11.8%, spares 124.0 um: pass; decap spread fails (one tile at 0.5%)
 
-The rest of the whole run (DRC, LVS, IR, power and the function checks on the netlist) has not run on P17, so P15's whole run (`runs/route_p15.rst`) is still the last one: LVS clean, IR 1.27% and 1.23%, power 125.5 mW, and DRC faults that came from the fill script (fixed in e104028 and seen clean on a refill of P15) and Metal2 under 25% in twelve 800 um windows.
+Power and IR also pass on P17 (120.8 mW; 1.240% on VDD and 1.192% on VSS, limit 1.6%). The rest of the whole run (DRC, LVS and the function checks on the netlist) has not run on P17, so P15's whole run (`runs/route_p15.rst`) is still the last one: LVS clean, IR 1.27% and 1.23%, power 125.5 mW, and DRC faults that came from the fill script (fixed in e104028 and seen clean on a refill of P15) and Metal2 under 25% in twelve 800 um windows.
 
 P18 takes P17's placement through the tree and global route with the capture clock mend, which delays the clock pins of registers that capture failing paths earlier than their launch: tree stage -0.088 ns and TNS -0.2 ns (P17: -0.579, -7.6), global route -0.839 ns and TNS -16.0 ns (P17: -0.826, -32.0) at the global-route parasitics. P18 has not been routed.
 
@@ -39,7 +39,7 @@ Open (each miss has its row in `signoff/pending`):
 - electrical: 29 slew, 44 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF, since every tristate pad of the kit has tables that end at 10 pF and a pad pin of 0.25 pF or more; head 0's log memory outputs at 84.8 fF against 64 fF
 - DRC: the fill faults of P15 have not been confirmed gone on a whole run; Metal2 under 25% in twelve 800 um windows, where the kit keeps Metal2 fill 1 um from transistors and the routed wires leave gaps too narrow for its 1 um fillers
 - decap spread: one tile at the band's south edge at 0.5%
-- no whole run on P17 (DRC, LVS, IR, power, function checks on the netlist), no ECO on P17, P18 not routed; release 1.0 is not declared
+- no whole run on P17 (DRC, LVS, function checks on the netlist), no ECO on P17, P18 not routed; release 1.0 is not declared
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants: the segment memory's read enable held on during writes survives; the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it
 
@@ -59,7 +59,7 @@ Bench figures are from commit 9c1809c. Flow figures name their run in `runs/runs
 | start utilization | 52% on the scan-inserted netlist | 52.4% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P17) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.142 ns, TNS -0.3 ns (P17) | met |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.762 ns slow, 1.254 ns fast; skew 0.584 ns slow, 0.303 ns fast, with the three status-output flops that are clocked early on purpose set apart (P17, sign-off's SPEF) | met |
-| static IR drop at peak | 1.6% | 1.27% on VDD, 1.23% on VSS, fed from the pads (P15; not run on P17) | met on P15 |
+| static IR drop at peak | 1.6% | 1.240% on VDD, 1.192% on VSS at 120.8 mW, fed from the pads (P17, `signoff run --only power,ir`) | met |
 | decap | at least 10% of cell area, spread | 11.8%; 1 of 159 tiles of 151.2 um under 5% (0.5%) (P17) | share met, spread open |
 | spares within 150 um of every flop | yes | 242 groups, farthest flop 124.0 um (P17) | met |
 | global route overflow | none | 0 (P17) | met |
