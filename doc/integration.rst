@@ -205,8 +205,7 @@ Met on P17 where P15 missed: the port pins (all on Metal5), the scan-mode input 
 
 Other open items:
 
-- DRC, LVS, IR and power have not run on P17; P15's DRC found fill faults (corrected in the fill since) and Metal2 under 25% in twelve 800 um windows
+- DRC and LVS have not run on P17 (power 120.8 mW and IR 1.240% on VDD, 1.192% on VSS pass); P15's DRC found fill faults (corrected in the fill since) and Metal2 under 25% in twelve 800 um windows
 - decap under 5% in 1 of 159 tiles of 151.2 um (0.5% on P17)
 - no ECO has run on P17
 - accuracy claims of the specification that the model's self-test does not meet, and one surviving mutant, as listed in the README
-- the IR drop's location waits for the next whole run
