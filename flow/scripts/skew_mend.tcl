@@ -6,12 +6,31 @@
 # launches keep SKEW_MEND_SETUP_FLOOR of setup slack after the shift. Hold into it is left to the
 # hold repair that follows. Between rounds the caller's refresh script legalizes and updates the
 # parasitics. Returns the number of delay cells.
+#
+# No register is clocked later than the latest register was before the first round, so neither the
+# clock insertion nor the skew between registers grows (the specification's 3.5 ns and 0.6 ns). The
+# skew that a path reports carries the 5% derate on both clock paths, so it overstates what a
+# capture register loses: unbounded, two rounds on P19's tree clocked registers up to 3.65 ns,
+# 0.45 ns after the latest of P17's tree, and spread the registers over 1.1 ns.
+proc skew_mend_latest {} {
+  set latest 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
 proc skew_mend {block rounds refresh} {
   set cell $::env(CLOCK_DELAY_CELL)
   set stage_delay $::env(SKEW_MEND_STAGE_DELAY)
   set floor $::env(SKEW_MEND_SETUP_FLOOR)
   set most $::env(SKEW_MEND_MAX_STAGES)
   set added 0
+  set latest [skew_mend_latest]
+  puts [format "skew_mend: latest register clock arrival %.3f ns, the bound for every delayed register" $latest]
   for {set round 1} {$round <= $rounds} {incr round} {
     # Capture register, its clock pin and the stages to add, for each failing register data pin.
     set plans [dict create]
@@ -21,7 +40,11 @@ proc skew_mend {block rounds refresh} {
       if {![regexp {^(.*)/(D|SCD)$} $name -> register]} continue
       set slack [expr {[$path_end slack] * 1e9}]
       set skew [expr {[$path_end clk_skew] * 1e9}]
-      set stages [expr {min($most, int(floor($skew / $stage_delay)), int(ceil(-$slack / $stage_delay)))}]
+      set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      set room [expr {$latest - $arrival}]
+      set stages [expr {min($most, int(floor($skew / $stage_delay)), int(ceil(-$slack / $stage_delay)),
+                            int(floor($room / $stage_delay)))}]
       if {$stages < 1 || [dict exists $plans $register]} continue
       dict set plans $register $stages
     }
