@@ -13,9 +13,13 @@
 # capture register loses: unbounded, two rounds on P19's tree clocked registers up to 3.65 ns,
 # 0.45 ns after the latest of P17's tree, and spread the registers over 1.1 ns.
 proc skew_mend_latest {} {
+  # OpenSTA crashes on an arrival query before a full timing update. Registers on other clocks
+  # (the segment port's, the SPI clock's) carry those clocks' edges in their arrivals.
+  sta::worst_slack -max
   set latest 0.0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "clk"} continue
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && $arrival > $latest} {
       set latest $arrival
@@ -34,18 +38,23 @@ proc skew_mend {block rounds refresh} {
   for {set round 1} {$round <= $rounds} {incr round} {
     # Capture register, its clock pin and the stages to add, for each failing register data pin.
     set plans [dict create]
+    # The paths are read out before any arrival query, which may free them.
+    set failing {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                         -slack_max 0.0] {
       set name [get_full_name [$path_end pin]]
       if {![regexp {^(.*)/(D|SCD)$} $name -> register]} continue
-      set slack [expr {[$path_end slack] * 1e9}]
-      set skew [expr {[$path_end clk_skew] * 1e9}]
+      lappend failing [list $register [expr {[$path_end slack] * 1e9}] [expr {[$path_end clk_skew] * 1e9}]]
+    }
+    foreach entry $failing {
+      lassign $entry register slack skew
+      if {[dict exists $plans $register]} continue
       set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
       if {![string is double -strict $arrival]} continue
       set room [expr {$latest - $arrival}]
       set stages [expr {min($most, int(floor($skew / $stage_delay)), int(ceil(-$slack / $stage_delay)),
                             int(floor($room / $stage_delay)))}]
-      if {$stages < 1 || [dict exists $plans $register]} continue
+      if {$stages < 1} continue
       dict set plans $register $stages
     }
     set mended 0
