@@ -56,8 +56,17 @@ extract before
 figures before
 
 # SNAPSHOT
-# Fillers go first, so the detailed placer may use their sites.
-remove_fillers
+# Fill cells go first, so the detailed placer may use their sites. Decap stays where it is:
+# remove_fillers takes decap too, and took every decap cell off P17's ECO (0.0% at its finish).
+set fill_masters $::env(FILL_CELLS)
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco: $removed_fill fill cells removed"
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
