@@ -179,7 +179,30 @@ P18 takes P17's placement through the tree stage and global route with the mend 
 
 At global route the mend runs after design repair, whose buffers first take the worst slack from -1.651 to -2.670 ns, so it saw 1,650 failing registers and delayed 1,559 of them; running it after the first setup repair would judge fewer registers on truer slack. The worst path stays in head 1's divider, whose remainder registers launch failing paths themselves. P18 is not routed.
 
+Whole run on P17
+----------------
+
+``signoff run signoff/aubisque.toml -j 6 --record`` on P17's final database and filled GDS, with the configuration and pending rows of commit 6ad0769, ran to its end in 71 minutes. Its last line::
+
+  SIGNOFF FAIL aubisque (not signed off): 26 passed; failed: drc; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (seconds)
+     - result on P17
+   * - lock, design, size (33), structure (37), bench (75), crossings (141), equiv (170), coverage (182), placement (225), antenna (234), parasitics (258), corners (272), grid (527), constrained (623), clocks (637), sdc (638), exceptions (639), power (749), routing (945), gatesim (1,092), macros (1,239), ir (1,312), mutants (1,577), rtl (1,600), lvs (2,357), goals
+     - pass; LVS clean on the layout of the frozen RTL; power 120.8 mW; routing with every port pin on Metal5
+   * - slack (260), electrical (259)
+     - open, with the figures of the partial run above (setup -0.939 ns, window early edge -2.253 ns at the slow corner; 29 slew and 44 capacitance misses)
+   * - drc (2,185)
+     - fail: Metal2 under 25% in 12 windows of 800 um (pending), and six pending rows with nothing under them: the fill faults of P15 (off-grid fillers, TopMetal2 fillers at the seal ring's chamfer, Activ and GatPoly fillers near cells' wells and contacts) are gone with the fill of e104028, so their rows are removed
+   * - record
+     - 21 figures written to ``runs/signoff.csv``
+
+The kit's density deck on P17's filled GDS: Metal2 37.33% over the die (limit 35% to 60%), TopMetal2 39.58%, and twelve of the 800 um windows over the datapath (400 to 2400 um in x and y) below 25%, from 21.66% at (800, 800)-(1600, 1600) to 24.94% at (400, 1200)-(1200, 2000); the worst window needs 21,349 um2 more Metal2. The kit's rules put a Metal2 filler at 1.0 um wide or more, 0.42 um from other fillers and 0.42 um from Metal2 (MFil.c in the kit's Metaln:filler table), so a gap between routed Metal2 wires takes a filler only if it is 1.84 um wide or more; over the datapath most gaps are narrower.
+
 Not run
 -------
 
-The rest of the whole run on P17 (DRC, LVS, IR, power, the function checks on the netlist), the ECO on P17, and P18's detailed routing.
+The ECO on P17 and P18's detailed routing.

@@ -383,7 +383,7 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - -55.1
      - -2.253 (window's early edge, slow); every other hold check met
      - 
-     - 0 router violations; kit decks not run
+     - 0 router violations; whole run (6ad0769): LVS clean, kit decks clean but Metal2 density in 12 windows (21.66% to 24.94%)
      - 2.135
      - 3030
 
