@@ -237,8 +237,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction for the stage's own figures: the extraction
+# orders the wires again and drops the router's min-area patches, which left P17's first two ECOs
+# with 25,045 Metal2 min-area faults in the sign-off routing check (and no RECT in any wire).
+write_db $::env(RESULTS_DIR)/5_route.odb
 extract after
 figures after
-write_db $::env(RESULTS_DIR)/5_route.odb
 # The stage's constraints go on unchanged, without this session's false path.
 file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
