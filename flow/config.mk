@@ -89,8 +89,8 @@ export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.1 # ns
 # Leaf nets whose registers are clocked more than this below the register mean are delayed (ns).
 export CLOCK_LEAF_WINDOW = 0.2
-# Registers that capture failing paths earlier than their launches get delay cells on their clock
-# pins: the delay of one cell at the slow corner, the setup slack their own launches keep (ns), and
+# In the ECO, registers that capture failing paths earlier than their launches get delay cells on
+# their clock pins: the delay of one cell at the slow corner, the setup slack their own launches keep (ns), and
 # the most cells a register takes.
 export SKEW_MEND_STAGE_DELAY = 0.15
 export SKEW_MEND_SETUP_FLOOR = 0.2

@@ -112,13 +112,13 @@ flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
 $(FLOW_BUILD)/cts.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl leaf_balance.tcl skew_mend.tcl hold_mend.tcl rebuffer_chains.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl leaf_balance.tcl hold_mend.tcl rebuffer_chains.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/grt.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,ROUTING,FINISH); sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl grt_repair.tcl skew_mend.tcl hold_mend.tcl rebuffer_chains.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
+	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl grt_repair.tcl hold_mend.tcl rebuffer_chains.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/route.sha: flow-force

@@ -15,15 +15,7 @@ estimate_parasitics -global_routing
 puts "grt_repair: after design repair slow WNS [format %.3f [sta::worst_slack -corner slow -max]] ns"
 
 # SETUP
-# Registers clocked early on failing paths are clocked later first, as in the tree stage.
-source [file join [file dirname [info script]] skew_mend.tcl]
-global_route -start_incremental
-skew_mend $block 1 {}
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_skew_mend.rpt
-estimate_parasitics -global_routing
-puts "grt_repair: after the capture clock mend slow WNS [format %.3f [sta::worst_slack -corner slow -max]] ns"
-
+# The capture clock mend runs in the ECO only (see the tree stage).
 global_route -start_incremental
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" -verbose
 detailed_placement

@@ -375,10 +375,9 @@ build_reset_trees
 estimate_parasitics -placement
 
 # CAPTURE CLOCKS
-source [file join [file dirname [info script]] skew_mend.tcl]
-skew_mend $block 2 {detailed_placement; estimate_parasitics -placement}
-detailed_placement
-estimate_parasitics -placement
+# No capture clock mend here: on P19 it clocked more than a thousand registers up to the tree's
+# latest one and the skew came out at 1.02 ns against 0.6 ns (runs/route_p19.rst). It runs in the
+# ECO only, on the routed clock tree.
 
 # TIMING REPAIR
 # The rebuffer chains that setup repair strings are removed, and sizing alone takes up what they
