@@ -1,7 +1,7 @@
 Aubisque-PSO integration notes
 ==============================
 
-Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. P15 is the last layout taken through a whole sign-off run, and P17 is the current RTL and floorplan, routed and finished and taken through sign-off's timing, electrical, routing, clock and antenna checks.
+Aubisque-PSO is one flat chip on IHP SG13G2: a 3030 um square die with a ring of 71 pads, each with a 70 um bond pad on TopMetal2 outside it, inside the kit's seal ring. These notes give what a board, package or test engineer needs beside the interface note, which remains the reference for pin behaviour and protocols. Figures name the run that produced them. Release 1.0 is layout P17E: the current RTL and floorplan as routed in P17, with the timing ECO on its routed database, taken through a whole sign-off run. It is not signed off; its open items are listed at the end.
 
 Supplies and pads
 -----------------
@@ -155,8 +155,11 @@ Each head's gate pin is the strobe of its fine code: both leave on the same ``cl
    * - P17, slow / typical / fast corner
      - head 1 up to 2.253 / 0.878 / 0.045 ns outside
      - met
+   * - P17E (release 1.0), every corner, whole run
+     - met
+     - met
 
-The window was met at the typical and fast corners on P15. P17 placed the gate and fine-code flops beside their pads, and the gate flop's wires back into the scheduler put the strobe 3.7 ns behind the fine code; the flow now places them with the datapath again, as on P15.
+The window was met at the typical and fast corners on P15. P17 placed the gate and fine-code flops beside their pads, and the gate flop's wires back into the scheduler put the strobe 3.7 ns behind the fine code; the flow now places them with the datapath again, as on P15. On P17E the timing ECO put 46 delay cells in front of the fine-code pads, chosen in a session with the slow corner alone, and the window is met at every corner.
 
 Views
 -----
@@ -188,24 +191,22 @@ Views
      - constraints of each mode with the built tree
      - ``write_sdc`` after reading the project's SDC in that mode
 
-Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. On P17's final database, with sign-off's SPEF, ``make views`` built all twelve views and passed its check in about 6 minutes.
+Every view must exist and hold its body (top cell, antenna data, spare cells and supply pins, timing arcs, parasitic nets, clocks), or the target fails, and ``make views-check-bad`` shows that check failing on a copy without the LEF. ``VIEWS_DB`` takes an earlier stage's database for a trial, with ``VIEWS_SPEF_DIR`` empty, since sign-off's extraction needs a routed layout. On P17E's final database, with the SPEF of its whole sign-off run, ``make views FLOW_VARIANT=eco`` built all twelve views and passed its check.
 
 ``make pad-table``, ``make spare-map`` and ``make unit-cells`` give the pad table, the spare map and the cells of each unit in the specification's section "Sizes". On P17's clock-tree database the spare map has 242 complete groups, with no flop farther than 124.0 um from one (limit 150 um).
 
 Open items
 ----------
 
-Sign-off misses on P17 (partial run: timing, electrical, routing, clocks, antenna), each with its row in the project's pending list:
+Sign-off misses on P17E, release 1.0 (whole run), each with its row in the project's pending list:
 
-- setup in functional mode at the slow corner: -0.939 ns, TNS -55.1 ns over 308 endpoints (P15: -1.078 ns, TNS -127.5 ns over 579)
-- the fine-code window's early edge at every corner, as in the table above
-- slew on 29 pins and capacitance on 44 pins at the slow corner; ``spi_miso``'s pad pin at 10.25 pF, since every tristate pad of the kit has delay tables that end at 10 pF and a pad pin of 0.25 pF or more
+- setup in functional mode at the slow corner: -0.744 ns, TNS -17.2 ns over 136 endpoints (P17 before the ECO: -0.939 ns, TNS -55.1 ns over 308), the worst inside head 1's divider
+- slew on 29 pins and capacitance on 44 pins at the slow corner; ``spi_miso``'s pad pin at 10.25 pF, since every tristate pad of the kit has delay tables that end at 10 pF and a pad pin of 0.25 pF or more; head 0's log memory outputs at 95.5 fF against 64 fF at the typical corner
+- Metal2 under 25% in twelve 800 um windows over the datapath (21.66% to 24.94%)
 
-Met on P17 where P15 missed: the port pins (all on Metal5), the scan-mode input hold of ``seg_data[0]``, the window's late edge and the clock skew (0.584 ns at the slow corner).
+Met on P17E: LVS, routing with every port pin on Metal5, antenna, hold and removal at every corner in both modes, the fine-code window at every corner, clocks, power and IR, and the clock skew of the own check (0.583 ns at the slow corner).
 
 Other open items:
 
-- DRC and LVS have not run on P17 (power 120.8 mW and IR 1.240% on VDD, 1.192% on VSS pass); P15's DRC found fill faults (corrected in the fill since) and Metal2 under 25% in twelve 800 um windows
-- decap under 5% in 1 of 159 tiles of 151.2 um (0.5% on P17)
-- no ECO has run on P17
+- decap under 5% in 1 of 159 tiles of 151.2 um (0.5% on P17E)
 - accuracy claims of the specification that the model's self-test does not meet, and one surviving mutant, as listed in the README

@@ -6,7 +6,7 @@ The core grid has Metal1 rails, Metal5 straps over the rows, and TopMetal1 and T
 Result
 ------
 
-The figures are those of ``signoff run signoff/aubisque.toml --only power,ir`` on P17's final database (RTL of commit f42e9f7, layout of commit 105680c). The check passed on both nets.
+The figures are those of the whole sign-off run on release 1.0, layout P17E (``signoff run signoff/aubisque.toml -D layout=eco -j 8 --record``, configuration of commit fe3f4e0): RTL of commit f42e9f7, P17's layout of commit 105680c with the timing ECO of commit 8ff29e7. The check passed on both nets.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +17,17 @@ The figures are those of ``signoff run signoff/aubisque.toml --only power,ir`` o
      - limit at the peak window
      - worst point
    * - VDD
-     - 1.240%, 14.9 mV
-     - 1.55%
+     - 1.250%, 15.0 mV
+     - 1.56%
      - 1.6%
-     - 1512.2, 634.5 um (fanout14525, Metal1 rail), on the core's north-south centre line, 275 um above the core's south edge
+     - 2237.0, 582.6 um (clkbuf_leaf_509_clk_root_regs), in the core's south-east quarter, 224 um above the core's south edge
    * - VSS
-     - 1.192%, 14.3 mV
-     - 1.49%
+     - 1.201%, 14.4 mV
+     - 1.50%
      - 1.6%
-     - 1747.4, 835.0 um (clkbuf_7_78__f_clk_root_regs), 230 um east of that line and 475 um above the core's south edge
+     - 1747.4, 835.0 um (clkbuf_7_78__f_clk_root_regs), 475 um above the core's south edge
 
-The power behind these figures is 120.8 mW at the typical corner (1.20 V, 25 C), which is also the corner whose supply the percentages refer to: clock 58.2 mW, sequential 53.0 mW, switching 27.2 mW, macros 0.18 mW, pads 1.17 mW. The worst points lie where the rails are farthest from the pads along the straps, near the middle of the core's south half. P15's whole run read 1.27% on VDD and 1.23% on VSS at 125.5 mW.
+The power behind these figures is 121.9 mW at the typical corner (1.20 V, 25 C), which is also the corner whose supply the percentages refer to. The worst points lie where the rails are farthest from the pads along the straps, in the core's south half. Before the ECO, P17's own run (``--only power,ir``, layout of commit 105680c) read 1.240% on VDD at 1512.2, 634.5 um and 1.192% on VSS at the same point as P17E, at 120.8 mW (clock 58.2 mW, sequential 53.0 mW, switching 27.2 mW, macros 0.18 mW, pads 1.17 mW); P15's whole run read 1.27% and 1.23% at 125.5 mW.
 
 Peak window
 -----------
@@ -55,7 +55,7 @@ The time base copies added in commit 8b70dd6 did not move the window, so P15's d
 The 1.25 factor
 ---------------
 
-The requirement is a static drop of at most 2% on each net at 1.25 times the peak workload. A static drop is the grid's resistance times the cells' currents, and every current scales with the power, so the drop at 1.25 times the peak power is 1.25 times the drop at the peak power. The limit is therefore applied as 2% / 1.25 = 1.6% at the peak power itself, which is the ``ir_drop_pct`` of the locked limits. The sign-off measures the drop at the peak power and holds it to 1.6%, and the two middle columns above are the same figures scaled by 1.25. VDD keeps 0.33 points of margin, about a fifth of the limit.
+The requirement is a static drop of at most 2% on each net at 1.25 times the peak workload. A static drop is the grid's resistance times the cells' currents, and every current scales with the power, so the drop at 1.25 times the peak power is 1.25 times the drop at the peak power. The limit is therefore applied as 2% / 1.25 = 1.6% at the peak power itself, which is the ``ir_drop_pct`` of the locked limits. The sign-off measures the drop at the peak power and holds it to 1.6%, and the two middle columns above are the same figures scaled by 1.25. VDD keeps 0.35 points of margin at the peak power, about a fifth of the limit.
 
 Not judged
 ----------

@@ -386,6 +386,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations; whole run (6ad0769): LVS clean, kit decks clean but Metal2 density in 12 windows (21.66% to 24.94%)
      - 2.135
      - 3030
+   * - P17E
+     - f42e9f7
+     - timing ECO on P17's routed database (8ff29e7): capture clock mend bounded by the latest register, window delay cells, setup and hold repair, changed nets routed again; sign-off's extraction
+     - -0.744
+     - -17.2
+     - 0.054 (window met at every corner)
+     - 
+     - 0 router faults; whole run (fe3f4e0): LVS clean, kit decks clean but Metal2 density in 12 windows
+     - 2.139
+     - 3030
+   * - P19
+     - f42e9f7
+     - detailed route (1cc7bf3: capture clock mend in the tree and global-route stages); sign-off's extraction, unfilled
+     - -0.883
+     - -47.3
+     - -0.019 (fast, func); window early edge -0.328, late edge -0.323 (slow); clock skew 1.020 ns
+     - 0
+     - 0 router violations
+     - 2.185
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -425,5 +445,7 @@ Records of the runs that decided something:
 - ``route_p14.rst``: P14, rebuilt from the committed files, which overflowed at the band ends, and P15's placement, tree and global route with the band ends closed
 - ``route_p15.rst``: P15, the frozen RTL routed, filled and taken through a whole sign-off run
 - ``route_p17.rst``: P17, the RTL change set with the repair plan at global route, the skew that its failing paths lose, and the capture clock mend
+- ``eco_p17.rst``: P17E, the timing ECO on P17's routed database: the skew bound of the capture clock mend, decap kept, and the min-area patches that the extraction dropped
+- ``route_p19.rst``: P19, the capture clock mend in the tree and global-route stages, and the skew it cost
 - ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13
