@@ -15,7 +15,7 @@ The picture is P17E, release 1.0, after its ECO and finish (`make picture FLOW_V
 - DRC: Metal2 under 25% in twelve 800 um windows over the datapath (21.66% to 24.94%); no other rule fails
 - own check: decap spread, one tile of 159 at 0.5% against 5% (1570, 1871 um, in the channel beside a segment memory, filled with wire buffers and hold cells)
 
-Everything else passes in that run: LVS, routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner, the fine-code window at every corner, recovery and removal, clocks, power (121.9 mW on the workload at the typical corner) and IR (1.250% on VDD, 1.201% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P17E pass but for the decap spread: scan shift through all four chains, four-state reset, clock insertion 2.763 ns slow and 1.255 ns fast, skew 0.583 ns slow and 0.303 ns fast (limit 0.6 ns), utilization 52.4% at the floorplan and 63.0% at the end, decap share 11.8%, spares 124.0 um. `make views FLOW_VARIANT=eco` built the twelve hand-off views from P17E with the run's SPEF.
+Everything else passes in that run: LVS, routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner, the fine-code window at every corner, recovery and removal, clocks, power (121.9 mW on the workload at the typical corner) and IR (1.250% on VDD, 1.201% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P17E pass but for the decap spread: scan shift through all four chains, four-state reset, clock insertion 2.763 ns slow and 1.255 ns fast, skew 0.583 ns slow and 0.303 ns fast (limit 0.6 ns), utilization 52.4% at the floorplan and 63.0% at the end, decap share 11.8%, spares 124.0 um. Each own check failed, as it must, on its damaged copy of P17E's database (`make checks-bad`). `make views FLOW_VARIANT=eco` built the twelve hand-off views from P17E with the run's SPEF. Release 1.0 is tagged `release-1.0` on the commit that declares it.
 
 RTL is frozen at commit f42e9f7, with two changes since a267418, each from a report: each head reads its own copy of the time base, which loads and counts with the registers' copy (P15's worst setup paths started at the one shared count), and the feedback receiver takes a start only after 26 cycles of idle line and holds off starts for 55 cycles after a repeated bad frame (a receiver woken inside a frame could stay out of step on a constant position). On 9c1809c the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.32% of branches), through the sign-off command.
 
@@ -30,7 +30,7 @@ Closed:
 - RTL of every unit, two multipliers a head; frozen at commit f42e9f7
 - bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
 - mutants: 29 of 30 caught; the divider's leading-zero survivor is caught by a case with dividends of 1 to 31 (`lost_feedback_h0`)
-- coverage and CI (14 minutes 45 seconds on a clean clone of 904d4d9 with an empty HOME, stopping at the legalized global placement)
+- coverage and CI (14 minutes 51 seconds on a clean clone of 34bc0a6 with an empty HOME, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains
 - timing ECO on the routed database (`make eco`): window balance, bounded capture clock mend, setup and hold repair, reroute of the changed nets, decap and the router's patches kept
 - LVS, routing, antenna, hold, the fine-code window, clocks, power and IR on P17E; the fill faults of P15 are gone
@@ -77,7 +77,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 14 minutes 45 seconds on a clean clone of commit 904d4d9 with an empty HOME, beside a sign-off run and an ECO, with 8 steps passed and none failed (16 minutes at e7a46a4: model 13 s, bench 48 s, mutants 203 s, coverage 58 s, global placement 510 s, early sign-off 57 s, floorplan check 13 s, bad inputs 26 s). The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 14 minutes 51 seconds on a clean clone of commit 34bc0a6 with an empty HOME, beside the own checks' bad inputs, with 8 steps passed and none failed (14 minutes 45 seconds at 904d4d9, beside a sign-off run and an ECO) (16 minutes at e7a46a4: model 13 s, bench 48 s, mutants 203 s, coverage 58 s, global placement 510 s, early sign-off 57 s, floorplan check 13 s, bad inputs 26 s). The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
