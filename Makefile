@@ -23,6 +23,21 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# The divider's digit logic, restructured after RTL freeze, against the frozen divider; a copy that
+# never takes digit 15 must fail.
+FROZEN_RTL := f42e9f7
+.PHONY: equiv-divider equiv-divider-bad
+equiv-divider:
+	scripts/equiv_divider.sh $(FROZEN_RTL)
+
+equiv-divider-bad:
+	@mkdir -p build/cases
+	sed -f tests/cases/divider_wrong_digit.sed rtl/divider.sv > build/cases/divider_wrong_digit.sv
+	! cmp -s rtl/divider.sv build/cases/divider_wrong_digit.sv
+	scripts/equiv_divider.sh $(FROZEN_RTL) build/cases/divider_wrong_digit.sv \
+	  > build/cases/divider_wrong_digit.log; test $$? -eq 1
+	grep "^equiv_divider: FAIL" build/cases/divider_wrong_digit.log
+
 # FLOW
 include flow/flow.mk
 include flow/views.mk

@@ -35,7 +35,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_ROOT)/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
-export SYNTH_ABC_GROUPS = mul_24x16.sv,head.sv crossing_solver.sv,divider.sv path_stepper.sv \
+# The divider is a group of its own: mapped with the solver, whose deepest cone sets ABC's target,
+# its digit path came out 0.2 to 0.5 ns slower and the chip 69,000 um2 larger (netlist timed at the
+# slow corner with no wires, before placement).
+export SYNTH_ABC_GROUPS = mul_24x16.sv,head.sv crossing_solver.sv divider.sv path_stepper.sv \
                           state_estimator.sv,serial_multiplier.sv pulse_scheduler.sv
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510

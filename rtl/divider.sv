@@ -96,28 +96,36 @@ module divider (
   // RADIX-16 DIGIT
   // All fifteen multiples are compared at once, so a digit takes one
   // subtraction and one selection. The remainder stays below the divisor.
+  // Each multiple is subtracted once and the borrow of that subtraction says
+  // whether it fits, so the fifteen subtractions run side by side. The
+  // remainder is picked by an AND-OR of the one-hot digit, not by a
+  // multiplexer, so synthesis cannot fold the subtractions into one
+  // subtractor behind the selection (that made the compares and a subtraction
+  // one chain, the longest path of the chip).
   logic [19:0]       remainder_shifted;
-  logic [15:0][19:0] difference;
+  logic [15:0][20:0] difference;       // bit 20 is the borrow
   logic [15:0]       fits;
+  logic [15:0]       take;
   logic [3:0]        digit;
   logic [15:0]       remainder_next;
 
   assign remainder_shifted = {remainder, 4'd0};
 
   always_comb begin
-    difference[0] = remainder_shifted;
+    difference[0] = {1'b0, remainder_shifted};
     fits[0]       = 1'b1;
     for (int m = 1; m < 16; m++) begin
-      difference[m] = remainder_shifted - multiple[m];
-      fits[m]       = (remainder_shifted >= multiple[m]);
+      difference[m] = {1'b0, remainder_shifted} - {1'b0, multiple[m]};
+      fits[m]       = ~difference[m][20];
+    end
+    for (int m = 0; m < 16; m++) begin
+      take[m] = fits[m] & ((m == 15) | ~fits[(m + 1) % 16]);
     end
     digit          = '0;
     remainder_next = '0;
     for (int m = 0; m < 16; m++) begin
-      if (fits[m] && (m == 15 || !fits[(m + 1) % 16])) begin
-        digit          = digit | 4'(m);
-        remainder_next = remainder_next | difference[m][15:0];
-      end
+      digit          = digit | (4'(m) & {4{take[m]}});
+      remainder_next = remainder_next | (difference[m][15:0] & {16{take[m]}});
     end
   end
 

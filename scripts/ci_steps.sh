@@ -24,6 +24,8 @@ run_step() {
 
 run_step model make model-test
 run_step bench make bench
+run_step divider-equiv make equiv-divider
+run_step divider-equiv-bad-input make equiv-divider-bad
 run_step mutants make mutants
 run_step coverage make coverage
 run_step global-place make global-place
