@@ -11,6 +11,9 @@ def centred_pattern(name, layer, width, height, pitch_x, pitch_y)
   pattern = fill_pattern(name)
   pattern.shape(layer, 22, box(margin_x, margin_y, margin_x + width, margin_y + height))
   pattern.dim(pitch_x, pitch_y)
+  # The footprint starts at the cell's corner, not at the box's (KLayout's default reference is
+  # the lower left of the shapes), so the margin stands on both sides of the box.
+  pattern.origin(0.0, 0.0)
   pattern
 end
 
@@ -52,7 +55,11 @@ front_end_area.fill(gatpoly, hstep(10.0, 0.0), vstep(5.0, 2.5), multi_origin)
 [[8, "metal1", true], [10, "metal2", false], [30, "metal3", true], [50, "metal4", false],
  [67, "metal5", true]].each do |layer, name, horizontal|
   drawn = input(layer, 0) + input(layer, 2)
-  keepout = drawn.sized(0.425) + trans.sized(1.005) + input(layer, 23) + input(layer, 24) + no_metal_fill
+  # Each pattern keeps its filler 0.215 um inside its cell, and a cell lies wholly in the area, so
+  # the keep-out need only make up the rest of the 0.42 um (5 nm spare for the grid). A keep-out of
+  # 0.425 left the fill 0.64 um from routed wires, and Metal2 under 25% over the datapath (P17:
+  # M2Fil.h in twelve 800 um windows, worst 21.66%; 25.34% with 0.21 in the same window).
+  keepout = drawn.sized(0.21) + trans.sized(1.005) + input(layer, 23) + input(layer, 24) + no_metal_fill
   area = inside - keepout
   large = centred_pattern("#{name}_fill_large", layer, 3.5, 3.5, 5.0, 5.0)
   left = area.fill_with_left(large, hstep(5.0), vstep(5.0), multi_origin)
