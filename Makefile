@@ -23,18 +23,18 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
-# The divider's digit logic, restructured after RTL freeze, against the frozen divider; a copy that
-# never takes digit 15 must fail.
-FROZEN_RTL := f42e9f7
+# The divider's digit logic, restructured after release 1.0, against release 1.0's divider (RTL
+# f42e9f7); a copy that never takes digit 15 must fail.
+DIVIDER_GOLD := f42e9f7
 .PHONY: equiv-divider equiv-divider-bad
 equiv-divider:
-	scripts/equiv_divider.sh $(FROZEN_RTL)
+	scripts/equiv_divider.sh $(DIVIDER_GOLD)
 
 equiv-divider-bad:
 	@mkdir -p build/cases
 	sed -f tests/cases/divider_wrong_digit.sed rtl/divider.sv > build/cases/divider_wrong_digit.sv
 	! cmp -s rtl/divider.sv build/cases/divider_wrong_digit.sv
-	scripts/equiv_divider.sh $(FROZEN_RTL) build/cases/divider_wrong_digit.sv \
+	scripts/equiv_divider.sh $(DIVIDER_GOLD) build/cases/divider_wrong_digit.sv \
 	  > build/cases/divider_wrong_digit.log; test $$? -eq 1
 	grep "^equiv_divider: FAIL" build/cases/divider_wrong_digit.log
 

@@ -406,6 +406,36 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router violations
      - 2.185
      - 3030
+   * - P20
+     - ff74f64
+     - global route with its repair (e2209d4: full reroute after setup and hold repair); global-route parasitics
+     - -0.777
+     - -36.1
+     - 0.026 fast, 0.080 slow
+     - 0
+     - not routed
+     - 2.124
+     - 3030
+   * - P20
+     - ff74f64
+     - detailed route (0 violations, 0 antenna nets, 3,227 s) and finish with the fill of ca23c80; sign-off's extraction
+     - -0.774
+     - -73.0
+     - -1.672 (window's early edge, slow); window's late edge -0.386 (slow)
+     - 
+     - 0 router violations; sign-off's DRC: every rule passes
+     - 2.124
+     - 3030
+   * - P20E
+     - ff74f64
+     - timing ECO on P20's routed database (ECO stage of 8ff29e7); sign-off's extraction
+     - -0.618
+     - -2.28
+     - 0.053 (window's early edge met at every corner; late edge -0.396, slow)
+     - 
+     - 0 router faults; whole run (e24825a): LVS clean, DRC clean
+     - 2.130
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -447,5 +477,6 @@ Records of the runs that decided something:
 - ``route_p17.rst``: P17, the RTL change set with the repair plan at global route, the skew that its failing paths lose, and the capture clock mend
 - ``eco_p17.rst``: P17E, the timing ECO on P17's routed database: the skew bound of the capture clock mend, decap kept, and the min-area patches that the extraction dropped
 - ``route_p19.rst``: P19, the capture clock mend in the tree and global-route stages, and the skew it cost
+- ``route_p20.rst``: P20 and P20E, the divider's digit path mended in the RTL, the global-route repair without the router's incremental update, and the fill that brought Metal2 over 25%
 - ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

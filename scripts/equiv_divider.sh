@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Proves the divider of the working tree equal to the divider of a given commit, register for
 # register, with Yosys's equivalence passes (equiv_simple and equiv_induct over two cycles). The
-# digit logic was restructured after RTL freeze without a change of function, and this is the proof.
+# digit logic was restructured after release 1.0 (RTL f42e9f7) without a change of function, and
+# this is the proof.
 #   scripts/equiv_divider.sh GOLD_COMMIT [GATE_FILE]
 # GATE_FILE defaults to rtl/divider.sv. Exit 0 only when every $equiv cell is proven.
 set -euo pipefail
