@@ -19,7 +19,7 @@ Everything else passes in that run: DRC (591 rules of the kit's decks and its de
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
-RTL is frozen at commit ff74f64. It differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 16 cells, so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On ff74f64 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.31% of branches), through the sign-off command, in P20E's whole run too.
+RTL is frozen at commit ff74f64. It differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis (or2, a21oi and nand2 repeating), so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On ff74f64 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.31% of branches), through the sign-off command, in P20E's whole run too.
 
 Layouts of the frozen RTL (`runs/runs.rst`):
 - P20 (flow e2209d4): the divider in an ABC group of its own; the global-route repair routes the design again in full after setup and hold repair, since the router's incremental update stopped the first attempt with GRT-0229; 0 router violations, 0 antenna nets. Before the ECO: setup -0.774 ns (464 endpoints), DRC clean on the kit's decks (`runs/route_p20.rst`).
