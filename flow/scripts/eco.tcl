@@ -97,9 +97,19 @@ exec env BALANCE_DB=$::env(RESULTS_DIR)/5_eco_balance.odb BALANCE_SPEF=$::env(EC
 set core [$block getCoreArea]
 set inset [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set window_cells 0
+set window_sized 0
 set balanced 0
 set handle [open $balance_log]
-foreach line [split [read $handle] \n] {
+set balance_lines [split [read $handle] \n]
+close $handle
+foreach line $balance_lines {
+  if {[regexp {^window_size: (\S+) (\S+)$} $line -> inst master]} {
+    replace_cell $inst $master
+    incr window_sized
+  }
+}
+puts "eco: $window_sized window drivers sized up"
+foreach line $balance_lines {
   if {![regexp {^window_balance: (\S+) (\S+) (\S+) -> (\S+) (\S+) ?(.*)$} $line -> port setup hold new_setup new_hold chosen]} continue
   incr balanced
   puts "eco: window of $port, setup $setup hold $hold ns, with [llength $chosen] delay cells $new_setup and $new_hold ns"
@@ -121,7 +131,6 @@ foreach line [split [read $handle] \n] {
     incr window_cells
   }
 }
-close $handle
 if {$balanced != 12} {
   error "eco: window_balance.tcl reported $balanced of 12 fine-code pins (see $balance_log)"
 }

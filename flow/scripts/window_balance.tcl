@@ -42,6 +42,57 @@ proc pad_driver {pad_pin} {
   return ""
 }
 
+# A pin nearer its late edge gets stronger drivers instead: each cell on its worst path but the flop
+# and the pad tries the stronger masters of its own function, and keeps the one that leaves the
+# larger of the two slacks' minimum (P20: head0_fine[0] 0.45 ns past the late edge behind an inv_1
+# and a nor2_1 on long wires). Prints 'window_size: INSTANCE MASTER' for each cell it changes.
+proc stronger_masters {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${family}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive} {
+      lappend found [list $other $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+}
+
+proc size_late_path {port} {
+  lassign [window_slacks $port] setup hold
+  set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name]} continue
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [lsearch -exact $insts $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [string match *dfr* $master]} continue
+    lappend insts $inst
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    set start_master [[$inst getMaster] getName]
+    set best $start_master
+    set best_min [expr {min($setup, $hold)}]
+    foreach master [stronger_masters $start_master] {
+      replace_cell $name $master
+      lassign [window_slacks $port] trial_setup trial_hold
+      if {min($trial_setup, $trial_hold) > $best_min + 0.005} {
+        set best $master
+        set best_min [expr {min($trial_setup, $trial_hold)}]
+      }
+    }
+    replace_cell $name $best
+    lassign [window_slacks $port] setup hold
+    if {$best ne $start_master} {
+      puts "window_size: $name $best"
+    }
+  }
+}
+
 set cells $::env(WINDOW_DELAY_CELLS)
 set count 0
 set ports {}
@@ -66,6 +117,10 @@ foreach port $ports {
   }
   set start_setup $setup
   set start_hold $hold
+  if {$setup < $hold} {
+    size_late_path $port
+    lassign [window_slacks $port] setup hold
+  }
   # Each round tries every cell and keeps the one that leaves the larger of the two slacks' minimum,
   # as long as that minimum grows.
   while {$hold < $setup} {
