@@ -200,12 +200,41 @@ utilization 52.2% and 62.7%, decap share 11.8% and spares (238 groups, 127.8 um)
   FIFO's read registers; P17's tree gave 0.584 ns.
 - decap spread, the tile at 1570, 1871 um at 0.0% (P17E: 0.5%).
 
+P20F: the window's drivers sized in the ECO
+-------------------------------------------
+
+The ECO stage of commit 277388c sizes the drivers of a fine-code pin that its slow-corner balance
+session finds nearer the late edge, before it adds delay cells. On P20's routed database, with the
+same inputs as P20E, it sized six cells (head0_fine[0]'s inv_1, nor2_1 and scan-out mux2_1 to inv_4,
+nor2_2 and mux2_2, and three on head0_fine[1] and [4]); everything else came out as on P20E (25
+window delay cells, 674 cells new, resized or moved, the ECO's own closing line -0.338 ns).
+
+Its whole run, with the configuration and pending rows of commit e6dac20, took 38 minutes::
+
+  SIGNOFF FAIL aubisque (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+
+- setup, func, slow: -0.618 ns, 31 of 23,167 endpoints, TNS -1.87 ns (P20E: 35, -2.28 ns).
+- window, late edge at the slow corner: head0_fine[0] now passes; head1_fine[1] misses by 0.162 ns
+  (1 of 16), as on P20E (-0.163 ns). The balance session read that pin at +0.245 ns after its three
+  delay cells, 0.41 ns better than sign-off, so it got no sizing. Its pending row had been taken
+  out before the run on the strength of the session's figures, so the slack check failed on an
+  unlisted item; the row is back with its figure.
+- electrical: 20 slew and 18 capacitance misses at the slow corner (13 typical, 6 fast).
+- everything else passes: DRC (591 rules and density), LVS (327,815 instances, 149,457 nets, 55
+  ports), routing, antenna, hold (worst 0.053 ns), power 123.3 mW, IR 1.266% and 1.217%, bench,
+  mutants, coverage and the rest.
+
+The own checks on P20F give the same figures as on P20E: clock skew 0.722 ns at the slow corner
+(fails) and the decap spread tile at 0.0% (fails); insertion, scan shift, reset state, utilization,
+decap share and spares pass.
+
 What P20 leaves for the next layout
 -----------------------------------
 
 - The stepper's arc rotation: ``rotate_shift`` drives the sine and versine shifters of 32 bits each
   and reaches them through an eight-level buffer tree; a registered shifted term or copies of the
   shift register near each shifter would take the tree off the path.
-- The window's late edge: sizing the fine-code flops' drivers in the ECO's slow-corner session, as
-  its delay cells already balance the early edge.
+- The window's late edge: the balance session's reading of head1_fine[1] against sign-off's
+  (0.41 ns apart), so that the ECO sizes from sign-off's figures.
 - The clock skew: the early leaves of head 0's solver are made in the tree stage.

@@ -436,6 +436,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router faults; whole run (e24825a): LVS clean, DRC clean
      - 2.130
      - 3030
+   * - P20F
+     - ff74f64
+     - timing ECO on P20's routed database (277388c: the window's drivers sized); sign-off's extraction
+     - -0.618
+     - -1.87
+     - 0.053 (window's early edge met at every corner; late edge -0.162, slow)
+     - 
+     - 0 router faults; whole run (e6dac20): LVS clean, DRC clean
+     - 2.130
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

@@ -2,28 +2,29 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Routed layout P20E: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
+![Routed layout P20F: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P20E after its ECO and finish (`make picture FLOW_VARIANT=eco` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges.
+The picture is P20F after its ECO and finish (`make picture FLOW_VARIANT=eco` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges.
 
 ## Status
 
-**Not signed off.** The latest layout is P20E: RTL ff74f64, P20's layout (flow of commit e2209d4) and the timing ECO on its routed database (`make eco`, ECO stage of commit 8ff29e7), finished with the fill of ca23c80. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco -j 8 --record` with the configuration and pending rows of commit e24825a (`runs/route_p20.rst`), and from the project's own checks on the same database and the run's SPEF. That run ended, after 37 minutes, with `SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`: every failing item is on the pending list. Open:
+**Not signed off.** The latest layout is P20F: RTL ff74f64, P20's layout (flow of commit e2209d4) and the timing ECO on its routed database (`make eco`, ECO stage of commit 277388c, which also sizes the fine-code window's drivers), finished with the fill of ca23c80. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco -j 8 --record` with the configuration and pending rows of commit e6dac20 (`runs/route_p20.rst`), and from the project's own checks on the same database and the run's SPEF. That run ended, after 38 minutes, with `SIGNOFF FAIL aubisque (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. The slack check failed on the window's late edge at head1_fine[1], whose pending row had been taken out before the run on the ECO's own reading of that pin; the row is back with its figure, and every other failing item was on the pending list. The same layout with the ECO of 8ff29e7 (P20E, whole run with the pending rows of e24825a) ended `SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical`. Open on P20F:
 
-- setup, func mode, slow corner: -0.618 ns, 35 of 23,167 endpoints, TNS -2.28 ns (P20 before the ECO: -0.774 ns, 464, -73.0 ns; P17E: -0.744 ns, 136, -17.2 ns); the worst endpoint is head 1's stepper radius register, behind an eight-level buffer tree from `rotate_shift` and the sine term's shifter
-- fine-code window, late edge at the slow corner: head0_fine[0] -0.396 ns (2 of 16 endpoints), through an inv_1 and a nor2_1 on long wires that no repair sizes (P17E met it); the early edge is met at every corner
-- electrical: 18 pins over their slew limit at the slow corner (P17E: 29), 20 over capacitance (P17E: 44; 13 typical, 7 fast): `spi_miso`'s pad pin at 10.25 pF, where every tristate pad of the kit has tables ending at 10 pF; memory data outputs up to 93.8 fF against 64 fF
+- setup, func mode, slow corner: -0.618 ns, 31 of 23,167 endpoints, TNS -1.87 ns (P20E: 35, -2.28 ns; P20 before the ECO: -0.774 ns, 464, -73.0 ns; P17E: -0.744 ns, 136, -17.2 ns); the worst endpoint is head 1's stepper radius register, behind an eight-level buffer tree from `rotate_shift` and the sine term's shifter
+- fine-code window, late edge at the slow corner: head1_fine[1] -0.162 ns (1 of 16 endpoints); the ECO's slow-corner balance session read it 0.41 ns better than sign-off and so sized nothing on it (P20E also missed head0_fine[0] by 0.396 ns, which P20F's sizing mended; P17E met the window); the early edge is met at every corner
+- electrical: 20 pins over their slew limit at the slow corner (P17E: 29), 18 over capacitance (P17E: 44; 13 typical, 6 fast): `spi_miso`'s pad pin at 10.25 pF, where every tristate pad of the kit has tables ending at 10 pF; memory data outputs up to 90.5 fF against 64 fF
 - own checks: clock skew 0.722 ns at the slow corner against 0.6 ns (P20's tree puts about twenty of head 0's solver registers on early leaves; P17E 0.583 ns); decap spread, one tile of 159 at 0.0% against 5% (1570, 1871 um, beside a segment memory)
 
-Everything else passes in that run: DRC (591 rules of the kit's decks and its density deck, Metal2 now at 25% or more in every window), LVS (327,819 instances, 149,457 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner (worst 0.053 ns), recovery and removal, clocks, power (123.3 mW on the workload at the typical corner), IR (1.266% on VDD, 1.217% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20E pass but for the clock skew and the decap spread: scan shift through all four chains, four-state reset, clock insertion 2.732 ns slow and 1.229 ns fast, skew 0.344 ns fast, utilization 52.2% at the floorplan and 62.7% at the end, decap share 11.8%, spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20E's database (`make checks-bad FLOW_VARIANT=eco`). The hand-off views were not rebuilt from P20E.
+Everything else passes in that run: DRC (591 rules of the kit's decks and its density deck, Metal2 now at 25% or more in every window), LVS (327,815 instances, 149,457 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner (worst 0.053 ns), recovery and removal, clocks, power (123.3 mW on the workload at the typical corner), IR (1.266% on VDD, 1.217% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20F pass but for the clock skew and the decap spread: scan shift through all four chains, four-state reset, clock insertion 2.732 ns slow and 1.229 ns fast, skew 0.344 ns fast, utilization 52.2% at the floorplan and 62.7% at the end, decap share 11.8%, spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20E's database (`make checks-bad FLOW_VARIANT=eco`); the bad inputs were not run again on P20F. The hand-off views were not rebuilt from P20E or P20F.
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
-RTL is frozen at commit ff74f64. It differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis (or2, a21oi and nand2 repeating), so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On ff74f64 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.31% of branches), through the sign-off command, in P20E's whole run too.
+RTL is frozen at commit ff74f64. It differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis (or2, a21oi and nand2 repeating), so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On ff74f64 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic) and coverage passes (99.77% of lines, 98.31% of branches), through the sign-off command, in P20E's and P20F's whole runs too.
 
 Layouts of the frozen RTL (`runs/runs.rst`):
 - P20 (flow e2209d4): the divider in an ABC group of its own; the global-route repair routes the design again in full after setup and hold repair, since the router's incremental update stopped the first attempt with GRT-0229; 0 router violations, 0 antenna nets. Before the ECO: setup -0.774 ns (464 endpoints), DRC clean on the kit's decks (`runs/route_p20.rst`).
-- P20E: the ECO above, with 25 window delay cells and 397 capture registers delayed.
+- P20E: the ECO of 8ff29e7 on P20, with 25 window delay cells and 397 capture registers delayed; whole run SIGNOFF OPEN (slack, electrical), setup -0.618 ns on 35 endpoints, window late edge -0.396 ns.
+- P20F: the ECO above, which also sizes the window's drivers (six cells).
 - P17, P17E (release 1.0) and P19 were laid from RTL f42e9f7 (`runs/route_p17.rst`, `runs/eco_p17.rst`, `runs/route_p19.rst`).
 
 Closed:
@@ -35,14 +36,14 @@ Closed:
 - coverage and CI (15 minutes 15 seconds on a clean clone of e24825a with an empty HOME, 10 of 10 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database (`make eco`): window balance, bounded capture clock mend, setup and hold repair, reroute of the changed nets, decap and the router's patches kept
-- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, the fine-code window's early edge, clocks, power and IR on P20E
+- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, the fine-code window's early edge, clocks, power and IR on P20E and P20F
 - hand-off: the twelve views from P17E (`make views FLOW_VARIANT=eco`), pad table, spare map (242 groups, farthest flop 124.0 um), IR note and integration notes, all of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
-- setup: -0.618 ns on P20E, one endpoint beyond -0.28 ns. The divider's digit path is gone (-0.010 ns at global route, about -0.55 ns on P17). The stepper's arc rotation now leads: `rotate_shift` fans out through an eight-level buffer tree (about 0.9 ns) into the sine and versine shifters ahead of the radius adders, a path of 7.6 to 7.9 ns at the slow corner in the synthesized netlist with no wires; the time base into the solvers' target selection follows (-0.275 ns, 12 endpoints). Before the ECO 464 endpoints failed across many groups (multiplier operand selects, the log memory address, the register file's head reset, the scheduler's entry times), so the synthesis, whose ABC area script relaxes every path up to its longest in each group, leaves little margin anywhere; a delay target in ABC's mapper relaxed the paths further (`runs/route_p20.rst`)
-- fine-code window, late edge: head0_fine[0] at -0.396 ns on P20E; its drivers need sizing in the ECO, which so far balances the window only with delay cells
-- electrical: 18 slew, 20 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF (no tristate pad in the kit takes 10 pF within its tables); memory data outputs up to 93.8 fF against 64 fF, since the registers that take them stand beyond the memories' halos
-- clock skew: 0.722 ns at the slow corner on P20 and P20E (limit 0.6 ns), made in the tree stage
+- setup: -0.618 ns on P20F, one endpoint beyond -0.28 ns. The divider's digit path is gone (-0.010 ns at global route, about -0.55 ns on P17). The stepper's arc rotation now leads: `rotate_shift` fans out through an eight-level buffer tree (about 0.9 ns) into the sine and versine shifters ahead of the radius adders, a path of 7.6 to 7.9 ns at the slow corner in the synthesized netlist with no wires; the time base into the solvers' target selection follows (-0.275 ns, 12 endpoints). Before the ECO 464 endpoints failed across many groups (multiplier operand selects, the log memory address, the register file's head reset, the scheduler's entry times), so the synthesis, whose ABC area script relaxes every path up to its longest in each group, leaves little margin anywhere; a delay target in ABC's mapper relaxed the paths further (`runs/route_p20.rst`)
+- fine-code window, late edge: head1_fine[1] at -0.162 ns on P20F; the ECO's balance session reads that pin 0.41 ns better than sign-off, so it needs sign-off's figures to size its drivers
+- electrical: 20 slew, 18 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF (no tristate pad in the kit takes 10 pF within its tables); memory data outputs up to 90.5 fF against 64 fF, since the registers that take them stand beyond the memories' halos
+- clock skew: 0.722 ns at the slow corner on P20E and P20F (0.727 ns on P20; limit 0.6 ns), made in the tree stage
 - decap spread: one tile at the band's south edge at 0.0%
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
@@ -50,7 +51,7 @@ Open (each miss has its row in `signoff/pending`):
 
 ## Targets and results
 
-Bench figures are from P20E's whole run on RTL ff74f64 (the same as on 9c1809c). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20E (RTL ff74f64, P20's layout of flow e2209d4, ECO of 8ff29e7, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
+Bench figures are from P20F's whole run on RTL ff74f64 (the same as on 9c1809c). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20F (RTL ff74f64, P20's layout of flow e2209d4, ECO of 277388c, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -66,11 +67,11 @@ Bench figures are from P20E's whole run on RTL ff74f64 (the same as on 9c1809c).
 | decap | at least 10% of cell area, spread | 11.8%; 1 of 159 tiles of 151.2 um under 5% (0.0%; P17E 0.5%) | share met, spread open |
 | spares within 150 um of every flop | yes | 238 groups, farthest flop 127.8 um (P17E: 242, 124.0 um) | met |
 | global route overflow | none | 0 (P20) | met |
-| routed setup and hold, slow and fast | no negative slack | setup -0.618 ns, TNS -2.28 ns, 35 endpoints (func, slow; P17E -0.744 ns, 136); the fine-code window's late edge -0.396 ns (slow); hold (worst 0.053 ns), the window's early edge and every other check met at every corner | setup and window open |
-| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20E) | met |
+| routed setup and hold, slow and fast | no negative slack | setup -0.618 ns, TNS -1.87 ns, 31 endpoints (func, slow; P17E -0.744 ns, 136); the fine-code window's late edge -0.162 ns (slow); hold (worst 0.053 ns), the window's early edge and every other check met at every corner | setup and window open |
+| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20F) | met |
 | port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check) | met |
 | density | kit's rules | every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
-| DRC, LVS | clean | LVS clean (327,819 instances, 149,457 nets, 55 ports); DRC clean: 591 rules of the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
+| DRC, LVS | clean | LVS clean (327,815 instances, 149,457 nets, 55 ports); DRC clean: 591 rules of the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
 
 ## Use
 
