@@ -38,6 +38,25 @@ equiv-divider-bad:
 	  > build/cases/divider_wrong_digit.log; test $$? -eq 1
 	grep "^equiv_divider: FAIL" build/cases/divider_wrong_digit.log
 
+# The constraints give the paths from the stepper's rotate_shift to its radius registers two
+# cycles, on the ground that rotate_shift holds still in each cycle that loads them; the RTL's
+# assertion rotate_shift_held holds the bench to that. A copy of the sources whose rotate_shift
+# moves inside a rotation must fail the bench on that assertion.
+ASSERT_CASE := build/cases/rotate_shift_moves
+.PHONY: bench-assert-bad
+bench-assert-bad:
+	rm -rf $(ASSERT_CASE)
+	mkdir -p $(ASSERT_CASE)
+	cp -r design.json rtl tb signoff doc model flow $(ASSERT_CASE)/
+	mkdir -p $(ASSERT_CASE)/tests && cp -r tests/cases $(ASSERT_CASE)/tests/
+	sed -f tests/cases/rotate_shift_moves.sed rtl/path_stepper.sv > $(ASSERT_CASE)/rtl/path_stepper.sv
+	! cmp -s rtl/path_stepper.sv $(ASSERT_CASE)/rtl/path_stepper.sv
+	cd $(ASSERT_CASE) && signoff run $(CONFIG) --only design,bench --out $(abspath $(ASSERT_CASE))/out \
+	  > $(abspath $(ASSERT_CASE))/signoff.log 2>&1; test $$? -ne 0
+	grep "^PASS  design" $(ASSERT_CASE)/signoff.log
+	grep "^FAIL  bench" $(ASSERT_CASE)/signoff.log
+	grep "fail run/.*Assertion failed in .*u_stepper.rotate_shift_held" $(ASSERT_CASE)/signoff.log
+
 # FLOW
 include flow/flow.mk
 include flow/views.mk

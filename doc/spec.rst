@@ -238,7 +238,7 @@ Targets are computed on a fixed plan in each solve interval, with cycles counted
 
 A target is ready at the end of cycle 23 and is handed to the solver in cycle 25. An arc entry therefore delays the stepper by one interval.
 
-The stepper's longer steps are split over two cycles. A line target's two products are summed in the cycle they arrive and the start point is added in the next. An arc's tangent shift n is found from the final radius vector in the cycle the target is formed and applied in the cycle after.
+The stepper's longer steps are split over two cycles. A line target's two products are summed in the cycle they arrive and the start point is added in the next. An arc's tangent shift n is found from the final radius vector in the cycle the target is formed and applied in the cycle after. The rotation's shift k is registered every cycle from sources that hold from the plan cycle to the radius update, so in each cycle that loads the radius vector or the latched rotation term it holds the value it had a cycle before. The constraints give the paths from that register through the sine and versine shifters two cycles (functional mode only; scan capture follows the shift that loaded it), and the stepper's assertion ``rotate_shift_held`` holds every bench run to that ground; ``make bench-assert-bad`` shows it failing on a copy whose k moves inside a rotation.
 
 The margin L - s is kept in a register of its own and moved by one add whenever s or the record changes, so the load of the next record starts at flops. The stepper registers its multiplier operands in the cycle before each pass, from the next cycle's number and plan. The one exception is the h6 product of an arc entry, which arrives in the cycle of its pass and is selected behind the register.
 

@@ -480,6 +480,23 @@ module path_stepper (
   assign versine_x = 32'(signed'(product[0][39:9]) >>> {rotate_shift, 1'b0});
   assign versine_y = 32'(signed'(product[1][39:9]) >>> {rotate_shift, 1'b0});
 
+  // The shifts by rotate_shift reach only radius_x, radius_y and term_latched, and rotate_shift
+  // holds the value it had a cycle earlier in every cycle in which one of them loads. The
+  // constraints give those paths two cycles on that ground, and this assertion holds the bench to it.
+  logic rotation_load;
+  assign rotation_load = !(clear || stop || start) &&
+                         ((plan == PLAN_ROTATE && (cycle == 5'(CYCLE_TARGET + 2) ||
+                                                   cycle == 5'(CYCLE_TARGET + 3) ||
+                                                   cycle == 5'(CYCLE_TARGET + 4))) ||
+                          ((plan == PLAN_ARC_START || plan == PLAN_ENTRY || plan == PLAN_ROTATE) &&
+                           cycle == 5'(CYCLE_RADIUS)));
+
+  always @(posedge clk) begin
+    if (rst_n && rotation_load) begin
+      rotate_shift_held: assert (rotate_shift == $past(rotate_shift));
+    end
+  end
+
   // LINE TARGET
   // The two products of an axis are summed in the cycle they arrive and the
   // start point is added in the next.

@@ -24,6 +24,7 @@ run_step() {
 
 run_step model make model-test
 run_step bench make bench
+run_step rotation-assertion-bad-input make bench-assert-bad
 run_step divider-equiv make equiv-divider
 run_step divider-equiv-bad-input make equiv-divider-bad
 run_step mutants make mutants

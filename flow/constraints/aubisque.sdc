@@ -99,6 +99,17 @@ if {$mode eq "scan"} {
     set_max_delay $clk_period -to [get_ports {head0_fine[*] head1_fine[*]}]
   }
 
+  # STEPPER ROTATION
+  # rotate_shift reaches only the stepper's radius_x, radius_y and term_latched, through the sine and
+  # versine shifters, and holds in every cycle that loads them the value it had a cycle before
+  # (assertion rotate_shift_held in the stepper, run by every bench run), so those paths have two
+  # cycles. Scan mode keeps one: a capture follows the shift that loaded rotate_shift.
+  set rotate_shift_flops [get_cells {u_core.u_head*.u_stepper.rotate_shift*}]
+  set rotation_flops [get_cells {u_core.u_head*.u_stepper.radius_x* u_core.u_head*.u_stepper.radius_y* u_core.u_head*.u_stepper.term_latched*}]
+  # Two cycles from rotate_shift to the rotation registers, as above.
+  set_multicycle_path 2 -setup -from $rotate_shift_flops -to $rotation_flops
+  # Hold stays on the launch edge, one cycle before the setup check's capture edge.
+  set_multicycle_path 1 -hold -from $rotate_shift_flops -to $rotation_flops
   # STATUS OUTPUTS
   set status_outputs [get_ports {head0_busy head1_busy irq}]
   # Busy and irq are read asynchronously by the host, so they only need to settle within one core cycle.
