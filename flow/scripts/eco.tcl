@@ -86,8 +86,9 @@ foreach net [$block getNets] {
 
 # FINE-CODE WINDOW
 # Balanced by delay cells that a session with the slow corner alone chooses (window_balance.tcl),
-# since this session's two corners give the strobes mixed latencies. Each cell goes in at the core
-# edge nearest its pad.
+# since this session's two corners give the strobes mixed latencies. The cells go ahead of the cell
+# that drives the pad, beside it, so the long net to the pad keeps its wires; where a flop drives
+# the pad, in front of the pad at the core edge.
 global_route -start_incremental
 write_db $::env(RESULTS_DIR)/5_eco_balance.odb
 set balance_log $::env(LOG_DIR)/5_eco_balance.log
@@ -110,23 +111,27 @@ foreach line $balance_lines {
 }
 puts "eco: $window_sized window drivers sized up"
 foreach line $balance_lines {
-  if {![regexp {^window_balance: (\S+) (\S+) (\S+) -> (\S+) (\S+) ?(.*)$} $line -> port setup hold new_setup new_hold chosen]} continue
+  if {![regexp {^window_balance: (\S+) (\S+) (\S+) (\S+) -> (\S+) (\S+) ?(.*)$} $line -> port input setup hold new_setup new_hold chosen]} continue
   incr balanced
-  puts "eco: window of $port, setup $setup hold $hold ns, with [llength $chosen] delay cells $new_setup and $new_hold ns"
-  set pad_pin ""
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      set pad_pin "[[$iterm getInst] getName]/c2p"
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+  puts "eco: window of $port, setup $setup hold $hold ns, with [llength $chosen] delay cells ahead of $input $new_setup and $new_hold ns"
+  if {![regexp {^(.*)/([^/]+)$} $input -> driver_name term_name]} {
+    error "eco: no instance in the window input $input"
   }
-  set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
-  set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} {
+    error "eco: window input $input names no instance of this database"
+  }
+  # Beside the pad driver; where the input is the pad's own, at the core edge nearest the pad.
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
+    set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
+    set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+  }
   set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   foreach cell $chosen {
-    insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $cell -location $location \
+    insert_buffer -load_pins [get_pins $input] -buffer_cell $cell -location $location \
       -buffer_name "window_delay_$window_cells" -net_name "window_delay_net_$window_cells"
     incr window_cells
   }
@@ -143,6 +148,8 @@ puts "eco: $window_cells window delay cells"
 # -1.078 ns before it.
 source [file join [file dirname [info script]] skew_mend.tcl]
 skew_mend $block 1 {}
+source [file join [file dirname [info script]] clock_floor.tcl]
+clock_floor $block $::env(CLOCK_FLOOR_WINDOW)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]

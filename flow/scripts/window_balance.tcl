@@ -2,9 +2,15 @@
 # Run in a session of its own with the slow corner alone, since with both corners loaded a
 # forwarded strobe's latency mixes them. Reads BALANCE_DB and BALANCE_SPEF, times each fine-code
 # pin against its strobe in func mode, and where a pin sits nearer the early edge of its +/-1.5 ns
-# window than the late one, puts delay cells between its driver and its pad while each one makes
-# the nearer edge's slack larger. Prints one line a pin, 'window_balance: PIN SETUP HOLD CELLS...',
-# which the ECO session repeats on its own database; nothing is written here.
+# window than the late one, puts delay cells ahead of the cell that drives its pad while each one
+# makes the nearer edge's slack larger. Prints one line a pin, 'window_balance: PORT INPUT SETUP
+# HOLD -> SETUP HOLD CELLS...', where INPUT is the pad driver's input on the path, which the ECO
+# session repeats on its own database; nothing is written here.
+# The delay goes ahead of the pad driver and not between it and the pad, so the long net to the pad
+# keeps its pins, its wires and the SPEF's parasitics: on P20F the delay cells sat between the
+# scan-out multiplexer and head1_fine[1]'s pad, that net was routed again with 134 fF of wire
+# against the 86 fF this session had read, and sign-off found the pin 0.41 ns later than here.
+# Where the pad's driver is the fine-code flop itself, the delay still goes in front of the pad.
 set libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
@@ -40,6 +46,37 @@ proc pad_driver {pad_pin} {
     }
   }
   return ""
+}
+
+# The driver of the net on a pin.
+proc pin_driver {pin_name} {
+  if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name] == 0} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [[[$inst findITerm $term_name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# The pad driver's input pin on the port's worst late path; the pad's own input where a flop drives
+# the pad.
+proc driver_input {port pad_pin} {
+  set driver [pad_driver $pad_pin]
+  if {[[[[ord::get_db_block] findInst $driver] getMaster] isSequential]} {
+    return $pad_pin
+  }
+  set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    if {[string first "$driver/" $name] == 0 && [get_property $pin direction] eq "input"} {
+      return $name
+    }
+  }
+  error "window_balance: no input of $driver on the late path to $port"
 }
 
 # A pin nearer its late edge gets stronger drivers instead: each cell on its worst path but the flop
@@ -121,6 +158,7 @@ foreach port $ports {
     size_late_path $port
     lassign [window_slacks $port] setup hold
   }
+  set input [driver_input $port $pad_pin]
   # Each round tries every cell and keeps the one that leaves the larger of the two slacks' minimum,
   # as long as that minimum grows.
   while {$hold < $setup} {
@@ -128,13 +166,13 @@ foreach port $ports {
     set best_min [expr {min($setup, $hold)}]
     foreach cell $cells {
       set name "window_trial_$count"
-      insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $cell -buffer_name $name -net_name "${name}_net"
+      insert_buffer -load_pins [get_pins $input] -buffer_cell $cell -buffer_name $name -net_name "${name}_net"
       lassign [window_slacks $port] trial_setup trial_hold
       # remove_buffers strips every buffer when its argument matches nothing, so the trial cell is
-      # found as the pad's new driver and checked first.
-      set trial [pad_driver $pad_pin]
+      # found as the input's new driver and checked first.
+      set trial [pin_driver $input]
       if {![string match *window_trial_* $trial]} {
-        error "window_balance: trial cell $name not found ahead of $pad_pin, found $trial"
+        error "window_balance: trial cell $name not found ahead of $input, found $trial"
       }
       remove_buffers [get_cells $trial]
       if {min($trial_setup, $trial_hold) > $best_min + 0.005} {
@@ -145,10 +183,10 @@ foreach port $ports {
     }
     if {$best eq ""} break
     set name "window_kept_$count"
-    insert_buffer -load_pins [get_pins $pad_pin] -buffer_cell $best -buffer_name $name -net_name "${name}_net"
+    insert_buffer -load_pins [get_pins $input] -buffer_cell $best -buffer_name $name -net_name "${name}_net"
     incr count
     lappend chosen $best
     lassign [window_slacks $port] setup hold
   }
-  puts [format "window_balance: %s %.3f %.3f -> %.3f %.3f %s" $port $start_setup $start_hold $setup $hold $chosen]
+  puts [format "window_balance: %s %s %.3f %.3f -> %.3f %.3f %s" $port $input $start_setup $start_hold $setup $hold $chosen]
 }
