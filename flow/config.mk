@@ -158,6 +158,9 @@ export ECO_SETUP_MARGIN = 0.15
 # The ECO delays the clock of each register that the tree put more than this before the latest
 # register (ns): the specification's skew between registers is 0.6 ns at most.
 export CLOCK_FLOOR_WINDOW = 0.585
+# The buffer that the ECO puts beside a driver with no stronger master whose net is over its slew or
+# capacitance limit (a memory's data output among them).
+export ELECTRICAL_MEND_BUFFER = sg13g2_buf_4
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.

@@ -142,10 +142,13 @@ if {$balanced != 12} {
 puts "eco: $window_cells window delay cells"
 
 # REPAIR
-# Setup by resizing and pin swaps on the sign-off parasitics, then hold. No design repair: new nets
+# Drivers of nets over their slew or capacitance limits first (electrical_mend.tcl), then setup by
+# resizing and pin swaps on the sign-off parasitics, then hold. No design repair: new nets
 # have no parasitics in this session, so its buffers are sized for no wire. On P15 it put a buf_1
 # on a fanout net that then carried 394 fF (1.8 ns), and the ECO came out at -1.883 ns against
 # -1.078 ns before it.
+source [file join [file dirname [info script]] electrical_mend.tcl]
+electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend.rpt
 source [file join [file dirname [info script]] skew_mend.tcl]
 skew_mend $block 1 {}
 source [file join [file dirname [info script]] clock_floor.tcl]

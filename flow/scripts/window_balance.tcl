@@ -79,24 +79,13 @@ proc driver_input {port pad_pin} {
   error "window_balance: no input of $driver on the late path to $port"
 }
 
+# stronger_masters: the stronger masters of a cell's own family, weakest first.
+source [file join [file dirname [info script]] electrical_mend.tcl]
+
 # A pin nearer its late edge gets stronger drivers instead: each cell on its worst path but the flop
 # and the pad tries the stronger masters of its own function, and keeps the one that leaves the
 # larger of the two slacks' minimum (P20: head0_fine[0] 0.45 ns past the late edge behind an inv_1
 # and a nor2_1 on long wires). Prints 'window_size: INSTANCE MASTER' for each cell it changes.
-proc stronger_masters {master} {
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
-    return {}
-  }
-  set found {}
-  foreach cell [get_lib_cells */${family}_*] {
-    set name [get_name $cell]
-    if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive} {
-      lappend found [list $other $name]
-    }
-  }
-  return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
-}
-
 proc size_late_path {port} {
   lassign [window_slacks $port] setup hold
   set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
