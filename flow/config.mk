@@ -161,6 +161,9 @@ export CLOCK_FLOOR_WINDOW = 0.585
 # The buffer that the ECO puts beside a driver with no stronger master whose net is over its slew or
 # capacitance limit (a memory's data output among them).
 export ELECTRICAL_MEND_BUFFER = sg13g2_buf_4
+# After setup repair, a cell with no stronger master whose stage takes longer than this on a path
+# still short of the margin gets that buffer after it (ns).
+export WEAK_DRIVER_DELAY = 0.35
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.

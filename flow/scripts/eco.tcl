@@ -143,7 +143,8 @@ puts "eco: $window_cells window delay cells"
 
 # REPAIR
 # Drivers of nets over their slew or capacitance limits first (electrical_mend.tcl), then setup by
-# resizing and pin swaps on the sign-off parasitics, then hold. No design repair: new nets
+# resizing and pin swaps on the sign-off parasitics, then a buffer after each slow cell with no
+# stronger master on the paths still short (electrical_mend.tcl), then hold. No design repair: new nets
 # have no parasitics in this session, so its buffers are sized for no wire. On P15 it put a buf_1
 # on a fanout net that then carried 394 fF (1.8 ns), and the ECO came out at -1.883 ns against
 # -1.078 ns before it.
@@ -154,6 +155,7 @@ skew_mend $block 1 {}
 source [file join [file dirname [info script]] clock_floor.tcl]
 clock_floor $block $::env(CLOCK_FLOOR_WINDOW)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(ECO_SETUP_MARGIN) $::env(WEAK_DRIVER_DELAY)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
 hold_mend $block

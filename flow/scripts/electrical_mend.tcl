@@ -76,3 +76,59 @@ proc electrical_mend {block buffer_cell report} {
   puts "electrical_mend: $sized drivers sized up, $buffered buffered"
   return [expr {$sized + $buffered}]
 }
+
+# WEAK DRIVERS ON FAILING PATHS
+# The setup repair that follows sign-off's parasitics can only size and swap pins here, and some
+# cells on the failing paths have no stronger master: on P20G head 1's time base reached its target
+# selection through an a22oi_1 driving 69 fF (0.79 ns) and two o21ai_1 on 40 and 22 fF (0.55 and
+# 0.45 ns), 0.25 ns short in all. Each cell on a path still short of the margin after the repair,
+# with no stronger master and a stage delay over the given bound, gets a buffer beside it that
+# takes all its loads; delay cells are left as they are. The session has no parasitics for the new
+# nets, so it cannot time the result: sign-off does. Returns the number of buffers.
+proc weak_driver_mend {block buffer_cell margin bound} {
+  set drivers [dict create]
+  # The paths' pins are read out before any arrival query, which may free the paths.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    # The path lists its pins from the endpoint back.
+    lappend paths [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+  }
+  foreach pin_names $paths {
+    set previous ""
+    foreach pin_name $pin_names {
+      # A port starts no stage that is judged here.
+      if {[catch {get_pins $pin_name} pin] || $pin eq ""} {
+        set previous ""
+        continue
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set delay [expr {$arrival - $previous}]
+        # Delay cells (the window's and the hold repair's) are slow on purpose.
+        if {$delay > $bound && [string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]
+            && ![string match sg13g2_dlygate* $master]
+            && ![llength [stronger_masters $master]] && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+          dict set drivers [get_full_name $pin] [format "%s %.3f ns" $master $delay]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set buffered 0
+  dict for {driver_name what} $drivers {
+    set driver [get_pins $driver_name]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+    set iterm [sta::sta_to_db_pin $driver]
+    set box [[$iterm getInst] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -load_pins $loads -buffer_cell $buffer_cell -location $location \
+      -buffer_name weak_driver -net_name weak_driver_net
+    puts "weak_driver_mend: $driver_name ($what) buffered, [llength $loads] loads"
+    incr buffered
+  }
+  puts "weak_driver_mend: $buffered weak drivers on paths short of $margin ns buffered"
+  return $buffered
+}
