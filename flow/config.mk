@@ -161,9 +161,15 @@ export CLOCK_FLOOR_WINDOW = 0.585
 # The buffer that the ECO puts beside a driver with no stronger master whose net is over its slew or
 # capacitance limit (a memory's data output among them).
 export ELECTRICAL_MEND_BUFFER = sg13g2_buf_4
-# After setup repair, a cell with no stronger master whose stage takes longer than this on a path
-# still short of the margin gets that buffer after it (ns).
+# The kit's default slew limit (ns) and the share of it that the ECO's electrical mend judges against.
+export ELECTRICAL_MEND_SLEW_LIMIT = 2.5074
+export ELECTRICAL_MEND_SLEW_SHARE = 0.9
+# After setup repair, a cell with no stronger master whose stage takes longer than WEAK_DRIVER_DELAY
+# on a path with less setup slack than WEAK_DRIVER_SLACK in the session gets that buffer after it
+# (ns). The session read head 1's time-base paths 0.4 ns better than sign-off on P20G and P20H, so
+# the slack bound is wider than the repair's margin.
 export WEAK_DRIVER_DELAY = 0.35
+export WEAK_DRIVER_SLACK = 0.5
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.

@@ -148,14 +148,19 @@ puts "eco: $window_cells window delay cells"
 # have no parasitics in this session, so its buffers are sized for no wire. On P15 it put a buf_1
 # on a fanout net that then carried 394 fF (1.8 ns), and the ECO came out at -1.883 ns against
 # -1.078 ns before it.
+# The nets that the ECO routes again come out longer than the base layout's: on P20H one xnor2_1
+# net under its slew limit on P20's extraction reached 2.76 ns against 2.51 ns. The mend therefore
+# judges slew against ELECTRICAL_MEND_SLEW_SHARE of the limit, in this session only.
 source [file join [file dirname [info script]] electrical_mend.tcl]
+set_max_transition [expr {$::env(ELECTRICAL_MEND_SLEW_SHARE) * $::env(ELECTRICAL_MEND_SLEW_LIMIT)}] [current_design]
 electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend.rpt
+set_max_transition $::env(ELECTRICAL_MEND_SLEW_LIMIT) [current_design]
 source [file join [file dirname [info script]] skew_mend.tcl]
 skew_mend $block 1 {}
 source [file join [file dirname [info script]] clock_floor.tcl]
 clock_floor $block $::env(CLOCK_FLOOR_WINDOW)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(ECO_SETUP_MARGIN) $::env(WEAK_DRIVER_DELAY)
+weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(WEAK_DRIVER_SLACK) $::env(WEAK_DRIVER_DELAY)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
 hold_mend $block
