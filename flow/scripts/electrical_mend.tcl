@@ -36,6 +36,8 @@ proc electrical_mend {block buffer_cell report} {
       error "electrical_mend: cannot read the line '$line' of $report"
     }
     incr violations
+    # Ports and pads face the board, whose loads sign-off holds to the pads' tables.
+    if {[string first / $pin_name] < 0} continue
     set pin [get_pins $pin_name]
     if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set net [get_nets -of_objects $pin]
