@@ -36,10 +36,11 @@ proc electrical_mend {block buffer_cell report} {
       error "electrical_mend: cannot read the line '$line' of $report"
     }
     incr violations
-    # Ports and pads face the board, whose loads sign-off holds to the pads' tables.
+    # Ports, pads and their bond pads face the board, whose loads sign-off holds to the pads' tables.
     if {[string first / $pin_name] < 0} continue
     set pin [get_pins $pin_name]
-    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_IOPad* $ref] || !([string match sg13g2_* $ref] || [string match RM_IHPSG13_* $ref])} continue
     set net [get_nets -of_objects $pin]
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} {
