@@ -158,8 +158,14 @@ Each head's gate pin is the strobe of its fine code: both leave on the same ``cl
    * - P17E (release 1.0), every corner, whole run
      - met
      - met
+   * - P20F, slow corner, whole run
+     - met
+     - head1_fine[1] 0.162 ns outside
+   * - P20I, every corner, whole run
+     - met
+     - met
 
-The window was met at the typical and fast corners on P15. P17 placed the gate and fine-code flops beside their pads, and the gate flop's wires back into the scheduler put the strobe 3.7 ns behind the fine code; the flow now places them with the datapath again, as on P15. On P17E the timing ECO put 46 delay cells in front of the fine-code pads, chosen in a session with the slow corner alone, and the window is met at every corner.
+The window was met at the typical and fast corners on P15. P17 placed the gate and fine-code flops beside their pads, and the gate flop's wires back into the scheduler put the strobe 3.7 ns behind the fine code; the flow now places them with the datapath again, as on P15. On P17E the timing ECO put 46 delay cells in front of the fine-code pads, chosen in a session with the slow corner alone, and the window is met at every corner. On P20F the delay cells between head 1's scan-out multiplexers and their pads made the multiplexer's long net to the pad a new route, 134 fF of wire where the session had read 86 fF, and head1_fine[1] fell 0.162 ns past the late edge; from P20G on, the ECO puts the delay ahead of the cell that drives the pad, so that net keeps its wires, and the window is met at every corner on P20I.
 
 Views
 -----

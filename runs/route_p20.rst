@@ -229,12 +229,16 @@ The own checks on P20F give the same figures as on P20E: clock skew 0.722 ns at 
 (fails) and the decap spread tile at 0.0% (fails); insertion, scan shift, reset state, utilization,
 decap share and spares pass.
 
-What P20 leaves for the next layout
------------------------------------
+What P20 left, and where it went
+--------------------------------
 
-- The stepper's arc rotation: ``rotate_shift`` drives the sine and versine shifters of 32 bits each
-  and reaches them through an eight-level buffer tree; a registered shifted term or copies of the
-  shift register near each shifter would take the tree off the path.
-- The window's late edge: the balance session's reading of head1_fine[1] against sign-off's
-  (0.41 ns apart), so that the ECO sizes from sign-off's figures.
-- The clock skew: the early leaves of head 0's solver are made in the tree stage.
+- The stepper's arc rotation: ``rotate_shift`` reaches the sine and versine shifters through an
+  eight-level buffer tree. Its paths to the rotation registers are two-cycle paths by the
+  stepper's schedule, now constrained so with the assertion ``rotate_shift_held`` as ground
+  (``runs/eco_p20.rst``).
+- The window's late edge: the balance session misread head1_fine[1] because the net from the
+  scan-out multiplexer to the pad was routed again longer; the ECO now puts the delay ahead of the
+  pad's driver (``runs/eco_p20.rst``, window met on P20G, P20H and P20I).
+- The clock skew: the early leaves of head 0's solver are made in the tree stage; the ECO now
+  delays the clocks of registers more than 0.585 ns before the latest (0.584 ns on P20I). The tree
+  stage itself is unchanged.

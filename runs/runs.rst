@@ -446,6 +446,36 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router faults; whole run (e6dac20): LVS clean, DRC clean
      - 2.130
      - 3030
+   * - P20G
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (3fd5535: window delay ahead of the pad driver, clock skew floor, 0.15 ns margin); sign-off's extraction
+     - -0.254
+     - -0.67
+     - 0.051 (window met at every corner)
+     - 
+     - partial sign-off (parasitics, slack, electrical)
+     - 
+     - 3030
+   * - P20H
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (8f9a7d9: electrical mend); sign-off's extraction
+     - -0.236
+     - -0.61
+     - 0.035 (window met at every corner)
+     - 
+     - partial sign-off (parasitics, slack, electrical)
+     - 
+     - 3030
+   * - P20I
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (ac93b0e: weak-driver buffers, slew judged at 90%); sign-off's extraction
+     - -0.068
+     - -0.33
+     - 0.041 (window met at every corner)
+     - 
+     - 0 router faults; whole run (4695a18): LVS clean, DRC clean
+     - 2.139
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
