@@ -80,7 +80,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 15 minutes 15 seconds on a clean clone of commit e24825a with an empty HOME, beside P20E's whole sign-off run, with 10 steps passed and none failed (model 13 s, bench 46 s, equivalence 1 s and 2 s, mutants 207 s, coverage 54 s, global placement 492 s, early sign-off 62 s, floorplan check 12 s, bad inputs 26 s). The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 14 minutes 58 seconds on a clean clone of commit ac93b0e with an empty HOME, beside P20I's ECO finish, with 11 steps passed and none failed (model 12 s, bench 45 s, rotation assertion's bad input 45 s, equivalence 1 s and 2 s, mutants 219 s, coverage 54 s, global placement 433 s, early sign-off 52 s, floorplan check 11 s, bad inputs 24 s); later commits changed pending rows and documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
