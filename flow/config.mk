@@ -161,15 +161,29 @@ export CLOCK_FLOOR_WINDOW = 0.585
 # The buffer that the ECO puts beside a driver with no stronger master whose net is over its slew or
 # capacitance limit (a memory's data output among them).
 export ELECTRICAL_MEND_BUFFER = sg13g2_buf_4
-# The kit's default slew limit (ns) and the share of it that the ECO's electrical mend judges against.
+# The kit's default slew limit (ns), its cells' capacitance limit per unit of drive (pF), the memories' own pin limits from their
+# slow-corner Liberty (max_transition on inputs, max_capacitance on outputs), and the share of each
+# limit that the ECO's electrical mend judges against.
 export ELECTRICAL_MEND_SLEW_LIMIT = 2.5074
-export ELECTRICAL_MEND_SLEW_SHARE = 0.9
+export ELECTRICAL_MEND_CAP_LIMIT = 0.3
+export ELECTRICAL_MEND_MACRO_SLEW = 0.5952
+export ELECTRICAL_MEND_MACRO_CAP = 0.064
+export ELECTRICAL_MEND_SHARE = 0.9
+# A memory output with a load further than this (um) gets a buffer beside its pin.
+export ELECTRICAL_MEND_MACRO_REACH = 150
 # After setup repair, a cell with no stronger master whose stage takes longer than WEAK_DRIVER_DELAY
-# on a path with less setup slack than WEAK_DRIVER_SLACK in the session gets that buffer after it
-# (ns). The session read head 1's time-base paths 0.4 ns better than sign-off on P20G and P20H, so
-# the slack bound is wider than the repair's margin.
+# and whose output has less setup slack than WEAK_DRIVER_SLACK in the session gets that buffer after
+# it (ns). The session read head 1's time-base paths 0.4 to 0.6 ns better than sign-off on P20G to
+# P20J (its capture clocks' new delay cells have no parasitics here), so the slack bound is wider
+# than the repair's margin.
 export WEAK_DRIVER_DELAY = 0.35
-export WEAK_DRIVER_SLACK = 0.5
+export WEAK_DRIVER_SLACK = 1.0
+# Only a stage whose output slew exceeds this (ns) is slow from its load.
+export WEAK_DRIVER_SLEW = 0.4
+# The ECO opens this much (um) of each channel keep-out along its pin strips, and gives a resized
+# cell that legalization moves further than ECO_MAX_DISPLACEMENT (um) its old master and place back.
+export ECO_CHANNEL_ROOM = 20
+export ECO_MAX_DISPLACEMENT = 100
 # Delay cells that may balance a fine-code pin in its window, tried in this order.
 export WINDOW_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # The flow's own drop analysis is left to sign-off, which feeds the grid from the pads.

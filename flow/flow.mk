@@ -164,7 +164,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 $(ECO_BUILD)/eco.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,CLOCK TREE,ROUTING); $(call flow_section,FINISH,END); \
-	  sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)) > $@.new
+	  sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 ECO_PARASITICS := $(FLOW_REPO)/build/signoff/eco_parasitics

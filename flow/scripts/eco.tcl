@@ -150,37 +150,126 @@ puts "eco: $window_cells window delay cells"
 # -1.078 ns before it.
 # The nets that the ECO routes again come out longer than the base layout's: on P20H one xnor2_1
 # net under its slew limit on P20's extraction reached 2.76 ns against 2.51 ns. The mend therefore
-# judges slew against ELECTRICAL_MEND_SLEW_SHARE of the limit, in this session only.
+# judges slew and capacitance against ELECTRICAL_MEND_SHARE of their limits, in this session only.
 source [file join [file dirname [info script]] electrical_mend.tcl]
-set_max_transition [expr {$::env(ELECTRICAL_MEND_SLEW_SHARE) * $::env(ELECTRICAL_MEND_SLEW_LIMIT)}] [current_design]
-electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend.rpt
+set mend_share $::env(ELECTRICAL_MEND_SHARE)
+set_max_transition [expr {$mend_share * $::env(ELECTRICAL_MEND_SLEW_LIMIT)}] [current_design]
+# The design-wide capacitance limit is the smallest cell's (0.3 pF), at the share; electrical_mend
+# judges larger cells against the share of their own.
+set_max_capacitance [expr {$mend_share * $::env(ELECTRICAL_MEND_CAP_LIMIT)}] [current_design]
+electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend.rpt $mend_share \
+  $::env(ELECTRICAL_MEND_CAP_LIMIT) $::env(ELECTRICAL_MEND_MACRO_SLEW) $::env(ELECTRICAL_MEND_MACRO_CAP) \
+  $::env(ELECTRICAL_MEND_MACRO_REACH)
 set_max_transition $::env(ELECTRICAL_MEND_SLEW_LIMIT) [current_design]
+# The constraints set no design-wide capacitance limit; this one lies above every cell's own.
+set_max_capacitance 100.0 [current_design]
 source [file join [file dirname [info script]] skew_mend.tcl]
 skew_mend $block 1 {}
 source [file join [file dirname [info script]] clock_floor.tcl]
 clock_floor $block $::env(CLOCK_FLOOR_WINDOW)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(WEAK_DRIVER_SLACK) $::env(WEAK_DRIVER_DELAY)
+weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(WEAK_DRIVER_SLACK) $::env(WEAK_DRIVER_DELAY) \
+  $::env(WEAK_DRIVER_SLEW)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
 hold_mend $block
 
+# CHANNEL ROOM
+# The pin strips beside the segment memories are full (tie cells, pin diodes, clock buffers, wire
+# buffers). On P20I the repair sized 30 wire buffers there, and legalization moved them 130 to
+# 330 um, with the buffers that the electrical mend put on memory data outputs: head 0's segment
+# memory 2 A_DOUT[37] came to 110.2 fF against 64 fF. Each channel keep-out gives up
+# ECO_CHANNEL_ROOM um along both its pin strips in this stage, so that such cells land beside the
+# pins; the middle of each channel stays closed. At 10 um (P20K) a buf_16 did not fit, and two
+# wire buffers sized to it moved 260 to 270 um. A channel keep-out is the hard blockage with a
+# soft pin strip along each side.
+proc channel_room {block room_um} {
+  set room [expr {round($room_um * 1000)}]
+  set soft {}
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set entry [list $blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$blockage isSoft]} {
+      lappend soft $entry
+    } else {
+      lappend hard $entry
+    }
+  }
+  set opened 0
+  foreach entry $hard {
+    lassign $entry blockage x0 y0 x1 y1
+    set sides 0
+    foreach strip $soft {
+      lassign $strip - sx0 sy0 sx1 sy1
+      if {$sy0 == $y0 && $sy1 == $y1 && ($sx1 == $x0 || $sx0 == $x1)} {
+        incr sides
+      }
+    }
+    if {$sides != 2} continue
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block [expr {$x0 + $room}] $y0 [expr {$x1 - $room}] $y1
+    puts [format "eco: channel keep-out %.2f to %.2f um now %.2f to %.2f um" \
+      [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {($x0 + $room) / 1000.0}] [expr {($x1 - $room) / 1000.0}]]
+    incr opened
+  }
+  if {$opened == 0} {
+    error "eco: no channel keep-out found"
+  }
+  return $opened
+}
+channel_room $block $::env(ECO_CHANNEL_ROOM)
+
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and resized cells move.
-set locked {}
+proc lock_unchanged {block before_cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} continue
+    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+set locked [lock_unchanged $block $before_cells]
+detailed_placement
+# A resized cell that legalization moved further than ECO_MAX_DISPLACEMENT gets its old master and
+# place back, locked, and the new cells legalize again around it: its nets would otherwise come
+# out far longer than the repair read them (P20I: wire buffers moved 130 to 330 um). At 40 um, on
+# P20J, a buf_16 moved 52 um went back to buf_4 on 322 fF, and head 0's segment memory 2 read path
+# failed by 0.225 ns.
+set reverted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  lassign [dict get $before_cells $name] master x y orient
+  if {$master eq [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] now_x now_y
+  set moved [expr {(abs($now_x - $x) + abs($now_y - $y)) / 1000.0}]
+  if {$moved <= $::env(ECO_MAX_DISPLACEMENT)} continue
+  puts [format "eco: %s (%s -> %s) moved %.1f um, back to %s" $name $master [[$inst getMaster] getName] $moved $master]
+  replace_cell $name $master
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend reverted $inst
 }
-detailed_placement
-foreach inst $locked {
+puts "eco: [llength $reverted] resized cells back to their old master and place"
+if {[llength $reverted]} {
+  detailed_placement
+}
+foreach inst [concat $locked $reverted] {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+# DECAP
+source [file join [file dirname [info script]] decap_mend.tcl]
+decap_mend $block $::env(DECAP_TILE) $::env(DECAP_SHARE) $::env(MACRO_HALO) $::env(DECAP_CELLS)
 check_placement -verbose
 
 # CHANGED NETS

@@ -8,6 +8,16 @@
 # sign-off parasitics, is taken two drive strengths up within its own family (as far as the family
 # goes); a driver with no stronger master, a memory's output among them, gets a buffer beside it
 # that takes all its loads. Pads, whose board loads sign-off holds to their tables, are left alone.
+# The nets that the ECO routes again come out longer than on the base layout, so the caller judges
+# against a share of each limit: the design-wide slew and capacitance limits are set to that share
+# in the session, and the memories' own pin limits (macro_slew, macro_cap: their Liberty's
+# max_transition on inputs and max_capacitance on outputs, which the session cannot lower) are
+# judged here pin by pin. On P20I a log memory input rerouted from under its limit to 0.686 ns
+# against 0.595 ns, and a buf_1 fanout net to 301.8 fF against 300 fF. The ECO routes every net at
+# a memory pin again (their wires end off the grid), so a memory output whose loads stand far away
+# can come out over its limit from under it: on P20J head 0's segment memory 2 A_DOUT[21], with its
+# wire buffer 170 um away, reached 87.5 fF. A memory output with a load further than macro_reach
+# (um) is buffered too.
 # Returns the number of drivers changed.
 proc stronger_masters {master} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
@@ -23,18 +33,59 @@ proc stronger_masters {master} {
   return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
 }
 
-proc electrical_mend {block buffer_cell report} {
+# Total capacitance of a net in pF, the larger of its range, as report_net gives it.
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.e+-]+)-([0-9.e+-]+)} $text -> low high]} {
+    error "electrical_mend: no total capacitance in the report of net [get_full_name $net]"
+  }
+  return [expr {max($low, $high)}]
+}
+
+# Manhattan distance in um from a pin to the farthest cell on its net.
+proc pin_reach {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set reach 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other getInst] eq [$iterm getInst]} continue
+    set box [[$other getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set reach [expr {max($reach, $distance)}]
+  }
+  return [expr {$reach / 1000.0}]
+}
+
+proc electrical_mend {block buffer_cell report share cap_unit macro_slew macro_cap macro_reach} {
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
   set handle [open $report]
   set lines [split [read $handle] \n]
   close $handle
   set drivers [dict create]
   set violations 0
+  set section ""
   foreach line $lines {
+    if {[regexp {^max (slew|capacitance)$} $line -> section]} continue
     if {![regexp {\(VIOLATED\)} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.e+]+\s+[-0-9.e+]+\s+[-0-9.e+]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    if {![regexp {^(\S+)\s+[-0-9.e+]+\s+([-0-9.e+]+)\s+[-0-9.e+]+\s+\(VIOLATED\)} $line -> pin_name value]} {
       error "electrical_mend: cannot read the line '$line' of $report"
     }
+    if {$section eq ""} {
+      error "electrical_mend: the line '$line' of $report stands in no section"
+    }
+    # The design-wide capacitance share binds every cell in the session, but the kit's cells carry
+    # 0.3 pF per unit of drive (_1 0.3, _2 0.6, _4 1.2, _8 2.4, _16 4.8 pF in the slow Liberty):
+    # a driver counts only over the share of its own limit.
+    if {$section eq "capacitance" && [string first / $pin_name] >= 0
+        && [regexp {^sg13g2_[a-z0-9]+_([0-9]+)$} [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name] -> drive]
+        && $value <= $share * $cap_unit * $drive} continue
     incr violations
     # Ports, pads and their bond pads face the board, whose loads sign-off holds to the pads' tables.
     if {[string first / $pin_name] < 0} continue
@@ -49,6 +100,44 @@ proc electrical_mend {block buffer_cell report} {
     dict set drivers [get_full_name $driver] [get_full_name $net]
   }
   puts "electrical_mend: $violations violating lines, [dict size $drivers] drivers of core nets"
+  # Memory pins near their own limits.
+  set near 0
+  set memory_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend memory_pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
+    }
+  }
+  if {![llength $memory_pins]} {
+    error "electrical_mend: no memory pins found"
+  }
+  foreach pin $memory_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $share * $macro_slew} continue
+      set what [format "%.3f ns" $slew]
+    } elseif {$direction eq "output"} {
+      set load [net_load $net]
+      set reach [pin_reach $pin]
+      if {$load <= $share * $macro_cap && $reach <= $macro_reach} continue
+      set what [format "%.1f fF, farthest load %.0f um" [expr {$load * 1000.0}] $reach]
+    } else {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set driver_ref [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match sg13g2_* $driver_ref] && ![string match RM_IHPSG13_* $driver_ref]} continue
+    if {![dict exists $drivers [get_full_name $driver]]} {
+      dict set drivers [get_full_name $driver] [get_full_name $net]
+      puts "electrical_mend: memory pin [get_full_name $pin] at $what, near its limit or far from its loads"
+      incr near
+    }
+  }
+  puts "electrical_mend: $near more drivers of memory pins near their limits"
   set sized 0
   set buffered 0
   dict for {driver_name net_name} $drivers {
@@ -84,40 +173,52 @@ proc electrical_mend {block buffer_cell report} {
 # The setup repair that follows sign-off's parasitics can only size and swap pins here, and some
 # cells on the failing paths have no stronger master: on P20G head 1's time base reached its target
 # selection through an a22oi_1 driving 69 fF (0.79 ns) and two o21ai_1 on 40 and 22 fF (0.55 and
-# 0.45 ns), 0.25 ns short in all. Each cell on a path still short of the margin after the repair,
-# with no stronger master and a stage delay over the given bound, gets a buffer beside it that
-# takes all its loads; delay cells are left as they are. The session has no parasitics for the new
-# nets, so it cannot time the result: sign-off does. Returns the number of buffers.
-proc weak_driver_mend {block buffer_cell margin bound} {
+# 0.45 ns), 0.25 ns short in all. Each cell with no stronger master whose output has less setup
+# slack than the margin, a slew over slew_bound (a stage slow from its load, not from its own
+# logic) and a delay over the given bound from its latest input gets a buffer beside it that takes
+# all its loads; delay cells are left as they are. Every cell output is read, not a number of paths
+# per endpoint: on P20I and P20J that a22oi_1 was on none of the paths that the session read at
+# head 1's selected_y, and sign-off then read it worst (-0.068 ns, -0.096 ns).
+# The session has no parasitics for the new nets, so it cannot time the result: sign-off does.
+# Returns the number of buffers.
+proc weak_driver_mend {block buffer_cell margin bound slew_bound} {
   set drivers [dict create]
-  # The paths' pins are read out before any arrival query, which may free the paths.
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
-                      -endpoint_path_count 1] {
-    # The path lists its pins from the endpoint back.
-    lappend paths [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+  set masters [dict create]
+  set outputs [get_pins -hierarchical * -filter "direction==output"]
+  if {![llength $outputs]} {
+    error "weak_driver_mend: no cell outputs found"
   }
-  foreach pin_names $paths {
-    set previous ""
-    foreach pin_name $pin_names {
-      # A port starts no stage that is judged here.
-      if {[catch {get_pins $pin_name} pin] || $pin eq ""} {
-        set previous ""
-        continue
+  # Pins, slews and slacks are read out before any arrival query, which may free the paths.
+  set candidates {}
+  foreach pin $outputs {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $slew_bound} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
+    lappend candidates [list $pin $slew $slack]
+  }
+  foreach entry $candidates {
+    lassign $entry pin slew slack
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![dict exists $masters $master]} {
+      # Delay cells (the window's and the hold repair's) are slow on purpose.
+      dict set masters $master [expr {[string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]
+        && ![string match sg13g2_dlygate* $master] && ![llength [stronger_masters $master]]
+        && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]}]
+    }
+    if {![dict get $masters $master]} continue
+    set latest ""
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set arrival [expr {max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+      if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
       }
-      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      if {[get_property $pin direction] eq "output" && $previous ne ""} {
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        set delay [expr {$arrival - $previous}]
-        # Delay cells (the window's and the hold repair's) are slow on purpose.
-        if {$delay > $bound && [string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]
-            && ![string match sg13g2_dlygate* $master]
-            && ![llength [stronger_masters $master]] && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-          dict set drivers [get_full_name $pin] [format "%s %.3f ns" $master $delay]
-        }
-      }
-      set previous $arrival
+    }
+    if {$latest eq ""} continue
+    set delay [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $latest}]
+    if {$delay > $bound} {
+      dict set drivers [get_full_name $pin] [format "%s %.3f ns, slew %.3f ns, slack %.3f ns" $master $delay $slew $slack]
     }
   }
   set buffered 0
@@ -132,6 +233,6 @@ proc weak_driver_mend {block buffer_cell margin bound} {
     puts "weak_driver_mend: $driver_name ($what) buffered, [llength $loads] loads"
     incr buffered
   }
-  puts "weak_driver_mend: $buffered weak drivers on paths short of $margin ns buffered"
+  puts "weak_driver_mend: $buffered weak drivers with less than $margin ns of slack buffered"
   return $buffered
 }
