@@ -740,14 +740,14 @@ The table gives the logic cells and flops of each unit, summed over its instance
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 
-Decap goes in before routing, tile by tile: each tile of 151.2 um (two strap pitches) takes decap for 12% of the logic cell area in it, on at most three quarters of its free sites, so that the decap lies within a strap pitch of the logic it serves and the densest logic still has some.
+Decap goes in before routing, tile by tile: each tile of 151.2 um (two strap pitches) takes decap for 12% of the logic cell area in it, on at most three quarters of its free sites, so that the decap lies within a strap pitch of the logic it serves and the densest logic still has some. The timing ECO tops up any tile whose logic fills a tenth of it and whose decap is under half that share, to the share, in its own free sites: beside segment memory 2 of head 0 the pin strip and the rows below the band are full of wire and load buffers, and the decap there stands in the 20 um of channel that the ECO opens beside the strip.
 
 Every pad has a 70 um bond pad outside it that touches the pad's outer edge. Each signal port's pin lies on its pad's own pad pin at Metal5, the top signal layer, which the pad joins to the bond pad on TopMetal2 through its own stack.
 
 Macros
 ~~~~~~
 
-The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 200 um channel. Each channel is closed to placement except a 15 um strip beyond the 10 um halo along each pin edge, which holds the tie cells, the pin diodes and the memories' clock buffers; the registers and decoders stand below the channel's mouth, which is kept free of logic for 40 um. The plan's 100 um channels filled with logic and overflowed in global routing, and wider open channels still overflowed over the memories, whose only free layer, Metal5, the supply via stacks cut (``runs/route_band.rst``). The band is centred, and the strips between its outer macros' halos and the core's east and west edges, 250 um wide, are closed to placement too: on P14 placement put logic there that the outer macros' read data reached across the macro, and global routing overflowed horizontally at both band ends (``runs/route_p14.rst``). R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
+The six segment memories form a band along the north edge of the core, rotated so that their long side runs north to south, in three pairs that face a 200 um channel. Each channel is closed to placement except a 15 um strip beyond the 10 um halo along each pin edge, which holds the tie cells, the pin diodes and the memories' clock buffers; the registers and decoders stand below the channel's mouth, which is kept free of logic for 40 um. The timing ECO on the routed layout opens 20 um of each channel beside each strip for the cells it adds or sizes there (buffers on memory outputs far from their loads, wire buffers that repair makes stronger, decap), since the strips are full and legalization had moved such cells 130 to 330 um away; the middle 110 um of each channel stays closed. The plan's 100 um channels filled with logic and overflowed in global routing, and wider open channels still overflowed over the memories, whose only free layer, Metal5, the supply via stacks cut (``runs/route_band.rst``). The band is centred, and the strips between its outer macros' halos and the core's east and west edges, 250 um wide, are closed to placement too: on P14 placement put logic there that the outer macros' read data reached across the macro, and global routing overflowed horizontally at both band ends (``runs/route_p14.rst``). R90 puts a macro's pins on its east edge and R270 on its west edge, so the west macro of each pair is R90 and the east one R270. From west to east the band holds head 1 memories 0 and 1, head 1 memory 2 and head 0 memory 2, and head 0 memories 1 and 0, so each head's datapath lies under its half of the band. The two log memories sit on the south edge, flipped (MX) so that their pins face north, 60 um above the core edge so pad wires pass beneath: head 1's at the west end and head 0's at the east end, beside its pads.
 
 Power grid
 ~~~~~~~~~~
@@ -761,7 +761,7 @@ Clock
 
 The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at double width and spacing runs from it to a root near the core centre, and the tree is built below the root. The insertion budget at the slow corner is 0.3 ns in the pad, 0.9 ns in the trunk and 1.6 ns in the tree, 2.8 ns within the 3.5 ns limit, with a skew of at most 0.6 ns. Insertion is measured at each register's active edge. The SRAM clock pins hang on the register tree, so a macro and the registers beside it share a branch.
 
-After the tree is built, a leaf net whose registers are clocked more than 0.2 ns ahead of the register mean gets delay buffers in front of its driver. In the timing ECO on the routed layout, registers that capture failing setup paths earlier than their launch registers are clocked later by up to four delay cells on their own clock pins, as far as the paths they launch keep 0.2 ns of setup slack and no later than the latest register's clock before the mend, so that neither the insertion nor the skew between registers grows (without that bound, the mend in P17's ECO took the skew from 0.584 to 0.676 ns). The tree and global-route stages run no mend: on P19 it clocked more than a thousand registers up to the tree's latest one, and the skew came out at 1.02 ns. On P17's global route every failing path lost 0.26 to 0.59 ns to such early capture clocks. After that mend, the ECO gives every register clocked more than 0.585 ns before the latest one a delay cell on its own clock pin, pass by pass, as long as the paths it launches keep a slack of zero or more: P20's tree had left 21 of head 0's registers up to 0.72 ns before the latest, and P20I's skew between registers is 0.584 ns at the slow corner.
+After the tree is built, a leaf net whose registers are clocked more than 0.2 ns ahead of the register mean gets delay buffers in front of its driver. In the timing ECO on the routed layout, registers that capture failing setup paths earlier than their launch registers are clocked later by up to four delay cells on their own clock pins, as far as the paths they launch keep 0.2 ns of setup slack and no later than the latest register's clock before the mend, so that neither the insertion nor the skew between registers grows (without that bound, the mend in P17's ECO took the skew from 0.584 to 0.676 ns). The tree and global-route stages run no mend: on P19 it clocked more than a thousand registers up to the tree's latest one, and the skew came out at 1.02 ns. On P17's global route every failing path lost 0.26 to 0.59 ns to such early capture clocks. After that mend, the ECO gives every register clocked more than 0.585 ns before the latest one a delay cell on its own clock pin, pass by pass, as long as the paths it launches keep a slack of zero or more: P20's tree had left 21 of head 0's registers up to 0.72 ns before the latest, and P20L's skew between registers is 0.587 ns at the slow corner.
 
 Timing repair after the tree and at global route removes the chains of single-load buffers that setup repair strings, and repairs by sizing, pin swaps, cloning and load splitting. At global route, drivers are first sized and buffered for their routed wires with 30% margin on slew and 20% on capacitance. Hold is repaired to 0.05 ns everywhere and to 0.2 ns on paths from the input ports, since sign-off's extraction read P15's ``seg_data[0]`` 0.10 ns shorter than the flow.
 

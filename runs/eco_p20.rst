@@ -1,5 +1,5 @@
-Timing ECO on P20's routed database: P20G, P20H and P20I
-========================================================
+Timing ECO on P20's routed database: P20G to P20L
+=================================================
 
 Each run below is the timing ECO (``make eco``) on the same routed database, P20's (RTL ff74f64,
 flow of commit e2209d4), with the sign-off command's SPEF of P20's finished layout, 12 threads, and
@@ -72,6 +72,67 @@ judges slew against 90% of the kit's 2.507 ns, since rerouted nets came out long
 extraction (an ``xnor2_1`` net at 2.76 ns on P20H). Two attempts stopped in the session on report
 lines the mend could not use (``spi_miso``'s port, then its bond pad), each fixed before the next.
 
+P20J: room beside the pin strips, resized cells kept near their place, decap mend
+----------------------------------------------------------------------------------
+
+P20J and P20K ran earlier states of the ECO stage that commit 09f0f52 records; each section gives
+the settings that differed. P20L is 09f0f52 itself.
+
+P20I's capacitance misses on head 0's segment memory 2 were not the data outputs' own buffers: the
+setup repair had sized 30 wire buffers in the pin strips beside the segment memories (``buf_4`` to
+``buf_8`` or ``buf_16``), the strips were full, and legalization moved them 130 to 330 um (23 cells
+over 200 um, all in the strips), so the nets from the memory pins to them grew to 110 fF. The ECO
+now (P20J: a room of 10 um, a bound of 40 um, and the weak-driver mend of P20I reading ten paths an
+endpoint with an output slew over 0.4 ns):
+
+- opens ``ECO_CHANNEL_ROOM`` um of each channel keep-out along both its pin strips for this stage,
+  so that new and resized cells near a strip land beside it; the middle of each channel stays
+  closed;
+- gives a resized cell that legalization moved further than ``ECO_MAX_DISPLACEMENT`` um its old
+  master and place back, locked, and legalizes the new cells again around it;
+- tops up decap (``flow/scripts/decap_mend.tcl``) in each tile of 151.2 um whose logic fills a
+  tenth of it and whose decap is under half the share, to the share of 12%, in its free sites: the
+  tile at 1570, 1871 um had 53 um2 of them before the room;
+- judges the memories' own pin limits at 90% (inputs' slew against 0.595 ns, outputs' load against
+  64 fF), and every cell's capacitance at 90% of its limit, which the kit gives as 0.3 pF per unit
+  of drive.
+
+P20J's partial sign-off: setup -0.225 ns on 13 endpoints, 0 slew misses, 3 capacitance misses at
+slow (``spi_miso``; segment memory 2 ``A_DOUT[21]`` at 87.5 fF and ``A_DOUT[29]`` at 67.5 fF).
+The worst path, segment memory 2 ``A_DOUT[22]`` to the stepper's ``read_data[150]``, ran through a
+wire buffer that the repair had sized to ``buf_16`` and the 40 um bound had sent back to ``buf_4``
+(it had moved 52 um), now on 322 fF. Head 1's time-base path still read -0.096 ns: its ``a22oi_1``
+was on none of the ten paths an endpoint that the weak-driver mend read.
+
+P20K: memory outputs by reach, weak drivers by output slack (bound 100 um)
+--------------------------------------------------------------------------
+
+- The ECO routes every net at a memory pin again (their wires end off the routing grid), so a
+  memory output far from its loads can come out over its limit from under it: a memory output with
+  a load more than 150 um away now gets a buffer beside its pin (147 memory pins in the session).
+- The weak-driver mend reads every cell output, not a number of paths an endpoint: a cell with no
+  stronger master whose output has under 1.0 ns of the session's setup slack, a slew over 0.4 ns (a
+  stage slow from its load) and a delay over 0.35 ns from its latest input gets a ``buf_4`` (721 in
+  the session). The session reads the time-base paths 0.4 to 0.6 ns better than sign-off, since
+  the capture clocks' new delay cells have no parasitics there.
+- The displacement bound is 100 um.
+
+P20K's partial sign-off: setup -0.265 ns on 6 endpoints, 0 slew and 2 capacitance misses at slow
+(``spi_miso`` and ``A_DOUT[21]`` at 67.8 fF). Head 1's time base met. The three worst paths, again
+segment memory 2's read data, ran through wire buffers that the repair had sized to ``buf_16`` and
+that legalization had moved 260 to 270 um, and the bound sent back to ``buf_4`` on 328 fF: a
+``buf_16`` did not fit in 10 um of room.
+
+P20L: room 20 um (ECO of 09f0f52)
+---------------------------------
+
+With 20 um of room no resized cell moved more than 100 um (none went back). The session ended at
++0.123 ns, TNS 0. Partial sign-off: setup -0.017 ns on 3 endpoints (TNS -0.024 ns), 0 slew misses,
+2 capacitance misses at slow (``spi_miso``; segment memory 2 ``A_DOUT[20]`` at 65.13 fF against
+64 fF), 1 at typical and fast (``spi_miso``); hold worst 0.037 ns. The decap mend placed 75 cells
+(893 um2) in three tiles beside segment memory 2, and the own decap check passes (worst tile
+9.6%).
+
 Figures
 -------
 
@@ -114,6 +175,24 @@ Figures
      - 0.041
      - 1 / 9 (7, 5)
      - 0.584 / 0.286
+   * - P20J
+     - -0.225; 13; -0.99
+     - met
+     - 0.041
+     - 0 / 3 (2, 2)
+     - 
+   * - P20K
+     - -0.265; 6; -0.68
+     - met
+     - 0.036
+     - 0 / 2 (1, 1)
+     - 
+   * - P20L
+     - -0.017; 3; -0.02
+     - met at every corner
+     - 0.037
+     - 0 / 2 (1, 1)
+     - 0.587 / 0.289
 
 P20I's session: electrical mend on 37 drivers (13 sized, 24 buffered), capture clock mend 385
 registers (516 cells), clock floor 292 registers (297 cells), setup repair 197 resized and 117 pin
@@ -144,12 +223,43 @@ tile at 1570, 1871 um at 0.0%): scan shift through four chains, reset state, clo
 11.7%, spares 238 groups at 127.8 um. ``make checks-bad`` failed every check on its damaged copy of
 P20I's database, as it must.
 
+P20L's session: electrical mend on 190 drivers (18 sized, 172 buffered; 147 of them memory pins
+near their limits or far from their loads), capture clock mend 385 registers (516 cells), clock
+floor 292 registers (297 cells), 721 weak drivers buffered, no resized cell moved over 100 um, 75
+decap cells (893 um2) in three tiles; 2,034 cells new, resized or moved, 3,522 nets routed again,
+and 2,328 nets with wires ending off the grid at memory and pad pins routed again.
+
+P20L's whole run, ``signoff run signoff/aubisque.toml -D layout=eco -j 8 --record`` with the
+configuration and pending rows of commit 22ee8c4, took 38 minutes::
+
+  SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup, func, slow: -0.017 ns, 3 of 23,167 endpoints, TNS -0.024 ns: head 0's time base
+  (``u_time_base_head0.now[1]``) into ``selected_y[15]`` (-0.017 ns), ``tangent_x[14]``
+  (-0.005 ns) and ``tangent_x[10]`` (-0.002 ns), through a ``nor3_2`` on 42 fF (0.51 ns). Head 1's
+  time-base paths, P20I's worst, meet.
+- electrical: no slew miss; 2 capacitance misses at the slow corner (``spi_miso``'s pad pin at
+  10.25 pF; head 0's segment memory 2 ``A_DOUT[20]`` at 65.13 fF against 64 fF), 1 at the typical
+  and fast corners (``spi_miso``).
+- passed: DRC, LVS (335,154 instances, 150,628 nets, 55 ports), routing, antenna, hold (worst
+  0.037 ns), the window, clocks, exceptions, power 124.3 mW, IR 1.274% and 1.225%, bench, mutants,
+  coverage, gate-level simulation and the rest.
+
+The own checks on P20L's final database with the run's SPEF all pass: scan shift through four
+chains, reset state, clock insertion 2.737 / 1.234 ns and skew 0.587 / 0.289 ns (slow / fast),
+utilization 52.2% at the floorplan and 61.5% at the end (the free area now counts the 20 um that
+the ECO opens beside each strip), decap share 11.7% and spread (0 of 161 tiles under 5%, worst
+9.6%), spares 238 groups at 127.8 um. ``make checks-bad`` failed every check on its damaged copy of
+P20L's database, as it must.
+
 What is left
 ------------
 
-- Head 1's time-base paths into its target selection: the ``a22oi_1`` on 69 fF wants a buffer, or
-  the target selection's logic a register stage; the ECO's slack bound missed it.
-- Memory data outputs over 64 fF: the strip beside the memories' pins is full, so a buffer or the
-  read register needs room there, which is a floorplan change for the next full layout.
-- The decap spread tile, beside the same memory, is taken by wire and load buffers on that memory's
-  long input nets.
+- Head 0's time base into its target selection and tangent (-0.017 ns): the ECO session reads
+  these paths above its margin, since the delay cells that it puts on capture clocks have no
+  parasitics there; a register stage in the target selection, or a session that times the new
+  clock nets, would settle it.
+- ``A_DOUT[20]`` of head 0's segment memory 2 at 65.13 fF: its load stood under the 150 um reach
+  at which the ECO buffers a memory output, and its net, routed again, came out longer. Room beside
+  the pins in the floorplan itself, for buffers or the read registers, is the fix at the cause.
+- ``spi_miso``: no tristate pad of the kit takes the 10 pF board load within its tables.

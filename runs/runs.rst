@@ -476,6 +476,36 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router faults; whole run (4695a18): LVS clean, DRC clean
      - 2.139
      - 3030
+   * - P20J
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (stage of 09f0f52 with 10 um of channel room, a 40 um displacement bound, ten paths an endpoint for weak drivers); sign-off's extraction
+     - -0.225
+     - -0.99
+     - 0.041
+     - 
+     - partial sign-off (parasitics, slack, electrical)
+     - 
+     - 3030
+   * - P20K
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (stage of 09f0f52 with 10 um of channel room: memory outputs by reach, weak drivers by output slack); sign-off's extraction
+     - -0.265
+     - -0.68
+     - 0.036
+     - 
+     - partial sign-off (parasitics, slack, electrical)
+     - 
+     - 3030
+   * - P20L
+     - ff74f64 (constraints of 0cf7960)
+     - timing ECO on P20's routed database (09f0f52: 20 um of channel room beside the pin strips, resized cells kept within 100 um, decap mend, memory pins at 90% of their limits, weak drivers by output slack); sign-off's extraction
+     - -0.017
+     - -0.02
+     - 0.037 (window met at every corner)
+     - 
+     - 0 router faults; whole run (22ee8c4): LVS clean, DRC clean
+     - 2.147
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

@@ -2,21 +2,20 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Routed layout P20I: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
+![Routed layout P20L: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P20I after its ECO and finish (`make picture FLOW_VARIANT=eco` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges.
+The picture is P20L after its ECO and finish (`make picture FLOW_VARIANT=eco` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
 
 ## Status
 
-**Not signed off.** The latest layout is P20I: P20's layout (RTL ff74f64, flow of commit e2209d4) and the timing ECO on its routed database (`make eco`, ECO stage of commit ac93b0e), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco -j 8 --record` with the configuration and pending rows of commit 4695a18 (`runs/eco_p20.rst`), and from the project's own checks on the same database and the run's SPEF. That run ended, after 36 minutes, with `SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`; every failing item is on the pending list. Open on P20I:
+**Not signed off.** The latest layout is P20L: P20's layout (RTL ff74f64, flow of commit e2209d4) and the timing ECO on its routed database (`make eco`, ECO stage of commit 09f0f52), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco -j 8 --record` with the configuration and pending rows of commit 22ee8c4 (`runs/eco_p20.rst`), and from the project's own checks on the same database and the run's SPEF. That run ended, after 38 minutes, with `SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`; every failing item is on the pending list. Open on P20L:
 
-- setup, func mode, slow corner: -0.068 ns, 9 of 23,167 endpoints, TNS -0.33 ns (P20F: -0.618 ns, 31 endpoints; P17E: -0.744 ns, 136). Seven are head 1's target selection from its time base, through an `a22oi_1` on 69 fF that the kit has no stronger master for
-- electrical: 1 pin over its slew limit at the slow corner (head 1's log memory `A_DIN[4]`, 0.686 ns against 0.595 ns; P20F: 20) and 9 over capacitance (P20F: 18; 7 typical, 5 fast): `spi_miso`'s pad pin at 10.25 pF, where every tristate pad of the kit has tables ending at 10 pF; memory data outputs up to 110.2 fF against 64 fF, since the strip beside the memories' pins is full and the registers and buffers that take them stand 290 um and more away
-- own check: decap spread, one tile of 159 at 0.0% against 5% (1570, 1871 um, beside a segment memory, where wire and load buffers take the rows)
+- setup, func mode, slow corner: -0.017 ns, 3 of 23,167 endpoints, TNS -0.024 ns (P20I: -0.068 ns, 9 endpoints; P20F: -0.618 ns, 31; P17E: -0.744 ns, 136). All three are head 0's target selection and tangent from its time base, through a `nor3_2` on 42 fF
+- electrical: 2 pins over their capacitance limit at the slow corner (P20I: 9; P20F: 18), 1 at the typical and fast corners, and none over its slew limit (P20I: 1; P20F: 20): `spi_miso`'s pad pin at 10.25 pF, where every tristate pad of the kit has tables ending at 10 pF, and head 0's segment memory 2 `A_DOUT[20]` at 65.13 fF against 64 fF at the slow corner, a net that the ECO routed again longer than on the base layout
 
-The fine-code window is met at every corner since P20G (the delay cells now go ahead of the pad's driver, so the long net to the pad keeps its wires), and the clock skew at the slow corner is 0.584 ns against 0.6 ns (0.722 ns on P20F; the ECO delays the clock of each register more than 0.585 ns before the latest one).
+The decap spread passes since P20L (every tile of 151.2 um at 9.6% or more; the ECO tops up tiles under half the share, in the room it opens beside the pin strips), the fine-code window is met at every corner since P20G, and the clock skew at the slow corner is 0.587 ns against 0.6 ns (0.722 ns on P20F; the ECO delays the clock of each register more than 0.585 ns before the latest one).
 
-Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (328,006 instances, 150,096 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner (worst 0.041 ns), recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.225% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20I pass but for the decap spread: scan shift through all four chains, four-state reset, clock insertion 2.734 ns slow and 1.232 ns fast, skew 0.584 ns slow and 0.286 ns fast, utilization 52.2% at the floorplan and 63.0% at the end, decap share 11.7%, spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20I's database (`make checks-bad FLOW_VARIANT=eco`). The hand-off views were not rebuilt from P20I (release 1.0's views are P17E's).
+Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,154 instances, 150,628 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner (worst 0.037 ns), recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.225% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20L all pass: scan shift through all four chains, four-state reset, clock insertion 2.737 ns slow and 1.234 ns fast, skew 0.587 ns slow and 0.289 ns fast, utilization 52.2% at the floorplan and 61.5% at the end (the free area now counts the room that the ECO opens in the channels; P20I: 63.0%), decap share 11.7% and spread (worst tile 9.6%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20L's database (`make checks-bad FLOW_VARIANT=eco`). The hand-off views were not rebuilt from P20L (release 1.0's views are P17E's).
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
@@ -26,7 +25,7 @@ Layouts of the frozen RTL (`runs/runs.rst`):
 - P20 (flow e2209d4): the divider in an ABC group of its own; the global-route repair routes the design again in full after setup and hold repair, since the router's incremental update stopped the first attempt with GRT-0229; 0 router violations, 0 antenna nets. Before the ECO: setup -0.774 ns (464 endpoints), DRC clean on the kit's decks (`runs/route_p20.rst`).
 - P20E: the ECO of 8ff29e7 on P20, with 25 window delay cells and 397 capture registers delayed; whole run SIGNOFF OPEN (slack, electrical), setup -0.618 ns on 35 endpoints, window late edge -0.396 ns.
 - P20F: the ECO above, which also sizes the window's drivers (six cells); whole run SIGNOFF FAIL (slack on an unlisted window row; electrical open), setup -0.618 ns on 31 endpoints.
-- P20G, P20H, P20I: ECOs on P20 with the two-cycle rotation paths (`runs/eco_p20.rst`). P20G (ECO of 3fd5535) puts the window's delay ahead of the pad driver, floors the registers' clocks at 0.585 ns before the latest and repairs to a 0.15 ns margin: setup -0.254 ns (12), window met, skew 0.582 ns. P20H (8f9a7d9) adds the electrical mend: -0.236 ns (17), 11 slew and 13 capacitance misses. P20I (ac93b0e) buffers slow cells with no stronger master on paths under 0.5 ns of the session's slack and judges slew at 90% of the limit: -0.068 ns (9), 1 slew and 9 capacitance misses.
+- P20G to P20L: ECOs on P20 with the two-cycle rotation paths (`runs/eco_p20.rst`). P20G (ECO of 3fd5535) puts the window's delay ahead of the pad driver, floors the registers' clocks at 0.585 ns before the latest and repairs to a 0.15 ns margin: setup -0.254 ns (12), window met, skew 0.582 ns. P20H (8f9a7d9) adds the electrical mend: -0.236 ns (17), 11 slew and 13 capacitance misses. P20I (ac93b0e) buffers slow cells with no stronger master on paths under 0.5 ns of the session's slack and judges slew at 90% of the limit: -0.068 ns (9), 1 slew and 9 capacitance misses. P20J and P20K (earlier states of 09f0f52's stage) open room in the channels beside the pin strips, keep resized cells near their place, top up decap, and judge memory pins at 90% of their limits: -0.225 ns (13) and -0.265 ns (6), behind wire buffers that could not grow in place. P20L (09f0f52, 20 um of room): -0.017 ns (3), 0 slew and 2 capacitance misses, decap spread met.
 - P17, P17E (release 1.0) and P19 were laid from RTL f42e9f7 (`runs/route_p17.rst`, `runs/eco_p17.rst`, `runs/route_p19.rst`).
 
 Closed:
@@ -35,24 +34,23 @@ Closed:
 - RTL of every unit, two multipliers a head; frozen at commit 0cf7960 (logic of ff74f64)
 - bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
 - mutants: 29 of 30 caught, 19 of 20 in control logic
-- coverage and CI (14 minutes 58 seconds on a clean clone of ac93b0e with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
+- coverage and CI (16 minutes 49 seconds on a clean clone of 22ee8c4 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
-- timing ECO on the routed database (`make eco`): window balance ahead of the pad drivers, electrical mend, bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, reroute of the changed nets, decap and the router's patches kept
-- the fine-code window at every corner and the clock skew (0.584 ns slow, 0.286 ns fast) on P20I
-- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, clocks, power and IR: P20I's whole run
+- timing ECO on the routed database (`make eco`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept
+- the fine-code window at every corner, the clock skew (0.587 ns slow, 0.289 ns fast) and the decap spread on P20L
+- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, clocks, power and IR: P20L's whole run
 - hand-off: the twelve views from P17E (`make views FLOW_VARIANT=eco`), pad table, spare map (242 groups, farthest flop 124.0 um), IR note and integration notes, all of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
-- setup: -0.068 ns on P20I, 9 endpoints. Seven are head 1's target selection from its time base through an `a22oi_1` on 69 fF (0.79 ns); the ECO buffers slow cells with no stronger master on paths under 0.5 ns of its own slack, but its session reads this path above that bound (on P20H the session read these paths at least 0.39 ns better than sign-off). Five attempts stand: P15 stock repair -1.078 ns; P17 chains removed and time-base copies -0.939 ns; P17E ECO with bounded mend -0.744 ns; P20F divider at the cause -0.618 ns; P20I two-cycle rotation paths and the ECO's weak-driver buffers -0.068 ns. Before the ECO P20 failed 464 endpoints across many groups, since the synthesis, whose ABC area script relaxes every path up to its longest in each group, leaves little margin anywhere (`runs/route_p20.rst`)
-- electrical: 1 slew miss (a log memory input behind a rerouted net) and 9 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF (no tristate pad in the kit takes 10 pF within its tables); memory data outputs up to 110.2 fF against 64 fF, since the strip beside the memories' pins is full and the registers and buffers that take them stand 290 um and more away: the next floorplan needs room there
-- decap spread: one tile at the band's south edge at 0.0%, where wire and load buffers on a segment memory's input nets take the rows
+- setup: -0.017 ns on P20L, 3 endpoints, head 0's time base into its target selection and tangent through a `nor3_2` on 42 fF (0.51 ns); the ECO session reads those paths above its repair margin, since the capture clocks' delay cells that it adds have no parasitics there. Six attempts stand: P15 stock repair -1.078 ns; P17 chains removed and time-base copies -0.939 ns; P17E ECO with bounded mend -0.744 ns; P20F divider at the cause -0.618 ns; P20I two-cycle rotation paths and the ECO's weak-driver buffers -0.068 ns; P20L room beside the pin strips, resized cells kept in place and weak drivers by output slack -0.017 ns. Before the ECO P20 failed 464 endpoints across many groups, since the synthesis, whose ABC area script relaxes every path up to its longest in each group, leaves little margin anywhere (`runs/route_p20.rst`)
+- electrical: 2 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF (no tristate pad in the kit takes 10 pF within its tables); head 0's segment memory 2 `A_DOUT[20]` at 65.13 fF against 64 fF, rerouted by the ECO (every net at a memory pin is routed again, since its wire ends off the grid) and under the 150 um reach at which the ECO buffers a memory output
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 - the flow's stage stamps hold absolute paths, so a checkout at another path rebuilds from synthesis
 
 ## Targets and results
 
-Bench figures are from P20I's whole run on RTL 0cf7960 (the logic of ff74f64). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20I (RTL ff74f64, P20's layout of flow e2209d4, ECO of ac93b0e, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
+Bench figures are from P20L's whole run on RTL 0cf7960 (the logic of ff74f64). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20L (RTL ff74f64, P20's layout of flow e2209d4, ECO of 09f0f52, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -63,16 +61,16 @@ Bench figures are from P20I's whole run on RTL 0cf7960 (the logic of ff74f64). F
 | die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um | met |
 | start utilization | 52% on the scan-inserted netlist | 52.2% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P17: 52.4%) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.020 ns, TNS -0.0 ns (P20; P17: -0.142 ns) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.734 ns slow, 1.232 ns fast; skew 0.584 ns slow, 0.286 ns fast, with the three status-output flops that are clocked early on purpose set apart (sign-off's SPEF; P20F: 0.722 ns slow; P17E: 0.583 ns slow) | met |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.737 ns slow, 1.234 ns fast; skew 0.587 ns slow, 0.289 ns fast, with the three status-output flops that are clocked early on purpose set apart (sign-off's SPEF; P20I: 0.584 ns; P20F: 0.722 ns slow; P17E: 0.583 ns slow) | met |
 | static IR drop at peak | 1.6% | 1.274% on VDD, 1.225% on VSS at 124.3 mW, fed from the pads (P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
-| decap | at least 10% of cell area, spread | 11.7%; 1 of 159 tiles of 151.2 um under 5% (0.0%; P17E 0.5%) | share met, spread open |
+| decap | at least 10% of cell area, spread | 11.7%; 0 of 161 tiles of 151.2 um under 5%, worst 9.6% (P20I: 1 of 159 at 0.0%; P17E 0.5%) | met |
 | spares within 150 um of every flop | yes | 238 groups, farthest flop 127.8 um (P17E: 242, 124.0 um) | met |
 | global route overflow | none | 0 (P20) | met |
-| routed setup and hold, slow and fast | no negative slack | setup -0.068 ns, TNS -0.33 ns, 9 endpoints (func, slow; P20F -0.618 ns, 31; P17E -0.744 ns, 136); hold (worst 0.041 ns), the fine-code window's both edges and every other check met at every corner | setup open |
-| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20I) | met |
+| routed setup and hold, slow and fast | no negative slack | setup -0.017 ns, TNS -0.024 ns, 3 endpoints (func, slow; P20I -0.068 ns, 9; P20F -0.618 ns, 31; P17E -0.744 ns, 136); hold (worst 0.037 ns), the fine-code window's both edges and every other check met at every corner | setup open |
+| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20L) | met |
 | port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check) | met |
 | density | kit's rules | every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
-| DRC, LVS | clean | LVS clean (328,006 instances, 150,096 nets, 55 ports); DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
+| DRC, LVS | clean | LVS clean (335,154 instances, 150,628 nets, 55 ports); DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
 
 ## Use
 
@@ -80,7 +78,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 14 minutes 58 seconds on a clean clone of commit ac93b0e with an empty HOME, beside P20I's ECO finish, with 11 steps passed and none failed (model 12 s, bench 45 s, rotation assertion's bad input 45 s, equivalence 1 s and 2 s, mutants 219 s, coverage 54 s, global placement 433 s, early sign-off 52 s, floorplan check 11 s, bad inputs 24 s); later commits changed pending rows and documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 16 minutes 49 seconds on a clean clone of commit 22ee8c4 with an empty HOME, beside P20L's whole sign-off run, with 11 steps passed and none failed (model 13 s, bench 49 s, rotation assertion's bad input 49 s, equivalence 0 s and 3 s, mutants 220 s, coverage 59 s, global placement 518 s, early sign-off 59 s, floorplan check 12 s, bad inputs 27 s); later commits changed documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
