@@ -163,16 +163,22 @@ check-spares-bad:
 	grep "^FAIL spare distance" $(CHECK_CASES)/spares_removed.log
 
 # SIGN-OFF
-# Builds the layout from the RTL to the merged, filled GDS, runs every check of the sign-off
-# command in both modes, then the project's own checks and their bad inputs. All three run to the
-# end, and the target fails if any of them fails.
-signoff: $(FLOW_BUILD)/final.odb
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; command=$$?; \
-	  $(MAKE) -k checks; own=$$?; \
-	  $(MAKE) -k checks-bad; bad=$$?; \
+# Builds the signed-off layout (SIGNOFF_LAYOUT: the second timing ECO round) from the RTL to the
+# merged, filled GDS, runs every check of the sign-off command in both modes, then the project's
+# own checks and their bad inputs on the same database, with the floorplan of the base layout and
+# the sign-off run's SPEF. All three run to the end, and the target fails if any of them fails.
+# The views come from the same database and SPEF.
+SIGNOFF_LAYOUT ?= eco2
+SIGNOFF_CHECKS = FLOW_VARIANT=$(SIGNOFF_LAYOUT) CHECK_FLOORPLAN_DB=$(BASE_RESULTS)/2_floorplan.odb \
+  CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef \
+  CHECK_SPEF_FAST=$(SIGNOFF_OUT)/full/parasitics/fast_1p32V_m40C.spef
+signoff: $(call variant_build,$(SIGNOFF_LAYOUT))/final.odb
+	signoff run $(CONFIG) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)/full; command=$$?; \
+	  $(MAKE) -k checks $(SIGNOFF_CHECKS); own=$$?; \
+	  $(MAKE) -k checks-bad $(SIGNOFF_CHECKS); bad=$$?; \
 	  echo "sign-off command exit $$command, own checks exit $$own, bad inputs exit $$bad"; \
 	  test $$command -eq 0 -a $$own -eq 0 -a $$bad -eq 0
-	$(MAKE) views
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_LAYOUT) VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics
 
 # LAYOUT PICTURE
 # Macros blue, pads grey, head 0 cells red, head 1 cells green, other cells yellow; fill and decap

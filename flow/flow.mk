@@ -150,47 +150,58 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # TIMING ECO
-# A variant of the layout under build/flow/eco: the routed database, repaired on the sign-off
-# command's extraction of the finished base layout and routed again where it changed, then finished
-# like the base layout.
-.PHONY: eco
-ECO_BUILD := $(FLOW_WORK)/eco
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/eco
-ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/eco
-eco: $(ECO_BUILD)/final.odb
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
+# Variants of the layout under build/flow/eco and build/flow/eco2. Each round takes the routed
+# database of the layout before it, repairs it on the sign-off command's extraction of that
+# layout finished (`signoff run --only parasitics` first), routes it again where it changed and
+# finishes it like the base layout. The first round repairs the base layout. The second repairs
+# the first on the first's own extraction: the first round times the cells it adds without
+# parasitics, and on P20L it read head 0's time base paths 0.14 ns better than sign-off did.
+ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
+  clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
+ECO_VARIANTS := eco eco2
+BASE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/base
+variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
+variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
 
-$(ECO_BUILD)/eco.sha: flow-force
-	@mkdir -p $(@D)
-	@($(call flow_section,CLOCK TREE,ROUTING); $(call flow_section,FINISH,END); \
-	  sha256sum $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# eco_round(variant, layout it repairs)
+define eco_round
+.PHONY: $(1)
+$(1): $(FLOW_WORK)/$(1)/final.odb
 
-ECO_PARASITICS := $(FLOW_REPO)/build/signoff/eco_parasitics
-$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FLOW_BUILD)/final.odb
-	signoff run $(CONFIG) --only parasitics --out $(ECO_PARASITICS)
+$(FLOW_WORK)/$(1)/eco.sha: flow-force
+	@mkdir -p $$(@D)
+	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); sha256sum $(ECO_SCRIPTS)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(ECO_BUILD)/routed.odb: $(FLOW_BUILD)/routed.odb $(ECO_BUILD)/eco.sha $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	grep -h "^eco:" $(ECO_LOGS)/5_eco.log | sed "s/^/$$(date '+%Y-%m-%d %H:%M') /" >> $(@D)/notes.txt
-	cp $(ECO_RESULTS)/5_route.odb $@
+$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(call variant_build,$(2))/final.odb
+	signoff run $(CONFIG) -D layout=$(2) --only parasitics --out $(FLOW_REPO)/build/signoff/$(1)_parasitics
+
+$(FLOW_WORK)/$(1)/routed.odb: $(call variant_build,$(2))/routed.odb $(FLOW_WORK)/$(1)/eco.sha \
+    $(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1) $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
+	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.odb
+	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.sdc
+	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_SLOW=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
+	grep -h "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)/5_eco.log | sed "s/^/$$$$(date '+%Y-%m-%d %H:%M') /" >> $$(@D)/notes.txt
+	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_route.odb $$@
+
+$(FLOW_WORK)/$(1)/final.odb: LAYOUT_ORFS = $(call variant_orfs,$(1))
+$(FLOW_WORK)/$(1)/final.odb: LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)
+$(FLOW_WORK)/$(1)/final.odb: LAYOUT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
+endef
+$(eval $(call eco_round,eco,base))
+$(eval $(call eco_round,eco2,eco))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,
 # the SRAMs and the ring. The base layout and the ECO variant finish alike.
-$(FLOW_BUILD)/final.odb: LAYOUT_ORFS = $(FLOW_ORFS)
-$(FLOW_BUILD)/final.odb: LAYOUT_RESULTS = $(FLOW_RESULTS)
-$(FLOW_BUILD)/final.odb: LAYOUT_LOGS = $(FLOW_LOGS)
-$(ECO_BUILD)/final.odb: LAYOUT_ORFS = $(ECO_ORFS)
-$(ECO_BUILD)/final.odb: LAYOUT_RESULTS = $(ECO_RESULTS)
-$(ECO_BUILD)/final.odb: LAYOUT_LOGS = $(ECO_LOGS)
-$(FLOW_BUILD)/final.odb $(ECO_BUILD)/final.odb: %/final.odb: %/routed.odb $(FLOW_BUILD)/final.sha
+$(FLOW_WORK)/final.odb: LAYOUT_ORFS = $(call variant_orfs,base)
+$(FLOW_WORK)/final.odb: LAYOUT_RESULTS = $(BASE_RESULTS)
+$(FLOW_WORK)/final.odb: LAYOUT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/base
+$(FLOW_WORK)/final.odb $(addprefix $(FLOW_WORK)/,$(addsuffix /final.odb,$(ECO_VARIANTS))): %/final.odb: %/routed.odb $(FLOW_BUILD)/final.sha
 	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \

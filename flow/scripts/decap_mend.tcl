@@ -53,6 +53,7 @@ proc decap_mend {block tile_um share halo_um masters} {
   # FREE SITES IN THOSE TILES
   set placed 0
   set placed_area 0
+  set serial 0
   foreach {key need} $short {
     lassign $key column row
     set tx0 [expr {[$core xMin] + $column * $tile}]
@@ -93,7 +94,11 @@ proc decap_mend {block tile_um share halo_um masters} {
         foreach entry $decaps {
           lassign $entry width master
           while {$need > 0 && $x + $width <= $x0} {
-            set inst [odb::dbInst_create $block $master "eco_decap_$placed"]
+            # A later round numbers on past the cells of the rounds before it.
+            while {[$block findInst "eco_decap_$serial"] ne "NULL"} {
+              incr serial
+            }
+            set inst [odb::dbInst_create $block $master "eco_decap_$serial"]
             $inst setOrient [$row_object getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED

@@ -199,12 +199,22 @@ proc channel_room {block room_um} {
   set opened 0
   foreach entry $hard {
     lassign $entry blockage x0 y0 x1 y1
+    # A second round finds the keep-out already opened by the first: its strips lie the room away.
     set sides 0
+    set open_sides 0
     foreach strip $soft {
       lassign $strip - sx0 sy0 sx1 sy1
-      if {$sy0 == $y0 && $sy1 == $y1 && ($sx1 == $x0 || $sx0 == $x1)} {
+      if {$sy0 != $y0 || $sy1 != $y1} continue
+      if {$sx1 == $x0 || $sx0 == $x1} {
         incr sides
+      } elseif {$sx1 == $x0 - $room || $sx0 == $x1 + $room} {
+        incr open_sides
       }
+    }
+    if {$open_sides == 2} {
+      puts [format "eco: channel keep-out %.2f to %.2f um already open" [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+      incr opened
+      continue
     }
     if {$sides != 2} continue
     odb::dbBlockage_destroy $blockage
