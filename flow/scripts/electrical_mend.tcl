@@ -208,15 +208,32 @@ proc weak_driver_mend {block buffer_cell margin bound slew_bound} {
         && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]}]
     }
     if {![dict get $masters $master]} continue
-    set latest ""
+    # The stage's delay pairs each output edge with the inputs' latest edge that causes it: the
+    # opposite edge behind an inverting output (Y), the same edge behind a driving one (X). Taken as
+    # the latest output edge less the latest input edge of either kind, P20M's nor3_2 on 43 fF read
+    # 0.26 ns (its output falls after an input rises, late), while its input's fall raised the
+    # output 0.53 ns later on sign-off's worst path.
+    set latest_rise ""
+    set latest_fall ""
     foreach input [get_pins -of_objects $cell -filter "direction==input"] {
-      set arrival [expr {max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
-      if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
-        set latest $arrival
+      set rise [get_property $input arrival_max_rise]
+      set fall [get_property $input arrival_max_fall]
+      if {[string is double -strict $rise] && ($latest_rise eq "" || $rise > $latest_rise)} {
+        set latest_rise $rise
+      }
+      if {[string is double -strict $fall] && ($latest_fall eq "" || $fall > $latest_fall)} {
+        set latest_fall $fall
       }
     }
-    if {$latest eq ""} continue
-    set delay [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $latest}]
+    if {$latest_rise eq "" || $latest_fall eq ""} continue
+    set out_rise [get_property $pin arrival_max_rise]
+    set out_fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $out_rise] || ![string is double -strict $out_fall]} continue
+    if {[string match */Y [get_full_name $pin]]} {
+      set delay [expr {max($out_rise - $latest_fall, $out_fall - $latest_rise)}]
+    } else {
+      set delay [expr {max($out_rise - $latest_rise, $out_fall - $latest_fall)}]
+    }
     if {$delay > $bound} {
       dict set drivers [get_full_name $pin] [format "%s %.3f ns, slew %.3f ns, slack %.3f ns" $master $delay $slew $slack]
     }
