@@ -152,17 +152,20 @@ puts "eco: $window_cells window delay cells"
 # net under its slew limit on P20's extraction reached 2.76 ns against 2.51 ns. The mend therefore
 # judges slew and capacitance against ELECTRICAL_MEND_SHARE of their limits, in this session only.
 source [file join [file dirname [info script]] electrical_mend.tcl]
-set mend_share $::env(ELECTRICAL_MEND_SHARE)
-set_max_transition [expr {$mend_share * $::env(ELECTRICAL_MEND_SLEW_LIMIT)}] [current_design]
-# The design-wide capacitance limit is the smallest cell's (0.3 pF), at the share; electrical_mend
-# judges larger cells against the share of their own.
-set_max_capacitance [expr {$mend_share * $::env(ELECTRICAL_MEND_CAP_LIMIT)}] [current_design]
-electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend.rpt $mend_share \
-  $::env(ELECTRICAL_MEND_CAP_LIMIT) $::env(ELECTRICAL_MEND_MACRO_SLEW) $::env(ELECTRICAL_MEND_MACRO_CAP) \
-  $::env(ELECTRICAL_MEND_MACRO_REACH)
-set_max_transition $::env(ELECTRICAL_MEND_SLEW_LIMIT) [current_design]
-# The constraints set no design-wide capacitance limit; this one lies above every cell's own.
-set_max_capacitance 100.0 [current_design]
+proc eco_electrical_mend {block tag} {
+  set mend_share $::env(ELECTRICAL_MEND_SHARE)
+  set_max_transition [expr {$mend_share * $::env(ELECTRICAL_MEND_SLEW_LIMIT)}] [current_design]
+  # The design-wide capacitance limit is the smallest cell's (0.3 pF), at the share;
+  # electrical_mend judges larger cells against the share of their own.
+  set_max_capacitance [expr {$mend_share * $::env(ELECTRICAL_MEND_CAP_LIMIT)}] [current_design]
+  electrical_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(REPORTS_DIR)/5_eco_electrical_mend_$tag.rpt \
+    $mend_share $::env(ELECTRICAL_MEND_CAP_LIMIT) $::env(ELECTRICAL_MEND_MACRO_SLEW) \
+    $::env(ELECTRICAL_MEND_MACRO_CAP) $::env(ELECTRICAL_MEND_MACRO_REACH)
+  set_max_transition $::env(ELECTRICAL_MEND_SLEW_LIMIT) [current_design]
+  # The constraints set no design-wide capacitance limit; this one lies above every cell's own.
+  set_max_capacitance 100.0 [current_design]
+}
+eco_electrical_mend $block before_repair
 source [file join [file dirname [info script]] skew_mend.tcl]
 skew_mend $block 1 {}
 source [file join [file dirname [info script]] clock_floor.tcl]
@@ -170,6 +173,11 @@ clock_floor $block $::env(CLOCK_FLOOR_WINDOW)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 weak_driver_mend $block $::env(ELECTRICAL_MEND_BUFFER) $::env(WEAK_DRIVER_SLACK) $::env(WEAK_DRIVER_DELAY) \
   $::env(WEAK_DRIVER_SLEW)
+# The setup repair sizes wire buffers on memory outputs too: on P20N2 it took two of head 0's
+# segment memory 2 data-output buffers from buf_8 to buf_16 and moved them 17 um, and A_DOUT[21]
+# and A_DOUT[23] came to 71.5 and 69.8 fF against 64 fF. The mend therefore runs again on what
+# the repair left.
+eco_electrical_mend $block after_repair
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
 hold_mend $block
