@@ -133,6 +133,46 @@ With 20 um of room no resized cell moved more than 100 um (none went back). The 
 (893 um2) in three tiles beside segment memory 2, and the own decap check passes (worst tile
 9.6%).
 
+P20M: a second ECO round on P20L's own extraction (``make eco2``, commit 6cf4dc9)
+--------------------------------------------------------------------------------
+
+The first round times the cells it adds without parasitics (EST-0027) and ended P20L at +0.123 ns
+on its own extraction, against -0.017 ns at sign-off. The ECO is now a make template of rounds: the
+second (``make eco2``) takes P20L's routed database and the sign-off command's extraction of P20L
+finished (``signoff run -D layout=eco --only parasitics``), and runs the same stage. The channel
+room recognizes the keep-outs that the first round opened, and the decap mend numbers past the
+first round's cells. The session read -0.017 ns before repair, as sign-off had; it buffered
+``A_DOUT[20]`` of head 0's segment memory 2 (65.13 fF), sized 17 cells, swapped pins on 13,
+buffered 53 weak drivers, delayed 60 registers by one clock floor cell each and 3 by the capture
+clock mend; 165 cells new, resized or moved, 260 nets and 2,512 nets with off-grid wire ends routed
+again. Session end: +0.217 ns.
+
+Partial sign-off (``--only parasitics,slack,electrical``, 3 min): setup -0.003 ns on 2 of 23,167
+endpoints (TNS -0.003 ns), hold 0.051 ns, no slew miss, one capacitance miss at every corner
+(``spi_miso``). The worst path is the same time-base path into ``selected_x[0]``, through the
+``nor3_2`` on 43 fF (0.53 ns). The weak-driver mend had passed over it: it took a stage's delay
+as the output's latest arrival less the inputs' latest, rise and fall mixed. The output's latest
+edge is a fall caused by a late input rise (0.26 ns), while the path runs through an input fall
+that raises the output 0.53 ns later. Commit 3ed7552 pairs each output edge with the input edge
+that causes it (opposite behind a ``Y`` output, same behind an ``X``). On P20M's database and
+extraction the corrected mend buffers 82 weak drivers, the ``nor3_2`` among them.
+
+P20N and P20N2: both rounds with the corrected weak-driver measure (commit 3ed7552)
+-----------------------------------------------------------------------------------
+
+``make eco2`` rebuilt both rounds, since the first round's stage changed too. P20N, the first
+round on P20: 826 weak drivers buffered (P20L: 721), session end +0.018 ns. The second round's
+session read P20N at -0.079 ns (TNS -0.2 ns) on its sign-off extraction, buffered 23 weak drivers,
+sized 23 cells, delayed 187 registers by one clock floor cell each, and changed 267 cells; 362
+nets and 2,508 nets with off-grid wire ends routed again. Session end +0.201 ns.
+
+P20N2's partial sign-off (3 min): setup met, worst +0.036 ns; hold 0.051 ns; no slew miss; three
+capacitance misses at the slow and typical corners, one at the fast: ``spi_miso``'s pad, and head 0's
+segment memory 2 ``A_DOUT[21]`` and ``A_DOUT[23]`` at 71.5 and 69.8 fF against 64 fF. The setup
+repair of the second round had sized their wire buffers from ``buf_8`` to ``buf_16``, which moved
+17 um, after the electrical mend had judged those pins. Commit ab64971 runs the electrical mend
+again after the setup repair and the weak-driver buffers.
+
 Figures
 -------
 
@@ -193,6 +233,18 @@ Figures
      - 0.037
      - 0 / 2 (1, 1)
      - 0.587 / 0.289
+   * - P20M
+     - -0.003; 2; -0.003
+     - met at every corner
+     - 0.051
+     - 0 / 1 (1, 1)
+     - 0.584 / 0.287
+   * - P20N2
+     - +0.036 (met); 0; 0
+     - met at every corner
+     - 0.051
+     - 0 / 3 (3, 1)
+     - 
 
 P20I's session: electrical mend on 37 drivers (13 sized, 24 buffered), capture clock mend 385
 registers (516 cells), clock floor 292 registers (297 cells), setup repair 197 resized and 117 pin
@@ -251,6 +303,41 @@ utilization 52.2% at the floorplan and 61.5% at the end (the free area now count
 the ECO opens beside each strip), decap share 11.7% and spread (0 of 161 tiles under 5%, worst
 9.6%), spares 238 groups at 127.8 um. ``make checks-bad`` failed every check on its damaged copy of
 P20L's database, as it must.
+
+P20M's whole run, ``signoff run signoff/aubisque.toml -D layout=p20m -j 4 --record`` (a copy of
+``make eco2``'s final database and GDS under that layout name) with the configuration and pending
+rows of commit 4b34f0e, took 48 minutes at four threads, beside the next ECO::
+
+  SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- setup, func, slow: -0.003 ns, 2 of 23,167 endpoints, TNS -0.003 ns, both head 0's time base into
+  its target selection (``selected_x[0]`` -0.003 ns) through the ``nor3_2`` on 43 fF.
+- electrical: no slew miss; 1 capacitance miss at every corner, ``spi_miso``'s pad pin at 10.25 pF
+  (10.24 pF at typical and fast).
+- passed: DRC, LVS (335,180 instances, 150,748 nets, 55 ports), routing (0 router faults),
+  antenna, hold (worst 0.051 ns), the window at every corner, clocks, exceptions, power 124.5 mW,
+  IR 1.276% on VDD and 1.227% on VSS, bench, mutants, coverage, gate-level simulation and the rest.
+
+The own checks on P20M's final database with the run's SPEF all pass: scan shift through four
+chains, reset state, clock insertion 2.736 / 1.234 ns and skew 0.584 / 0.287 ns (slow / fast),
+utilization 52.2% and 61.5%, decap share 11.7% and spread (0 of 162 tiles under 5%, worst 9.6%),
+spares 238 groups at 127.8 um.
+
+P20N2's whole run, ``signoff run signoff/aubisque.toml -D layout=p20n2 -j 4 --record`` (a copy of
+that ``make eco2``'s final database and GDS) with the configuration and pending rows of commit
+3beb614, took 49 minutes at four threads, beside the next ECO::
+
+  SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- slack passes in both modes at every corner: setup worst +0.036 ns (head 1's ``fine[2]`` to its
+  pad, the window's late edge; register to register +0.041 ns, head 0's time base into
+  ``tangent_x[15]``), hold worst 0.051 ns.
+- electrical: no slew miss; 3 capacitance misses at the slow and typical corners (``spi_miso``'s
+  pad pin at 10.25 pF; head 0's segment memory 2 ``A_DOUT[21]`` at 71.52 fF and ``A_DOUT[23]`` at
+  69.80 fF against 64 fF), 1 at the fast corner (``spi_miso``).
+- passed: DRC, LVS (335,239 instances, 150,946 nets, 55 ports), routing, antenna, the window at
+  every corner, clocks, exceptions, power 124.9 mW, IR 1.280% on VDD and 1.231% on VSS, bench,
+  mutants, coverage, gate-level simulation and the rest.
 
 What is left
 ------------
