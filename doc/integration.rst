@@ -170,7 +170,7 @@ The window was met at the typical and fast corners on P15. P17 placed the gate a
 Views
 -----
 
-``make views`` writes the hand-off views of the layout that is signed off into ``build/views``, and ``make signoff`` runs it once the sign-off command, the own checks and their bad inputs have passed. ``FLOW_VARIANT=eco`` takes the timing ECO's layout instead of the base layout.
+``make views`` writes the hand-off views of the layout that is signed off into ``build/views``, and ``make signoff`` runs it once the sign-off command, the own checks and their bad inputs have passed. ``FLOW_VARIANT=eco2`` takes the second timing ECO round's layout, which ``make signoff`` signs off, and ``FLOW_VARIANT=eco`` the first round's.
 
 .. list-table::
    :header-rows: 1

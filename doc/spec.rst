@@ -761,7 +761,7 @@ Clock
 
 The clock pad is beside the south-west corner. A trunk on Metal4 and Metal5 at double width and spacing runs from it to a root near the core centre, and the tree is built below the root. The insertion budget at the slow corner is 0.3 ns in the pad, 0.9 ns in the trunk and 1.6 ns in the tree, 2.8 ns within the 3.5 ns limit, with a skew of at most 0.6 ns. Insertion is measured at each register's active edge. The SRAM clock pins hang on the register tree, so a macro and the registers beside it share a branch.
 
-After the tree is built, a leaf net whose registers are clocked more than 0.2 ns ahead of the register mean gets delay buffers in front of its driver. In the timing ECO on the routed layout, registers that capture failing setup paths earlier than their launch registers are clocked later by up to four delay cells on their own clock pins, as far as the paths they launch keep 0.2 ns of setup slack and no later than the latest register's clock before the mend, so that neither the insertion nor the skew between registers grows (without that bound, the mend in P17's ECO took the skew from 0.584 to 0.676 ns). The tree and global-route stages run no mend: on P19 it clocked more than a thousand registers up to the tree's latest one, and the skew came out at 1.02 ns. On P17's global route every failing path lost 0.26 to 0.59 ns to such early capture clocks. After that mend, the ECO gives every register clocked more than 0.585 ns before the latest one a delay cell on its own clock pin, pass by pass, as long as the paths it launches keep a slack of zero or more: P20's tree had left 21 of head 0's registers up to 0.72 ns before the latest, and P20L's skew between registers is 0.587 ns at the slow corner.
+After the tree is built, a leaf net whose registers are clocked more than 0.2 ns ahead of the register mean gets delay buffers in front of its driver. In the timing ECO on the routed layout, registers that capture failing setup paths earlier than their launch registers are clocked later by up to four delay cells on their own clock pins, as far as the paths they launch keep 0.2 ns of setup slack and no later than the latest register's clock before the mend, so that neither the insertion nor the skew between registers grows (without that bound, the mend in P17's ECO took the skew from 0.584 to 0.676 ns). The tree and global-route stages run no mend: on P19 it clocked more than a thousand registers up to the tree's latest one, and the skew came out at 1.02 ns. On P17's global route every failing path lost 0.26 to 0.59 ns to such early capture clocks. After that mend, the ECO gives every register clocked more than 0.585 ns before the latest one a delay cell on its own clock pin, pass by pass, as long as the paths it launches keep a slack of zero or more: P20's tree had left 21 of head 0's registers up to 0.72 ns before the latest, and P20P2's skew between registers is 0.589 ns at the slow corner. The ECO runs in two rounds: the first repairs the routed layout on the sign-off extraction of the finished base layout, and the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics.
 
 Timing repair after the tree and at global route removes the chains of single-load buffers that setup repair strings, and repairs by sizing, pin swaps, cloning and load splitting. At global route, drivers are first sized and buffered for their routed wires with 30% margin on slew and 20% on capacitance. Hold is repaired to 0.05 ns everywhere and to 0.2 ns on paths from the input ports, since sign-off's extraction read P15's ``seg_data[0]`` 0.10 ns shorter than the flow.
 

@@ -173,6 +173,24 @@ repair of the second round had sized their wire buffers from ``buf_8`` to ``buf_
 17 um, after the electrical mend had judged those pins. Commit ab64971 runs the electrical mend
 again after the setup repair and the weak-driver buffers.
 
+P20P and P20P2: the electrical mend again after repair (commit ab64971)
+---------------------------------------------------------------------
+
+``make eco2`` rebuilt both rounds once more. P20P, the first round on P20: the second electrical
+mend, after setup repair and 826 weak-driver buffers, judged 12 more memory pins near their limits
+and buffered 27 drivers; session end -0.025 ns. The second round's session read P20P at -0.135 ns
+(TNS -0.3 ns) on its sign-off extraction, sized 38 cells, buffered 27 weak drivers, and its second
+mend buffered one memory output; 73 cells new, resized or moved, 160 nets and 2,508 nets with
+off-grid wire ends routed again. Session end +0.140 ns.
+
+That second mend buffered head 0's segment memory 2 ``A_DOUT[21]`` twice: the first mend had moved
+its loads to a new buffer beside the pin, but the net that the pin still drives kept its old
+extraction in the session (60.7 fF), so the second mend read it over 90% of the limit and put a
+second buffer behind the first. Sign-off passes, at the cost of one extra stage on that read path.
+
+P20P2's partial sign-off (3 min): slack met in both modes at every corner (setup +0.029 ns, hold
+0.051 ns), no slew miss, one capacitance miss at every corner (``spi_miso``'s pad).
+
 Figures
 -------
 
@@ -244,7 +262,13 @@ Figures
      - met at every corner
      - 0.051
      - 0 / 3 (3, 1)
-     - 
+     - 0.584 / 0.290
+   * - P20P2
+     - +0.029 (met); 0; 0
+     - met at every corner
+     - 0.051
+     - 0 / 1 (1, 1)
+     - 0.589 / 0.290
 
 P20I's session: electrical mend on 37 drivers (13 sized, 24 buffered), capture clock mend 385
 registers (516 cells), clock floor 292 registers (297 cells), setup repair 197 resized and 117 pin
@@ -339,14 +363,35 @@ that ``make eco2``'s final database and GDS) with the configuration and pending 
   every corner, clocks, exceptions, power 124.9 mW, IR 1.280% on VDD and 1.231% on VSS, bench,
   mutants, coverage, gate-level simulation and the rest.
 
+P20P2's whole run, ``signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record`` with the
+configuration and pending rows of commit d84329c, took 41 minutes::
+
+  SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- slack passes in both modes at every corner: setup worst +0.029 ns, hold worst 0.051 ns.
+- electrical: no slew miss; 1 capacitance miss at every corner, ``spi_miso``'s pad pin at
+  10.25 pF (10.24 pF at typical and fast).
+- passed: DRC, LVS (335,112 instances, 150,790 nets, 55 ports), routing (0 router faults),
+  antenna, the window at every corner, clocks, exceptions, power 124.3 mW, IR 1.274% on VDD and
+  1.226% on VSS, bench, mutants (29 of 30, 19 of 20, the same survivors), coverage, gate-level
+  simulation and the rest.
+
+The own checks on P20P2's final database with the partial run's SPEF (the same extraction) all
+pass: scan shift through four chains, reset state, clock insertion 2.740 / 1.236 ns and skew
+0.589 / 0.290 ns (slow / fast), utilization 52.2% and 61.6%, decap share 11.7% and spread (0 of
+163 tiles under 5%, worst 7.2%), spares 238 groups at 127.8 um. ``make checks-bad
+FLOW_VARIANT=eco2`` failed every check on its damaged copy of P20P2's database, as it must.
+
 What is left
 ------------
 
-- Head 0's time base into its target selection and tangent (-0.017 ns): the ECO session reads
-  these paths above its margin, since the delay cells that it puts on capture clocks have no
-  parasitics there; a register stage in the target selection, or a session that times the new
-  clock nets, would settle it.
-- ``A_DOUT[20]`` of head 0's segment memory 2 at 65.13 fF: its load stood under the 150 um reach
-  at which the ECO buffers a memory output, and its net, routed again, came out longer. Room beside
-  the pins in the floorplan itself, for buffers or the read registers, is the fix at the cause.
-- ``spi_miso``: no tristate pad of the kit takes the 10 pF board load within its tables.
+- ``spi_miso``: no tristate pad of the kit takes the 10 pF board load within its tables; the pad's
+  own 0.249 pF brings its pin to 10.25 pF.
+- The second round reads a net whose loads an earlier mend of the same session moved to a new
+  buffer with that net's old extraction, so it can buffer a memory output twice (``A_DOUT[21]`` on
+  P20P2).
+- Each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 on
+  P20P2), so memory pin loads move from round to round; the 90% margin and the second round
+  covered them on P20P2, not by construction.
+- ``make signoff`` from a clean checkout (the base layout, both rounds, sign-off, own checks and
+  views) was not run.

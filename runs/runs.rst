@@ -526,6 +526,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0 router faults; whole run (3beb614): LVS clean, DRC clean
      - 2.151
      - 3030
+   * - P20P2
+     - ff74f64 (constraints of 0cf7960)
+     - both timing ECO rounds on P20 with the electrical mend again after repair (``make eco2``, ab64971); sign-off's extraction of each round
+     - +0.029
+     - 0
+     - 0.051 (window met at every corner)
+     - 
+     - 0 router faults; whole run (d84329c): LVS clean, DRC clean
+     - 2.150
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -568,6 +578,6 @@ Records of the runs that decided something:
 - ``eco_p17.rst``: P17E, the timing ECO on P17's routed database: the skew bound of the capture clock mend, decap kept, and the min-area patches that the extraction dropped
 - ``route_p19.rst``: P19, the capture clock mend in the tree and global-route stages, and the skew it cost
 - ``route_p20.rst``: P20 and P20E, the divider's digit path mended in the RTL, the global-route repair without the router's incremental update, and the fill that brought Metal2 over 25%
-- ``eco_p20.rst``: P20G to P20M, the timing ECOs on P20's routed database, in one round and then in two
+- ``eco_p20.rst``: P20G to P20P2, the timing ECOs on P20's routed database, in one round and then in two
 - ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

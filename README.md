@@ -2,20 +2,19 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Routed layout P20L: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
+![Routed layout P20P2: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P20L after its ECO and finish (`make picture FLOW_VARIANT=eco` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
+The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VARIANT=eco2` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
 
 ## Status
 
-**Not signed off.** The latest layout is P20L: P20's layout (RTL ff74f64, flow of commit e2209d4) and the timing ECO on its routed database (`make eco`, ECO stage of commit 09f0f52), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco -j 8 --record` with the configuration and pending rows of commit 22ee8c4 (`runs/eco_p20.rst`), and from the project's own checks on the same database and the run's SPEF. That run ended, after 38 minutes, with `SIGNOFF OPEN aubisque (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`; every failing item is on the pending list. Open on P20L:
+**Not signed off.** The latest layout is P20P2: P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
-- setup, func mode, slow corner: -0.017 ns, 3 of 23,167 endpoints, TNS -0.024 ns (P20I: -0.068 ns, 9 endpoints; P20F: -0.618 ns, 31; P17E: -0.744 ns, 136). All three are head 0's target selection and tangent from its time base, through a `nor3_2` on 42 fF
-- electrical: 2 pins over their capacitance limit at the slow corner (P20I: 9; P20F: 18), 1 at the typical and fast corners, and none over its slew limit (P20I: 1; P20F: 20): `spi_miso`'s pad pin at 10.25 pF, where every tristate pad of the kit has tables ending at 10 pF, and head 0's segment memory 2 `A_DOUT[20]` at 65.13 fF against 64 fF at the slow corner, a net that the ECO routed again longer than on the base layout
+- electrical: 1 pin over its capacitance limit at every corner (P20N2: 3; P20M: 1; P20L: 2 at slow; P20I: 9; P20F: 18), none over its slew limit: `spi_miso`'s pad pin at 10.25 pF, the board's 10 pF and the pad's own pin capacitance, where every tristate pad of the kit has tables ending at 10 pF; the architecture puts a tristate pad there, since `spi_miso` drives only while `spi_cs_n` is low
 
-The decap spread passes since P20L (every tile of 151.2 um at 9.6% or more; the ECO tops up tiles under half the share, in the room it opens beside the pin strips), the fine-code window is met at every corner since P20G, and the clock skew at the slow corner is 0.587 ns against 0.6 ns (0.722 ns on P20F; the ECO delays the clock of each register more than 0.585 ns before the latest one).
+Setup and hold are met in both modes at every corner since P20N2 (P20P2: setup worst +0.029 ns, hold worst 0.051 ns; P20L: -0.017 ns on 3 endpoints; P17E: -0.744 ns on 136), the fine-code window at every corner since P20G, the decap spread since P20L, and the clock skew at the slow corner is 0.589 ns against 0.6 ns.
 
-Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,154 instances, 150,628 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, hold in both modes at every corner (worst 0.037 ns), recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.225% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20L all pass: scan shift through all four chains, four-state reset, clock insertion 2.737 ns slow and 1.234 ns fast, skew 0.587 ns slow and 0.289 ns fast, utilization 52.2% at the floorplan and 61.5% at the end (the free area now counts the room that the ECO opens in the channels; P20I: 63.0%), decap share 11.7% and spread (worst tile 9.6%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20L's database (`make checks-bad FLOW_VARIANT=eco`). The hand-off views were not rebuilt from P20L (release 1.0's views are P17E's).
+Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). The hand-off views were not rebuilt from P20P2 (release 1.0's views are P17E's), and `make signoff`, which now builds and signs off the second round, was not run from a clean checkout (a full layout takes about six hours).
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
@@ -26,6 +25,7 @@ Layouts of the frozen RTL (`runs/runs.rst`):
 - P20E: the ECO of 8ff29e7 on P20, with 25 window delay cells and 397 capture registers delayed; whole run SIGNOFF OPEN (slack, electrical), setup -0.618 ns on 35 endpoints, window late edge -0.396 ns.
 - P20F: the ECO above, which also sizes the window's drivers (six cells); whole run SIGNOFF FAIL (slack on an unlisted window row; electrical open), setup -0.618 ns on 31 endpoints.
 - P20G to P20L: ECOs on P20 with the two-cycle rotation paths (`runs/eco_p20.rst`). P20G (ECO of 3fd5535) puts the window's delay ahead of the pad driver, floors the registers' clocks at 0.585 ns before the latest and repairs to a 0.15 ns margin: setup -0.254 ns (12), window met, skew 0.582 ns. P20H (8f9a7d9) adds the electrical mend: -0.236 ns (17), 11 slew and 13 capacitance misses. P20I (ac93b0e) buffers slow cells with no stronger master on paths under 0.5 ns of the session's slack and judges slew at 90% of the limit: -0.068 ns (9), 1 slew and 9 capacitance misses. P20J and P20K (earlier states of 09f0f52's stage) open room in the channels beside the pin strips, keep resized cells near their place, top up decap, and judge memory pins at 90% of their limits: -0.225 ns (13) and -0.265 ns (6), behind wire buffers that could not grow in place. P20L (09f0f52, 20 um of room): -0.017 ns (3), 0 slew and 2 capacitance misses, decap spread met.
+- P20M to P20P2: the ECO in two rounds (`make eco2`), the second on the first's own sign-off extraction (`runs/eco_p20.rst`). P20M (second round of 6cf4dc9 on P20L): -0.003 ns (2), 1 capacitance miss. P20N2 (both rounds of 3ed7552, whose weak-driver mend pairs each output edge with the input edge that causes it): setup met (+0.036 ns), 3 capacitance misses, two of them memory outputs whose wire buffers the second round's repair had sized up. P20P2 (both rounds of ab64971, which runs the electrical mend again after repair): setup met (+0.029 ns), 1 capacitance miss (`spi_miso`).
 - P17, P17E (release 1.0) and P19 were laid from RTL f42e9f7 (`runs/route_p17.rst`, `runs/eco_p17.rst`, `runs/route_p19.rst`).
 
 Closed:
@@ -34,23 +34,23 @@ Closed:
 - RTL of every unit, two multipliers a head; frozen at commit 0cf7960 (logic of ff74f64)
 - bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
 - mutants: 29 of 30 caught, 19 of 20 in control logic
-- coverage and CI (16 minutes 49 seconds on a clean clone of 22ee8c4 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
+- coverage and CI (19 minutes 6 seconds on a clean clone of 3beb614 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
-- timing ECO on the routed database (`make eco`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept
-- the fine-code window at every corner, the clock skew (0.587 ns slow, 0.289 ns fast) and the decap spread on P20L
-- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, clocks, power and IR: P20L's whole run
+- timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
+- setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
+- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR: P20P2's whole run
 - hand-off: the twelve views from P17E (`make views FLOW_VARIANT=eco`), pad table, spare map (242 groups, farthest flop 124.0 um), IR note and integration notes, all of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
-- setup: -0.017 ns on P20L, 3 endpoints, head 0's time base into its target selection and tangent through a `nor3_2` on 42 fF (0.51 ns); the ECO session reads those paths above its repair margin, since the capture clocks' delay cells that it adds have no parasitics there. Six attempts stand: P15 stock repair -1.078 ns; P17 chains removed and time-base copies -0.939 ns; P17E ECO with bounded mend -0.744 ns; P20F divider at the cause -0.618 ns; P20I two-cycle rotation paths and the ECO's weak-driver buffers -0.068 ns; P20L room beside the pin strips, resized cells kept in place and weak drivers by output slack -0.017 ns. Before the ECO P20 failed 464 endpoints across many groups, since the synthesis, whose ABC area script relaxes every path up to its longest in each group, leaves little margin anywhere (`runs/route_p20.rst`)
-- electrical: 2 capacitance misses at the slow corner; `spi_miso`'s pad at 10.25 pF (no tristate pad in the kit takes 10 pF within its tables); head 0's segment memory 2 `A_DOUT[20]` at 65.13 fF against 64 fF, rerouted by the ECO (every net at a memory pin is routed again, since its wire ends off the grid) and under the 150 um reach at which the ECO buffers a memory output
+- electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate pad in the kit takes 10 pF within its tables)
+- the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 - the flow's stage stamps hold absolute paths, so a checkout at another path rebuilds from synthesis
 
 ## Targets and results
 
-Bench figures are from P20L's whole run on RTL 0cf7960 (the logic of ff74f64). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20L (RTL ff74f64, P20's layout of flow e2209d4, ECO of 09f0f52, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
+Bench figures are from P20P2's whole run on RTL 0cf7960 (the logic of ff74f64). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20P2 (RTL ff74f64, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -61,16 +61,16 @@ Bench figures are from P20L's whole run on RTL 0cf7960 (the logic of ff74f64). F
 | die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um | met |
 | start utilization | 52% on the scan-inserted netlist | 52.2% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P17: 52.4%) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.020 ns, TNS -0.0 ns (P20; P17: -0.142 ns) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.737 ns slow, 1.234 ns fast; skew 0.587 ns slow, 0.289 ns fast, with the three status-output flops that are clocked early on purpose set apart (sign-off's SPEF; P20I: 0.584 ns; P20F: 0.722 ns slow; P17E: 0.583 ns slow) | met |
-| static IR drop at peak | 1.6% | 1.274% on VDD, 1.225% on VSS at 124.3 mW, fed from the pads (P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
-| decap | at least 10% of cell area, spread | 11.7%; 0 of 161 tiles of 151.2 um under 5%, worst 9.6% (P20I: 1 of 159 at 0.0%; P17E 0.5%) | met |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.740 ns slow, 1.236 ns fast; skew 0.589 ns slow, 0.290 ns fast, with the three status-output flops that are clocked early on purpose set apart (sign-off's SPEF; P20L: 0.587 ns; P20I: 0.584 ns; P20F: 0.722 ns slow; P17E: 0.583 ns slow) | met |
+| static IR drop at peak | 1.6% | 1.274% on VDD, 1.226% on VSS at 124.3 mW, fed from the pads (P20L: 1.274% and 1.225%; P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
+| decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 7.2% (P20L: worst 9.6%; P20I: 1 of 159 at 0.0%; P17E 0.5%) | met |
 | spares within 150 um of every flop | yes | 238 groups, farthest flop 127.8 um (P17E: 242, 124.0 um) | met |
 | global route overflow | none | 0 (P20) | met |
-| routed setup and hold, slow and fast | no negative slack | setup -0.017 ns, TNS -0.024 ns, 3 endpoints (func, slow; P20I -0.068 ns, 9; P20F -0.618 ns, 31; P17E -0.744 ns, 136); hold (worst 0.037 ns), the fine-code window's both edges and every other check met at every corner | setup open |
-| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20L) | met |
+| routed setup and hold, slow and fast | no negative slack | setup worst +0.029 ns, hold worst 0.051 ns, in both modes at every corner, the fine-code window's both edges included (P20M -0.003 ns, 2 endpoints; P20L -0.017 ns, 3; P20I -0.068 ns, 9; P20F -0.618 ns, 31; P17E -0.744 ns, 136) | met |
+| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20P2) | met |
 | port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check) | met |
 | density | kit's rules | every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
-| DRC, LVS | clean | LVS clean (335,154 instances, 150,628 nets, 55 ports); DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
+| DRC, LVS | clean | LVS clean (335,112 instances, 150,790 nets, 55 ports); DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
 
 ## Use
 
@@ -78,7 +78,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 16 minutes 49 seconds on a clean clone of commit 22ee8c4 with an empty HOME, beside P20L's whole sign-off run, with 11 steps passed and none failed (model 13 s, bench 49 s, rotation assertion's bad input 49 s, equivalence 0 s and 3 s, mutants 220 s, coverage 59 s, global placement 518 s, early sign-off 59 s, floorplan check 12 s, bad inputs 27 s); later commits changed documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 19 minutes 6 seconds on a clean clone of commit 3beb614 with an empty HOME, beside the own checks and an ECO run, with 11 steps passed and none failed (model 16 s, bench 57 s, rotation assertion's bad input 68 s, equivalence 2 s and 5 s, mutants 269 s, coverage 64 s, global placement 575 s, early sign-off 53 s, floorplan check 12 s, bad inputs 25 s); later commits changed pending rows and documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
@@ -89,15 +89,15 @@ It runs the model's self-test, the bench, the rotation assertion's bad input, th
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes; `global-place` ends at the legalized global placement, `place` adds the timing repair |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco` | the timing ECO variant of the routed layout, on the sign-off command's extraction of the finished base layout (`signoff run --only parasitics` first), finished to its own filled GDS under `build/flow/eco`; `signoff run signoff/aubisque.toml -D layout=eco` signs it off (`runs/eco_p17.rst`, `runs/eco_p15.rst`) |
+| `make eco`, `make eco2` | the two rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` and `build/flow/eco2`: the first on the sign-off command's extraction of the finished base layout, the second on the extraction of the finished first round (`signoff run --only parasitics` first, each); `signoff run signoff/aubisque.toml -D layout=eco2` signs off the second (`runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
 | `make early` | `signoff run --early` on the legalized global placement |
 | `make check-floorplan` | the floorplan and scan check on the legalized global placement |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
-| `make signoff` | builds to the filled GDS, then runs `signoff run signoff/aubisque.toml`, `make checks` and `make checks-bad`, and fails if any of them fails; when all pass it builds the views |
-| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco` for the ECO's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
+| `make signoff` | builds the second ECO round's filled GDS (`SIGNOFF_LAYOUT`, `eco2` unless set), then runs `signoff run signoff/aubisque.toml -D layout=eco2`, and `make checks` and `make checks-bad` on the same database with that run's SPEF, and fails if any of them fails; when all pass it builds the views from it |
+| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco2` for the second ECO round's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
 | `make pad-table`, `make spare-map`, `make unit-cells` | regenerate `doc/pad_table.rst`, `doc/spare_map.rst` and the specification's cells-per-unit table from the database or a synthesis of their own |
 | `make model-test` | the model's self-test, with its listed misses |
-| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco` for the ECO's) |
+| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco2` for the second ECO round's) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
