@@ -34,7 +34,7 @@ Closed:
 - RTL of every unit, two multipliers a head; frozen at commit 0cf7960 (logic of ff74f64)
 - bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
 - mutants: 29 of 30 caught, 19 of 20 in control logic
-- coverage and CI (19 minutes 6 seconds on a clean clone of 3beb614 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
+- coverage and CI (16 minutes 26 seconds on a clean clone of ae209a4 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
 - setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
@@ -78,7 +78,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 19 minutes 6 seconds on a clean clone of commit 3beb614 with an empty HOME, beside the own checks and an ECO run, with 11 steps passed and none failed (model 16 s, bench 57 s, rotation assertion's bad input 68 s, equivalence 2 s and 5 s, mutants 269 s, coverage 64 s, global placement 575 s, early sign-off 53 s, floorplan check 12 s, bad inputs 25 s); later commits changed pending rows and documents only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 16 minutes 26 seconds on a clean clone of commit ae209a4 with an empty HOME, with 11 steps passed and none failed (model 13 s, bench 48 s, rotation assertion's bad input 51 s, equivalence 1 s and 3 s, mutants 199 s, coverage 57 s, global placement 520 s, early sign-off 57 s, floorplan check 12 s, bad inputs 26 s); the commit that adds this sentence changes the README only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
 
 | target | what it does |
 |---|---|
