@@ -6,10 +6,16 @@ FLOW_BUILD := $(FLOW_WORK)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIAN
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(FLOW_VARIANT)
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_REPO)/rtl/*.sv))
-FLOW_CORES ?= 4
+# Threads are pinned, so that a layout repeats exactly: the base layout on FLOW_CORES, the ECO
+# rounds on ECO_CORES (P20 and its rounds P20P and P20P2 were made so).
+FLOW_CORES ?= 12
+ECO_CORES ?= 10
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
 FLOW_SCRIPTS := $(FLOW_ROOT)/scripts
+# A stamp names its files from the checkout's root, so that a checkout laid anew elsewhere keeps
+# the stages whose inputs are unchanged.
+flow_sums = sha256sum $(1) | sed 's|  $(FLOW_REPO)/|  |'
 
 .PHONY: synth floorplan global-place place flow-force
 synth: $(FLOW_BUILD)/synth.odb
@@ -24,21 +30,21 @@ flow-force:
 # and the floorplan and placement the settings above the clock tree section.
 $(FLOW_BUILD)/synth.sha: flow-force
 	@mkdir -p $(@D)
-	@(sha256sum $(FLOW_VERILOG) $(FLOW_SCRIPTS)/synth.tcl; sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
+	@($(call flow_sums,$(FLOW_VERILOG) $(FLOW_SCRIPTS)/synth.tcl); sed '/^# FLOORPLAN/,$$d' $(FLOW_ROOT)/config.mk) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/floorplan.sha: flow-force
 	@mkdir -p $(@D)
-	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
+	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; $(call flow_sums,$(FLOW_ROOT)/constraints/aubisque.sdc \
 	  $(addprefix $(FLOW_SCRIPTS)/,core_size.tcl macro_plan.tcl pinout.tcl pad_ring.tcl tracks.tcl \
-	  fastroute.tcl scan_cells.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl pdn_check.tcl)) > $@.new
+	  fastroute.tcl scan_cells.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl pdn_check.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/place.sha: flow-force
 	@mkdir -p $(@D)
-	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; sha256sum \
+	@(sed '/^# CLOCK TREE/,$$d' $(FLOW_ROOT)/config.mk; $(call flow_sums, \
 	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl scan_cells.tcl scan_stitch.tcl sram_ties.tcl supplies.tcl place_repair.tcl rebuffer_chains.tcl \
-	  place_gate.tcl)) > $@.new
+	  place_gate.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # STAGES
@@ -111,24 +117,24 @@ flow_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(FLOW_ROOT)/config.mk
 
 $(FLOW_BUILD)/cts.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,CLOCK TREE,ROUTING); sha256sum $(FLOW_ROOT)/constraints/aubisque.sdc \
-	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl leaf_balance.tcl hold_mend.tcl rebuffer_chains.tcl stage_report.tcl)) > $@.new
+	@($(call flow_section,CLOCK TREE,ROUTING); $(call flow_sums,$(FLOW_ROOT)/constraints/aubisque.sdc \
+	  $(addprefix $(FLOW_SCRIPTS)/,pinout.tcl cts.tcl spares.tcl gate_lift.tcl reset_tree.tcl post_cts.tcl leaf_balance.tcl hold_mend.tcl rebuffer_chains.tcl stage_report.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/grt.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,ROUTING,FINISH); sha256sum \
-	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl grt_repair.tcl hold_mend.tcl rebuffer_chains.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl)) > $@.new
+	@($(call flow_section,ROUTING,FINISH); $(call flow_sums, \
+	  $(addprefix $(FLOW_SCRIPTS)/,global_route.tcl grt_repair.tcl hold_mend.tcl rebuffer_chains.tcl sram_diodes.tcl decap.tcl antenna.tcl stage_report.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/route.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,ROUTING,FINISH); sha256sum $(FLOW_SCRIPTS)/stage_report.tcl) > $@.new
+	@($(call flow_section,ROUTING,FINISH); $(call flow_sums,$(FLOW_SCRIPTS)/stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/final.sha: flow-force
 	@mkdir -p $(@D)
-	@($(call flow_section,FINISH,END); sha256sum $(addprefix $(FLOW_SCRIPTS)/,fill.drc stage_report.tcl)) > $@.new
+	@($(call flow_section,FINISH,END); $(call flow_sums,$(addprefix $(FLOW_SCRIPTS)/,fill.drc stage_report.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Each stage appends its figures and run time to the notes.
@@ -162,7 +168,7 @@ ECO_VARIANTS := eco eco2
 BASE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/base
 variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
 variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_VERILOG)"
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(if $(filter base,$(1)),$(FLOW_CORES),$(ECO_CORES)) VERILOG_FILES="$(FLOW_VERILOG)"
 
 # eco_round(variant, layout it repairs)
 define eco_round
@@ -171,7 +177,7 @@ $(1): $(FLOW_WORK)/$(1)/final.odb
 
 $(FLOW_WORK)/$(1)/eco.sha: flow-force
 	@mkdir -p $$(@D)
-	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); sha256sum $(ECO_SCRIPTS)) > $$@.new
+	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); $(call flow_sums,$(ECO_SCRIPTS))) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(call variant_build,$(2))/final.odb
