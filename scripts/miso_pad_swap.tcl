@@ -18,8 +18,40 @@ if {$master eq "NULL"} {
 }
 set old [[$pad getMaster] getName]
 if {![$pad swapMaster $master]} {
-  puts "miso_pad_swap: FAIL $old cannot be swapped for $::env(PAD_MASTER)"
-  exit 1
+  # A pad with other pins (a bidirectional pad has its receiver's output too): a new instance of
+  # the same name in the same place, joined to the old one's nets pin by pin.
+  set nets {}
+  foreach iterm [$pad getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set location [$pad getLocation]
+  set orient [$pad getOrient]
+  set status [$pad getPlacementStatus]
+  set held {}
+  dict for {name net} $nets {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  odb::dbInst_destroy $pad
+  set pad [odb::dbInst_create $block $master u_pad_spi_miso]
+  $pad setOrient $orient
+  $pad setLocation [lindex $location 0] [lindex $location 1]
+  $pad setPlacementStatus $status
+  dict for {name net} $nets {
+    set iterm [$pad findITerm $name]
+    if {$iterm eq "NULL"} {
+      puts "miso_pad_swap: FAIL $::env(PAD_MASTER) has no pin $name"
+      exit 1
+    }
+    $iterm connect $net
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
 }
 puts "miso_pad_swap: u_pad_spi_miso $old -> [[$pad getMaster] getName]"
 write_db $::env(TRIAL_DB)
