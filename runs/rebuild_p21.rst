@@ -1,0 +1,60 @@
+P21: the layout rebuilt from an empty build folder
+==================================================
+
+P21 is the base layout built again by ``make final`` from an empty ``build/`` on a new machine of
+the same kind (15 cores, Intel Xeon at 2.0 GHz), with the RTL of 0cf7960 (logic of ff74f64) and the
+flow and constraints of ceb08ec, on 12 threads, as P20 was. It is not a repeat of P20: P20 was laid
+with the constraints of e2209d4, and the two-cycle rotation paths of 0cf7960 reached only its ECO
+rounds, while P21 has them from the floorplan on. The pad ring, the floorplan's figures and the
+spare groups are P20's.
+
+What changed in the flow
+------------------------
+
+- Threads are pinned in ``flow/flow.mk``: the base layout on ``FLOW_CORES`` (12 unless set) and the
+  ECO rounds on ``ECO_CORES`` (10 unless set), the counts that made P20, P20P and P20P2, so that
+  ``make signoff`` with no settings repeats a layout on the same machine (commit 34bdc2a). The
+  flow ran on 4 threads by default before.
+- Each stage stamp names its files from the checkout's root (``rtl/aubisque.sv``, not the absolute
+  path), so that a checkout laid anew at another path keeps the stages whose inputs are unchanged
+  (34bdc2a). P21's stamps were written before that change and were rewritten to the new form with
+  their dates kept; the new recipe then wrote the same stamps, byte for byte, for every stage.
+- ``signoff/aubisque.toml`` names ``eco2``, the signed-off layout, as its default layout (34bdc2a).
+
+Stages
+------
+
+Figures are the flow's stage notes (slow corner, parasitics of the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P21
+     - P20
+   * - synthesis
+     - 192,228 cells with 50,359 ABC buffers, 4,340,511 um2 with pads and SRAMs, 2 min 45 s
+     - 192,448 cells, 4,331,915 um2
+   * - floorplan
+     - 11,291 scan flops; start utilization 52.4% of the core less macros, halos, channel and band-end keep-outs; 1,408 SRAM supply pin segments, 0 without a via
+     - the same
+   * - placement with repair (ideal clocks)
+     - -0.022 ns, TNS -0.0 ns, fast hold -0.200 ns, 141,868 cells
+     - -0.020 ns, TNS -0.0 ns
+   * - tree and repair
+     - -0.165 ns, TNS -1.9 ns, insertion 1.669 to 3.619 ns, fast hold 0.049 ns, 242 spare groups (farthest flop 127.0 um), 3,469 s
+     - -0.411 ns, TNS -2.1 ns, 797 s
+   * - global route and repair
+     - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, decap 11.8% of cell area, 3,074 s
+     - -0.777 ns, TNS -36.1 ns, overflow 0, fast hold 0.026 ns, 1,092 s
+   * - detailed route
+     - DETAILED_ROUTE
+     - 0 violations, 0 antenna nets, 3,227 s
+
+P21's stages took 2.6 to 4.3 times P20's on this machine; the tree stage's session spent 2,002 s
+of its 3,469 s in the kernel.
+
+At global route the repair left head 0's solver ``tangent_x[0]`` worst (-0.786 ns in the session,
+196 endpoints under zero); the routed design read -0.928 ns after the full reroute. P20 reached
+sign-off at -0.774 ns before its ECO, which the two rounds took to +0.029 ns (P20P2); whether they
+close P21 is not yet known.

@@ -14,7 +14,9 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 
 Setup and hold are met in both modes at every corner since P20N2 (P20P2: setup worst +0.029 ns, hold worst 0.051 ns; P20L: -0.017 ns on 3 endpoints; P17E: -0.744 ns on 136), the fine-code window at every corner since P20G, the decap spread since P20L, and the clock skew at the slow corner is 0.589 ns against 0.6 ns.
 
-Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). `make views FLOW_VARIANT=eco2` with the run's SPEF built the twelve hand-off views from P20P2 in 2 minutes, each with its body (the views of release 1.0 are P17E's; the pad table, spare map, IR note and integration notes were not regenerated from P20P2), and `make signoff`, which now builds and signs off the second round, was not run from a clean checkout (a full layout takes about six hours).
+Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). `make views FLOW_VARIANT=eco2` with the run's SPEF built the twelve hand-off views from P20P2 in 2 minutes, each with its body (the views of release 1.0 are P17E's; the pad table, spare map, IR note and integration notes were not regenerated from P20P2), and `make signoff`, which builds and signs off the second round, has not yet run to its end from an empty build folder.
+
+**P21**, in progress: the base layout built again by `make final` from an empty build folder on a new machine, with the RTL of 0cf7960 and the flow and constraints of ceb08ec on 12 threads (`runs/rebuild_p21.rst`). Unlike P20 it has the two-cycle rotation paths from the floorplan on. Its placement met timing (-0.022 ns, ideal clocks), the tree stage read -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing was still running when these figures were written; its ECO rounds and sign-off have not run.
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
@@ -39,14 +41,13 @@ Closed:
 - timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
 - setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
 - DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR: P20P2's whole run
-- hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`), pad table, spare map (242 groups, farthest flop 124.0 um), IR note and integration notes, all of release 1.0
+- hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (242 groups, farthest flop 127.0 um) regenerated from P21's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate pad in the kit takes 10 pF within its tables)
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
-- the flow's stage stamps hold absolute paths, so a checkout at another path rebuilds from synthesis
 
 ## Targets and results
 
@@ -78,7 +79,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 16 minutes 26 seconds on a clean clone of commit ae209a4 with an empty HOME, with 11 steps passed and none failed (model 13 s, bench 48 s, rotation assertion's bad input 51 s, equivalence 1 s and 3 s, mutants 199 s, coverage 57 s, global placement 520 s, early sign-off 57 s, floorplan check 12 s, bad inputs 26 s); the commit that adds this sentence changes the README only. The flow runs on 4 threads unless `FLOW_CORES` says otherwise. Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 36 minutes 42 seconds on a clean clone of commit 34bdc2a with an empty HOME, beside P21's layout run on 12 threads, with 11 steps passed and none failed (model 37 s, bench 138 s, rotation assertion's bad input 120 s, equivalence 2 s and 7 s, mutants 364 s, coverage 149 s, global placement 1,168 s, early sign-off 118 s, floorplan check 30 s, bad inputs 69 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -87,9 +88,9 @@ It runs the model's self-test, the bench, the rotation assertion's bad input, th
 | `make equiv-divider` | proves the divider equal to release 1.0's divider (RTL f42e9f7) with Yosys's equivalence passes; `make equiv-divider-bad` runs it on a copy that never takes digit 15, where it must fail |
 | `make bench-assert-bad` | runs the bench on a copy of the sources whose stepper `rotate_shift` moves inside a rotation, where the assertion `rotate_shift_held` (the ground of the constraints' two-cycle rotation paths) must fail the bench |
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes; `global-place` ends at the legalized global placement, `place` adds the timing repair |
+| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes (the stamps name files from the checkout's root); `global-place` ends at the legalized global placement, `place` adds the timing repair |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco`, `make eco2` | the two rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` and `build/flow/eco2`: the first on the sign-off command's extraction of the finished base layout, the second on the extraction of the finished first round (`signoff run --only parasitics` first, each); `signoff run signoff/aubisque.toml -D layout=eco2` signs off the second (`runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
+| `make eco`, `make eco2` | the two rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` and `build/flow/eco2`: the first on the sign-off command's extraction of the finished base layout, the second on the extraction of the finished first round (`signoff run --only parasitics` first, each); `signoff run signoff/aubisque.toml` (whose default layout is `eco2`) signs off the second (`runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
 | `make early` | `signoff run --early` on the legalized global placement |
 | `make check-floorplan` | the floorplan and scan check on the legalized global placement |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
