@@ -48,7 +48,7 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
      - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, decap 11.8% of cell area, 3,074 s
      - -0.777 ns, TNS -36.1 ns, overflow 0, fast hold 0.026 ns, 1,092 s
    * - detailed route
-     - DETAILED_ROUTE
+     - running when this record was written
      - 0 violations, 0 antenna nets, 3,227 s
 
 P21's stages took 2.6 to 4.3 times P20's on this machine; the tree stage's session spent 2,002 s
