@@ -48,11 +48,18 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
      - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, decap 11.8% of cell area, 3,074 s
      - -0.777 ns, TNS -36.1 ns, overflow 0, fast hold 0.026 ns, 1,092 s
    * - detailed route
-     - running when this record was written
+     - 0 violations after six iterations (69,668, 35,264, 33,270, 915, 7, then 0 in the guides-tile pass), pin access 9 min and the iterations 35, 30, 30, 11 and 1 min; then 71 antenna violations, whose repair and reroute were running when this record was written
      - 0 violations, 0 antenna nets, 3,227 s
 
-P21's stages took 2.6 to 4.3 times P20's on this machine; the tree stage's session spent 2,002 s
-of its 3,469 s in the kernel.
+Synthesis repeats across the two machines: the RTL of ff74f64 synthesized here with the same flow
+(``do-yosys`` in a folder of its own) gives P20's netlist exactly, 192,448 cells and 4,331,915 um2.
+The frozen RTL of 0cf7960 gives 192,228 cells and 4,340,511 um2, with the same 11,291 flops: its one
+change, the stepper's assertion ``rotate_shift_held`` with ``$past``, changes synthesis's mapping
+though it adds no register. P20's netlist was therefore not the frozen RTL's; P20's layouts were
+signed off against 0cf7960, and the equivalence check passed on them.
+
+The tree stage took 4.4 times P20's time on this machine and global route 2.8 times; the tree
+stage's session spent 2,002 s of its 3,469 s in the kernel.
 
 At global route the repair left head 0's solver ``tangent_x[0]`` worst (-0.786 ns in the session,
 196 endpoints under zero); the routed design read -0.928 ns after the full reroute. P20 reached

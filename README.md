@@ -20,7 +20,7 @@ Everything else passes in that run: DRC (the kit's decks and its density deck), 
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
-RTL is frozen at commit 0cf7960. It differs from ff74f64 by one assertion in the stepper and no logic: `rotate_shift_held` checks in every bench run that `rotate_shift` holds its previous value in each cycle that loads the radius registers or the latched rotation term, which is the ground for the constraints' two-cycle paths from it (P20F's worst path, -0.618 ns, ran from `rotate_shift` through an eight-level buffer tree into the sine term's shifter and the radius adder). `make bench-assert-bad` sees the bench fail on that assertion on a copy whose `rotate_shift` moves inside a rotation, and runs in CI. P20's netlist, synthesized from ff74f64, is the netlist of this RTL too. ff74f64 differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis, so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On 0cf7960 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic, the same two survivors as on ff74f64) and coverage passes, through the sign-off command.
+RTL is frozen at commit 0cf7960. It differs from ff74f64 by one assertion in the stepper and no logic: `rotate_shift_held` checks in every bench run that `rotate_shift` holds its previous value in each cycle that loads the radius registers or the latched rotation term, which is the ground for the constraints' two-cycle paths from it (P20F's worst path, -0.618 ns, ran from `rotate_shift` through an eight-level buffer tree into the sine term's shifter and the radius adder). `make bench-assert-bad` sees the bench fail on that assertion on a copy whose `rotate_shift` moves inside a rotation, and runs in CI. P20's netlist was synthesized from ff74f64 and is not this RTL's: synthesized on one machine with the same flow, ff74f64 gives P20's netlist exactly (192,448 cells, 4,331,915 um2) and 0cf7960 gives 192,228 cells and 4,340,511 um2 with the same 11,291 flops, so the assertion changes synthesis's mapping though it adds no register (`runs/rebuild_p21.rst`); P20's layouts were signed off against 0cf7960, and the equivalence check passed. ff74f64 differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis, so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On 0cf7960 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic, the same two survivors as on ff74f64) and coverage passes, through the sign-off command.
 
 Layouts of the frozen RTL (`runs/runs.rst`):
 - P20 (flow e2209d4): the divider in an ABC group of its own; the global-route repair routes the design again in full after setup and hold repair, since the router's incremental update stopped the first attempt with GRT-0229; 0 router violations, 0 antenna nets. Before the ECO: setup -0.774 ns (464 endpoints), DRC clean on the kit's decks (`runs/route_p20.rst`).
