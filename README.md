@@ -16,7 +16,7 @@ Setup and hold are met in both modes at every corner since P20N2 (P20P2: setup w
 
 Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). `make views FLOW_VARIANT=eco2` with the run's SPEF built the twelve hand-off views from P20P2 in 2 minutes, each with its body (the views of release 1.0 are P17E's; the pad table, spare map, IR note and integration notes were not regenerated from P20P2), and `make signoff`, which builds and signs off the second round, has not yet run to its end from an empty build folder.
 
-**P21**, in progress: the base layout built again by `make final` from an empty build folder on a new machine, with the RTL of 0cf7960 and the flow and constraints of ceb08ec on 12 threads (`runs/rebuild_p21.rst`). Unlike P20 it has the two-cycle rotation paths from the floorplan on. Its placement met timing (-0.022 ns, ideal clocks), the tree stage read -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing was still running when these figures were written; its ECO rounds and sign-off have not run.
+**P21**, in progress: the base layout built again by `make final` from an empty build folder on a new machine, with the RTL of 0cf7960 and the flow and constraints of ceb08ec on 12 threads (`runs/rebuild_p21.rst`). Unlike P20 it has the two-cycle rotation paths from the floorplan on. Its placement met timing (-0.022 ns, ideal clocks), the tree stage read -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing reached 0 violations in six iterations and was in its antenna repair rounds when these figures were written; its finish, ECO rounds and sign-off have not run. Stage times on this machine are 2.8 to 4.4 times P20's.
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
