@@ -65,3 +65,25 @@ At global route the repair left head 0's solver ``tangent_x[0]`` worst (-0.786 n
 196 endpoints under zero); the routed design read -0.928 ns after the full reroute. P20 reached
 sign-off at -0.774 ns before its ECO, which the two rounds took to +0.029 ns (P20P2); whether they
 close P21 is not yet known.
+
+spi_miso's pad: trials prepared, not run
+----------------------------------------
+
+The one row left on P20P2 is ``spi_miso``'s pad pin at 10.25 pF: the board's 10 pF and the
+sg13g2_IOPadTriOut16mA's own 0.249 pF pin, where the pad's delay tables end at 10 pF. From the
+kit's slow-corner Liberty, every pad that can leave ``spi_miso`` undriven has tables that end at
+10 pF and a pad pin of its own: sg13g2_IOPadTriOut4mA 0.166 pF, TriOut16mA 0.249 pF, TriOut30mA
+0.345 pF, and the bidirectional sg13g2_IOPadInOut4mA, 16mA and 30mA 0.190, 0.272 and 0.366 pF.
+Only the output-only pads reach further (sg13g2_IOPadOut16mA to 15 pF with a 0.037 pF pin), and they
+cannot leave the line undriven, which the interface needs while ``spi_cs_n`` is high.
+
+``scripts/miso_pad_swap.tcl`` writes a copy of a layout with another of these pads in
+``u_pad_spi_miso`` (``SOURCE_DB``, ``PAD_MASTER``, ``TRIAL_DB``; a pad with other pins is placed
+anew and joined pin by pin), so that the sign-off command's electrical check reads each pad's load::
+
+    SOURCE_DB=.../base/5_2_route.odb PAD_MASTER=sg13g2_IOPadTriOut4mA \
+      TRIAL_DB=.../trial_miso_TriOut4mA/6_final.odb openroad -exit -no_init scripts/miso_pad_swap.tcl
+    signoff run signoff/aubisque.toml -D layout=trial_miso_TriOut4mA --only parasitics,electrical
+
+On P21's placed database the command stops, as it must, with "extraction found no routed net", so
+the trials wait for P21's routed database; they had not run when this record was written.
