@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/scan_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_512x32.sv",

@@ -35,9 +35,12 @@ module aubisque_core #(
   logic              seg_rst_n;
   logic              spi_clock;
   logic              seg_clock;
-  logic [25:0]       now;
+  logic [25:0]       host_time;
   logic [25:0]       head0_now;
   logic [25:0]       head1_now;
+  logic [25:0]       head0_host_time;
+  logic [25:0]       head1_host_time;
+  logic              scan_enable;
   logic              time_load;
   logic [25:0]       time_value;
   logic [3:0]        scan_out;   // scan chain ends, connected by scan stitching
@@ -150,15 +153,25 @@ module aubisque_core #(
     .rst_n_out (seg_rst_n)
   );
 
+  // SCAN ENABLE
+  // scan_en acts only while test_mode is high, since the board may leave it at any level in mission mode.
+  scan_gate u_scan_gate (
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable)
+  );
+
+  // TIME BASE
   // Each head counts with its own copy of the time base, placed beside its datapath, since one
   // count register set across the die missed setup into both heads' solvers. The copies load and
-  // count with the register file's, so all three hold the same value in every cycle.
+  // count with the register file's, so all three hold the same values in every cycle.
   time_base u_time_base (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .load       (time_load),
     .load_value (time_value),
-    .now        (now)
+    .now        (),
+    .host_time  (host_time)
   );
 
   time_base u_time_base_head0 (
@@ -166,7 +179,8 @@ module aubisque_core #(
     .rst_n      (core_rst_n),
     .load       (time_load),
     .load_value (time_value),
-    .now        (head0_now)
+    .now        (head0_now),
+    .host_time  (head0_host_time)
   );
 
   time_base u_time_base_head1 (
@@ -174,7 +188,8 @@ module aubisque_core #(
     .rst_n      (core_rst_n),
     .load       (time_load),
     .load_value (time_value),
-    .now        (head1_now)
+    .now        (head1_now),
+    .host_time  (head1_host_time)
   );
 
   // SPI PORT
@@ -213,7 +228,7 @@ module aubisque_core #(
     .spi_write_msb          (spi_write_msb),
     .read_ack               (read_ack),
     .read_data              (read_data),
-    .now                    (now),
+    .host_time              (host_time),
     .time_load              (time_load),
     .time_value             (time_value),
     .seg_reset_active       (seg_reset_active),
@@ -283,7 +298,7 @@ module aubisque_core #(
   );
 
   async_fifo #(.WIDTH(17), .DEPTH_LOG2(3)) u_seg_fifo (
-    .test_enable  (scan_en),
+    .test_enable  (scan_enable),
     .write_clock  (seg_clock),
     .write_rst_n  (seg_rst_n),
     .write_enable (fifo_write),
@@ -299,7 +314,7 @@ module aubisque_core #(
   seg_writer u_seg_writer (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
+    .test_enable    (scan_enable),
     .seg_reset      (seg_reset),
     .head_reset     (head_reset),
     .reset_request  (seg_reset_request),
@@ -328,12 +343,13 @@ module aubisque_core #(
     .rst_n                  (core_rst_n),
     .soft_reset             (head_reset[0]),
     .test_mode              (test_mode),
-    .scan_en                (scan_en),
+    .scan_enable            (scan_enable),
     .fb_x                   (head0_fb_x),
     .fb_y                   (head0_fb_y),
     .start                  (head0_start),
     .abort                  (head0_abort),
     .now                    (head0_now),
+    .host_time              (head0_host_time),
     .pitch                  (pitch[0]),
     .spacing                (spacing[0]),
     .gate_width             (gate_width[0]),
@@ -390,12 +406,13 @@ module aubisque_core #(
     .rst_n                  (core_rst_n),
     .soft_reset             (head_reset[1]),
     .test_mode              (test_mode),
-    .scan_en                (scan_en),
+    .scan_enable            (scan_enable),
     .fb_x                   (head1_fb_x),
     .fb_y                   (head1_fb_y),
     .start                  (head1_start),
     .abort                  (head1_abort),
     .now                    (head1_now),
+    .host_time              (head1_host_time),
     .pitch                  (pitch[1]),
     .spacing                (spacing[1]),
     .gate_width             (gate_width[1]),

@@ -6,12 +6,13 @@ module head #(
   input  logic        rst_n,
   input  logic        soft_reset,
   input  logic        test_mode,
-  input  logic        scan_en,
+  input  logic        scan_enable,
   input  logic        fb_x,
   input  logic        fb_y,
   input  logic        start,
   input  logic        abort,
   input  logic [25:0] now,
+  input  logic [25:0] host_time,
   input  logic [19:0] pitch,
   input  logic [15:0] spacing,
   input  logic [7:0]  gate_width,
@@ -256,7 +257,7 @@ module head #(
   clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (datapath_enable),
-    .test_enable (scan_en),
+    .test_enable (scan_enable),
     .gated_clk   (datapath_clk)
   );
 
@@ -519,6 +520,7 @@ module head #(
     .flush                  (stop_path),
     .test_mode              (test_mode),
     .now                    (now),
+    .host_time              (host_time),
     .spacing                (spacing),
     .gate_width             (gate_width),
     .queue_room             (queue_room),

@@ -6,6 +6,7 @@ module pulse_scheduler (
   input  logic        flush,
   input  logic        test_mode,
   input  logic [25:0] now,
+  input  logic [25:0] host_time,
   input  logic [15:0] spacing,
   input  logic [7:0]  gate_width,
   output logic        queue_room,
@@ -581,14 +582,14 @@ module pulse_scheduler (
 
   // LOG WRITE
   // The log is written in the gate's first high cycle, from the registered
-  // fired pulse, which keeps the log off the fire path. The time base then
+  // fired pulse, which keeps the log off the fire path. host_time then
   // reads the pulse's rise time.
   assign log_full = log_count == LOG_DEPTH;
   assign log_write = fired && !log_full;
   assign pop_serve = log_pop && log_count != 10'd0;
 
   secded32_encode u_encode (
-    .data (now),
+    .data (host_time),
     .word (encoded_time)
   );
 

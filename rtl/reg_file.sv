@@ -19,7 +19,7 @@ module reg_file #(
   output logic [31:0]      read_data,
 
   // Chip control and status
-  input  logic [25:0]      now,
+  input  logic [25:0]      host_time,
   output logic             time_load,
   output logic [25:0]      time_value,
   input  logic             seg_reset_active,
@@ -407,7 +407,7 @@ module reg_file #(
       3'd4: chip_value = {18'd0, irq_status[1], 2'd0, irq_status[0]};
       3'd5: chip_value = {18'd0, irq_enable[1], 2'd0, irq_enable[0]};
       3'd6: chip_value[15:0] = reset_drops;
-      3'd7: chip_value[25:0] = now;
+      3'd7: chip_value[25:0] = host_time;
       default: ;
     endcase
   end

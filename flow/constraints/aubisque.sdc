@@ -39,10 +39,9 @@ if {$tree_built} {
 
 # MODE SELECTION
 if {$mode eq "func"} {
-  # Functional mode holds the test clock muxes, reset bypass and output muxes in their mission state.
+  # Functional mode holds the test clock muxes, reset bypass and output muxes in their mission state,
+  # and the scan gate holds every scan enable low, so scan_en reaches nothing.
   set_case_analysis 0 [get_ports test_mode]
-  # Shift paths are timed in scan mode, so functional timing sees only the mission data input.
-  set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "scan"} {
   # Scan mode clocks every register from clk through the test clock muxes and bypasses the reset synchronizers.
   set_case_analysis 1 [get_ports test_mode]

@@ -42,3 +42,20 @@ proc pad_instance {item} {
   }
   error "port $item reaches no pad"
 }
+
+# The scan enable that test mode qualifies: the output of the core's scan gate, whose inputs must
+# be the scan_en and test_mode pads.
+proc scan_enable_net {} {
+  set block [ord::get_db_block]
+  set gate [$block findInst u_core.u_scan_gate.u_cell]
+  if {$gate eq "NULL"} {
+    error "no scan gate u_core.u_scan_gate.u_cell"
+  }
+  foreach {pin port} {A scan_en B test_mode} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net eq "NULL" || $net ne [[[pad_instance $port] findITerm p2c] getNet]} {
+      error "scan gate input $pin is not the $port pad"
+    }
+  }
+  return [[$gate findITerm X] getNet]
+}

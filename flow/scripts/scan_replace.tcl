@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] pinout.tcl]
 # This must run before the power grid, where OpenROAD's own scan_replace crashes on this kit.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[[pad_instance scan_en] findITerm p2c] getNet]
+set scan_enable [scan_enable_net]
 
 set flops {}
 foreach inst [$block getInsts] {

@@ -142,7 +142,7 @@ proc place_beside {inst anchor} {
 # STITCHING
 set scan_in {head0_fb_x head0_fb_y head1_fb_x head1_fb_y}
 set scan_out {head0_fine[0] head0_fine[1] head1_fine[0] head1_fine[1]}
-set scan_enable [[[pad_instance scan_en] findITerm p2c] getNet]
+set scan_enable [scan_enable_net]
 set mux_master [$db findMaster sg13g2_mux2_1]
 set low_latch [$db findMaster sg13g2_dllrq_1]
 set high_latch [$db findMaster sg13g2_dlhrq_1]
@@ -195,8 +195,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # SCAN-OUT MUX
   # The core's tied scan outputs fold into its fine code logic during synthesis, so a mux ahead
-  # of the fine code pad puts the chain's last bit out while scan_en is high. Selected by scan_en
-  # rather than test_mode, the pin keeps the RTL's value in capture cycles and in test mode at rest.
+  # of the fine code pad puts the chain's last bit out while the qualified scan enable is high.
+  # The pin keeps the RTL's value in capture cycles, in test mode at rest and in mission mode.
   set pad [[pad_instance [lindex $scan_out $chain]] findITerm c2p]
   set mission [$pad getNet]
   set mux [odb::dbInst_create $block $mux_master "scan_out_mux_$chain"]
