@@ -64,7 +64,7 @@ Soft resets of one head or of the segment port are register bits and need no pin
 Test mode and scan
 ------------------
 
-``test_mode`` high selects scan test and is tied low on the board. In test mode every register is clocked from ``clk``, the reset synchronizers are bypassed so ``rst_n`` acts directly, both gates are held low, and ``scan_en`` high shifts the four chains. The tester shifts at 25 MHz (40 ns) and drives and samples every port 12 ns from the ``clk`` edge.
+``test_mode`` high selects scan test and is tied low on the board. In test mode every register is clocked from ``clk``, the reset synchronizers are bypassed so ``rst_n`` acts directly, both gates are held low, and ``scan_en`` high shifts the four chains. With ``test_mode`` low, ``scan_en`` has no effect and may be left at any level. The tester shifts at 25 MHz (40 ns) and drives and samples every port 12 ns from the ``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Test mode and scan
      - 2,823
      - 2
 
-Chain 3 passes from the ``clk`` tree to the SPI and segment-port branches behind the test clock muxes, which is where its two lock-up latches (sg13g2_dllrq_1) sit, and it holds the one flop on the falling edge. The scan outputs leave through muxes selected by ``scan_en``, so in a capture cycle those pins keep the core's value. On P15 the scan-shift check shifted 256 bits through each of the four chains unchanged, and scan-mode timing passed at every corner but one input hold (below).
+Chain 3 passes from the ``clk`` tree to the SPI and segment-port branches behind the test clock muxes, which is where its two lock-up latches (sg13g2_dllrq_1) sit, and it holds the one flop on the falling edge. The scan outputs leave through muxes selected by ``scan_en`` AND ``test_mode``. In capture cycles and in test mode at rest those pins read 0, and in mission mode they carry the fine code whatever ``scan_en`` does. On P15 the scan-shift check shifted 256 bits through each of the four chains unchanged, and scan-mode timing passed at every corner but one input hold (below).
 
 Board loads and drive
 ---------------------

@@ -30,7 +30,7 @@ All signal pins are on 3.3 V pads. Inputs are asynchronous to ``clk`` unless a c
    * - ``scan_en``
      - in
      - ``clk``
-     - scan shift enable, used only while ``test_mode`` is high
+     - scan shift enable; no effect while ``test_mode`` is low, so the board may leave it at any level
    * - ``spi_cs_n``, ``spi_sclk``, ``spi_mosi``
      - in
      - ``spi_sclk``
@@ -54,7 +54,7 @@ All signal pins are on 3.3 V pads. Inputs are asynchronous to ``clk`` unless a c
    * - ``headN_start``, ``headN_abort``
      - in
      - async
-     - path start (rising edge) and abort (level)
+     - path start (rising edge) and abort (level), each level held for at least two ``clk`` periods (17 ns)
    * - ``headN_gate``
      - out
      - ``clk``
@@ -128,7 +128,7 @@ A write takes effect in the ``clk`` domain at most 6 ``clk`` cycles after the 40
 Registers
 ---------
 
-Addresses are word addresses. Unused bits read 0 and are ignored on write. Writes to read-only registers are ignored. Head N's registers lie at base 0x20 (head 0) and 0x40 (head 1).
+Addresses are word addresses. Unused bits read 0 and are ignored on write. Writes to read-only registers are ignored. Unused addresses read 0 and ignore writes. Head N's registers lie at base 0x20 (head 0) and 0x40 (head 1).
 
 Chip registers
 ~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ Chip registers
    * - 0x07
      - ``TIME``
      - RW
-     - [25:0] time base; a write loads it, to align the logs with an outside clock
+     - [25:0] time base as the host sees it, one count per ``clk`` cycle; a write loads it, to align the logs with an outside clock, and changes only what later ``TIME`` reads and log entries show, never when a pulse fires
    * - 0x08
      - ``ECC_TEST``
      - RW
@@ -240,7 +240,7 @@ Offsets from the head's base.
    * - 0x01
      - ``HEAD_STATUS``
      - RO
-     - [0] busy, [1] armed, [2] underrun error, [3] record error, [4] aborted, [11:8] queue entries
+     - [0] busy, [1] armed, [2] underrun error, [3] record error, [4] aborted, [11:8] queue entries; [2] to [4] are cleared by the start of a path, by the head's soft reset and by ``rst_n``
    * - 0x02
      - ``PITCH``
      - RW
@@ -288,7 +288,7 @@ Offsets from the head's base.
    * - 0x0D
      - ``LOG_DATA``
      - RO, read pops
-     - [25:0] pulse time, corrected, [31:26] the check bits as stored; reads 0 when empty
+     - [25:0] pulse time, corrected, [31:26] the check bits as stored; reads 0 when empty; a read pops the entry it returns, and a read that returns 0 pops nothing
    * - 0x0E
      - ``LOG_LEVEL``
      - RW
@@ -303,7 +303,7 @@ Counters of a head are cleared by its soft reset and by ``rst_n``. ``LOG_FLAGS``
 Segment port
 ------------
 
-A transfer is 12 words on ``seg_data``, one a ``seg_clk`` rising edge, while ``seg_valid`` is high. ``seg_valid`` is high for exactly 12 consecutive cycles and low for at least one cycle between transfers. Framing restarts on each rising edge of ``seg_valid``: the first word after it is a header. A transfer whose ``seg_valid`` falls before the 12th word is dropped whole without a count.
+A transfer is 12 words on ``seg_data``, one a ``seg_clk`` rising edge, while ``seg_valid`` is high. ``seg_valid`` is high for exactly 12 consecutive cycles and low for at least one cycle between transfers. Framing restarts on each rising edge of ``seg_valid``: the first word after it is a header. A transfer whose ``seg_valid`` falls before the 12th word is dropped whole without a count. ``seg_clk`` runs without pause, and a transfer is taken in at the rising edge after its last word.
 
 Header (word 0):
 
@@ -323,7 +323,7 @@ Header (word 0):
 
 Words 1 to 11 carry record bits [15:0], [31:16] up to [170:160] in word 11's bits [10:0]. Word 11's bits [15:11] are ignored.
 
-A record is written if the header's pointer equals the head's write pointer and the ring is not full (write pointer minus read pointer, modulo 1024, below 512). The write pointer then advances by one. A header with restart set, for a head that is not busy, first sets both pointers to the header's pointer and is then written. Any other header drops the record, counts it in ``ERRORS[31:24]`` and sets the dropped-header interrupt. The record's three words are written into the three segment memories in the same cycle, so a stepper read never sees half a record.
+A record is written if the header's pointer equals the head's write pointer and the ring is not full (write pointer minus read pointer, modulo 1024, below 512). The write pointer then advances by one. A header with restart set, for a head that is not busy, first sets both pointers to the header's pointer and is then written. Any other header drops the record, counts it in ``ERRORS[31:24]`` and sets the dropped-header interrupt. The record's three words are written into the three segment memories in the same cycle, so a stepper read never sees half a record. A record is in the ring, and counted in ``RING``, at most 12 ``clk`` cycles after the ``seg_clk`` edge that captures its last word.
 
 Records
 -------
@@ -389,9 +389,9 @@ A pulse fires on the cycle its solved time is reached, and ``headN_fine`` gives 
 
 Each gate lasts ``GATE_WIDTH`` cycles, and a pulse also waits while the gate is high, so gate rises are at least the larger of ``SPACING`` and ``GATE_WIDTH`` + 1 cycles apart. ``headN_fine`` changes only on a gate's rising edge, and is 0 after ``rst_n`` or the head's soft reset.
 
-The head is done when the last record has been stepped, no solve is in flight and every queued pulse has fired. ``busy`` then falls, and the done interrupt is set in the same cycle. Abort (``headN_abort`` high) drives the gate low within 4 cycles of the pin, flushes the queue, stops the path, clears arm and busy, and sets the aborted bit and interrupt. A start edge while busy, or while abort is high, is ignored. The aborted bit and interrupt are set by every rising edge of abort, also while idle. The stepper fetches one record ahead, so after an abort or an error the read pointer has passed the records fetched, and the host loads the next path with a restart header. The stepper stops the path with an underrun error when it reaches the write pointer before a last record, and with a record error on an uncorrectable word; both flush the queue and set the error interrupt.
+The head is done when the last record has been stepped, no solve is in flight and every queued pulse has fired. ``busy`` then falls, in the cycle after the first cycle in which all three hold, and the done interrupt is set in that cycle. Abort (``headN_abort`` high) drives the gate low within 4 cycles of the pin, flushes the queue, stops the path, clears arm and busy, and sets the aborted bit and interrupt. A start edge while busy, or while abort is high, is ignored. The aborted bit and interrupt are set by every rising edge of abort, also while idle. The stepper fetches one record ahead, so after an abort or an error the read pointer has passed the records fetched, and the host loads the next path with a restart header. The stepper stops the path with an underrun error when it reaches the write pointer before a last record, and with a record error on an uncorrectable word; both flush the queue and set the error interrupt.
 
-Every fired pulse writes the time base value of its gate rise into the head's log, with 6 check bits. The log holds 512 entries. When it is full, a pulse is not logged, the lost count rises and the overflow bit and interrupt are set. If a log write and a ``LOG_DATA`` read meet in one cycle, the write goes first and the read is served in the next cycle, with no effect seen by the host.
+Every fired pulse writes the ``TIME`` value of its gate rise into the head's log, with 6 check bits. The log holds 512 entries. When it is full, a pulse is not logged, the lost count rises and the overflow bit and interrupt are set. If a log write and a ``LOG_DATA`` read meet in one cycle, the write goes first and the read is served in the next cycle, with no effect seen by the host.
 
 Feedback frames
 ---------------

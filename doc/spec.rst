@@ -34,7 +34,7 @@ Architecture
    * - time base
      - ``time_base``
      - 3
-     - 26-bit free-running cycle counter, one for the registers and one beside each head; all three load and count together, so they hold the same value in every cycle and a head reads its own copy with no lag
+     - 26-bit free-running cycle counter for the heads, and beside it the host's time, which counts with it and which a ``TIME`` write loads; one pair for the registers and one beside each head, all counting and loading together, so a head reads its own copy with no lag
    * - head
      - ``head``
      - 2
@@ -208,7 +208,7 @@ Path stepper
 
 The stepper holds the current record, decoded and corrected, and one prefetched record. A record is read as three words in one cycle at the read pointer, which then advances. The words are registered beside the macros in the next cycle and corrected by three (64,57) decoders in the cycle after. A single error is corrected and counted (one count for each corrected word), and a double error stops the head with a record error. A read that meets an accepted segment write in the same cycle waits, and is issued in a later cycle. A record marked last ends the prefetch.
 
-The stepper keeps s, the path length into the current record of the next target (unsigned, 22 bits, counts). The first record of a path starts with s = 0. While s is at most the record's length L it gives a target and then adds ``PITCH`` to s. When s exceeds L, the prefetched record becomes current with s = s - L, and a last record ends the path instead. If the next record is needed and none is held, in flight or in the ring (read pointer equal to write pointer), the head stops with an underrun error. The start of a record is its start point, so no error carries from one record to the next.
+The stepper keeps s, the path length into the current record of the next target (unsigned, 22 bits, counts). The first record of a path starts with s = 0. While s is at most the record's length L it gives a target and then adds ``PITCH`` to s. When s exceeds L, the prefetched record becomes current with s = s - L, and a last record ends the path instead. If the next record is needed and none is held, in flight or in the ring (read pointer equal to write pointer), the head stops with an underrun error. The start of a record is its start point, so no error carries from one record to the next. The switch and the underrun check are made in cycle 23 of every interval, whether or not the stepper holds an unused target. A path started on an empty ring stops with an underrun in its first cycle.
 
 Targets are computed on a fixed plan in each solve interval, with cycles counted as in the solve schedule. In cycle 5 the stepper chooses one of the plans below if it holds no unused target and the current record has s at most L.
 
@@ -403,6 +403,8 @@ The stepper and the solver share the ``MULTIPLIERS`` multipliers of a head on a 
 3. the stepper's target, if the queue has room (room counts the entry of the solve still in flight);
 4. the oldest queued entry that has not fired.
 
+An entry that fires in cycle 25 still counts as queued and not fired for that cycle's choice.
+
 The solve in flight was sampled in cycle 0 of the current interval. A correction in cycles 1 to 24 makes it no longer count as a re-solve in rule 1 or 2, while one in cycle 25 is seen only by the next choice, as for the fresh flags of the queue. A correction is a frame that changes the estimate's trajectory (the first good frame of an axis or a correction), not a prediction. Each queued entry carries a fresh flag. A result is fresh if no correction came after its estimate was sampled, and every correction clears the flag of every entry. An entry (the oldest or the second oldest) is stale when its flag is clear and it is unscheduled, or scheduled with its launch cycle (pulse time less one) at least 54 cycles ahead of the time base or already passed. 54 cycles is two solve intervals and two cycles, the longest a re-solve takes to land, so an entry due sooner keeps its solve and fires on it.
 
 The first two rules make the next two pulses to fire follow each correction. An entry is normally solved again while it is second, before it comes within 54 cycles, so a pulse solved far ahead from an older estimate does not fire on that solve. The rules do not re-solve entries due within 54 cycles, which keeps the stepper's targets flowing at pulse rates up to one per solve interval. An entry that becomes the oldest already due on a stale solve does not fire on that solve: it waits for its re-solve, which fires it as late if the spot has passed its target. Pulses less than 54 cycles apart can still fire from the solve made when they were queued. The estimate is sampled in cycle 0, where the products that need only the estimate and the tangent are issued. The solver never waits on the queue.
@@ -559,11 +561,11 @@ In the cycle of the gate rise the fine code output is set, and exactly one of th
 
 A pulse that waits for an earlier pulse to fire is first due after that pulse has risen, and is then held by the guard. The held mark is cleared when the oldest entry leaves, is updated, or is flushed.
 
-A flush in cycle N stops any pulse from firing in N, ignores a result given in N, empties the queue from N + 1, and drives the gate low from N + 1. Test mode drives the gate low from the next cycle and fires nothing.
+A flush in cycle N stops any pulse from firing in N, ignores a result given in N, empties the queue from N + 1, and drives the gate low from N + 1. While test mode is high the gate pins are low, from the cycle it rises, and nothing fires.
 
-Every fired pulse writes the time base value of its gate rise into the log with the (32,26) code, and the write is issued in the cycle of the rise. The log is a ring of 512 entries in ``sram_512x32``. When it holds 512 entries the pulse is not logged, the lost count rises (saturating at 4095), and the overflow bit sets and stays set until soft reset. The log count changes, and the log level pulse (count after the write at or above ``LOG_LEVEL``) and the overflow pulse are given, in the cycle after the rise.
+Every fired pulse writes the host's time of its gate rise into the log with the (32,26) code, and the write is issued in the cycle of the rise. The log is a ring of 512 entries in ``sram_512x32``. When it holds 512 entries the pulse is not logged, the lost count rises (saturating at 4095), and the overflow bit sets and stays set until soft reset. The log count changes, and the log level pulse (count after the write at or above ``LOG_LEVEL``) and the overflow pulse are given, in the cycle after the rise.
 
-The oldest entry of the log is read ahead and shown with a valid flag while the log holds it. The shown word holds the corrected time in bits [25:0], the check bits as stored in bits [31:26], and the corrected and uncorrectable flags of the decoder, and it counts in the log count. A one-cycle pop removes the oldest entry. The read of the next entry starts in the cycle after the pop, or later while the log is written, since a write takes the macro first. The macro's output is registered without logic in the cycle after its read and decoded in the cycle after that, so the next entry is shown 4 cycles after the pop when no write meets its read. A pop while no entry is shown, as in two pops on consecutive cycles, still removes the oldest entry if the log holds one, and a pop of an empty log has no effect. The valid flag is low while the log is empty.
+The oldest entry of the log is read ahead and shown with a valid flag while the log holds it. The shown word holds the corrected time in bits [25:0], the check bits as stored in bits [31:26], and the corrected and uncorrectable flags of the decoder, and it counts in the log count. A one-cycle pop removes the oldest entry. The read of the next entry starts in the cycle after the pop, or later while the log is written, since a write takes the macro first. The macro's output is registered without logic in the cycle after its read and decoded in the cycle after that, so the next entry is shown 4 cycles after the pop when no write meets its read. A pop while no entry is shown, as in two pops on consecutive cycles, still removes the oldest entry if the log holds one, and a pop of an empty log has no effect. The register file gives a pop only after a ``LOG_DATA`` read that returned an entry. The valid flag is low while the log is empty.
 
 SEC-DED codes
 -------------
@@ -770,4 +772,4 @@ Each asynchronous reset net with 64 loads or more gets a buffer tree of its own 
 Scan
 ~~~~
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1, or sg13g2_sdfrbp_1 where Q_N is used). Four chains of about equal length are stitched by placement. They enter on ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` and leave on ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` through muxes selected by ``scan_en``, so that in a capture cycle and in test mode at rest those pins keep the core's value. A lock-up latch (sg13g2_dllrq_1) sits where a chain passes from the ``clk`` tree to a branch behind a test clock mux. No chain starts or ends on a synchronizer stage.
+Every flop is a scan flop (sg13g2_sdfrbpq_1, or sg13g2_sdfrbp_1 where Q_N is used). Four chains of about equal length are stitched by placement. They enter on ``head0_fb_x``, ``head0_fb_y``, ``head1_fb_x`` and ``head1_fb_y`` and leave on ``head0_fine[0]``, ``head0_fine[1]``, ``head1_fine[0]`` and ``head1_fine[1]`` through muxes selected by the scan enable. While ``test_mode`` is high and ``scan_en`` low (capture cycles and test mode at rest) those pins read 0, because in test mode the core selects its own tied scan outputs onto them. The scan enable of every flop and clock gate and the select of each scan-out mux is ``scan_en`` AND ``test_mode``, taken from one kit cell (``u_scan_gate``), so ``scan_en`` does nothing in mission mode. A lock-up latch (sg13g2_dllrq_1) sits where a chain passes from the ``clk`` tree to a branch behind a test clock mux. No chain starts or ends on a synchronizer stage.
