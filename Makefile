@@ -89,13 +89,20 @@ checks-bad: check-scan-shift-bad check-reset-state-bad check-clock-tree-bad chec
 check-scan-shift:
 	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECK_BUILD)/scan_shift $(CHECK_OPENROAD) scripts/check_scan_shift.tcl
 
-# A copy with one flop's scan enable tied low must spoil the pattern of chain 2.
+# A copy with one flop's scan enable tied low must spoil the pattern of chain 2, and a copy whose
+# scan gate ignores test_mode must shift in mission mode.
 check-scan-shift-bad:
 	@mkdir -p $(CHECK_CASES)
 	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/scan_enable_cut.odb $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
 	CHECK_DB=$(CHECK_CASES)/scan_enable_cut.odb CHECK_WORK=$(CHECK_CASES)/scan_enable_cut \
 	  $(CHECK_OPENROAD) scripts/check_scan_shift.tcl > $(CHECK_CASES)/scan_enable_cut.log; test $$? -eq 1
 	grep "^FAIL shift chain 2" $(CHECK_CASES)/scan_enable_cut.log
+	CLEAN_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_CASES)/scan_enable_unqualified.odb $(CHECK_OPENROAD) \
+	  tests/cases/scan_enable_unqualified.tcl
+	CHECK_DB=$(CHECK_CASES)/scan_enable_unqualified.odb CHECK_WORK=$(CHECK_CASES)/scan_enable_unqualified \
+	  $(CHECK_OPENROAD) scripts/check_scan_shift.tcl > $(CHECK_CASES)/scan_enable_unqualified.log; test $$? -eq 1
+	grep "^FAIL scan enable qualified" $(CHECK_CASES)/scan_enable_unqualified.log
+	grep "^FAIL mission chain" $(CHECK_CASES)/scan_enable_unqualified.log
 
 check-reset-state:
 	CHECK_DB=$(CHECK_DB) CHECK_WORK=$(CHECK_BUILD)/reset_state $(CHECK_OPENROAD) scripts/check_reset_state.tcl

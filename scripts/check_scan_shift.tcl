@@ -75,16 +75,20 @@ proc output_port {net} {
   return ""
 }
 
-# Whether a net is the test_mode pad's output, looking back through buffers.
-proc from_test_mode {net} {
-  while {$net ne "NULL" && $net ne $::test_mode_net} {
+# Whether a net is another net, looking back through buffers.
+proc buffered_from {net target} {
+  while {$net ne "NULL" && $net ne $target} {
     set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [expr {$net eq $::test_mode_net}]
+  return [expr {$net eq $target}]
+}
+
+proc from_test_mode {net} {
+  return [buffered_from $net $::test_mode_net]
 }
 
 # CLOCK EDGES IN TEST MODE
@@ -250,6 +254,53 @@ foreach inst [$block getInsts] {
 }
 report [expr {$traced == $total && $total > 0}] "chains cover every flop" "$traced of $total scan flops on traced chains, $spares spare flops left out"
 
+# SCAN ENABLE IN MISSION MODE
+# Every scan enable pin, and the select of each scan-out mux, must hang on the scan gate, whose
+# output is scan_en and test_mode, so that scan_en does nothing while test_mode is low.
+set problem ""
+set gate [$block findInst u_core.u_scan_gate.u_cell]
+if {$gate eq "NULL"} {
+  set problem "no scan gate u_core.u_scan_gate.u_cell"
+} elseif {[catch {
+  set scan_en_net [pad_net $block scan_en p2c]
+  if {![regexp {^sg13g2_and2} [[$gate getMaster] getName]]} {
+    error "scan gate is a [[$gate getMaster] getName]"
+  }
+  set inputs [list [[$gate findITerm A] getNet] [[$gate findITerm B] getNet]]
+  if {!(([buffered_from [lindex $inputs 0] $scan_en_net] && [from_test_mode [lindex $inputs 1]]) ||
+        ([buffered_from [lindex $inputs 1] $scan_en_net] && [from_test_mode [lindex $inputs 0]]))} {
+    error "scan gate inputs are not the scan_en and test_mode pads"
+  }
+  set qualified [[$gate findITerm X] getNet]
+} message]} {
+  set problem $message
+}
+set enables 0
+set loose {}
+if {$problem eq ""} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    set pin ""
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+      set pin SCE
+    } elseif {[string match scan_out_mux_* [$inst getName]]} {
+      set pin S
+    }
+    if {$pin eq ""} continue
+    incr enables
+    if {![buffered_from [[$inst findITerm $pin] getNet] $qualified]} {
+      lappend loose "[$inst getName]/$pin"
+    }
+  }
+  if {[llength $loose]} {
+    set problem "[llength $loose] of $enables scan enable pins not on the scan gate, first [lindex $loose 0]"
+  } elseif {$enables == 0} {
+    set problem "no scan enable pin found"
+  }
+}
+report [expr {$problem eq ""}] "scan enable qualified" [expr {$problem eq "" ? \
+  "$enables scan enable pins and mux selects on scan_en and test_mode" : $problem}]
+
 # NETLIST
 # Fill, decap, supply pads and bond pads have no function and no simulation model.
 set physical {}
@@ -313,10 +364,20 @@ set seconds [expr {[clock seconds] - $start}]
 set handle [open $work/simulation.log]
 set log [read $handle]
 close $handle
-set unexpected [lsearch -all -inline -not -regexp [split [string trim $log] \n] {^SHIFT |\$finish called}]
+set unexpected [lsearch -all -inline -not -regexp [split [string trim $log] \n] {^(SHIFT|MISSION) |\$finish called}]
 if {![regexp {SHIFT done} $log] || [llength $unexpected]} {
   report 0 "simulation" [expr {[llength $unexpected] ? "unexpected message: [lindex $unexpected 0]" : "no end after $seconds s (limit $time_limit s): $message"}]
   finish
+}
+
+foreach chain {0 1 2 3} {
+  if {![regexp "MISSION chain $chain cycles (\\d+) changes (\\d+)" $log -> cycles changes]} {
+    report 0 "mission chain $chain" "no result in $work/simulation.log"
+  } elseif {$changes == 0 && $cycles > 0} {
+    report 1 "mission chain $chain" "scan-out pin held at 0 for $cycles cycles with scan_en high and test_mode low"
+  } else {
+    report 0 "mission chain $chain" "scan-out pin left 0 in $changes of $cycles cycles with scan_en high and test_mode low"
+  }
 }
 
 foreach chain {0 1 2 3} in_port $scan_in {

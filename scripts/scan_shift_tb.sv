@@ -25,11 +25,14 @@ module scan_shift_tb;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       test_mode = 1'b1;
+  logic       scan_en = 1'b1;
   logic [3:0] scan_in = 4'b0000;
   logic [3:0] sent [0:CYCLES-1];
   logic [3:0] seen [0:CYCLES-1];
   logic [15:0] lfsr [0:3];
   int         latency [0:3];
+  int         mission_changes [0:3];
 
   wire        head0_gate;
   wire        head1_gate;
@@ -43,12 +46,12 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // CHIP IN SHIFT
+  // CHIP
   aubisque dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (1'b1),
-    .scan_en     (1'b1),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .head0_start (1'b0),
     .head0_abort (1'b0),
     .head1_start (1'b0),
@@ -128,6 +131,34 @@ module scan_shift_tb;
       end
       $display("SHIFT chain %0d latency %0d bits %0d mismatches %0d found %0d", chain, latency[chain], BITS, mismatches, found);
     end
+
+    // MISSION MODE
+    // With test_mode low, scan_en high must shift nothing, so the scan-out pins keep the fine code's
+    // reset value while the scan inputs toggle.
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(PERIOD / 4) rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    #(PERIOD / 4) scan_en = 1'b1;
+    for (int chain = 0; chain < 4; chain++)
+      mission_changes[chain] = 0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(posedge clk);
+      #(PERIOD / 4);
+      for (int chain = 0; chain < 4; chain++) begin
+        scan_in[chain] = lfsr[chain][0];
+        lfsr[chain] = {lfsr[chain][0] ^ lfsr[chain][2] ^ lfsr[chain][3] ^ lfsr[chain][5], lfsr[chain][15:1]};
+      end
+      #(PERIOD * 0.65);
+      for (int chain = 0; chain < 4; chain++)
+        if (scan_out[chain] !== 1'b0)
+          mission_changes[chain]++;
+    end
+    for (int chain = 0; chain < 4; chain++)
+      $display("MISSION chain %0d cycles %0d changes %0d", chain, CYCLES, mission_changes[chain]);
+
     $display("SHIFT done");
     $finish;
   end

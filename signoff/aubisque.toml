@@ -107,9 +107,9 @@ reason = "Lock-up latches where a scan chain passes between clock branches."
 
 # INSERTED TEST LOGIC
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 stage = "layout"
-reason = "Scan flops, chains, lock-up latches and the scan-out multiplexers are added by the flow after synthesis."
+reason = "Scan flops, chains, lock-up latches and the scan-out multiplexers are added by the flow after synthesis. Their scan enables and selects hang on the scan gate (scan_en and test_mode), so test_mode low holds them idle whatever scan_en does."
 
 # BOARD LOADS
 [[timing.offset]]
