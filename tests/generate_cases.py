@@ -874,6 +874,16 @@ def wake_case(name, head, x_position, y_position, offset, start_cycle, seed):
     return scenario
 
 
+def time_load_case(seed):
+    """Line at a steady 0.5 counts a cycle, one pulse each 500 cycles, held to its crossings.
+
+    The bench loads TIME while this path runs, so each pulse shows whether the head kept its own count.
+    """
+    scenario = cruise_case("time_load_h0", 0, 4, 3, 250, 0.5, 8000, seed, start_cycle=2000, spacing=6, lead=8000)
+    scenario.ideal = True
+    return scenario
+
+
 def case_list():
     cases = []
     cases.append(peak_case("workload_peak_h0", 0, 3, 4, 50, 60, 11))
@@ -895,6 +905,7 @@ def case_list():
     cases.append(cruise_case("timing_h1", 1, 5, -12, 26, 0.9, 26 * 24, 72, spacing=50))
     cases.append(cruise_case("abort_h0", 0, 1, 0, 400, 1.0, 4000, 73, gate_width=200))
     cases.append(cruise_case("wrap_h1", 1, 0, -1, 160, 0.8, 160 * 30, 74))
+    cases.append(time_load_case(75))
     cases.append(cruise_case("ecc_log_h1", 1, 3, -4, 400, 0.5, 400 * 12, 85))
     cases.append(cruise_case("ecc_log_bits_h1", 1, -3, -4, 320, 0.5, 320 * 64, 86))
     cases.append(creep_case(93))
