@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=log",
       "+test=timing",
-      "+test=receiver"
+      "+test=receiver",
+      "+test=time_load"
     ]
   },
   "spec": "doc/spec.rst",

@@ -221,6 +221,29 @@ module aubisque_tb;
   bit spi_lock = 1'b0;
   bit spi_cut_by_reset = 1'b0;
 
+  // Cycle counts at the edges of spi_sclk since spi_cs_n last fell
+  longint spi_rise_cycle [48];
+  longint spi_fall_cycle [48];
+  int     spi_rises = 0;
+  int     spi_falls = 0;
+
+  always @(negedge spi_cs_n) begin
+    spi_rises = 0;
+    spi_falls = 0;
+  end
+
+  always @(posedge spi_sclk)
+    if (!spi_cs_n && spi_rises < 48) begin
+      spi_rise_cycle[spi_rises] = cycle;
+      spi_rises++;
+    end
+
+  always @(negedge spi_sclk)
+    if (!spi_cs_n && spi_falls < 48) begin
+      spi_fall_cycle[spi_falls] = cycle;
+      spi_falls++;
+    end
+
   // Shifts one frame; clocks below the frame's length cut it, and cs_delay is the wait from the last
   // falling edge of spi_sclk to the rise of spi_cs_n.
   task automatic spi_frame(input logic [47:0] bits, input int clocks, input real cs_delay,
@@ -397,6 +420,25 @@ module aubisque_tb;
   int     log_lost [2] = '{0, 0};
   longint time_offset = 0;
   bit     time_offset_known = 1'b0;
+
+  // TIME loads made while paths run, each with the cycle count at the 40th rising edge of its frame.
+  // A write takes effect within LOAD_WINDOW cycles after that edge and not before it, so the offset of
+  // the time base after a load is the written value less a cycle from edge + 1 to edge + LOAD_WINDOW.
+  localparam int LOAD_WINDOW = 6;
+  int     time_loads = 0;
+  longint load_value [8];
+  longint load_edge [8];
+  longint load_offset [8];
+  bit     load_offset_known [8];
+  longint load_effect [8];
+  longint load_not_before [8];
+
+  // TIME reads to hold against the offsets once the logs have shown them, each with the cycle counts at
+  // the end of its command byte and at the falling edge that puts out its first data bit
+  int          time_reads = 0;
+  logic [25:0] read_value [16];
+  longint      read_first [16];
+  longint      read_last [16];
 
   // Latency probes
   real    probe_stop_ns [2][0:63];
@@ -688,23 +730,122 @@ module aubisque_tb;
     expect_equal({case_name[h], " LOG_COUNT lost"}, data[31:20], log_lost[h]);
   endtask
 
+  // LOG TIMES ACROSS TIME LOADS
+  function automatic longint time_modulo(input longint value);
+    return value & 64'h3FFFFFF;
+  endfunction
+
+  // Cycle from edge + 1 to edge + LOAD_WINDOW in which the load would give this offset, or 0 if none
+  function automatic longint load_cycle_for(input int load, input longint offset);
+    longint delay;
+    delay = time_modulo(load_value[load] - load_edge[load] - offset);
+    return (delay >= 1 && delay <= LOAD_WINDOW) ? load_edge[load] + delay : 0;
+  endfunction
+
+  // Offset in force up to the given load: the first entry seen sets the offset before any load, and
+  // an unknown offset of an earlier load is learned if it lies in that load's window.
+  function automatic bit offset_before(input int load, input longint offset, input bit learn);
+    if (load == 0) begin
+      if (!time_offset_known && learn) begin
+        time_offset = offset;
+        time_offset_known = 1'b1;
+      end
+      return !time_offset_known || offset == time_offset;
+    end
+    if (load_offset_known[load - 1])
+      return offset == load_offset[load - 1];
+    if (load_cycle_for(load - 1, offset) == 0)
+      return 1'b0;
+    if (learn) begin
+      load_offset[load - 1] = offset;
+      load_effect[load - 1] = load_cycle_for(load - 1, offset);
+      load_offset_known[load - 1] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Offset before the given load, taken at the latest effect where that is not yet known
+  function automatic longint offset_in_force(input int load);
+    if (load == 0)
+      return time_offset;
+    if (load_offset_known[load - 1])
+      return load_offset[load - 1];
+    return time_modulo(load_value[load - 1] - load_edge[load - 1] - LOAD_WINDOW);
+  endfunction
+
+  // Time the log must hold for a gate rise in the given cycle. Before a load's effect the offset before
+  // it holds; from its effect on, every entry shows the one offset of that load, learned from the first
+  // such entry, which must lie in the load's window and agree with the entries already seen in it.
+  task automatic logged_time(input longint rise, input logic [25:0] seen, output logic [25:0] wanted,
+                             output string note);
+    int load;
+    longint offset;
+    longint effect;
+    offset = time_modulo(longint'(seen) - rise);
+    note = "";
+    load = -1;
+    for (int i = 0; i < time_loads; i++)
+      if (rise > load_edge[i])
+        load = i;
+
+    // Before any load
+    if (load < 0) begin
+      void'(offset_before(0, offset, 1'b1));
+      wanted = 26'(time_modulo(rise + time_offset));
+      return;
+    end
+    note = $sformatf(", rise in cycle %0d, TIME written 0x%07h with its 40th spi_sclk edge in cycle %0d",
+                     rise, load_value[load], load_edge[load]);
+
+    // Offset of this load already known
+    if (load_offset_known[load]) begin
+      if (rise >= load_effect[load]) begin
+        wanted = 26'(time_modulo(rise + load_offset[load]));
+        return;
+      end
+      if (offset_before(load, offset, 1'b1))
+        wanted = seen;
+      else
+        wanted = 26'(time_modulo(rise + offset_in_force(load)));
+      return;
+    end
+
+    // First entry that shows this load
+    effect = load_cycle_for(load, offset);
+    if (effect != 0 && effect <= rise && effect >= load_not_before[load]) begin
+      load_offset[load] = offset;
+      load_effect[load] = effect;
+      load_offset_known[load] = 1'b1;
+      wanted = seen;
+      return;
+    end
+
+    // An entry inside the window may still show the offset before the load
+    if (rise < load_edge[load] + LOAD_WINDOW && offset_before(load, offset, 1'b1)) begin
+      if (rise + 1 > load_not_before[load])
+        load_not_before[load] = rise + 1;
+      wanted = seen;
+      return;
+    end
+    wanted = 26'(time_modulo(load_value[load] - load_edge[load] - LOAD_WINDOW + rise));
+    note = {note, $sformatf(", no effect cycle from %0d to %0d gives the time seen", load_not_before[load] > load_edge[load] + 1 ?
+                            load_not_before[load] : load_edge[load] + 1, load_edge[load] + LOAD_WINDOW)};
+  endtask
+
   // Pops entries and compares each with the time of its gate rise and its check bits.
   task automatic check_log(input int h, input int count);
     logic [31:0] data;
     logic [25:0] wanted;
+    string note;
     for (int i = 0; i < count; i++) begin
       spi_read(head_register(h, LOG_DATA), data);
       if (log_entries(h) == 0) begin
         expect_equal($sformatf("head %0d LOG_DATA when empty", h), data, 0);
         continue;
       end
-      if (!time_offset_known) begin
-        time_offset = (longint'(data[25:0]) - log_queue[h][log_head[h] % 4096]) & 64'h3FFFFFF;
-        time_offset_known = 1'b1;
-      end
-      wanted = 26'((log_queue[h][log_head[h] % 4096] + time_offset) & 64'h3FFFFFF);
+      logged_time(log_queue[h][log_head[h] % 4096], data[25:0], wanted, note);
       log_head[h]++;
-      expect_equal($sformatf("head %0d log entry %0d", h, log_head[h] - 1), data, {log_check_bits(wanted), wanted});
+      expect_equal($sformatf("head %0d log entry %0d%s", h, log_head[h] - 1, note), data, {log_check_bits(wanted), wanted});
     end
     spi_read(head_register(h, LOG_FLAGS), data);
     expect_equal($sformatf("head %0d LOG_FLAGS", h), data, 0);
@@ -730,6 +871,8 @@ module aubisque_tb;
       gate_width_set[h] = 4;
     end
     time_offset_known = 1'b0;
+    time_loads = 0;
+    time_reads = 0;
   endtask
 
   task automatic check_identity(output int multipliers, output int interval);
@@ -1150,6 +1293,8 @@ module aubisque_tb;
       gate_width_set[h] = 4;
     end
     time_offset_known = 1'b0;
+    time_loads = 0;
+    time_reads = 0;
     reset_drops = 0;
   endtask
 
@@ -2045,6 +2190,137 @@ module aubisque_tb;
     wake_inside_frames("wake_two_h0", "wake_two_h1");
   endtask
 
+  // TIME LOADS
+  // Reads TIME and keeps the value with the cycle counts between which the register is sampled: the end
+  // of the command byte and the falling edge that puts out the first data bit.
+  task automatic read_time(output logic [25:0] value, output longint sampled);
+    logic [47:0] captured;
+    spi_frame({1'b1, REG_TIME, 8'h00, 32'h0}, 48, 0.0, captured);
+    if (captured[47:32] != 16'h0000)
+      miss($sformatf("read of TIME: spi_miso not zero in the first 16 clocks (0x%04h)", captured[47:32]));
+    if (captured[31:26] != 6'd0)
+      miss($sformatf("TIME bits 31 to 26 read 0x%02h", captured[31:26]));
+    value = captured[25:0];
+    sampled = spi_rise_cycle[7];
+    if (time_reads < 16) begin
+      read_value[time_reads] = value;
+      read_first[time_reads] = spi_rise_cycle[7];
+      read_last[time_reads] = spi_fall_cycle[15];
+      time_reads++;
+    end
+  endtask
+
+  task automatic load_time(input logic [25:0] value);
+    logic [47:0] captured;
+    spi_frame({1'b0, REG_TIME, 6'd0, value, 8'h00}, 40, 0.0, captured);
+    load_value[time_loads] = value;
+    load_edge[time_loads] = spi_rise_cycle[39];
+    load_offset_known[time_loads] = 1'b0;
+    load_not_before[time_loads] = 0;
+    time_loads++;
+  endtask
+
+  // Cycles from the start of a write frame to its 40th rising edge of spi_sclk
+  function automatic longint write_edge_cycles();
+    return longint'($floor(3950.0 / period_ns));
+  endfunction
+
+  // Reads TIME, then writes it step cycles away from the count it would show at the write's 40th edge
+  task automatic step_time(input longint step);
+    logic [25:0] seen;
+    longint sampled;
+    read_time(seen, sampled);
+    load_time(26'(time_modulo(longint'(seen) + cycle + write_edge_cycles() - sampled + step)));
+  endtask
+
+  // Each TIME read shows the count of a cycle inside its sampling span plus the offset then in force
+  task automatic check_time_reads();
+    int load;
+    longint offset;
+    longint span;
+    for (int i = 0; i < time_reads; i++) begin
+      load = -1;
+      for (int j = 0; j < time_loads; j++)
+        if (load_edge[j] < read_first[i])
+          load = j;
+      span = read_last[i] - read_first[i];
+      if (load < 0)
+        offset = time_offset;
+      else if (load_offset_known[load])
+        offset = load_offset[load];
+      else begin
+        offset = time_modulo(load_value[load] - load_edge[load] - LOAD_WINDOW);
+        span += LOAD_WINDOW - 1;
+      end
+      if (time_modulo(longint'(read_value[i]) - read_first[i] - offset) > span)
+        miss($sformatf("TIME read %0d: 0x%07h, expected 0x%07h to 0x%07h for a sample in cycles %0d to %0d",
+                       i, read_value[i], time_modulo(read_first[i] + offset),
+                       time_modulo(read_first[i] + offset + span), read_first[i], read_last[i]));
+    end
+  endtask
+
+  task automatic run_time_load();
+    int multipliers, interval;
+    logic [25:0] seen;
+    longint sampled;
+    longint due;
+    longint frame_start;
+    reset_chip();
+    check_identity(multipliers, interval);
+    prepare(0, "time_load_h0");
+    prepare(1, "resets_h1");
+    fork
+      begin_case(0);
+      begin_case(1);
+    join
+    fork
+      start_path(0);
+      start_path(1);
+      begin
+        // Back by about 1822 cycles after the third pulse
+        wait (pulses_in_case[0] >= 3);
+        step_time(-1822);
+        read_time(seen, sampled);
+        read_time(seen, sampled);
+
+        // Forward to 14,000,000 after the twelfth
+        wait (pulses_in_case[0] >= 12);
+        read_time(seen, sampled);
+        load_time(26'd14000000);
+        read_time(seen, sampled);
+
+        // Back by about 438, with the 40th edge of the write 3 cycles before pulse 24 is due, so that
+        // its gate rise falls inside the window of the load
+        wait (pulses_in_case[0] >= 21);
+        read_time(seen, sampled);
+        due = epoch[0] + model_fire_cycle(0, 24);
+        frame_start = due - 3 - write_edge_cycles();
+        if (cycle >= frame_start)
+          miss($sformatf("%s: TIME write for pulse 24 comes too late", case_name[0]));
+        while (cycle < frame_start)
+          @(negedge clk);
+        load_time(26'(time_modulo(longint'(seen) + due - 3 - sampled - 438)));
+        read_time(seen, sampled);
+      end
+    join
+    fork
+      finish_case(0);
+      finish_case(1);
+    join
+    for (int h = 0; h < 2; h++) begin
+      check_counters(h);
+      check_log(h, log_entries(h) + 1);
+    end
+    check_time_reads();
+    for (int i = 0; i < time_loads; i++) begin
+      if (!load_offset_known[i])
+        miss($sformatf("TIME load %0d: no log entry after it", i));
+      else
+        $display("TIME load %0d: 0x%07h, 40th edge in cycle %0d, in effect from cycle %0d", i, load_value[i],
+                 load_edge[i], load_effect[i]);
+    end
+  endtask
+
   // MAIN
   initial begin
     #2;
@@ -2057,6 +2333,7 @@ module aubisque_tb;
       "log":         run_log();
       "timing":      run_timing();
       "receiver":    run_receiver();
+      "time_load":   run_time_load();
       default:       miss({"unknown test ", test_name});
     endcase
     finish_run();
