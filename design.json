@@ -73,6 +73,7 @@
       "+test=log",
       "+test=timing",
       "+test=receiver",
+      "+test=scan_enable",
       "+test=time_load"
     ]
   },

@@ -913,18 +913,8 @@ module aubisque_tb;
   endtask
 
   // WORKLOAD
-  task automatic run_workload();
-    int multipliers, interval;
-    real mean [2];
-    real solve_cycles;
-    real peak_start, peak_end;
-    logic [31:0] data;
-
-    reset_chip();
-    check_identity(multipliers, interval);
-    spi_write(REG_IRQ_ENABLE, 32'h0101);
-
-    // Peak: both heads late at full rate, records streaming, logs writing
+  // Peak: both heads late at full rate, records streaming, logs writing
+  task automatic stream_peak();
     prepare(0, "workload_peak_h0");
     prepare(1, "workload_peak_h1");
     fork
@@ -947,6 +937,19 @@ module aubisque_tb;
       finish_case(0);
       finish_case(1);
     join
+  endtask
+
+  task automatic run_workload();
+    int multipliers, interval;
+    real mean [2];
+    real solve_cycles;
+    real peak_start, peak_end;
+    logic [31:0] data;
+
+    reset_chip();
+    check_identity(multipliers, interval);
+    spi_write(REG_IRQ_ENABLE, 32'h0101);
+    stream_peak();
     if (!irq)
       miss("irq low after both paths were done with the done interrupts enabled");
     expect_register(REG_IRQ_STATUS, 32'h0101, 32'h0101, "IRQ_STATUS done bits");
@@ -2190,6 +2193,107 @@ module aubisque_tb;
     wake_inside_frames("wake_two_h0", "wake_two_h1");
   endtask
 
+  // SCAN ENABLE IN MISSION MODE
+  // From the first transfer on, scan_en rises every 300 to 3000 cycles and stays high for 1 to 4 cycles,
+  // each change at least 1/16 cycle from either clk edge. The draws come from a fixed-seed xorshift,
+  // since gate-level runs reseed $urandom.
+  int unsigned scan_draw = 32'h5CA11E17;
+  int          scan_pulses = 0;
+  int          scan_pulses_in_transfers = 0;
+  int          scan_pulses_in_paths = 0;
+
+  function automatic int unsigned next_scan_draw();
+    scan_draw ^= scan_draw << 13;
+    scan_draw ^= scan_draw >> 17;
+    scan_draw ^= scan_draw << 5;
+    return scan_draw;
+  endfunction
+
+  task automatic drive_scan_enable();
+    longint next;
+    int phase;
+    int width;
+    bit in_transfer;
+    bit in_path;
+    wait (seg_valid);
+    next = cycle + 1;
+    forever begin
+      while (cycle < next)
+        @(negedge clk);
+      phase = 1 + int'(next_scan_draw() % 14);
+      if (phase >= 8)
+        phase++;
+      width = 1 + int'(next_scan_draw() % 4);
+      @(posedge clk);
+      next = cycle + 300 + longint'(next_scan_draw() % 2701);
+      #(period_ns * phase / 16.0);
+      scan_en = 1'b1;
+      in_transfer = 1'b0;
+      in_path = 1'b0;
+      for (int i = 0; i < 4 * width; i++) begin
+        in_transfer |= seg_valid;
+        in_path |= busy != 2'b00;
+        #(period_ns / 4.0);
+      end
+      scan_en = 1'b0;
+      scan_pulses++;
+      if (in_transfer)
+        scan_pulses_in_transfers++;
+      if (in_path)
+        scan_pulses_in_paths++;
+    end
+  endtask
+
+  // Registers the bench wrote
+  task automatic check_settings(input int h);
+    expect_register(head_register(h, PITCH), 32'hFFFFF, 32'(header(h, H_PITCH)), {case_name[h], " PITCH"});
+    expect_register(head_register(h, SPACING), 32'hFFFF, 32'(header(h, H_SPACING)), {case_name[h], " SPACING"});
+    expect_register(head_register(h, GATE_WIDTH), 32'hFF, 32'(header(h, H_GATE)), {case_name[h], " GATE_WIDTH"});
+    expect_register(head_register(h, GAIN_P), 32'hFFFF, 32'(header(h, H_GAIN_P)), {case_name[h], " GAIN_P"});
+    expect_register(head_register(h, GAIN_V), 32'hFFFF, 32'(header(h, H_GAIN_V)), {case_name[h], " GAIN_V"});
+    expect_register(head_register(h, GAIN_A), 32'hFFFF, 32'(header(h, H_GAIN_A)), {case_name[h], " GAIN_A"});
+    expect_register(head_register(h, LOG_LEVEL), 32'h3FF, 32'd256, {case_name[h], " LOG_LEVEL"});
+  endtask
+
+  // Ring and error state that a clean stream leaves
+  task automatic check_stream_state(input int h);
+    int records;
+    records = int'(header(h, H_RECORDS));
+    expect_register(head_register(h, HEAD_STATUS), 32'h0F1F, 32'h0, {case_name[h], " HEAD_STATUS after the path"});
+    expect_register(head_register(h, RING), 32'h03FF03FF, {6'd0, 10'(records), 6'd0, 10'(records)},
+                    {case_name[h], " RING after the path"});
+    expect_register(head_register(h, ERRORS), 32'hFF000000, 32'h0, {case_name[h], " ERRORS dropped headers"});
+  endtask
+
+  task automatic run_scan_enable();
+    int multipliers, interval;
+    reset_chip();
+    check_identity(multipliers, interval);
+    fork
+      drive_scan_enable();
+    join_none
+
+    // The streaming peak three times, each met by other scan_en pulses
+    for (int round = 0; round < 3; round++) begin
+      stream_peak();
+      for (int h = 0; h < 2; h++) begin
+        check_counters(h);
+        check_log(h, 12);
+        check_stream_state(h);
+      end
+      expect_register(REG_IRQ_STATUS, 32'h2626, 32'h0, "IRQ_STATUS error, aborted and dropped-header bits");
+    end
+    for (int h = 0; h < 2; h++)
+      check_settings(h);
+    expect_register(REG_RESET_DROPS, 32'hFFFF, 32'h0, "RESET_DROPS");
+    expect_register(REG_CONTROL, 32'h7, 32'h0, "CONTROL");
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF, 32'h0, "IRQ_ENABLE");
+    $display("scan_en: %0d pulses, %0d during transfers, %0d during paths", scan_pulses,
+             scan_pulses_in_transfers, scan_pulses_in_paths);
+    if (scan_pulses_in_transfers < 5)
+      miss($sformatf("only %0d scan_en pulses met a transfer", scan_pulses_in_transfers));
+  endtask
+
   // TIME LOADS
   // Reads TIME and keeps the value with the cycle counts between which the register is sampled: the end
   // of the command byte and the falling edge that puts out the first data bit.
@@ -2333,6 +2437,7 @@ module aubisque_tb;
       "log":         run_log();
       "timing":      run_timing();
       "receiver":    run_receiver();
+      "scan_enable": run_scan_enable();
       "time_load":   run_time_load();
       default:       miss({"unknown test ", test_name});
     endcase
