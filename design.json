@@ -73,7 +73,9 @@
       "+test=errors",
       "+test=log",
       "+test=timing",
-      "+test=receiver"
+      "+test=receiver",
+      "+test=scan_enable",
+      "+test=time_load"
     ]
   },
   "spec": "doc/spec.rst",
