@@ -566,6 +566,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.128
      - 3030
+   * - P22
+     - 7f2b725
+     - placement with repair, from an empty build folder (flow and constraints of 7f2b725, 12 threads; ``runs/rebuild_p22.rst``)
+     - -0.013
+     - -0.0
+     - -0.204
+     - 0.099
+     - not routed
+     - 1.921
+     - 3030
+   * - P22
+     - 7f2b725
+     - clock tree and its repair; placement parasitics
+     - -0.187
+     - -1.3
+     - 0.050
+     - 
+     - not routed
+     - 2.111
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
@@ -609,6 +629,7 @@ Records of the runs that decided something:
 - ``route_p19.rst``: P19, the capture clock mend in the tree and global-route stages, and the skew it cost
 - ``route_p20.rst``: P20 and P20E, the divider's digit path mended in the RTL, the global-route repair without the router's incremental update, and the fill that brought Metal2 over 25%
 - ``eco_p20.rst``: P20G to P20P2, the timing ECOs on P20's routed database, in one round and then in two
+- ``rebuild_p22.rst``: P22, the base layout of the mended RTL: the scan enable qualified by ``test_mode`` and the heads' free-running time base
 - ``rebuild_p21.rst``: P21, the layout rebuilt from an empty build folder with the two-cycle rotation paths from the floorplan on, threads pinned, and the trials of other pads for ``spi_miso``
 - ``eco_p15.rst``: the timing ECO on P15's routed database: sign-off's SPEF, the router's misread wires, and why the ECO no longer runs design repair
 - ``route_band.rst``: P8's global route, which overflows in the segment-memory band, the wider channels of P10 and P11, which still overflow over the memories, and the closed channels of P12 and P13

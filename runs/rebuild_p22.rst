@@ -1,0 +1,106 @@
+P22: the base layout of the mended RTL
+======================================
+
+P22 is the base layout of the RTL of 7f2b725, built by ``make final`` from an empty ``build/`` on
+12 threads with the flow and constraints of the same commit. The RTL changes two things that
+mission mode could see.
+
+Scan enable
+-----------
+
+``scan_en`` was the test enable of the segment FIFO's word gates, the segment writer's slot gates
+and each head's datapath gate, and the flow connected the SCE pin of every scan flop and the select
+of the four scan-out muxes to its pad. With ``test_mode`` low, a ``scan_en`` pulse during a record
+transfer left damaged words in the ring at RTL, and in the netlist it made every flop take its scan
+input, so the chip state moved along the chains while both gates stayed live.
+
+We now form one scan enable, ``scan_en`` AND ``test_mode``, in a kit cell (``u_scan_gate``, an
+sg13g2_and2_2) and use it at every place ``scan_en`` acted: the three clock gate kinds in the RTL,
+scan replacement (SCE) and scan stitching (mux select). Both flow steps check that the cell's
+inputs are the two pads before they connect anything. The functional constraints hold
+``test_mode`` alone at 0, so timing sees ``scan_en`` reach nothing in that mode, and the sign-off's
+inserted test logic is held with ``test_mode`` alone.
+
+The scan shift check gained two items: every SCE pin and scan-out mux select is traced through
+buffers to the scan gate, and the netlist is simulated with ``test_mode`` low and ``scan_en`` high
+while the scan inputs toggle, where each scan-out pin must hold 0. On P22's global placement
+(``3_3_place_gp.odb``):
+
+.. code-block:: text
+
+   PASS scan enable qualified        11368 scan enable pins and mux selects on scan_en and test_mode
+   PASS mission chain 0              scan-out pin held at 0 for 3108 cycles with scan_en high and test_mode low
+   PASS shift chain 0                256 bits out unchanged after 2835 cycles (448 s simulated)
+
+On a copy whose scan gate has its ``test_mode`` input tied high (``make check-scan-shift-bad``):
+
+.. code-block:: text
+
+   FAIL scan enable qualified        scan gate inputs are not the scan_en and test_mode pads
+   FAIL mission chain 0              scan-out pin left 0 in 326 of 3108 cycles with scan_en high and test_mode low
+   PASS mission chain 1              scan-out pin held at 0 for 3108 cycles with scan_en high and test_mode low
+
+The mission simulation is a weak witness on its own. Only chain 0 showed the shift on the damaged
+copy, because the reset synchronizers' own flops also take scan data in that copy and hold most of
+the core in reset, so chains 1 to 3 stay at 0. The structural item is the one that names the fault.
+
+Time base
+---------
+
+A ``TIME`` write loaded the time base that the heads compare queued pulse times with and stamp
+frames by. After a load, the next start pulse of each axis predicted across the jump (up to 4095
+cycles of velocity), and queued pulses became due at once or waited for the size of the jump. Each
+of the three time base copies now keeps a free-running count for the heads and, beside it, the
+host's time, which ``TIME`` writes load and which ``TIME`` reads and log entries show. The host's
+view is unchanged: a read after a write advances from the written value by one a cycle, as before.
+
+Bench
+-----
+
+Two bench runs fail on the RTL before the mends (0cf7960) and pass on 7f2b725, where the bench
+passes 15 of 15 items in ten runs (``signoff run --only lock,design,bench``, 140 s). On 0cf7960:
+
+.. code-block:: text
+
+   test=scan_enable
+   MISS 185374.3 ns: workload_peak_h0: busy still high at the end of the case
+   MISS 185442.4 ns: workload_peak_h0 pulse count: expected 188 to 188, seen 54
+   MISS 477718.4 ns: workload_peak_h0 pulse 13: fired at 1821.000 cycles, model 1795.000 to 1795.000
+   BENCH FAIL: 387 misses
+   test=time_load
+   MISS 175724.0 ns: time_load_h0 pulse 5: fired at 10169.000 cycles, model 10499.016 to 10499.016
+   MISS 303744.9 ns: time_load_h0 LATE late pulses: expected 0 to 0, seen 16
+   BENCH FAIL: 148 misses
+
+``time_load``'s log and ``TIME`` read checks cannot fail on 0cf7960, where all three counters load
+together. They were seen to fail on spoiled copies of the mended RTL (a log written from the
+heads' free-running count, a load landing 8 cycles late, ``TIME`` read from a head's copy). The
+bench no longer reaches the heads' count wrapping at 2^26, which the timing run's ``wrap_h1``
+reached by loading ``TIME``.
+
+Stages
+------
+
+Figures are the flow's stage notes (slow corner, parasitics of the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P22
+     - P21 (RTL 0cf7960)
+   * - synthesis
+     - 193,075 cells with 50,811 ABC buffers, 4,338,282 um2 with pads and SRAMs, 3 min 39 s
+     - 192,228 cells, 4,340,511 um2
+   * - floorplan
+     - 11,343 scan flops; start utilization 52.6%; 1,408 SRAM supply pin segments, 0 without a via
+     - 11,291 scan flops; 52.4%
+   * - placement with repair (ideal clocks)
+     - -0.013 ns, TNS -0.0 ns, fast hold -0.204 ns, 142,598 cells, 722 s global placement
+     - -0.022 ns, TNS -0.0 ns
+   * - tree and repair
+     - -0.187 ns, TNS -1.3 ns, insertion 1.668 to 3.409 ns, fast hold 0.050 ns, 241 spare groups (farthest flop 124.1 um), 2,839 s
+     - -0.165 ns, TNS -1.9 ns, 3,469 s
+
+The 52 added scan flops are the heads' free-running counts (26 bits each); the registers' copy
+keeps only the host's time, since nothing reads its free-running count.

@@ -4,11 +4,18 @@ Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo microm
 
 ![Routed layout P20P2: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VARIANT=eco2` on its final database, commit of this README). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
+The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VARIANT=eco2` on its final database), a layout of the RTL before the mends of 7f2b725. The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
 
 ## Status
 
-**Not signed off.** The latest layout is P20P2: P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
+**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has been finished:
+
+- `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
+- A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
+
+**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Figures below are of its stages so far; its detailed route, finish, ECO rounds and sign-off have not run. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+
+The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
 - electrical: 1 pin over its capacitance limit at every corner (P20N2: 3; P20M: 1; P20L: 2 at slow; P20I: 9; P20F: 18), none over its slew limit: `spi_miso`'s pad pin at 10.25 pF, the board's 10 pF and the pad's own pin capacitance, where every tristate pad of the kit has tables ending at 10 pF; the architecture puts a tristate pad there, since `spi_miso` drives only while `spi_cs_n` is low
 
@@ -16,13 +23,15 @@ Setup and hold are met in both modes at every corner since P20N2 (P20P2: setup w
 
 Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). `make views FLOW_VARIANT=eco2` with the run's SPEF built the twelve hand-off views from P20P2 in 2 minutes, each with its body (the views of release 1.0 are P17E's; the pad table, spare map, IR note and integration notes were not regenerated from P20P2), and `make signoff`, which builds and signs off the second round, has not yet run to its end from an empty build folder.
 
-**P21**, in progress: the base layout built again by `make final` from an empty build folder on a new machine, with the RTL of 0cf7960 and the flow and constraints of ceb08ec on 12 threads (`runs/rebuild_p21.rst`). Unlike P20 it has the two-cycle rotation paths from the floorplan on. Its placement met timing (-0.022 ns, ideal clocks), the tree stage read -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing reached 0 violations in six iterations and was in its antenna repair rounds when these figures were written; its finish, ECO rounds and sign-off have not run. Stage times on this machine are 2.8 to 4.4 times P20's.
+**P21**, stopped: the base layout of 0cf7960 built again from an empty build folder on a new machine (`runs/rebuild_p21.rst`). Its placement read -0.022 ns, the tree stage -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing reached 0 violations; the session ended in its antenna repair rounds, its databases are gone, and the RTL it was laid from is no longer the design's. Stage times on this machine are 2.8 to 4.4 times P20's.
 
 **Release 1.0** (tag `release-1.0`) is layout P17E, not signed off: the RTL of commit f42e9f7, P17's layout (flow of commit 105680c) and the timing ECO of 8ff29e7. Its whole run (configuration and pending rows of fe3f4e0, `runs/eco_p17.rst`) ended `SIGNOFF OPEN aubisque (not signed off): 26 passed; open: drc, slack, electrical`, with setup -0.744 ns, the Metal2 density under 25% in twelve windows, and 29 slew and 44 capacitance misses; the hand-off views, pad table, spare map, IR note and integration notes are P17E's.
 
-RTL is frozen at commit 0cf7960. It differs from ff74f64 by one assertion in the stepper and no logic: `rotate_shift_held` checks in every bench run that `rotate_shift` holds its previous value in each cycle that loads the radius registers or the latched rotation term, which is the ground for the constraints' two-cycle paths from it (P20F's worst path, -0.618 ns, ran from `rotate_shift` through an eight-level buffer tree into the sine term's shifter and the radius adder). `make bench-assert-bad` sees the bench fail on that assertion on a copy whose `rotate_shift` moves inside a rotation, and runs in CI. P20's netlist was synthesized from ff74f64 and is not this RTL's: synthesized on one machine with the same flow, ff74f64 gives P20's netlist exactly (192,448 cells, 4,331,915 um2) and 0cf7960 gives 192,228 cells and 4,340,511 um2 with the same 11,291 flops, so the assertion changes synthesis's mapping though it adds no register (`runs/rebuild_p21.rst`); P20's layouts were signed off against 0cf7960, and the equivalence check passed. ff74f64 differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis, so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On 0cf7960 the bench passes (13 of 13 items, eight runs, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic, the same two survivors as on ff74f64) and coverage passes, through the sign-off command.
+RTL is frozen at commit 7f2b725, moved from 0cf7960 for the two mends above. Each has a bench run that fails on 0cf7960 and passes on 7f2b725. `scan_enable` streams the workload's peak three times with `test_mode` low while `scan_en` rises for 1 to 4 cycles every 300 to 3000 cycles, off the clock edges; on 0cf7960 head 0 stayed busy with 54 of 188 pulses and fired pulse 13 26 cycles from the model (387 misses). `time_load` writes `TIME` back by about 1822 cycles, forward to 14,000,000 and back by about 438 while both heads run; on 0cf7960 pulse 5 fired 330 cycles before its crossing and 16 pulses came late (148 misses). On 7f2b725 the bench passes, 15 of 15 items in ten runs (`signoff run --only lock,design,bench`, 140 s). The scan shift check gained the matching netlist items (`runs/rebuild_p22.rst`).
 
-Layouts of the frozen RTL (`runs/runs.rst`):
+0cf7960 differs from ff74f64 by one assertion in the stepper and no logic: `rotate_shift_held` checks in every bench run that `rotate_shift` holds its previous value in each cycle that loads the radius registers or the latched rotation term, which is the ground for the constraints' two-cycle paths from it (P20F's worst path, -0.618 ns, ran from `rotate_shift` through an eight-level buffer tree into the sine term's shifter and the radius adder). `make bench-assert-bad` sees the bench fail on that assertion on a copy whose `rotate_shift` moves inside a rotation, and runs in CI. P20's netlist was synthesized from ff74f64 and is not this RTL's: synthesized on one machine with the same flow, ff74f64 gives P20's netlist exactly (192,448 cells, 4,331,915 um2) and 0cf7960 gives 192,228 cells and 4,340,511 um2 with the same 11,291 flops, so the assertion changes synthesis's mapping though it adds no register (`runs/rebuild_p21.rst`); P20's layouts were signed off against 0cf7960, and the equivalence check passed. ff74f64 differs from release 1.0's f42e9f7 in the divider's digit logic only, changed for P17E's worst setup path (-0.744 ns, inside head 1's divider): the if-chain that picked the digit's remainder had become a serial chain of about 20 cells in synthesis, so each multiple is now subtracted once, its borrow says whether it fits, and the one-hot digit picks the remainder by AND-OR. `make equiv-divider` proves the divider equal to f42e9f7's (754 points; `make equiv-divider-bad` sees the proof fail on a copy that never takes digit 15), and both run in CI. On 0cf7960 the bench passed (13 of 13 items, the eight runs of that time, every pulse equal to the model), the mutants pass (29 of 30 caught, 19 of 20 in control logic, the same two survivors as on ff74f64) and coverage passes, through the sign-off command.
+
+Layouts of the RTL before the mends (`runs/runs.rst`):
 - P20 (flow e2209d4): the divider in an ABC group of its own; the global-route repair routes the design again in full after setup and hold repair, since the router's incremental update stopped the first attempt with GRT-0229; 0 router violations, 0 antenna nets. Before the ECO: setup -0.774 ns (464 endpoints), DRC clean on the kit's decks (`runs/route_p20.rst`).
 - P20E: the ECO of 8ff29e7 on P20, with 25 window delay cells and 397 capture registers delayed; whole run SIGNOFF OPEN (slack, electrical), setup -0.618 ns on 35 endpoints, window late edge -0.396 ns.
 - P20F: the ECO above, which also sizes the window's drivers (six cells); whole run SIGNOFF FAIL (slack on an unlisted window row; electrical open), setup -0.618 ns on 31 endpoints.
@@ -33,8 +42,8 @@ Layouts of the frozen RTL (`runs/runs.rst`):
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`)
 - bit-accurate reference model with its self-test (53 tests pass, 8 listed misses in `model/known_misses.txt`), and the generated expected values (`tests/cases/`)
-- RTL of every unit, two multipliers a head; frozen at commit 0cf7960 (logic of ff74f64)
-- bench: eight runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2)
+- RTL of every unit, two multipliers a head; frozen at commit 7f2b725
+- bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends
 - mutants: 29 of 30 caught, 19 of 20 in control logic
 - coverage and CI (16 minutes 26 seconds on a clean clone of ae209a4 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
@@ -45,14 +54,17 @@ Closed:
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin); `scripts/miso_pad_swap.tcl` swaps the pad in a copy of a routed layout so that the sign-off command reads the other pads' loads, and has not yet run on a routed P21 (`runs/rebuild_p21.rst`)
-- P21's finish, its two ECO rounds and its whole sign-off run (`make signoff`), which the session's time did not reach on this machine
+- P22's detailed route, finish, two ECO rounds and whole sign-off run (`make signoff`); until then no layout, gate-level run, equivalence check or electrical figure is of the mended RTL. The sign-off's inserted test logic is now held with `test_mode` alone, so its equivalence check will also show that `scan_en` does nothing in mission mode; it has not yet run.
+- the bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loaded `TIME` to bring the heads near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap. The wrap of stored pulse times against the count is covered only by the model and by the modular compare's reasoning.
+- the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
+- `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 
 ## Targets and results
 
-Bench figures are from P20P2's whole run on RTL 0cf7960 (the logic of ff74f64). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20P2 (RTL ff74f64, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
+Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Layout figures are of the RTL before the mends. Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20P2 (RTL ff74f64, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
