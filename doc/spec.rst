@@ -666,7 +666,7 @@ Utilization is standard-cell area over the core less the macros, their halos and
 
 The synthesis that keeps the adders fast gives about 122,500 logic cells (122,440 on P15), buffers and ties aside. The first estimate of 34,000 cells, and the plan's 68,000, counted the datapath before its widths and the two multipliers a head were settled, so the size limit is 245,000 logic cells, twice the design's own count. The core is 2.31 mm instead of the planned 1.67 mm, and the die outline frozen with the RTL is 3.030 mm square (9.181 mm2), which later passes must not exceed. The floorplan takes the largest core inside the frozen outline (2309.76 x 2309.58 um), so a later netlist can start slightly above 52%, as the netlist of commit f42e9f7 does at 52.4%. The north side's 20 pads need only 2.24 mm, so the core sets the die.
 
-The table gives the logic cells and flops of each unit, summed over its instances. They come from a synthesis with the flow's settings that keeps the hierarchy (``make unit-cells``, RTL of commit 8b70dd6), in which every instance is mapped alone. That loses the optimization across unit edges, so its total is 7.7% above the flat netlist of the same RTL (122,522 logic cells and 11,243 flops in P17's trial synthesis). A unit includes the synchronizers, clock gates and SEC-DED encoders and decoders inside it, and the state estimator its serial multipliers. The crossing solver is given without its divider.
+The table gives the logic cells and flops of each unit, summed over its instances. They come from a synthesis with the flow's settings that keeps the hierarchy (``make unit-cells``, RTL of commit 7f2b725), in which every instance is mapped alone. That loses the optimization across unit edges, and it keeps the register file's unused free-running count, so its total lies above the flat netlist's; on the RTL of 8b70dd6 it was 7.7% above (122,522 logic cells and 11,243 flops in P17's trial synthesis). A unit includes the synchronizers, clock gates and SEC-DED encoders and decoders inside it, and the state estimator its serial multipliers. The crossing solver is given without its divider.
 
 .. list-table::
    :header-rows: 1
@@ -697,23 +697,23 @@ The table gives the logic cells and flops of each unit, summed over its instance
      - 242
    * - time base
      - 3
-     - 636
-     - 78
+     - 1,014
+     - 156
    * - head, own logic
      - 2
      - 1,870
      - 272
    * - feedback receiver
      - 4
-     - 2,124
-     - 404
+     - 2,184
+     - 452
    * - state estimator
      - 2
-     - 26,562
+     - 26,586
      - 1,570
    * - path stepper
      - 2
-     - 23,513
+     - 24,173
      - 1,842
    * - multiplier
      - 4
@@ -721,24 +721,24 @@ The table gives the logic cells and flops of each unit, summed over its instance
      - 676
    * - crossing solver
      - 2
-     - 31,456
+     - 31,446
      - 1,900
    * - divider
      - 2
-     - 11,876
+     - 11,668
      - 508
    * - pulse scheduler
      - 2
-     - 18,967
+     - 18,720
      - 3,048
    * - pads, reset synchronizers, clock muxes
      - 1
-     - 27
+     - 28
      - 4
    * - total
      - 
-     - 131,992
-     - 11,255
+     - 132,650
+     - 11,381
 
 Site use builds up from 52% through placement and repair (56% at global placement), the clock tree and timing repair, spares and decap (at least 10% of the cell area), which must leave room for hold delay cells.
 

@@ -101,6 +101,15 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
    * - tree and repair
      - -0.187 ns, TNS -1.3 ns, insertion 1.668 to 3.409 ns, fast hold 0.050 ns, 241 spare groups (farthest flop 124.1 um), 2,839 s
      - -0.165 ns, TNS -1.9 ns, 3,469 s
+   * - global route and repair
+     - -0.779 ns, TNS -48.7 ns, overflow 0, fast hold 0.036 ns, 151,712 cells, site use 57.8%, decap 11.8% of cell area, 2,920 s
+     - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, 3,074 s
 
 The 52 added scan flops are the heads' free-running counts (26 bits each); the registers' copy
 keeps only the host's time, since nothing reads its free-running count.
+
+At global route the setup repair ended at -0.654 ns on head 1's ``u_solver.selected_x[1]`` (1,597
+violating endpoints before its last pass, 105 after), and the hold repair and the full reroute
+after it left -0.779 ns. The ECO rounds take the rest, as on P20, whose global route read -0.777 ns.
+Detailed routing started from this database; its result, the finish, the ECO rounds and the
+sign-off have not run at the time of this record.

@@ -586,6 +586,16 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.111
      - 3030
+   * - P22
+     - 7f2b725
+     - global route with its repair; global-route parasitics
+     - -0.779
+     - -48.7
+     - 0.036
+     - 0
+     - not routed
+     - 2.137
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

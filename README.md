@@ -13,7 +13,7 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Figures below are of its stages so far; its detailed route, finish, ECO rounds and sign-off have not run. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns); its detailed route, finish, ECO rounds and sign-off have not run. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
