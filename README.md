@@ -44,8 +44,8 @@ Closed:
 - bit-accurate reference model with its self-test (53 tests pass, 8 listed misses in `model/known_misses.txt`), and the generated expected values (`tests/cases/`)
 - RTL of every unit, two multipliers a head; frozen at commit 7f2b725
 - bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends
-- mutants: 29 of 30 caught, 19 of 20 in control logic
-- coverage and CI (16 minutes 26 seconds on a clean clone of ae209a4 with an empty HOME, 11 of 11 steps, stopping at the legalized global placement)
+- mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of f541900); coverage 99.774% of lines and 98.317% of branches in the same run
+- CI (48 minutes 9 seconds on a clean clone of f541900 with an empty HOME beside a layout run, 11 of 11 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
 - setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
@@ -60,7 +60,7 @@ Open (each miss has its row in `signoff/pending`):
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
-- mutants, two survivors. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
+- mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 36 minutes 42 seconds on a clean clone of commit 34bdc2a with an empty HOME, beside P21's layout run on 12 threads, with 11 steps passed and none failed (model 37 s, bench 138 s, rotation assertion's bad input 120 s, equivalence 2 s and 7 s, mutants 364 s, coverage 149 s, global placement 1,168 s, early sign-off 118 s, floorplan check 30 s, bad inputs 69 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 48 minutes 9 seconds on a clean clone of commit f541900 with an empty HOME, beside P22's detailed route on 12 threads, with 11 steps passed and none failed (model 39 s, bench 152 s, rotation assertion's bad input 141 s, equivalence 3 s and 6 s, mutants 503 s, coverage 164 s, global placement 1,600 s, early sign-off 173 s, floorplan check 33 s, bad inputs 76 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
