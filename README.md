@@ -13,7 +13,7 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns); its detailed route, finish, ECO rounds and sign-off have not run. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns); its detailed route, finish, ECO rounds and sign-off have not run. Every ECO script in the tree serves P22's rounds (`make eco`, `make eco2`), so none is left over from P20P2. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
@@ -50,7 +50,7 @@ Closed:
 - timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
 - setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
 - DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR: P20P2's whole run
-- hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (242 groups, farthest flop 127.0 um) regenerated from P21's floorplan and clock-tree databases; IR note and integration notes of release 1.0
+- hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin); `scripts/miso_pad_swap.tcl` swaps the pad in a copy of a routed layout so that the sign-off command reads the other pads' loads, and has not yet run on a routed P21 (`runs/rebuild_p21.rst`)
