@@ -76,6 +76,16 @@ module scan_shift_tb;
     .head1_busy  (head1_busy)
   );
 
+  // NEXT SCAN INPUTS
+  task automatic next_inputs();
+    @(posedge clk);
+    #(PERIOD / 4);
+    for (int chain = 0; chain < 4; chain++) begin
+      scan_in[chain] = lfsr[chain][0];
+      lfsr[chain] = {lfsr[chain][0] ^ lfsr[chain][2] ^ lfsr[chain][3] ^ lfsr[chain][5], lfsr[chain][15:1]};
+    end
+  endtask
+
   // SHIFT
   // Inputs change a quarter period after the rising edge and outputs are strobed just before the
   // next one, as a tester does, so a chain of N rising-edge flops shows its first bit after N cycles.
@@ -93,12 +103,7 @@ module scan_shift_tb;
     #(PERIOD / 4) rst_n = 1'b1;
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(posedge clk);
-      #(PERIOD / 4);
-      for (int chain = 0; chain < 4; chain++) begin
-        scan_in[chain] = lfsr[chain][0];
-        lfsr[chain] = {lfsr[chain][0] ^ lfsr[chain][2] ^ lfsr[chain][3] ^ lfsr[chain][5], lfsr[chain][15:1]};
-      end
+      next_inputs();
       sent[cycle] = scan_in;
       #(PERIOD * 0.65);
       seen[cycle] = scan_out;
@@ -145,12 +150,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < 4; chain++)
       mission_changes[chain] = 0;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(posedge clk);
-      #(PERIOD / 4);
-      for (int chain = 0; chain < 4; chain++) begin
-        scan_in[chain] = lfsr[chain][0];
-        lfsr[chain] = {lfsr[chain][0] ^ lfsr[chain][2] ^ lfsr[chain][3] ^ lfsr[chain][5], lfsr[chain][15:1]};
-      end
+      next_inputs();
       #(PERIOD * 0.65);
       for (int chain = 0; chain < 4; chain++)
         if (scan_out[chain] !== 1'b0)
