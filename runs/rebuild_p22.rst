@@ -104,6 +104,9 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
    * - global route and repair
      - -0.779 ns, TNS -48.7 ns, overflow 0, fast hold 0.036 ns, 151,712 cells, site use 57.8%, decap 11.8% of cell area, 2,920 s
      - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, 3,074 s
+   * - detailed route
+     - 0 violations after eight iterations (52,796, 36,502, 33,662, 1,048, 12, 6, 6, then 0 in the stubborn-tiles pass), pin access 10 min and the iterations 32, 31, 27, 12 and 1 min (1 h 43 min in all); then 66 antenna violations, whose repair and reroute were running when this record was written
+     - 0 violations after six iterations; 71 antenna violations
 
 The 52 added scan flops are the heads' free-running counts (26 bits each); the registers' copy
 keeps only the host's time, since nothing reads its free-running count.
@@ -111,5 +114,5 @@ keeps only the host's time, since nothing reads its free-running count.
 At global route the setup repair ended at -0.654 ns on head 1's ``u_solver.selected_x[1]`` (1,597
 violating endpoints before its last pass, 105 after), and the hold repair and the full reroute
 after it left -0.779 ns. The ECO rounds take the rest, as on P20, whose global route read -0.777 ns.
-Detailed routing started from this database; its result, the finish, the ECO rounds and the
-sign-off have not run at the time of this record.
+Detailed routing from this database reached 0 violations; its antenna repair, the finish, the ECO
+rounds and the sign-off have not run at the time of this record.

@@ -13,7 +13,7 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns); its detailed route, finish, ECO rounds and sign-off have not run. Every ECO script in the tree serves P22's rounds (`make eco`, `make eco2`), so none is left over from P20P2. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns), and detailed routing reached 0 violations in eight iterations (1 h 43 min) and was in its antenna repair (66 violations) when these figures were written; its finish, ECO rounds and sign-off have not run. Every ECO script in the tree serves P22's rounds (`make eco`, `make eco2`), so none is left over from P20P2. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
@@ -54,7 +54,7 @@ Closed:
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin); `scripts/miso_pad_swap.tcl` swaps the pad in a copy of a routed layout so that the sign-off command reads the other pads' loads, and has not yet run on a routed P21 (`runs/rebuild_p21.rst`)
-- P22's detailed route, finish, two ECO rounds and whole sign-off run (`make signoff`); until then no layout, gate-level run, equivalence check or electrical figure is of the mended RTL. The sign-off's inserted test logic is now held with `test_mode` alone, so its equivalence check will also show that `scan_en` does nothing in mission mode; it has not yet run.
+- P22's antenna repair, finish, two ECO rounds and whole sign-off run (`make signoff`); until then no layout, gate-level run, equivalence check or electrical figure is of the mended RTL. The sign-off's inserted test logic is now held with `test_mode` alone, so its equivalence check will also show that `scan_en` does nothing in mission mode; it has not yet run.
 - the bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loaded `TIME` to bring the heads near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap. The wrap of stored pulse times against the count is covered only by the model and by the modular compare's reasoning.
 - the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
