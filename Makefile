@@ -57,6 +57,26 @@ bench-assert-bad:
 	grep "^FAIL  bench" $(ASSERT_CASE)/signoff.log
 	grep "fail run/.*Assertion failed in .*u_stepper.rotate_shift_held" $(ASSERT_CASE)/signoff.log
 
+# The heads' free-running count wraps at 2^26 only after 0.57 s of operation, so the wrap check runs
+# the bench's timing run with head 1's count kept on the host's time after each TIME load
+# (scripts/wrap_tb.sv), which puts the wrap inside wrap_h1's path. A copy of the sources whose
+# pulse scheduler compares times as plain numbers must fail it.
+WRAP_CASE := build/cases/wrap_compare_plain
+.PHONY: check-wrap check-wrap-bad
+check-wrap:
+	scripts/check_wrap.sh build/wrap
+
+check-wrap-bad:
+	rm -rf $(WRAP_CASE)
+	mkdir -p $(WRAP_CASE)/rtl
+	cp rtl/* $(WRAP_CASE)/rtl/
+	sed -f tests/cases/wrap_compare_plain.sed rtl/pulse_scheduler.sv > $(WRAP_CASE)/rtl/pulse_scheduler.sv
+	! cmp -s rtl/pulse_scheduler.sv $(WRAP_CASE)/rtl/pulse_scheduler.sv
+	scripts/check_wrap.sh $(WRAP_CASE)/work $(WRAP_CASE)/rtl > $(WRAP_CASE)/check.log; test $$? -eq 1
+	! grep "^FAIL build" $(WRAP_CASE)/check.log
+	grep "^FAIL bench" $(WRAP_CASE)/check.log
+	grep "^FAIL case" $(WRAP_CASE)/check.log
+
 # FLOW
 include flow/flow.mk
 include flow/views.mk

@@ -25,6 +25,8 @@ run_step() {
 run_step model make model-test
 run_step bench make bench
 run_step rotation-assertion-bad-input make bench-assert-bad
+run_step wrap make check-wrap
+run_step wrap-bad-input make check-wrap-bad
 run_step divider-equiv make equiv-divider
 run_step divider-equiv-bad-input make equiv-divider-bad
 run_step mutants make mutants
