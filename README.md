@@ -55,7 +55,7 @@ Closed:
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin); `scripts/miso_pad_swap.tcl` swaps the pad in a copy of a routed layout so that the sign-off command reads the other pads' loads, and has not yet run on a routed P21 (`runs/rebuild_p21.rst`)
 - P22's antenna repair, finish, two ECO rounds and whole sign-off run (`make signoff`); until then no layout, gate-level run, equivalence check or electrical figure is of the mended RTL. The sign-off's inserted test logic is now held with `test_mode` alone, so its equivalence check will also show that `scan_en` does nothing in mission mode; it has not yet run.
-- the bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loaded `TIME` to bring the heads near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap. The wrap of stored pulse times against the count is covered only by the model and by the modular compare's reasoning.
+- the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
 - the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
@@ -92,12 +92,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 48 minutes 9 seconds on a clean clone of commit f541900 with an empty HOME, beside P22's detailed route on 12 threads, with 11 steps passed and none failed (model 39 s, bench 152 s, rotation assertion's bad input 141 s, equivalence 3 s and 6 s, mutants 503 s, coverage 164 s, global placement 1,600 s, early sign-off 173 s, floorplan check 33 s, bad inputs 76 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 48 minutes 9 seconds on a clean clone of commit f541900 with an empty HOME, beside P22's detailed route on 12 threads, with 11 steps passed and none failed (model 39 s, bench 152 s, rotation assertion's bad input 141 s, equivalence 3 s and 6 s, mutants 503 s, coverage 164 s, global placement 1,600 s, early sign-off 173 s, floorplan check 33 s, bad inputs 76 s); on the machine before, ae209a4 took 16 minutes 26 seconds. The wrap check and its bad input joined CI at cc59ef0, after that run; on a clean clone of cc59ef0 with an empty HOME they took 3 minutes 52 seconds together, beside P22's detailed route. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | bench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make mutants`, `make coverage` | mutant and coverage runs |
+| `make check-wrap` | runs the bench's timing run with head 1's free-running count kept on the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so that the `wrap_h1` path crosses the count's wrap at 2^26; `make check-wrap-bad` runs it on a copy whose pulse scheduler compares times as plain numbers, where it must fail |
 | `make equiv-divider` | proves the divider equal to release 1.0's divider (RTL f42e9f7) with Yosys's equivalence passes; `make equiv-divider-bad` runs it on a copy that never takes digit 15, where it must fail |
 | `make bench-assert-bad` | runs the bench on a copy of the sources whose stepper `rotate_shift` moves inside a rotation, where the assertion `rotate_shift_held` (the ground of the constraints' two-cycle rotation paths) must fail the bench |
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
