@@ -104,8 +104,8 @@ The receiver keeps a flag that says whether the last frame it reported was bad. 
 
 Together with the idle count, this rule keeps a receiver that leaves reset inside a frame from taking the same wrong edge in every frame. With a constant position the frames are identical, and without the rules a start taken inside one frame repeats in every frame after it. The numbers follow from bits of 49.5 to 50.5 ns, periods of 1.9 to 2.1 us and the cycle of 8.511 ns.
 
-- Idle count. Ahead of a frame's own start the line is high for at least the stop bit and the shortest gap, 1900 - 33 x 50.5 = 233.5 ns or 27.4 cycles, which the synchronizer sees as at least 27 high cycles. Four ones inside a frame last at most 202 ns (23.7 cycles) and are seen as at most 24. The limit of 26 leaves one cycle of margin on a frame's own start and two on four ones. Inside a frame, only a falling edge after five or more ones can then start a frame. We call it a qualifying edge.
-- Wait. A start taken k bits into a frame samples its stop bit at k + 33.5 bits. For the search to resume later in the next frame than k, 33.5 x 49.5 ns + W > 2100 ns, so W > 51.9 cycles. For it not to pass the start of the frame after that, even for k = 32, 65.5 x 50.5 ns + W < 3800 ns, so W < 57.8 cycles. Each repeated bad frame therefore moves the next start strictly later within the frame, until no qualifying edge is left and a frame's own start is taken. We use 55 cycles. With the wait changed and all else as at commit c1a4337, the model's wake-up sweep below keeps its bound for waits of 53 to 60 cycles and fails at 52 and 61.
+- Idle count. Ahead of a frame's own start the line is high for at least the stop bit and the shortest gap, 1900 - 33 x 50.5 = 233.5 ns or 27.4 cycles, which the synchronizer sees as at least 27 high cycles. Four ones inside a frame last at most 202 ns (23.7 cycles) and are seen as at most 24. The limit of 26 leaves one cycle of margin on a frame's own start and two on four ones. Inside a frame, only a falling edge after five or more ones can then start a frame. Such an edge is called a qualifying edge.
+- Wait. A start taken k bits into a frame samples its stop bit at k + 33.5 bits. For the search to resume later in the next frame than k, 33.5 x 49.5 ns + W > 2100 ns, so W > 51.9 cycles. For it not to pass the start of the frame after that, even for k = 32, 65.5 x 50.5 ns + W < 3800 ns, so W < 57.8 cycles. Each repeated bad frame therefore moves the next start strictly later within the frame, until no qualifying edge is left and a frame's own start is taken. The receiver uses 55 cycles. With the wait changed and all else as at commit c1a4337, the model's wake-up sweep below keeps its bound for waits of 53 to 60 cycles and fails at 52 and 61.
 
 The pins then guarantee the following. The figures are from the model's self-test at commit c1a4337.
 

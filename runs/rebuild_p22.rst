@@ -14,7 +14,7 @@ of the four scan-out muxes to its pad. With ``test_mode`` low, a ``scan_en`` pul
 transfer left damaged words in the ring at RTL, and in the netlist it made every flop take its scan
 input, so the chip state moved along the chains while both gates stayed live.
 
-We now form one scan enable, ``scan_en`` AND ``test_mode``, in a kit cell (``u_scan_gate``, an
+The design now forms one scan enable, ``scan_en`` AND ``test_mode``, in a kit cell (``u_scan_gate``, an
 sg13g2_and2_2) and use it at every place ``scan_en`` acted: the three clock gate kinds in the RTL,
 scan replacement (SCE) and scan stitching (mux select). Both flow steps check that the cell's
 inputs are the two pads before they connect anything. The functional constraints hold
@@ -75,8 +75,26 @@ passes 15 of 15 items in ten runs (``signoff run --only lock,design,bench``, 140
 ``time_load``'s log and ``TIME`` read checks cannot fail on 0cf7960, where all three counters load
 together. They were seen to fail on spoiled copies of the mended RTL (a log written from the
 heads' free-running count, a load landing 8 cycles late, ``TIME`` read from a head's copy). The
-bench no longer reaches the heads' count wrapping at 2^26, which the timing run's ``wrap_h1``
-reached by loading ``TIME``.
+sign-off bench no longer reaches the heads' count wrapping at 2^26, which the timing run's
+``wrap_h1`` reached by loading ``TIME``. The project's wrap check (``make check-wrap``, cc59ef0)
+runs the same timing run with head 1's count set equal to the host's time after each load, so that
+``wrap_h1``'s path crosses the count's wrap:
+
+.. code-block:: text
+
+   PASS bench: timing run passed with head 1's count on the host's time
+   PASS wrap: head 1's count wrapped at 506780 ns while head 1 ran (1 loads followed)
+   PASS case: wrap_h1: 31 pulses, farthest 0.000 cycles from the model, busy fell in cycle 10505, model done 10503
+
+On a copy whose pulse scheduler compares a queued time with the count as plain numbers
+(``make check-wrap-bad``):
+
+.. code-block:: text
+
+   FAIL bench: timing run did not pass (exit 0): BENCH FAIL: 8 misses, first: wrap_h1 pulse 10: fired at 6309.000 cycles, model 6493.719 to 6493.719
+   FAIL case: wrap_h1: 31 pulses, farthest 1024.422 cycles from the model, busy fell in cycle 10505, model done 10503
+
+Head 0's count is not run across its wrap.
 
 Stages
 ------
