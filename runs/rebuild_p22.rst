@@ -15,7 +15,7 @@ transfer left damaged words in the ring at RTL, and in the netlist it made every
 input, so the chip state moved along the chains while both gates stayed live.
 
 The design now forms one scan enable, ``scan_en`` AND ``test_mode``, in a kit cell (``u_scan_gate``, an
-sg13g2_and2_2) and use it at every place ``scan_en`` acted: the three clock gate kinds in the RTL,
+sg13g2_and2_2) and uses it at every place ``scan_en`` acted: the three clock gate kinds in the RTL,
 scan replacement (SCE) and scan stitching (mux select). Both flow steps check that the cell's
 inputs are the two pads before they connect anything. The functional constraints hold
 ``test_mode`` alone at 0, so timing sees ``scan_en`` reach nothing in that mode, and the sign-off's
