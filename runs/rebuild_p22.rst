@@ -123,7 +123,7 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
      - -0.779 ns, TNS -48.7 ns, overflow 0, fast hold 0.036 ns, 151,712 cells, site use 57.8%, decap 11.8% of cell area, 2,920 s
      - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, 3,074 s
    * - detailed route
-     - 0 violations after eight iterations (52,796, 36,502, 33,662, 1,048, 12, 6, 6, then 0 in the stubborn-tiles pass), pin access 10 min and the iterations 32, 31, 27, 12 and 1 min (1 h 43 min in all); then 66 antenna violations, whose repair and reroute were running when this record was written
+     - 0 violations after eight iterations (71,108, 36,505, 33,667, 1,061, 12, 6, 6, then 0 in the stubborn-tiles pass; 1 h 36 min after 10 min of pin access), then 66 antenna violations: repair and reroute (2,193, 237, 168, 1, 0; 12 min), 2 antenna violations, repair and reroute to 0 violations and 0 antenna nets; 151,803 cells, 2,979 diodes, site use 57.8%, decap 11.8% of cell area, 8,966 s in all. This is the second detailed route from the same global-route database: the first, in the session before, also reached 0 violations in eight iterations (52,796, 36,502, 33,662, 1,048, 12, 6, 6, 0), so the router on 12 threads does not repeat its counts exactly, and died in its antenna repair
      - 0 violations after six iterations; 71 antenna violations
 
 The 52 added scan flops are the heads' free-running counts (26 bits each); the registers' copy
@@ -134,3 +134,17 @@ violating endpoints before its last pass, 105 after), and the hold repair and th
 after it left -0.779 ns. The ECO rounds take the rest, as on P20, whose global route read -0.777 ns.
 Detailed routing from this database reached 0 violations; its antenna repair, the finish, the ECO
 rounds and the sign-off have not run at the time of this record.
+
+spi_miso pad trial
+------------------
+
+``scripts/miso_pad_swap.tcl`` put sg13g2_IOPadTriOut4mA, the kit's tristate pad with the smallest
+pad pin (0.166 pF in the slow-corner Liberty), in place of ``u_pad_spi_miso`` in a copy of P22's
+finished base layout (``6_final.odb``, before the ECO rounds), and
+``signoff run -D layout=trial_miso_TriOut4mA --only parasitics,electrical -j 4`` read its pad pin at
+10.17 pF at the slow and typical corners and 10.16 pF at the fast one, against the limit of 10 pF
+(in both modes). Every other tristate or bidirectional pad of the kit has a larger pad pin and the
+same tables ending at 10 pF, so no pad of the kit clears the row; it stays open. The run's other
+capacitance and slew misses are those of the base layout before the ECO rounds, which mend them
+(42 capacitance and 50 slew misses at the slow corner, for example a log memory's ``A_DOUT[23]``
+at 95.42 fF against 64 fF at the typical corner).
