@@ -135,6 +135,50 @@ after it left -0.779 ns. The ECO rounds take the rest, as on P20, whose global r
 Detailed routing from this database reached 0 violations; its antenna repair, the finish, the ECO
 rounds and the sign-off have not run at the time of this record.
 
+Finish and the base layout's sign-off
+-------------------------------------
+
+The finish (fill cells, seal ring, merge, metal fill) took 2,803 s, 2,582 s of it in the metal fill,
+which ran on one thread although it was given twelve. The sign-off command's extraction of the
+finished base layout, as the first ECO round read it: setup -0.926 ns (TNS -103.6 ns) at head 0's
+log address registers (``u_scheduler.sram_address[5]``), fast hold 0.031 ns, 127 slew and
+capacitance violators. P20 read -0.774 ns there.
+
+Parts of the sign-off command run on the base layout (``signoff run -D layout=base --only ...
+-j 4``, beside the first ECO round), with the configuration and pending rows of 7810c8f:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  crossings    12 of 12 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  gatesim      20 of 20 items passed, 1336 s
+   PASS  rtl          6 of 6 items passed, 1663 s
+
+equiv proves 11,343 of 11,343 registers' next states, clocks and resets, 18 outputs and 2,016
+macro inputs of the final netlist equal to the synthesized one, and rtl proves 11,629 registers
+equal to the RTL, both "compared only with test_mode = 0": with ``scan_en`` free, so the proof
+covers what ``scan_en`` may do in mission mode. gatesim runs all ten bench runs, ``scan_enable``
+and ``time_load`` among them, on the synthesized and the final netlist from three random starts
+and from all ones.
+
+First ECO round
+---------------
+
+The first round (``make eco``; ECO scripts of ab64971, unchanged since, in the flow of 7f2b725) on the base layout's sign-off extraction: 23
+window delay cells, 78 core drivers mended for slew and capacitance and 58 memory outputs buffered,
+338 registers delayed by the skew mend (509 delay cells), setup repair from -0.926 ns to -0.298 ns
+(TNS -6.4 ns, 65 endpoints) in the session, 3 hold buffers, 1,968 cells new, resized or moved,
+3,480 nets and 2,320 nets with off-grid wire ends routed again. P20P's first round ended its
+session at -0.025 ns.
+
+The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
+layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``
+(scan flop sg13g2_sdfrbpq_2, clock at 2.869 ns, Q 0.833 ns into 0.21 pF), passes the queue's
+second-entry horizon compare and the solver's entry select through a six-stage fanout tree (1.4 ns
+of buffers), and ends at a flop clocked through head 1's datapath gate at 2.347 ns, 0.52 ns before
+the launch. The repair could not buffer ``second_launch[9]``'s net (RSZ-0075 on every attempt).
+
 spi_miso pad trial
 ------------------
 
