@@ -154,13 +154,22 @@ Parts of the sign-off command run on the base layout (``signoff run -D layout=ba
    PASS  equiv        6 of 6 items passed, 142 s
    PASS  gatesim      20 of 20 items passed, 1336 s
    PASS  rtl          6 of 6 items passed, 1663 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  placement    3 of 3 items passed, 78 s
+   PASS  grid         11 of 11 items passed, 175 s
+   PASS  antenna      1 of 1 items passed, 203 s
+   PASS  macros       11 of 11 items passed, 221 s
+   PASS  routing      6 of 6 items passed, 1700 s
+   PASS  lvs          26 of 26 items passed, 3789 s
 
 equiv proves 11,343 of 11,343 registers' next states, clocks and resets, 18 outputs and 2,016
 macro inputs of the final netlist equal to the synthesized one, and rtl proves 11,629 registers
 equal to the RTL, both "compared only with test_mode = 0": with ``scan_en`` free, so the proof
 covers what ``scan_en`` may do in mission mode. gatesim runs all ten bench runs, ``scan_enable``
 and ``time_load`` among them, on the synthesized and the final netlist from three random starts
-and from all ones.
+and from all ones. LVS compared 328,060 instances, 149,842 nets and 55 ports with 0 opens and 0
+shorts, and routing found 0 of 147,040 signal nets open and 0 rule violations. DRC, slack,
+electrical, power and IR were not run on the base layout.
 
 First ECO round
 ---------------
@@ -170,7 +179,23 @@ window delay cells, 78 core drivers mended for slew and capacitance and 58 memor
 338 registers delayed by the skew mend (509 delay cells), setup repair from -0.926 ns to -0.298 ns
 (TNS -6.4 ns, 65 endpoints) in the session, 3 hold buffers, 1,968 cells new, resized or moved,
 3,480 nets and 2,320 nets with off-grid wire ends routed again. P20P's first round ended its
-session at -0.025 ns.
+session at -0.025 ns. After the reroute, the router's own extraction read -0.136 ns (TNS
+-0.3 ns), fast hold 0.065 ns and 72 slew and capacitance violators; that extraction reads better
+than the sign-off command's on the worst paths, so the second round's reading of this layout decides. The round's finish gave 153,416 cells, 2.159 mm2 of
+cells, site use 58.4% and decap 11.7% of cell area (2,292 s, 2,113 s of it in the metal fill).
+
+Second ECO round
+----------------
+
+The second round's session read the finished first round on the sign-off command's extraction
+(``build/signoff/eco2_parasitics``) at -0.518 ns (TNS -11.3 ns), fast hold 0.059 ns and 38 slew
+and capacitance violators, so the first session's -0.298 ns and the router's -0.136 ns were both
+optimistic. It sized 8 window drivers up, added 4 window delay cells, delayed 16 registers, and its
+setup repair ended at +0.125 ns in the session (worst endpoint head 1's
+``u_solver.selected_y[24]``); 126 cells new, resized or moved, 310 nets and 2,508 nets with
+off-grid wire ends to route again. The reroute was running when this record was written, and the
+run ends with the session; its finish, the whole sign-off run, the own checks and the views have
+not run.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``

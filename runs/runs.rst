@@ -596,6 +596,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - not routed
      - 2.137
      - 3030
+   * - P22
+     - 7f2b725
+     - detailed route (0 violations, two antenna repairs to 0 antenna nets, 8,966 s) and finish; sign-off's extraction as the first ECO round read it
+     - -0.926
+     - -103.6
+     - 0.031 fast
+     - 
+     - 0 router violations; sign-off's routing, antenna and LVS checks pass (DRC not run)
+     - 2.137
+     - 3030
+   * - P22 eco
+     - 7f2b725
+     - first timing ECO round on P22 (``make eco``, ECO scripts of ab64971) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the finished round as the second round read it
+     - -0.298 in the session (65 endpoints); -0.136 after the reroute; -0.518 on sign-off's extraction
+     - -6.4; -0.3; -11.3
+     - 0.050 in the session; 0.065 fast after the reroute; 0.059 fast on sign-off's extraction
+     - 
+     - router's faults not counted; no sign-off check run
+     - 2.159
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 

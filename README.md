@@ -8,12 +8,12 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 
 ## Status
 
-**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has been finished:
+**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has been through both ECO rounds and the whole sign-off run:
 
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the base layout of this RTL by `make final` from an empty build folder, flow and constraints of 7f2b725, 12 threads (`runs/rebuild_p22.rst`). Its placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns (TNS -1.3 ns) and global route -0.779 ns (TNS -48.7 ns, overflow 0, fast hold 0.036 ns; P20: -0.777 ns), and detailed routing reached 0 violations in eight iterations (1 h 43 min) and was in its antenna repair (66 violations) when these figures were written; its finish, ECO rounds and sign-off have not run. Every ECO script in the tree serves P22's rounds (`make eco`, `make eco2`), so none is left over from P20P2. The scan shift check on its global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress: the layout of this RTL by `make signoff` (flow and constraints of 7f2b725, 12 threads for the base layout, 10 for the ECO rounds), from an empty build folder to global route in the session before and from there on in this one (`runs/rebuild_p22.rst`). Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0; P20: -0.777 ns). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s), and the base layout was finished (151,803 cells, 2.137 mm2 of cells, site use 57.8%, decap 11.8%). The sign-off command's extraction of it reads setup -0.926 ns (TNS -103.6 ns; P20: -0.774 ns) and fast hold 0.031 ns. Parts of the sign-off command pass on that base layout: structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). DRC, slack, electrical, power and IR were not run on it. The first ECO round's session took setup from -0.926 ns to -0.298 ns (65 endpoints, all at head 1's solver entry select behind the queue's horizon compare), and after its reroute the router's extraction read -0.136 ns, and the round was finished to its filled GDS (153,416 cells, site use 58.4%, decap 11.7%). The second round's session read that finished layout on the sign-off command's extraction at -0.518 ns (TNS -11.3 ns, fast hold 0.059 ns, 38 slew and capacitance violators), repaired it to +0.125 ns in the session with 126 cells new, resized or moved, and was routing them again when these figures were written; that run ends with the session. The second round, the whole sign-off run, the own checks and the views of P22 have not run. Every ECO script in the tree serves P22's rounds, so none is left over from P20P2. The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
@@ -44,8 +44,9 @@ Closed:
 - bit-accurate reference model with its self-test (53 tests pass, 8 listed misses in `model/known_misses.txt`), and the generated expected values (`tests/cases/`)
 - RTL of every unit, two multipliers a head; frozen at commit 7f2b725
 - bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends
-- mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of f541900); coverage 99.774% of lines and 98.317% of branches in the same run
-- CI (48 minutes 9 seconds on a clean clone of f541900 with an empty HOME beside a layout run, 11 of 11 steps, stopping at the legalized global placement)
+- wrap check on 7f2b725 (`make check-wrap`): head 1's path crosses its count's wrap at 2^26 with every pulse equal to the model, and the check fails on its bad input
+- mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of 3fe391c); coverage 99.774% of lines and 98.317% of branches in the same run
+- CI (34 minutes 33 seconds on a clean clone of 3fe391c with an empty HOME beside a layout run, 13 of 13 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
 - setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
@@ -53,11 +54,12 @@ Closed:
 - hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
-- electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin); `scripts/miso_pad_swap.tcl` swaps the pad in a copy of a routed layout so that the sign-off command reads the other pads' loads, and has not yet run on a routed P21 (`runs/rebuild_p21.rst`)
-- P22's antenna repair, finish, two ECO rounds and whole sign-off run (`make signoff`); until then no layout, gate-level run, equivalence check or electrical figure is of the mended RTL. The sign-off's inserted test logic is now held with `test_mode` alone, so its equivalence check will also show that `scan_en` does nothing in mission mode; it has not yet run.
+- electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin). `scripts/miso_pad_swap.tcl` put the kit's tristate pad with the smallest pin, sg13g2_IOPadTriOut4mA, in a copy of P22's finished base layout, and the sign-off command read 10.17 pF there (10.16 pF at the fast corner), so no pad swap clears the row (`runs/rebuild_p22.rst`)
+- P22's second ECO round, whole sign-off run (`make signoff`), own checks and views. Until then no slack, electrical, DRC, LVS, power or IR figure of the mended RTL's finished layout is signed off; the gate-level runs, equivalence with `test_mode` alone held, structure and crossings pass on the base layout. The first round's session ended at -0.298 ns, against -0.025 ns for P20P's, on head 1's path from `u_scheduler.second_launch[9]` (0.21 pF on one flop output, which the repair could not buffer) through the queue's horizon compare and a six-stage fanout tree into `u_solver.selected_x[1]`, whose flop is clocked 0.52 ns before the launch through the datapath gate; whether the second round closes it is open
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
 - the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
+- `make picture FLOW_VARIANT=eco` (or `eco2`) remakes the finish when the variant's own `final.sha` stamp is missing, since the finish rule takes its stamp from the variant's build folder; on P22 it began the base layout's finish again and was stopped, which left the base layout's `6_final.gds` unfilled. `make signoff`'s chain does not read that stamp. Make the picture once the stamp is fixed, or from the database by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` directly
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
@@ -92,7 +94,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 48 minutes 9 seconds on a clean clone of commit f541900 with an empty HOME, beside P22's detailed route on 12 threads, with 11 steps passed and none failed (model 39 s, bench 152 s, rotation assertion's bad input 141 s, equivalence 3 s and 6 s, mutants 503 s, coverage 164 s, global placement 1,600 s, early sign-off 173 s, floorplan check 33 s, bad inputs 76 s); on the machine before, ae209a4 took 16 minutes 26 seconds. The wrap check and its bad input joined CI at cc59ef0, after that run; on a clean clone of cc59ef0 with an empty HOME they took 3 minutes 52 seconds together, beside P22's detailed route. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 34 minutes 33 seconds on a clean clone of commit 3fe391c with an empty HOME, beside the finish of P22's first ECO round, with 13 steps passed and none failed (model 20 s, bench 91 s, rotation assertion's bad input 97 s, wrap check 82 s and its bad input 82 s, equivalence 1 s and 4 s, mutants 316 s, coverage 123 s, global placement 1,060 s, early sign-off 120 s, floorplan check 22 s, bad inputs 55 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
