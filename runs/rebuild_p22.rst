@@ -193,8 +193,8 @@ and capacitance violators, so the first session's -0.298 ns and the router's -0.
 optimistic. It sized 8 window drivers up, added 4 window delay cells, delayed 16 registers, and its
 setup repair ended at +0.125 ns in the session (worst endpoint head 1's
 ``u_solver.selected_y[24]``); 126 cells new, resized or moved, 310 nets and 2,508 nets with
-off-grid wire ends to route again. The reroute was running when this record was written, and the
-run ends with the session; its finish, the whole sign-off run, the own checks and the views have
+off-grid wire ends to route again. The reroute was running when this record was written, and did not
+finish; the round's finish, the whole sign-off run, the own checks and the views have
 not run.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base

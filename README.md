@@ -13,7 +13,7 @@ The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VA
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the layout of this RTL by `make signoff` (flow and constraints of 7f2b725, 12 threads for the base layout, 10 for the ECO rounds), from an empty build folder to global route in the session before and from there on in this one (`runs/rebuild_p22.rst`). Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0; P20: -0.777 ns). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s), and the base layout was finished (151,803 cells, 2.137 mm2 of cells, site use 57.8%, decap 11.8%). The sign-off command's extraction of it reads setup -0.926 ns (TNS -103.6 ns; P20: -0.774 ns) and fast hold 0.031 ns. Parts of the sign-off command pass on that base layout: structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). DRC, slack, electrical, power and IR were not run on it. The first ECO round's session took setup from -0.926 ns to -0.298 ns (65 endpoints, all at head 1's solver entry select behind the queue's horizon compare), and after its reroute the router's extraction read -0.136 ns, and the round was finished to its filled GDS (153,416 cells, site use 58.4%, decap 11.7%). The second round's session read that finished layout on the sign-off command's extraction at -0.518 ns (TNS -11.3 ns, fast hold 0.059 ns, 38 slew and capacitance violators), repaired it to +0.125 ns in the session with 126 cells new, resized or moved, and was routing them again when these figures were written; that run ends with the session. The second round, the whole sign-off run, the own checks and the views of P22 have not run. Every ECO script in the tree serves P22's rounds, so none is left over from P20P2. The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress: the layout of this RTL by `make signoff` (flow and constraints of 7f2b725, 12 threads for the base layout, 10 for the ECO rounds), from an empty build folder to global route, then on from the saved global-route database (`runs/rebuild_p22.rst`). Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0; P20: -0.777 ns). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s), and the base layout was finished (151,803 cells, 2.137 mm2 of cells, site use 57.8%, decap 11.8%). The sign-off command's extraction of it reads setup -0.926 ns (TNS -103.6 ns; P20: -0.774 ns) and fast hold 0.031 ns. Parts of the sign-off command pass on that base layout: structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). DRC, slack, electrical, power and IR were not run on it. The first ECO round's session took setup from -0.926 ns to -0.298 ns (65 endpoints; the worst at head 1's solver entry select behind the queue's horizon compare), and after its reroute the router's extraction read -0.136 ns, and the round was finished to its filled GDS (153,416 cells, site use 58.4%, decap 11.7%). The second round's session read that finished layout on the sign-off command's extraction at -0.518 ns (TNS -11.3 ns, fast hold 0.059 ns, 38 slew and capacitance violators), repaired it to +0.125 ns in the session with 126 cells new, resized or moved, and was routing them again when these figures were written, a run that did not finish. The second round's reroute and finish, the whole sign-off run, the own checks and the views of P22 have not run. Every ECO script in the tree serves P22's rounds, so none is left over from P20P2. The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
 
