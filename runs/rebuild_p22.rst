@@ -123,7 +123,7 @@ Figures are the flow's stage notes (slow corner, parasitics of the stage).
      - -0.779 ns, TNS -48.7 ns, overflow 0, fast hold 0.036 ns, 151,712 cells, site use 57.8%, decap 11.8% of cell area, 2,920 s
      - -0.928 ns, TNS -71.5 ns, overflow 0, fast hold 0.029 ns, 3,074 s
    * - detailed route
-     - 0 violations after eight iterations (71,108, 36,505, 33,667, 1,061, 12, 6, 6, then 0 in the stubborn-tiles pass; 1 h 36 min after 10 min of pin access), then 66 antenna violations: repair and reroute (2,193, 237, 168, 1, 0; 12 min), 2 antenna violations, repair and reroute to 0 violations and 0 antenna nets; 151,803 cells, 2,979 diodes, site use 57.8%, decap 11.8% of cell area, 8,966 s in all. This is the second detailed route from the same global-route database: the first, in the session before, also reached 0 violations in eight iterations (52,796, 36,502, 33,662, 1,048, 12, 6, 6, 0), so the router on 12 threads does not repeat its counts exactly, and died in its antenna repair
+     - 0 violations after eight iterations (71,108, 36,505, 33,667, 1,061, 12, 6, 6, then 0 in the stubborn-tiles pass; 1 h 36 min after 10 min of pin access), then 66 antenna violations: repair and reroute (2,193, 237, 168, 1, 0; 12 min), 2 antenna violations, repair and reroute to 0 violations and 0 antenna nets; 151,803 cells, 2,979 diodes, site use 57.8%, decap 11.8% of cell area, 8,966 s in all. This is the second detailed route from the same global-route database: the first, an earlier run that was stopped, also reached 0 violations in eight iterations (52,796, 36,502, 33,662, 1,048, 12, 6, 6, 0), so the router on 12 threads does not repeat its counts exactly, and was stopped in its antenna repair
      - 0 violations after six iterations; 71 antenna violations
 
 The 52 added scan flops are the heads' free-running counts (26 bits each); the registers' copy
