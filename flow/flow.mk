@@ -132,7 +132,7 @@ $(FLOW_BUILD)/route.sha: flow-force
 	@($(call flow_section,ROUTING,FINISH); $(call flow_sums,$(FLOW_SCRIPTS)/stage_report.tcl)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_BUILD)/final.sha: flow-force
+$(FLOW_WORK)/final.sha: flow-force
 	@mkdir -p $(@D)
 	@($(call flow_section,FINISH,END); $(call flow_sums,$(addprefix $(FLOW_SCRIPTS)/,fill.drc stage_report.tcl))) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -207,7 +207,7 @@ $(eval $(call eco_round,eco2,eco))
 $(FLOW_WORK)/final.odb: LAYOUT_ORFS = $(call variant_orfs,base)
 $(FLOW_WORK)/final.odb: LAYOUT_RESULTS = $(BASE_RESULTS)
 $(FLOW_WORK)/final.odb: LAYOUT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/base
-$(FLOW_WORK)/final.odb $(addprefix $(FLOW_WORK)/,$(addsuffix /final.odb,$(ECO_VARIANTS))): %/final.odb: %/routed.odb $(FLOW_BUILD)/final.sha
+$(FLOW_WORK)/final.odb $(addprefix $(FLOW_WORK)/,$(addsuffix /final.odb,$(ECO_VARIANTS))): %/final.odb: %/routed.odb $(FLOW_WORK)/final.sha
 	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \

@@ -59,7 +59,6 @@ Open (each miss has its row in `signoff/pending`):
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
 - the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
-- `make picture FLOW_VARIANT=eco` (or `eco2`) remakes the finish when the variant's own `final.sha` stamp is missing, since the finish rule takes its stamp from the variant's build folder; on P22 it began the base layout's finish again and was stopped, which left the base layout's `6_final.gds` unfilled. `make signoff`'s chain does not read that stamp. Make the picture once the stamp is fixed, or from the database by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` directly
 - the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
