@@ -156,28 +156,32 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # TIMING ECO
-# Variants of the layout under build/flow/eco and build/flow/eco2. Each round takes the routed
-# database of the layout before it, repairs it on the sign-off command's extraction of that
-# layout finished (`signoff run --only parasitics` first), routes it again where it changed and
-# finishes it like the base layout. The first round repairs the base layout. The second repairs
-# the first on the first's own extraction: the first round times the cells it adds without
-# parasitics, and on P20L it read head 0's time base paths 0.14 ns better than sign-off did.
+# Variants of the layout under build/flow/eco to build/flow/eco4. Each round takes the routed
+# database of the layout before it, repairs it on the sign-off command's extraction of that layout
+# finished (`signoff run --only parasitics` first), routes it again where it changed and finishes
+# it like the base layout. The first round repairs the base layout. Each later round repairs the
+# round before it on that round's own extraction: a round times the cells it adds without
+# parasitics, and on P20L the first read head 0's time base paths 0.14 ns better than sign-off did.
+# On P22 the second round's session read +0.125 ns and the sign-off command -0.230 ns on head 1's
+# solver entry select, so a third round follows, and a fourth whose setup repair swaps no pins
+# (eco_no_swap.tcl), since a swapped net loses its extraction in the session.
 ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
   clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
-ECO_VARIANTS := eco eco2
+ECO_VARIANTS := eco eco2 eco3 eco4
 BASE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/base
 variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
 variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(if $(filter base,$(1)),$(FLOW_CORES),$(ECO_CORES)) VERILOG_FILES="$(FLOW_VERILOG)"
 
-# eco_round(variant, layout it repairs)
+# eco_round(variant, layout it repairs, stage script)
 define eco_round
 .PHONY: $(1)
 $(1): $(FLOW_WORK)/$(1)/final.odb
 
 $(FLOW_WORK)/$(1)/eco.sha: flow-force
 	@mkdir -p $$(@D)
-	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); $(call flow_sums,$(ECO_SCRIPTS))) > $$@.new
+	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); \
+	  $(call flow_sums,$(ECO_SCRIPTS) $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS)/$(3)))) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(call variant_build,$(2))/final.odb
@@ -188,7 +192,7 @@ $(FLOW_WORK)/$(1)/routed.odb: $(call variant_build,$(2))/routed.odb $(FLOW_WORK)
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1) $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.sdc
-	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3) RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SPEF_SLOW=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 	grep -h "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)/5_eco.log | sed "s/^/$$$$(date '+%Y-%m-%d %H:%M') /" >> $$(@D)/notes.txt
@@ -198,8 +202,10 @@ $(FLOW_WORK)/$(1)/final.odb: LAYOUT_ORFS = $(call variant_orfs,$(1))
 $(FLOW_WORK)/$(1)/final.odb: LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)
 $(FLOW_WORK)/$(1)/final.odb: LAYOUT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
 endef
-$(eval $(call eco_round,eco,base))
-$(eval $(call eco_round,eco2,eco))
+$(eval $(call eco_round,eco,base,eco.tcl))
+$(eval $(call eco_round,eco2,eco,eco.tcl))
+$(eval $(call eco_round,eco3,eco2,eco.tcl))
+$(eval $(call eco_round,eco4,eco3,eco_no_swap.tcl))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,

@@ -193,9 +193,45 @@ and capacitance violators, so the first session's -0.298 ns and the router's -0.
 optimistic. It sized 8 window drivers up, added 4 window delay cells, delayed 16 registers, and its
 setup repair ended at +0.125 ns in the session (worst endpoint head 1's
 ``u_solver.selected_y[24]``); 126 cells new, resized or moved, 310 nets and 2,508 nets with
-off-grid wire ends to route again. The reroute was running when this record was written, and did not
-finish; the round's finish, the whole sign-off run, the own checks and the views have
-not run.
+off-grid wire ends to route again. That session stopped with the machine; the round was run again
+from the same inputs (``make signoff FLOW_CORES=12``, which starts at the second round when the
+first round's finish is saved) and its session gave the same figures. The reroute reached 0
+violations in seven passes of the detailed router, the antenna repair found 3 nets and left 0, and
+the router's extraction read setup +0.103 ns (TNS 0.0 ns), fast hold 0.053 ns and 72 slew and
+capacitance violators. The finish gave 153,476 cells (2,946 repair, 3,024 diodes, 2,169 spares),
+2.161 mm2 of cells, site use 58.5% and decap 11.7% (2,671 s, 2,440 s of it in the metal fill).
+
+The sign-off command's extraction of the finished round (``signoff run -D layout=eco2 --only
+parasitics,slack,electrical -j 4``) reads worse than both:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 602 s
+   OPEN  electrical   13 of 19 items passed, 603 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04) [open: ...]
+   FAIL  slack        41 of 42 items passed, 604 s
+           fail setup/func/slow_1p08V_125C: -0.22978 ns (at least 0), u_core.u_head1.u_scheduler.second_launch[9]$_DFFE_PN0P_/Q
+           to u_core.u_head1.u_solver.selected_y[24]$_DFFE_PN0P_/D; 9 of 23270 endpoints miss, by 0.9114 ns in all
+   figures: period_ns=8.51 setup_slack_ns=-0.22978 hold_slack_ns=0.051349
+
+Electrical is down to ``spi_miso``'s pending row at every corner. The worst path starts at head 1's
+``second_launch[9]`` (sg13g2_sdfrbpq_2, the kit's strongest scan flop), whose output carries
+214 fF to five loads: three gates of the horizon compare 238 um south of it, its own enable mux
+beside it, and the scan input of ``second_state[0]`` 280 um to the north-east. Its stage takes
+0.850 ns with a 0.689 ns slew. The path then crosses head 1's area four times (a buf_16 that the
+weak-driver mend put beside its driver drives 115 fF to a gate 420 um away, and a fanout tree runs
+400 um and back), and ends at a flop clocked through head 1's datapath gate at 2.527 ns with two
+skew-mend cells, against 2.849 ns at the launch. The router's extraction read this round 0.333 ns
+better than the sign-off command's. The repair could not buffer the compare's nets (RSZ-0075 on
+``_247714_`` and its neighbours, as in the first round).
+
+Third ECO round
+---------------
+
+A third round (``make eco3``, the same ECO stage) repairs the second on the second's own sign-off
+extraction. It was started by hand with the commands of its make recipe, on the SPEF of the run
+above copied to ``build/signoff/eco3_parasitics`` (the same finished database), to save the
+extraction's ten minutes; ``make signoff`` then picks it up.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``
