@@ -163,8 +163,9 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 # round before it on that round's own extraction: a round times the cells it adds without
 # parasitics, and on P20L the first read head 0's time base paths 0.14 ns better than sign-off did.
 # On P22 the second round's session read +0.125 ns and the sign-off command -0.230 ns on head 1's
-# solver entry select, so a third round follows, and a fourth whose setup repair swaps no pins
-# (eco_no_swap.tcl), since a swapped net loses its extraction in the session.
+# solver entry select, so a third round follows, and a fourth (eco_split.tcl) whose setup repair
+# swaps no pins, since a swapped net loses its extraction in the session, and which first splits
+# the loads of slow launch registers on failing paths.
 ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
   clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
 ECO_VARIANTS := eco eco2 eco3 eco4
@@ -173,7 +174,14 @@ variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
 variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(if $(filter base,$(1)),$(FLOW_CORES),$(ECO_CORES)) VERILOG_FILES="$(FLOW_VERILOG)"
 
-# eco_round(variant, layout it repairs, stage script)
+# The fourth round's launch split (eco_split.tcl): registers whose output stage takes longer than
+# LAUNCH_SPLIT_DELAY (ns) get their loads further than LAUNCH_SPLIT_REACH (um) behind buffers beside
+# them, and the session gives each new net LAUNCH_SPLIT_CAP_PER_UM (fF) of wire for each um to its
+# farthest load.
+ECO4_SETTINGS := LAUNCH_SPLIT_DELAY=0.6 LAUNCH_SPLIT_REACH=50 LAUNCH_SPLIT_BUFFER=sg13g2_buf_8 \
+  LAUNCH_SPLIT_SCAN_BUFFER=sg13g2_buf_1 LAUNCH_SPLIT_CAP_PER_UM=0.35
+
+# eco_round(variant, layout it repairs, stage script, settings of the round)
 define eco_round
 .PHONY: $(1)
 $(1): $(FLOW_WORK)/$(1)/final.odb
@@ -181,7 +189,7 @@ $(1): $(FLOW_WORK)/$(1)/final.odb
 $(FLOW_WORK)/$(1)/eco.sha: flow-force
 	@mkdir -p $$(@D)
 	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); \
-	  $(call flow_sums,$(ECO_SCRIPTS) $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS)/$(3)))) > $$@.new
+	  $(call flow_sums,$(ECO_SCRIPTS) $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS)/$(3)))$(if $(4),; echo '$(4)')) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(call variant_build,$(2))/final.odb
@@ -192,7 +200,7 @@ $(FLOW_WORK)/$(1)/routed.odb: $(call variant_build,$(2))/routed.odb $(FLOW_WORK)
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1) $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.sdc
-	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3) RUN_LOG_NAME_STEM=5_eco \
+	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3) RUN_LOG_NAME_STEM=5_eco $(4) \
 	  ECO_SPEF_SLOW=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 	grep -h "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)/5_eco.log | sed "s/^/$$$$(date '+%Y-%m-%d %H:%M') /" >> $$(@D)/notes.txt
@@ -205,7 +213,7 @@ endef
 $(eval $(call eco_round,eco,base,eco.tcl))
 $(eval $(call eco_round,eco2,eco,eco.tcl))
 $(eval $(call eco_round,eco3,eco2,eco.tcl))
-$(eval $(call eco_round,eco4,eco3,eco_no_swap.tcl))
+$(eval $(call eco_round,eco4,eco3,eco_split.tcl,$(ECO4_SETTINGS)))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,

@@ -231,7 +231,48 @@ Third ECO round
 A third round (``make eco3``, the same ECO stage) repairs the second on the second's own sign-off
 extraction. It was started by hand with the commands of its make recipe, on the SPEF of the run
 above copied to ``build/signoff/eco3_parasitics`` (the same finished database), to save the
-extraction's ten minutes; ``make signoff`` then picks it up.
+extraction's ten minutes; ``make eco3`` then finished it. Its session read -0.230 ns before repair
+(the sign-off figure), delayed one register's clock, and repaired to +0.097 ns with 18 cells
+sized up and 27 pin swaps; 26 cells new, resized or moved, 113 nets and 2,510 nets with off-grid
+wire ends routed again. The router's extraction read +0.130 ns, and the sign-off command's
+extraction of the routed round (``--only parasitics,slack,electrical -j 4``) read -0.216 ns on 17
+endpoints (TNS -1.5 ns), every one of them launched by the same ``second_launch[9]``, with fast
+hold 0.055 ns and electrical open on ``spi_miso`` alone. A repair that gains 0.3 ns in the session
+and 0.014 ns at sign-off points at the session's timing, not at the extraction.
+
+Why the session reads better than sign-off
+------------------------------------------
+
+In an OpenROAD session on the second round with the sign-off command's slow SPEF (``report_net``
+and ``report_checks`` through ``_247714_/Y``):
+
+- ``_076623_`` (the compare's xnor2 output, three loads) read 5.4 fF of wire. After
+  ``disconnect_pin`` and ``connect_pin`` of one of its loads it read 0.0 fF, the xnor2 stage
+  0.071 ns faster (0.495 to 0.424 ns) and the path 0.092 ns earlier one gate on: a reconnected net
+  loses its SPEF annotation and is timed with no wire. A pin swap in the repair reconnects two nets in this way.
+- ``replace_cell _247715_ sg13g2_nor2_1`` kept both nets' wire (5.4 and 3.9 fF) and the path
+  read 0.057 ns worse, as it should.
+
+The second and third rounds swapped 32 and 27 pins, most of them on head 1's worst paths, so
+their sessions repaired against nets that had lost their wire.
+
+Fourth ECO round
+----------------
+
+The fourth round (``make eco4``, ``flow/scripts/eco_split.tcl``) is the ECO stage with two
+changes to its setup repair: no pin swaps, and a split of slow launch outputs first. Each
+register that launches a failing path with an output stage slower than 0.6 ns gets its loads
+further than 50 um behind buffers placed beside it (data loads behind a buf_8, scan loads behind a
+buf_1), and the session gives each new net, and the register's own net, 0.35 fF of wire for each
+um to its farthest load. In a trial session on the third round, the split alone left the
+register's own net with its old 198 fF of annotated wire, which is why that net is reconnected
+before it gets its estimate. The round was started by hand like the third, on the third's
+sign-off SPEF. Its session read -0.216 ns before repair; the split put head 1's
+``second_launch[9]`` three compare loads (up to 246 um) behind a buf_8 and its scan successor
+(277 um) behind a buf_1; with one clock delay cell from the capture clock mend, the session then
+read -0.017 ns, and the repair, with 13 cells sized
+up and no swap, to +0.009 ns (it could not reach its 0.15 ns margin). 16 cells new, resized or
+moved, 36 nets and 2,513 nets with off-grid wire ends routed again.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``

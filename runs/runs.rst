@@ -616,6 +616,26 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - router's faults not counted; no sign-off check run
      - 2.159
      - 3030
+   * - P22 eco2
+     - 7f2b725
+     - second timing ECO round on P22 eco (``make eco2``) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the finished round (``--only parasitics,slack,electrical``)
+     - +0.125 in the session; +0.103 after the reroute; -0.230 on sign-off's extraction (9 endpoints)
+     - 0.0; 0.0; -0.9
+     - 0.053 fast after the reroute; 0.051 on sign-off's extraction
+     - 
+     - 0 router violations, 0 antenna nets; electrical open on ``spi_miso`` alone
+     - 2.161
+     - 3030
+   * - P22 eco3
+     - 7f2b725
+     - third timing ECO round on P22 eco2 (the same ECO stage) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the routed round (``--only parasitics,slack,electrical``)
+     - +0.097 in the session; +0.130 after the reroute; -0.216 on sign-off's extraction (17 endpoints)
+     - 0.0; 0.0; -1.5
+     - 0.053 fast after the reroute; 0.055 on sign-off's extraction
+     - 
+     - router's faults not counted; electrical open on ``spi_miso`` alone
+     - 
+     - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).
 
