@@ -156,7 +156,7 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # TIMING ECO
-# Variants of the layout under build/flow/eco to build/flow/eco4. Each round takes the routed
+# Variants of the layout under build/flow/eco to build/flow/eco5. Each round takes the routed
 # database of the layout before it, repairs it on the sign-off command's extraction of that layout
 # finished (`signoff run --only parasitics` first), routes it again where it changed and finishes
 # it like the base layout. The first round repairs the base layout. Each later round repairs the
@@ -165,20 +165,21 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 # On P22 the second round's session read +0.125 ns and the sign-off command -0.230 ns on head 1's
 # solver entry select, so a third round follows, and a fourth (eco_split.tcl) whose setup repair
 # swaps no pins, since a swapped net loses its extraction in the session, and which first splits
-# the loads of slow launch registers on failing paths.
+# the loads of slow launch registers on failing paths. The fourth read -0.025 ns at sign-off on two
+# endpoints, and a fifth round repeats it on the fourth's own extraction.
 ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
   clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
-ECO_VARIANTS := eco eco2 eco3 eco4
+ECO_VARIANTS := eco eco2 eco3 eco4 eco5
 BASE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/base
 variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
 variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(if $(filter base,$(1)),$(FLOW_CORES),$(ECO_CORES)) VERILOG_FILES="$(FLOW_VERILOG)"
 
-# The fourth round's launch split (eco_split.tcl): registers whose output stage takes longer than
+# The launch split of the fourth and fifth rounds (eco_split.tcl): registers whose output stage takes longer than
 # LAUNCH_SPLIT_DELAY (ns) get their loads further than LAUNCH_SPLIT_REACH (um) behind buffers beside
 # them, and the session gives each new net LAUNCH_SPLIT_CAP_PER_UM (fF) of wire for each um to its
 # farthest load.
-ECO4_SETTINGS := LAUNCH_SPLIT_DELAY=0.6 LAUNCH_SPLIT_REACH=50 LAUNCH_SPLIT_BUFFER=sg13g2_buf_8 \
+LAUNCH_SPLIT_SETTINGS := LAUNCH_SPLIT_DELAY=0.6 LAUNCH_SPLIT_REACH=50 LAUNCH_SPLIT_BUFFER=sg13g2_buf_8 \
   LAUNCH_SPLIT_SCAN_BUFFER=sg13g2_buf_1 LAUNCH_SPLIT_CAP_PER_UM=0.35
 
 # eco_round(variant, layout it repairs, stage script, settings of the round)
@@ -213,7 +214,8 @@ endef
 $(eval $(call eco_round,eco,base,eco.tcl))
 $(eval $(call eco_round,eco2,eco,eco.tcl))
 $(eval $(call eco_round,eco3,eco2,eco.tcl))
-$(eval $(call eco_round,eco4,eco3,eco_split.tcl,$(ECO4_SETTINGS)))
+$(eval $(call eco_round,eco4,eco3,eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
+$(eval $(call eco_round,eco5,eco4,eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,

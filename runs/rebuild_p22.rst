@@ -271,8 +271,34 @@ sign-off SPEF. Its session read -0.216 ns before repair; the split put head 1's
 ``second_launch[9]`` three compare loads (up to 246 um) behind a buf_8 and its scan successor
 (277 um) behind a buf_1; with one clock delay cell from the capture clock mend, the session then
 read -0.017 ns, and the repair, with 13 cells sized
-up and no swap, to +0.009 ns (it could not reach its 0.15 ns margin). 16 cells new, resized or
-moved, 36 nets and 2,513 nets with off-grid wire ends routed again.
+up and no swap, to +0.009 ns (it could not reach its 0.15 ns margin). The weak-driver mend
+buffered one nand3. 16 cells new, resized or moved, 36 nets and 2,513 nets with off-grid wire ends
+routed again; the detailed router reached 0 violations and the antenna check found 0 nets. The
+router's extraction read +0.222 ns (TNS 0.0 ns) and fast hold 0.053 ns.
+
+The sign-off command's extraction of the routed round (``signoff run -D layout=eco4 --only
+parasitics,slack,electrical -j 4``, 450 s):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 448 s
+   OPEN  electrical   13 of 19 items passed, 449 s
+   FAIL  slack        41 of 42 items passed, 450 s
+           fail setup/func/slow_1p08V_125C: -0.025108 ns (at least 0), u_core.u_time_base_head1.now[10]$_DFF_PN0_/Q
+           to u_core.u_head1.u_solver.selected_y[26]$_DFFE_PN0P_/D; 2 of 23270 endpoints miss, by 0.03696 ns in all
+   figures: period_ns=8.51 setup_slack_ns=-0.025108 hold_slack_ns=0.055374
+
+The split took ``second_launch[9]``'s paths off the failing list, and the session's +0.009 ns
+came out 0.034 ns better than sign-off, against 0.313 ns for the third round. The two misses
+(``selected_y[26]`` at -0.025 ns and ``selected_y[23]`` at -0.012 ns) start at head 1's time base
+bit ``now[10]`` and join the same compare (``_247712_``) one gate before the old path; electrical
+is open on ``spi_miso`` alone.
+
+Fifth ECO round
+---------------
+
+A fifth round (``make eco5``, ``eco_split.tcl`` again) repairs the fourth on the fourth's sign-off
+extraction, started by hand like the third and fourth.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``

@@ -2,11 +2,11 @@ include = "signoff/aubisque.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout signed off: "eco3", the third round of the timing ECO on the routed database. The
-# base layout ("base") and the earlier rounds ("eco", "eco2") are judged with -D layout=NAME. All
-# four come from the same synthesized netlist.
+# The layout signed off: "eco4", the fourth round of the timing ECO on the routed database. The
+# base layout ("base") and the earlier rounds ("eco" to "eco3") are judged with -D layout=NAME. All
+# five come from the same synthesized netlist.
 [vars]
-layout = "eco3"
+layout = "eco4"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_2_yosys.v"

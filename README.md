@@ -105,15 +105,15 @@ It runs the model's self-test, the bench, the rotation assertion's bad input, th
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes (the stamps name files from the checkout's root); `global-place` ends at the legalized global placement, `place` adds the timing repair |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco`, `make eco2` | the two rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` and `build/flow/eco2`: the first on the sign-off command's extraction of the finished base layout, the second on the extraction of the finished first round (`signoff run --only parasitics` first, each); `signoff run signoff/aubisque.toml` (whose default layout is `eco2`) signs off the second (`runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
+| `make eco` to `make eco4` | the four rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` to `build/flow/eco4`: the first on the sign-off command's extraction of the finished base layout, each later one on the extraction of the round before it finished (`signoff run --only parasitics` first, each); the fourth (`flow/scripts/eco_split.tcl`) repairs setup without pin swaps, after putting the far loads of slow launch registers on failing paths behind buffers; `signoff run signoff/aubisque.toml` (whose default layout is `eco4`) signs off the fourth (`runs/rebuild_p22.rst`, `runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
 | `make early` | `signoff run --early` on the legalized global placement |
 | `make check-floorplan` | the floorplan and scan check on the legalized global placement |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
-| `make signoff` | builds the second ECO round's filled GDS (`SIGNOFF_LAYOUT`, `eco2` unless set), then runs `signoff run signoff/aubisque.toml -D layout=eco2`, and `make checks` and `make checks-bad` on the same database with that run's SPEF, and fails if any of them fails; when all pass it builds the views from it |
-| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco2` for the second ECO round's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
+| `make signoff` | builds the fourth ECO round's filled GDS (`SIGNOFF_LAYOUT`, `eco4` unless set), then runs `signoff run signoff/aubisque.toml -D layout=eco4`, and `make checks` and `make checks-bad` on the same database with that run's SPEF, and fails if any of them fails; when all pass it builds the views from it |
+| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco4` for the fourth ECO round's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
 | `make pad-table`, `make spare-map`, `make unit-cells` | regenerate `doc/pad_table.rst`, `doc/spare_map.rst` and the specification's cells-per-unit table from the database or a synthesis of their own |
 | `make model-test` | the model's self-test, with its listed misses |
-| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco2` for the second ECO round's) |
+| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco4` for the fourth ECO round's) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
