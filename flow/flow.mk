@@ -166,7 +166,8 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 # solver entry select, so a third round follows, and a fourth (eco_split.tcl) whose setup repair
 # swaps no pins, since a swapped net loses its extraction in the session, and which first splits
 # the loads of slow launch registers on failing paths. The fourth read -0.025 ns at sign-off on two
-# endpoints, and a fifth round repeats it on the fourth's own extraction.
+# endpoints, and a fifth round repeats it on the fourth's own extraction, with sizing alone
+# (eco_split_sized.tcl), since buffering stopped its first session with RSZ-0074.
 ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
   clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
 ECO_VARIANTS := eco eco2 eco3 eco4 eco5
@@ -182,7 +183,7 @@ variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 LAUNCH_SPLIT_SETTINGS := LAUNCH_SPLIT_DELAY=0.6 LAUNCH_SPLIT_REACH=50 LAUNCH_SPLIT_BUFFER=sg13g2_buf_8 \
   LAUNCH_SPLIT_SCAN_BUFFER=sg13g2_buf_1 LAUNCH_SPLIT_CAP_PER_UM=0.35
 
-# eco_round(variant, layout it repairs, stage script, settings of the round)
+# eco_round(variant, layout it repairs, stage script and the scripts it sources, settings of the round)
 define eco_round
 .PHONY: $(1)
 $(1): $(FLOW_WORK)/$(1)/final.odb
@@ -190,7 +191,7 @@ $(1): $(FLOW_WORK)/$(1)/final.odb
 $(FLOW_WORK)/$(1)/eco.sha: flow-force
 	@mkdir -p $$(@D)
 	@($$(call flow_section,CLOCK TREE,ROUTING); $$(call flow_section,FINISH,END); \
-	  $(call flow_sums,$(ECO_SCRIPTS) $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS)/$(3)))$(if $(4),; echo '$(4)')) > $$@.new
+	  $(call flow_sums,$(ECO_SCRIPTS) $(filter-out $(ECO_SCRIPTS),$(addprefix $(FLOW_SCRIPTS)/,$(3))))$(if $(4),; echo '$(4)')) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(call variant_build,$(2))/final.odb
@@ -201,7 +202,7 @@ $(FLOW_WORK)/$(1)/routed.odb: $(call variant_build,$(2))/routed.odb $(FLOW_WORK)
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1) $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(2)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/aubisque/$(1)/5_eco_in.sdc
-	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(3) RUN_LOG_NAME_STEM=5_eco $(4) \
+	$(call variant_orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(firstword $(3)) RUN_LOG_NAME_STEM=5_eco $(4) \
 	  ECO_SPEF_SLOW=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(FLOW_REPO)/build/signoff/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 	grep -h "^eco:" $(FLOW_WORK)/logs/ihp-sg13g2/aubisque/$(1)/5_eco.log | sed "s/^/$$$$(date '+%Y-%m-%d %H:%M') /" >> $$(@D)/notes.txt
@@ -215,7 +216,7 @@ $(eval $(call eco_round,eco,base,eco.tcl))
 $(eval $(call eco_round,eco2,eco,eco.tcl))
 $(eval $(call eco_round,eco3,eco2,eco.tcl))
 $(eval $(call eco_round,eco4,eco3,eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
-$(eval $(call eco_round,eco5,eco4,eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
+$(eval $(call eco_round,eco5,eco4,eco_split_sized.tcl eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,
