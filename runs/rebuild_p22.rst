@@ -294,11 +294,57 @@ came out 0.034 ns better than sign-off, against 0.313 ns for the third round. Th
 bit ``now[10]`` and join the same compare (``_247712_``) one gate before the old path; electrical
 is open on ``spi_miso`` alone.
 
+The fourth round ran twice from the same inputs. The copy of the third round's SPEF for it was
+stamped after the hand-started run had written its routed database, so ``make eco4`` took that
+database for stale and ran the round again before finishing it. Both runs logged the same figures
+(-0.216 ns before, 16 cells new, resized or moved, 36 nets routed again, +0.222 ns and 0.053 ns
+after), as pinned threads should give. The finish gave 153,484 cells, 2.161 mm2 of cells, site use
+58.5%, decap 11.7% (2,548 s, 2,349 s of it in the metal fill).
+
+The own checks on the fourth round's database with that run's SPEF (``make -k checks
+FLOW_VARIANT=eco4 CHECK_FLOORPLAN_DB=...base/2_floorplan.odb CHECK_SPEF_SLOW=... CHECK_SPEF_FAST=...``)
+all pass:
+
+.. code-block:: text
+
+   PASS chains cover every flop      11343 of 11343 scan flops on traced chains, 482 spare flops left out
+   PASS scan enable qualified        11368 scan enable pins and mux selects on scan_en and test_mode
+   PASS mission chain 0..3           scan-out pin held at 0 for 3108 cycles with scan_en high and test_mode low
+   PASS shift chain 0..3             256 bits out unchanged after 2835/2836 cycles (501 s simulated)
+   PASS head0_gate ... spi_miso      every output known (or floating, spi_miso) from rst_n on
+   PASS clock insertion at slow      2.700 ns (limit 3.5 ns); at fast 1.195 ns
+   PASS clock skew at slow           0.529 ns (limit 0.6 ns), 3 listed offsets set apart; at fast 0.242 ns
+   PASS utilization at floorplan     52.6% of 3397247 um2 with 11343 scan flops (target 52% +/- 1.0)
+   PASS utilization at the end       61.9% of 3491385 um2 (limit 74%)
+   PASS decap share                  11.7% of 2161377 um2 of logic cells (at least 10%)
+   PASS decap spread                 0 of 163 tiles of 151.2 um below 5%, worst 6.5%
+   PASS spare groups                 241 complete, 0 incomplete
+   PASS spare distance               0 of 11343 flops beyond 150 um of a complete group, worst 124.1 um
+
+``make -k checks-bad`` on the same database fails in one case. On the copy whose scan gate has its
+``test_mode`` input tied high, ``scan enable qualified`` fails as it must, but all four mission
+items pass (scan-out pins held at 0 for 3,108 cycles), so the expected ``FAIL mission chain`` line
+is missing; at P22's global placement chain 0 showed the shift (326 of 3,108 cycles). Every other
+damaged copy fails its check as it must: a scan enable cut (``FAIL shift chain 2``, 124 of 256
+bits), the gate flop's reset cut, a clock detour (skew 2.001 ns), an unknown listed offset,
+scan undone at the floorplan (47.8%), decap removed (20 tiles under 5%) and spares removed (770
+flops beyond 150 um).
+
 Fifth ECO round
 ---------------
 
-A fifth round (``make eco5``, ``eco_split.tcl`` again) repairs the fourth on the fourth's sign-off
-extraction, started by hand like the third and fourth.
+A fifth round (``make eco5``) repairs the fourth on the fourth's sign-off extraction. Started by
+hand with ``eco_split.tcl`` like the fourth, its session read -0.025 ns, split no launch register
+(none slower than 0.6 ns on the failing paths), and stopped in the setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_247942_/Y' and net '_076843_'
+   at grid (601200, 378000): found route to 1 pins, expected 2
+
+In the fourth round every buffering attempt of the repair had failed (RSZ-0075) and it inserted no
+buffer, so the fifth round runs ``eco_split_sized.tcl``, the same stage with buffering left out of
+the setup repair too, and was started again by hand on the same inputs.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``
