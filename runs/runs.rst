@@ -634,7 +634,17 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0.053 fast after the reroute; 0.055 on sign-off's extraction
      - 
      - router's faults not counted; electrical open on ``spi_miso`` alone
+     - 2.161
+     - 3030
+   * - P22 eco4
+     - 7f2b725
+     - fourth timing ECO round on P22 eco3 (``eco_split.tcl``: no pin swaps, slow launch outputs split) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the round (``--only parasitics,slack,electrical``)
+     - +0.009 in the session; +0.222 after the reroute; -0.025 on sign-off's extraction (2 endpoints)
+     - 0.0; 0.0; -0.04
+     - 0.053 fast after the reroute; 0.055 on sign-off's extraction
      - 
+     - 0 router violations, 0 antenna nets; electrical open on ``spi_miso`` alone; own checks pass
+     - 2.161
      - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).

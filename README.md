@@ -2,26 +2,37 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Routed layout P20P2: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
+![Routed layout P22 after its fourth ECO round: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P20P2 after both ECO rounds and the finish (`make picture FLOW_VARIANT=eco2` on its final database), a layout of the RTL before the mends of 7f2b725. The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
+The picture is P22 after its fourth ECO round and the finish, drawn from its final database by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` (the commands of `make picture FLOW_VARIANT=eco4`). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
 
 ## Status
 
-**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has been through both ECO rounds and the whole sign-off run:
+**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has yet passed setup at sign-off and been through the whole sign-off run:
 
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress: the layout of this RTL by `make signoff` (flow and constraints of 7f2b725, 12 threads for the base layout, 10 for the ECO rounds), from an empty build folder to global route, then on from the saved global-route database (`runs/rebuild_p22.rst`). Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0; P20: -0.777 ns). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s), and the base layout was finished (151,803 cells, 2.137 mm2 of cells, site use 57.8%, decap 11.8%). The sign-off command's extraction of it reads setup -0.926 ns (TNS -103.6 ns; P20: -0.774 ns) and fast hold 0.031 ns. Parts of the sign-off command pass on that base layout: structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). DRC, slack, electrical, power and IR were not run on it. The first ECO round's session took setup from -0.926 ns to -0.298 ns (65 endpoints; the worst at head 1's solver entry select behind the queue's horizon compare), and after its reroute the router's extraction read -0.136 ns, and the round was finished to its filled GDS (153,416 cells, site use 58.4%, decap 11.7%). The second round's session read that finished layout on the sign-off command's extraction at -0.518 ns (TNS -11.3 ns, fast hold 0.059 ns, 38 slew and capacitance violators), repaired it to +0.125 ns in the session with 126 cells new, resized or moved, and was routing them again when these figures were written, a run that did not finish. The second round's reroute and finish, the whole sign-off run, the own checks and the views of P22 have not run. Every ECO script in the tree serves P22's rounds, so none is left over from P20P2. The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+**P22**, in progress, is the layout of this RTL: the base layout by the flow and constraints of 7f2b725 on 12 threads from an empty build folder, and rounds of the timing ECO on its routed database on 10 threads, the first three by the ECO stage of ab64971 (`make eco` to `make eco3`) and the fourth and fifth by `flow/scripts/eco_split.tcl` of b855b8d with the settings of f6ac3b8 (`make eco4`, `make eco5`); `runs/rebuild_p22.rst` records every stage. Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s). Every ECO round's reroute also ended with 0 router violations and 0 antenna nets.
 
-The latest finished layout, P20P2, is of the RTL before the mends, and its figures below are of that RTL. It is P20's layout (RTL ff74f64, flow of commit e2209d4) and the two rounds of the timing ECO on its routed database (`make eco2`, ECO stage of commit ab64971), finished with the fill of ca23c80, timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held`. The first round repairs P20 on the sign-off extraction of P20 finished; the second repairs the first round's layout on the sign-off extraction of that layout, since a session times the cells it adds without parasitics. Its figures come from one whole sign-off run, `signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record` with the configuration and pending rows of commit d84329c (`runs/eco_p20.rst`), and from the project's own checks on the same database with the extraction of the partial run `signoff run -D layout=eco2 --only parasitics,slack,electrical` on it. That run ended, after 41 minutes, with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`; the failing item is on the pending list. Open on P20P2:
+Setup on the sign-off command's extraction of each layout (`--only parasitics,slack,electrical`, slow corner, functional mode) against the round's own session:
 
-- electrical: 1 pin over its capacitance limit at every corner (P20N2: 3; P20M: 1; P20L: 2 at slow; P20I: 9; P20F: 18), none over its slew limit: `spi_miso`'s pad pin at 10.25 pF, the board's 10 pF and the pad's own pin capacitance, where every tristate pad of the kit has tables ending at 10 pF; the architecture puts a tristate pad there, since `spi_miso` drives only while `spi_cs_n` is low
+| layout | session | sign-off | failing endpoints |
+|---|---|---|---|
+| base | | -0.926 ns | TNS -103.6 ns |
+| first round | -0.298 ns | -0.518 ns | TNS -11.3 ns |
+| second round | +0.125 ns | -0.230 ns | 9 |
+| third round | +0.097 ns | -0.216 ns | 17 |
+| fourth round | +0.009 ns | -0.025 ns | 2 (TNS -0.037 ns) |
+«FIFTH_ROW»
 
-Setup and hold are met in both modes at every corner since P20N2 (P20P2: setup worst +0.029 ns, hold worst 0.051 ns; P20L: -0.017 ns on 3 endpoints; P17E: -0.744 ns on 136), the fine-code window at every corner since P20G, the decap spread since P20L, and the clock skew at the slow corner is 0.589 ns against 0.6 ns.
+The sessions of the second and third rounds read their results 0.3 ns better than sign-off did. A session on the second round showed why: a net whose pins are reconnected, as a pin swap does, loses its SPEF annotation and is timed with no wire (5.4 fF to 0 on the compare net `_076623_`, 0.071 ns on its stage), and those rounds swapped 32 and 27 pins on head 1's worst paths. After the third round every failing path started at head 1's `u_scheduler.second_launch[9]`, the kit's strongest scan flop, driving 214 fF to loads 238 to 280 um away in 0.85 ns. The fourth round repairs without pin swaps, after putting the far loads of such a launch register behind buffers beside it (a buf_8 for the three compare gates, a buf_1 for its scan successor) and giving the new nets an estimated wire; its session came within 0.034 ns of sign-off. Its two misses start at head 1's time base bit `now[10]` and join the same compare one gate earlier. «FIFTH_TEXT»
 
-Everything else passes in that run: DRC (the kit's decks and its density deck), LVS (335,112 instances, 150,790 nets, 55 ports compared; 0 opens, 0 shorts), routing (0 router faults, port pins on Metal5), antenna, slack in both modes at every corner, recovery and removal, the fine-code window, clocks, exceptions (the command leaves the truth of the two-cycle rotation paths to the project, whose ground is the assertion `rotate_shift_held`), power (124.3 mW on the workload at the typical corner), IR (1.274% on VDD, 1.226% on VSS, limit 1.6%), the bench, mutants, coverage, equivalence, gate-level simulation, crossings and the rest. The own checks on P20P2 all pass: scan shift through all four chains, four-state reset, clock insertion 2.740 ns slow and 1.236 ns fast, skew 0.589 ns slow and 0.290 ns fast, utilization 52.2% at the floorplan and 61.6% at the end (the free area counts the room that the ECO opens in the channels), decap share 11.7% and spread (worst tile 7.2%), spares (238 groups, farthest flop 127.8 um). Each own check failed, as it must, on its damaged copy of P20P2's database (`make checks-bad FLOW_VARIANT=eco2`). `make views FLOW_VARIANT=eco2` with the run's SPEF built the twelve hand-off views from P20P2 in 2 minutes, each with its body (the views of release 1.0 are P17E's; the pad table, spare map, IR note and integration notes were not regenerated from P20P2), and `make signoff`, which builds and signs off the second round, has not yet run to its end from an empty build folder.
+On the fourth round's database (153,484 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), with the SPEF of its sign-off extraction: hold 0.055 ns at the fast corner; electrical open on `spi_miso`'s pending row alone (10.25 pF); the own checks all pass (`make checks FLOW_VARIANT=eco4`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.700 ns slow and 1.195 ns fast, skew 0.529 ns slow and 0.242 ns fast, utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away. `make checks-bad` on it fails in one case: on the copy whose scan gate ignores `test_mode`, the structural item fails as it must, but the mission simulation shows no shift on any of the four chains (it showed one on chain 0 at P22's global placement), so the case's second expectation is missed; it is listed below. «WHOLE_RUN»
+
+Parts of the sign-off command pass on P22's base layout (`-D layout=base`, configuration and pending rows of 7810c8f): structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
+
+**P20P2**, the last finished layout of the RTL before the mends: P20's layout (RTL ff74f64, flow of commit e2209d4) and two rounds of the timing ECO (ECO stage of commit ab64971), finished with the fill of ca23c80 and timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held` (`runs/eco_p20.rst`). Its whole run (`signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record`, configuration and pending rows of commit d84329c) ended after 41 minutes with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical`, the `spi_miso` row alone: setup +0.029 ns and hold 0.051 ns in both modes at every corner, DRC and LVS clean (335,112 instances), power 124.3 mW, IR 1.274% on VDD and 1.226% on VSS, and the own checks passed on its database (clock skew 0.589 ns slow, decap 11.7%, 238 spare groups). The twelve hand-off views were built from it (`make views FLOW_VARIANT=eco2`, not committed).
 
 **P21**, stopped: the base layout of 0cf7960 built again from an empty build folder on a new machine (`runs/rebuild_p21.rst`). Its placement read -0.022 ns, the tree stage -0.165 ns and global route -0.928 ns (TNS -71.5 ns, no overflow; P20: -0.777 ns), and detailed routing reached 0 violations; the session ended in its antenna repair rounds, its databases are gone, and the RTL it was laid from is no longer the design's. Stage times on this machine are 2.8 to 4.4 times P20's.
 
@@ -48,24 +59,24 @@ Closed:
 - mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of 3fe391c); coverage 99.774% of lines and 98.317% of branches in the same run
 - CI (34 minutes 33 seconds on a clean clone of 3fe391c with an empty HOME beside a layout run, 13 of 13 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
-- timing ECO on the routed database, in two rounds (`make eco`, `make eco2`): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair
-- setup and hold in both modes at every corner (P20P2: +0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread on P20P2
-- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR: P20P2's whole run
+- timing ECO on the routed database, in rounds (`make eco` to `make eco5`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers
+- on P20P2, the layout of the RTL before the mends: setup and hold in both modes at every corner (+0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread
+- on P20P2: DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR, in its whole run
 - hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin). `scripts/miso_pad_swap.tcl` put the kit's tristate pad with the smallest pin, sg13g2_IOPadTriOut4mA, in a copy of P22's finished base layout, and the sign-off command read 10.17 pF there (10.16 pF at the fast corner), so no pad swap clears the row (`runs/rebuild_p22.rst`)
-- P22's second ECO round, whole sign-off run (`make signoff`), own checks and views. Until then no slack, electrical, DRC, LVS, power or IR figure of the mended RTL's finished layout is signed off; the gate-level runs, equivalence with `test_mode` alone held, structure and crossings pass on the base layout. The first round's session ended at -0.298 ns, against -0.025 ns for P20P's, on head 1's path from `u_scheduler.second_launch[9]` (0.21 pF on one flop output, which the repair could not buffer) through the queue's horizon compare and a six-stage fanout tree into `u_solver.selected_x[1]`, whose flop is clocked 0.52 ns before the launch through the datapath gate; whether the second round closes it is open
+- P22: setup at sign-off «OPEN_SETUP», the whole sign-off run, `make signoff` and the views. Until then no DRC, density, power or IR figure of the mended RTL's finished layout exists, and LVS stands on the base layout alone; hold, electrical (but for `spi_miso`) and the own checks pass on the fourth round, and the gate-level runs, equivalence with `test_mode` alone held, structure and crossings on the base layout
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
-- the scan shift check's mission simulation showed the shift on chain 0 alone on its damaged copy (326 of 3,108 cycles), since there the reset synchronizers' own flops take scan data and hold most of the core in reset; the structural item names the fault on every enable pin
+- `make checks-bad` fails on P22's fourth round: on the copy whose scan gate ignores `test_mode` (`tests/cases/scan_enable_unqualified.tcl`), the structural item fails as it must, but the mission simulation holds all four scan-out pins at 0 for 3,108 cycles, so the case's expectation of a failing mission item is missed. At P22's global placement it showed the shift on chain 0 alone (326 of 3,108 cycles). The reason given there is that the reset synchronizers' own flops take scan data and hold most of the core in reset; that was not traced on the fourth round. The mission items thus cannot be relied on to see a shift, and only the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
-- the second ECO round reads a net whose loads the first mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 nets on P20P2), so memory pin loads move from round to round
+- a later ECO round reads a net whose loads an earlier mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 to 2,513 nets on P22), so memory pin loads move from round to round. In every round the cells that a session adds have no extraction: the launch split gives its new nets 0.35 fF of wire for each um to the farthest load, a figure taken from the one net it was made for. The comment in `flow/scripts/eco_split.tcl` puts the stage that lost its wire at 0.09 ns faster; the session measured 0.071 ns on that stage and 0.092 ns on the path one gate on
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 
 ## Targets and results
 
-Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Layout figures are of the RTL before the mends. Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are those of P20P2 (RTL ff74f64, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run and the own checks on its final database, except where named; release 1.0 (P17E) is given beside them.
+Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P22's fourth ECO round (RTL, flow and constraints of 7f2b725, ECO rounds as in the Status), from the sign-off command's extraction of it (`--only parasitics,slack,electrical`) and the own checks on its database, where named; the other routed figures are P20P2's (RTL ff74f64 before the mends, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run, and have not been measured on P22. Release 1.0 (P17E) is given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -74,18 +85,18 @@ Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's who
 | multipliers | 2 to 4 | 2 | met |
 | logic cells | at most 245,000 | 122,522 (flat netlist of RTL 8b70dd6; P15: 122,440) | met |
 | die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um | met |
-| start utilization | 52% on the scan-inserted netlist | 52.2% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P17: 52.4%) | met |
-| placed WNS, slow corner | no worse than -0.43 ns | -0.020 ns, TNS -0.0 ns (P20; P17: -0.142 ns) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.740 ns slow, 1.236 ns fast; skew 0.589 ns slow, 0.290 ns fast, with the three status-output flops that are clocked early on purpose set apart (sign-off's SPEF; P20L: 0.587 ns; P20I: 0.584 ns; P20F: 0.722 ns slow; P17E: 0.583 ns slow) | met |
-| static IR drop at peak | 1.6% | 1.274% on VDD, 1.226% on VSS at 124.3 mW, fed from the pads (P20L: 1.274% and 1.225%; P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
-| decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 7.2% (P20L: worst 9.6%; P20I: 1 of 159 at 0.0%; P17E 0.5%) | met |
-| spares within 150 um of every flop | yes | 238 groups, farthest flop 127.8 um (P17E: 242, 124.0 um) | met |
-| global route overflow | none | 0 (P20) | met |
-| routed setup and hold, slow and fast | no negative slack | setup worst +0.029 ns, hold worst 0.051 ns, in both modes at every corner, the fine-code window's both edges included (P20M -0.003 ns, 2 endpoints; P20L -0.017 ns, 3; P20I -0.068 ns, 9; P20F -0.618 ns, 31; P17E -0.744 ns, 136) | met |
-| router violations, antenna | none | 0 and 0 (P20; routing and antenna checks pass on P20P2) | met |
-| port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check) | met |
-| density | kit's rules | every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
-| DRC, LVS | clean | LVS clean (335,112 instances, 150,790 nets, 55 ports); DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | met |
+| start utilization | 52% on the scan-inserted netlist | 52.6% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P22's floorplan, own check; P20: 52.2%; P17: 52.4%) | met |
+| placed WNS, slow corner | no worse than -0.43 ns | -0.013 ns, TNS -0.0 ns (P22; P20: -0.020 ns; P17: -0.142 ns) | met |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.700 ns slow, 1.195 ns fast; skew 0.529 ns slow, 0.242 ns fast, with the three status-output flops that are clocked early on purpose set apart (P22's fourth round on its sign-off SPEF; P20P2: 0.589 ns slow; P17E: 0.583 ns slow) | met |
+| static IR drop at peak | 1.6% | P20P2: 1.274% on VDD, 1.226% on VSS at 124.3 mW, fed from the pads (P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`); not run on P22 | open on P22 |
+| decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 6.5% (P22's fourth round; P20P2: worst 7.2%; P17E 0.5%) | met |
+| spares within 150 um of every flop | yes | 241 groups, farthest flop 124.1 um (P22's fourth round; P20P2: 238, 127.8 um) | met |
+| global route overflow | none | 0 (P22) | met |
+«SETUP_ROW»
+| router violations, antenna | none | 0 and 0 (P22's detailed route and every ECO round's reroute; routing and antenna checks pass on P22's base layout) | met |
+| port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check on P22's base layout) | met |
+| density | kit's rules | P20P2: every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%); not run on P22 | open on P22 |
+| DRC, LVS | clean | P22's base layout: LVS clean (328,060 instances, 149,842 nets, 55 ports), DRC not run. P20P2: LVS clean (335,112 instances), DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | open on P22 |
 
 ## Use
 
