@@ -344,7 +344,18 @@ hand with ``eco_split.tcl`` like the fourth, its session read -0.025 ns, split n
 
 In the fourth round every buffering attempt of the repair had failed (RSZ-0075) and it inserted no
 buffer, so the fifth round runs ``eco_split_sized.tcl``, the same stage with buffering left out of
-the setup repair too, and was started again by hand on the same inputs.
+the setup repair too. Started again by hand on the same inputs, its repair (moves: unbuffer, size
+up, clone) crashed on its first move:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove SizeUpMove CloneMove
+   ...
+          0* | ... |   -0.025 | ... |     14 | u_core.u_head1.u_solver.selected_y\[26\]$_DFFE_PN0P_/D
+   Signal 11 received
+
+The fourth round's repair had only sized cells, so ``eco_split_sized.tcl`` now leaves buffer
+removal and gate cloning out as well, and the round was started a third time by hand.
 
 The session's worst endpoint is head 1's ``u_solver.selected_x[1]``, as at global route. On the base
 layout's sign-off extraction its worst path starts at head 1's ``u_scheduler.second_launch[9]``
