@@ -377,3 +377,44 @@ same tables ending at 10 pF, so no pad of the kit clears the row; it stays open.
 capacitance and slew misses are those of the base layout before the ECO rounds, which mend them
 (42 capacitance and 50 slew misses at the slow corner, for example a log memory's ``A_DOUT[23]``
 at 95.42 fF against 64 fF at the typical corner).
+
+The third start's repair sized 2 cells up and ended at -0.004 ns in the session (it could not
+reach its margin); 3 cells new, resized or moved, 6 nets and 2,512 nets with off-grid wire ends
+routed again, 0 router violations, 0 antenna nets, router's extraction +0.221 ns. The sign-off
+command's extraction of the routed round (``--only parasitics,slack,electrical -j 4``, 426 s):
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 426 s
+           fail setup/func/slow_1p08V_125C: -0.015172 ns (at least 0), u_core.u_head1.u_scheduler.second_launch[5]$_DFFE_PN0P_/Q
+           to u_core.u_head1.u_solver.selected_y[26]$_DFFE_PN0P_/D; 2 of 23270 endpoints miss, by 0.01737 ns in all
+   figures: period_ns=8.51 setup_slack_ns=-0.015172 hold_slack_ns=0.055374
+
+The round's finish was running when this record was written; its own checks and whole run did not
+run.
+
+Whole run on the fourth round
+-----------------------------
+
+``signoff run signoff/aubisque.toml -D layout=eco4 -j 6 --out build/signoff/full_eco4``
+(configuration and pending rows of f6ac3b8), beside the fifth round, 4,811 s:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (15 of 15), placement, crossings, antenna, coverage,
+         equiv, parasitics, grid, corners, constrained, clocks, sdc, macros, power, ir, routing,
+         gatesim (20 of 20), lvs (26 of 26), mutants, rtl, drc (3 of 3), goals
+   OPEN  electrical   13 of 19 items passed (spi_miso's pad pin, 10.25 pF, at every corner)
+   FAIL  slack        41 of 42 items passed: setup/func/slow_1p08V_125C -0.025108 ns, 2 of 23270 endpoints
+   FAIL  record       21 of 23 items passed
+           fail excepted_endpoints: 891, recorded as 890 (within 0.02)
+           fail exceptions: 18, recorded as 19 (within 0.02)
+   SIGNOFF FAIL aubisque (not signed off): 27 passed; failed: slack, record; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults
+
+Figures: power 123.09 mW, IR 1.24% on VDD (worst 14.9 mV) and 1.20% on VSS (14.4 mV), cell area
+2.1614 mm2, wire length 8.10 m, 77,503 timed endpoints. The record item compares with P20P2's row
+in ``runs/signoff.csv``; the mended constraints hold ``test_mode`` alone in functional mode, which
+gives one exception less and one excepted endpoint more. The mutant survivors are the three the
+README lists (the segment memory's read enable, the datapath enable's queue term, the heads'
+count reset).

@@ -643,8 +643,18 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 0.0; 0.0; -0.04
      - 0.053 fast after the reroute; 0.055 on sign-off's extraction
      - 
-     - 0 router violations, 0 antenna nets; electrical open on ``spi_miso`` alone; own checks pass
+     - 0 router violations, 0 antenna nets; electrical open on ``spi_miso`` alone; own checks pass; whole run: DRC and LVS pass, SIGNOFF FAIL on slack and record
      - 2.161
+     - 3030
+   * - P22 eco5
+     - 7f2b725
+     - fifth timing ECO round on P22 eco4 (``eco_split_sized.tcl``: sizing alone); the session's reading, the router's extraction after the reroute, and sign-off's extraction of the routed round
+     - -0.004 in the session; +0.221 after the reroute; -0.015 on sign-off's extraction (2 endpoints)
+     - 0.0; 0.0; -0.02
+     - 0.053 fast after the reroute; 0.055 on sign-off's extraction
+     - 
+     - 0 router violations, 0 antenna nets; not finished
+     - 
      - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).

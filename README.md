@@ -8,7 +8,7 @@ The picture is P22 after its fourth ECO round and the finish, drawn from its fin
 
 ## Status
 
-**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has yet passed setup at sign-off and been through the whole sign-off run:
+**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has yet passed setup at sign-off:
 
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
@@ -24,11 +24,11 @@ Setup on the sign-off command's extraction of each layout (`--only parasitics,sl
 | second round | +0.125 ns | -0.230 ns | 9 |
 | third round | +0.097 ns | -0.216 ns | 17 |
 | fourth round | +0.009 ns | -0.025 ns | 2 (TNS -0.037 ns) |
-«FIFTH_ROW»
+| fifth round | -0.004 ns | -0.015 ns | 2 (TNS -0.017 ns) |
 
-The sessions of the second and third rounds read their results 0.3 ns better than sign-off did. A session on the second round showed why: a net whose pins are reconnected, as a pin swap does, loses its SPEF annotation and is timed with no wire (5.4 fF to 0 on the compare net `_076623_`, 0.071 ns on its stage), and those rounds swapped 32 and 27 pins on head 1's worst paths. After the third round every failing path started at head 1's `u_scheduler.second_launch[9]`, the kit's strongest scan flop, driving 214 fF to loads 238 to 280 um away in 0.85 ns. The fourth round repairs without pin swaps, after putting the far loads of such a launch register behind buffers beside it (a buf_8 for the three compare gates, a buf_1 for its scan successor) and giving the new nets an estimated wire; its session came within 0.034 ns of sign-off. Its two misses start at head 1's time base bit `now[10]` and join the same compare one gate earlier. «FIFTH_TEXT»
+The sessions of the second and third rounds read their results 0.3 ns better than sign-off did. A session on the second round showed why: a net whose pins are reconnected, as a pin swap does, loses its SPEF annotation and is timed with no wire (5.4 fF to 0 on the compare net `_076623_`, 0.071 ns on its stage), and those rounds swapped 32 and 27 pins on head 1's worst paths. After the third round every failing path started at head 1's `u_scheduler.second_launch[9]`, the kit's strongest scan flop, driving 214 fF to loads 238 to 280 um away in 0.85 ns. The fourth round repairs without pin swaps, after putting the far loads of such a launch register behind buffers beside it (a buf_8 for the three compare gates, a buf_1 for its scan successor) and giving the new nets an estimated wire; its session came within 0.034 ns of sign-off. Its two misses start at head 1's time base bit `now[10]` and join the same compare one gate earlier. The fifth round repeats the fourth on the fourth's extraction with the setup repair sizing cells alone (`flow/scripts/eco_split_sized.tcl`), since buffering stopped its first session (RSZ-0074) and buffer removal or cloning crashed its second (signal 11). Its session split no register, sized 2 cells up and ended at -0.004 ns, so sizing cannot close the last 0.025 ns: that needs a change to head 1's paths from its time base and queue compare into the solver's entry select, or to their capture clocks, which no round of the present stage makes. The sign-off command's extraction of the routed fifth round read -0.015 ns on 2 endpoints (now from head 1's `second_launch[5]`), hold 0.055 ns and electrical open on `spi_miso` alone; its finish, own checks and whole run have not run to their end, so the fourth round is the layout that the figures below describe.
 
-On the fourth round's database (153,484 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), with the SPEF of its sign-off extraction: hold 0.055 ns at the fast corner; electrical open on `spi_miso`'s pending row alone (10.25 pF); the own checks all pass (`make checks FLOW_VARIANT=eco4`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.700 ns slow and 1.195 ns fast, skew 0.529 ns slow and 0.242 ns fast, utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away. `make checks-bad` on it fails in one case: on the copy whose scan gate ignores `test_mode`, the structural item fails as it must, but the mission simulation shows no shift on any of the four chains (it showed one on chain 0 at P22's global placement), so the case's second expectation is missed; it is listed below. «WHOLE_RUN»
+On the fourth round's database (153,484 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), with the SPEF of its sign-off extraction: hold 0.055 ns at the fast corner; electrical open on `spi_miso`'s pending row alone (10.25 pF); the own checks all pass (`make checks FLOW_VARIANT=eco4`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.700 ns slow and 1.195 ns fast, skew 0.529 ns slow and 0.242 ns fast, utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away. `make checks-bad` on it fails in one case: on the copy whose scan gate ignores `test_mode`, the structural item fails as it must, but the mission simulation shows no shift on any of the four chains (it showed one on chain 0 at P22's global placement), so the case's second expectation is missed; it is listed below. The whole sign-off run on the fourth round (`signoff run signoff/aubisque.toml -D layout=eco4 -j 6`, configuration and pending rows of f6ac3b8) ended after 80 minutes with `SIGNOFF FAIL aubisque (not signed off): 27 passed; failed: slack, record; open: electrical; not applicable: frozen, rebuilt, levels, faults`. Slack fails on the setup miss above; electrical is open on `spi_miso`'s pending row; record fails because `runs/signoff.csv` holds P20P2's figures, 19 exceptions over 890 endpoints, where the constraints of 7f2b725 give 18 over 891 (functional mode now holds `test_mode` alone), and no run of the mended design has been recorded yet. Everything else passes: DRC (the kit's decks and its density deck, extra rules left out as for a release above 10,000 cells), LVS, routing, antenna, macros, grid, power (123.09 mW on the workload at the typical corner), IR (1.24% on VDD, 1.20% on VSS, limit 1.6%), hold and the fine-code window in both modes at every corner, clocks, constraints, the bench (15 of 15 items), mutants (the three survivors listed below), coverage, equivalence, rtl (with `test_mode` alone held at 0), gate-level simulation (20 of 20 items), crossings, structure and placement.
 
 Parts of the sign-off command pass on P22's base layout (`-D layout=base`, configuration and pending rows of 7810c8f): structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
@@ -61,12 +61,12 @@ Closed:
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in rounds (`make eco` to `make eco5`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers
 - on P20P2, the layout of the RTL before the mends: setup and hold in both modes at every corner (+0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread
-- on P20P2: DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, slack, clocks, power and IR, in its whole run
+- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, the fine-code window, clocks, power and IR on P22's fourth round, in its whole run; the own checks on its database
 - hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin). `scripts/miso_pad_swap.tcl` put the kit's tristate pad with the smallest pin, sg13g2_IOPadTriOut4mA, in a copy of P22's finished base layout, and the sign-off command read 10.17 pF there (10.16 pF at the fast corner), so no pad swap clears the row (`runs/rebuild_p22.rst`)
-- P22: setup at sign-off «OPEN_SETUP», the whole sign-off run, `make signoff` and the views. Until then no DRC, density, power or IR figure of the mended RTL's finished layout exists, and LVS stands on the base layout alone; hold, electrical (but for `spi_miso`) and the own checks pass on the fourth round, and the gate-level runs, equivalence with `test_mode` alone held, structure and crossings on the base layout
+- P22: setup at sign-off. The fourth round misses by 0.025 ns on 2 endpoints at the slow corner in functional mode, the fifth by 0.015 ns on 2 (its session ended at -0.004 ns), both on head 1's paths from its time base and queue compare into the solver's entry select; sizing alone does not close them, and the repair's buffering and cloning stop or crash the session on this database (RSZ-0074, signal 11). The whole run's record item fails until a run of the mended design is recorded (`--record`). `make signoff` and the views have not run on P22
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
 - `make checks-bad` fails on P22's fourth round: on the copy whose scan gate ignores `test_mode` (`tests/cases/scan_enable_unqualified.tcl`), the structural item fails as it must, but the mission simulation holds all four scan-out pins at 0 for 3,108 cycles, so the case's expectation of a failing mission item is missed. At P22's global placement it showed the shift on chain 0 alone (326 of 3,108 cycles). The reason given there is that the reset synchronizers' own flops take scan data and hold most of the core in reset; that was not traced on the fourth round. The mission items thus cannot be relied on to see a shift, and only the structural item names the fault on every enable pin
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
@@ -76,7 +76,7 @@ Open (each miss has its row in `signoff/pending`):
 
 ## Targets and results
 
-Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P22's fourth ECO round (RTL, flow and constraints of 7f2b725, ECO rounds as in the Status), from the sign-off command's extraction of it (`--only parasitics,slack,electrical`) and the own checks on its database, where named; the other routed figures are P20P2's (RTL ff74f64 before the mends, P20's layout of flow e2209d4, both ECO rounds of ab64971, constraints of 0cf7960, fill of ca23c80), from its whole sign-off run, and have not been measured on P22. Release 1.0 (P17E) is given beside them.
+Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P22's fourth ECO round (RTL, flow and constraints of 7f2b725, ECO rounds as in the Status), from its whole sign-off run and the own checks on its database; P20P2 (RTL ff74f64 before the mends) and release 1.0 (P17E) are given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -88,15 +88,15 @@ Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's who
 | start utilization | 52% on the scan-inserted netlist | 52.6% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P22's floorplan, own check; P20: 52.2%; P17: 52.4%) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.013 ns, TNS -0.0 ns (P22; P20: -0.020 ns; P17: -0.142 ns) | met |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.700 ns slow, 1.195 ns fast; skew 0.529 ns slow, 0.242 ns fast, with the three status-output flops that are clocked early on purpose set apart (P22's fourth round on its sign-off SPEF; P20P2: 0.589 ns slow; P17E: 0.583 ns slow) | met |
-| static IR drop at peak | 1.6% | P20P2: 1.274% on VDD, 1.226% on VSS at 124.3 mW, fed from the pads (P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`); not run on P22 | open on P22 |
+| static IR drop at peak | 1.6% | 1.24% on VDD, 1.20% on VSS at 123.09 mW, fed from the pads (P22's fourth round, whole run; P20P2: 1.274% and 1.226% at 124.3 mW; P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
 | decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 6.5% (P22's fourth round; P20P2: worst 7.2%; P17E 0.5%) | met |
 | spares within 150 um of every flop | yes | 241 groups, farthest flop 124.1 um (P22's fourth round; P20P2: 238, 127.8 um) | met |
 | global route overflow | none | 0 (P22) | met |
-«SETUP_ROW»
+| routed setup and hold, slow and fast | no negative slack | P22's fourth round: setup -0.025 ns on 2 endpoints (TNS -0.037 ns) at the slow corner in functional mode, met in every other mode and corner; hold 0.055 ns; the fine-code window met (P20P2: +0.029 ns and 0.051 ns; P17E: -0.744 ns on 136) | not met |
 | router violations, antenna | none | 0 and 0 (P22's detailed route and every ECO round's reroute; routing and antenna checks pass on P22's base layout) | met |
 | port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check on P22's base layout) | met |
-| density | kit's rules | P20P2: every layer in range (P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%); not run on P22 | open on P22 |
-| DRC, LVS | clean | P22's base layout: LVS clean (328,060 instances, 149,842 nets, 55 ports), DRC not run. P20P2: LVS clean (335,112 instances), DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells | open on P22 |
+| density | kit's rules | every layer in range (P22's fourth round, whole run; P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
+| DRC, LVS | clean | DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells, and LVS clean (P22's fourth round, whole run; P22's base layout: 328,060 instances, 149,842 nets, 55 ports; P20P2: 335,112 instances) | met |
 
 ## Use
 
