@@ -13,7 +13,7 @@ The picture is P22 after its fourth ECO round and the finish, drawn from its fin
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress, is the layout of this RTL: the base layout by the flow and constraints of 7f2b725 on 12 threads from an empty build folder, and rounds of the timing ECO on its routed database on 10 threads, the first three by the ECO stage of ab64971 (`make eco` to `make eco3`) and the fourth and fifth by `flow/scripts/eco_split.tcl` of b855b8d with the settings of f6ac3b8 (`make eco4`, `make eco5`); `runs/rebuild_p22.rst` records every stage. Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s). Every ECO round's reroute also ended with 0 router violations and 0 antenna nets.
+**P22**, in progress, is the layout of this RTL: the base layout by the flow and constraints of 7f2b725 on 12 threads from an empty build folder, and rounds of the timing ECO on its routed database on 10 threads, the first three by the ECO stage of ab64971 (`make eco` to `make eco3`), the fourth by `flow/scripts/eco_split.tcl` of b855b8d with the settings of f6ac3b8 (`make eco4`) and the fifth by `flow/scripts/eco_split_sized.tcl` of 263894c (`make eco5`); `runs/rebuild_p22.rst` records every stage. Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s). Every ECO round's reroute also ended with 0 router violations and 0 antenna nets.
 
 Setup on the sign-off command's extraction of each layout (`--only parasitics,slack,electrical`, slow corner, functional mode) against the round's own session:
 
