@@ -156,7 +156,7 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # TIMING ECO
-# Variants of the layout under build/flow/eco to build/flow/eco5. Each round takes the routed
+# Variants of the layout under build/flow/eco to build/flow/eco6. Each round takes the routed
 # database of the layout before it, repairs it on the sign-off command's extraction of that layout
 # finished (`signoff run --only parasitics` first), routes it again where it changed and finishes
 # it like the base layout. The first round repairs the base layout. Each later round repairs the
@@ -167,10 +167,13 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.sha
 # swaps no pins, since a swapped net loses its extraction in the session, and which first splits
 # the loads of slow launch registers on failing paths. The fourth read -0.025 ns at sign-off on two
 # endpoints, and a fifth round repeats it on the fourth's own extraction, with sizing alone
-# (eco_split_sized.tcl), since buffering stopped its first session with RSZ-0074.
+# (eco_split_sized.tcl), since buffering stopped its first session with RSZ-0074. The fifth read
+# -0.015 ns at sign-off on two of head 1's solver registers that are clocked 0.32 ns before their
+# launch, and a sixth round (eco_capture.tcl) delays the clocks of such capture registers before
+# the fifth's repair.
 ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl window_balance.tcl electrical_mend.tcl decap_mend.tcl \
   clock_floor.tcl skew_mend.tcl hold_mend.tcl stage_report.tcl)
-ECO_VARIANTS := eco eco2 eco3 eco4 eco5
+ECO_VARIANTS := eco eco2 eco3 eco4 eco5 eco6
 BASE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aubisque/base
 variant_build = $(FLOW_WORK)$(if $(filter-out base,$(1)),/$(1))
 variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/config.mk \
@@ -182,6 +185,11 @@ variant_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 # farthest load.
 LAUNCH_SPLIT_SETTINGS := LAUNCH_SPLIT_DELAY=0.6 LAUNCH_SPLIT_REACH=50 LAUNCH_SPLIT_BUFFER=sg13g2_buf_8 \
   LAUNCH_SPLIT_SCAN_BUFFER=sg13g2_buf_1 LAUNCH_SPLIT_CAP_PER_UM=0.35
+
+# The capture delay of the sixth round (eco_capture.tcl): registers whose data pins end paths with
+# less than CAPTURE_DELAY_MARGIN (ns) of setup slack get up to CAPTURE_DELAY_STAGES delay cells in
+# front of their clock pins.
+CAPTURE_DELAY_SETTINGS := CAPTURE_DELAY_MARGIN=0.1 CAPTURE_DELAY_STAGES=2
 
 # eco_round(variant, layout it repairs, stage script and the scripts it sources, settings of the round)
 define eco_round
@@ -217,6 +225,7 @@ $(eval $(call eco_round,eco2,eco,eco.tcl))
 $(eval $(call eco_round,eco3,eco2,eco.tcl))
 $(eval $(call eco_round,eco4,eco3,eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
 $(eval $(call eco_round,eco5,eco4,eco_split_sized.tcl eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS)))
+$(eval $(call eco_round,eco6,eco5,eco_capture.tcl eco_split_sized.tcl eco_split.tcl,$(LAUNCH_SPLIT_SETTINGS) $(CAPTURE_DELAY_SETTINGS)))
 
 # FINISH
 # The seal ring spans the die, and the fill runs on the merged layout so that it sees the pads,
