@@ -190,12 +190,12 @@ check-spares-bad:
 	grep "^FAIL spare distance" $(CHECK_CASES)/spares_removed.log
 
 # SIGN-OFF
-# Builds the signed-off layout (SIGNOFF_LAYOUT: the fourth timing ECO round) from the RTL to the
+# Builds the signed-off layout (SIGNOFF_LAYOUT: the sixth timing ECO round) from the RTL to the
 # merged, filled GDS, runs every check of the sign-off command in both modes, then the project's
 # own checks and their bad inputs on the same database, with the floorplan of the base layout and
 # the sign-off run's SPEF. All three run to the end, and the target fails if any of them fails.
 # The views come from the same database and SPEF.
-SIGNOFF_LAYOUT ?= eco4
+SIGNOFF_LAYOUT ?= eco6
 SIGNOFF_CHECKS = FLOW_VARIANT=$(SIGNOFF_LAYOUT) CHECK_FLOORPLAN_DB=$(BASE_RESULTS)/2_floorplan.odb \
   CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef \
   CHECK_SPEF_FAST=$(SIGNOFF_OUT)/full/parasitics/fast_1p32V_m40C.spef

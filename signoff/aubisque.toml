@@ -2,11 +2,11 @@ include = "signoff/aubisque.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout signed off: "eco4", the fourth round of the timing ECO on the routed database. The
-# base layout ("base") and the earlier rounds ("eco" to "eco3") are judged with -D layout=NAME. All
-# five come from the same synthesized netlist.
+# The layout signed off: "eco6", the sixth round of the timing ECO on the routed database. The
+# base layout ("base") and the earlier rounds ("eco" to "eco5") are judged with -D layout=NAME. All
+# seven come from the same synthesized netlist.
 [vars]
-layout = "eco4"
+layout = "eco6"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aubisque/base/1_2_yosys.v"
