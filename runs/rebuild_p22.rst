@@ -418,3 +418,126 @@ in ``runs/signoff.csv``; the mended constraints hold ``test_mode`` alone in func
 gives one exception less and one excepted endpoint more. The mutant survivors are the three the
 README lists (the segment memory's read enable, the datapath enable's queue term, the heads'
 count reset).
+
+Sixth ECO round
+---------------
+
+On the fifth round's sign-off extraction the two misses end at head 1's ``u_solver.selected_y[26]``
+and ``[23]``, launched by ``u_scheduler.second_launch[5]`` (clock at 2.847 ns, Q 0.674 ns into
+131 fF) and captured through head 1's datapath gate at 2.527 ns, 0.32 ns before the launch; the
+paths these registers launch have 6.9 ns of setup slack, and their data pins 0.34 ns of hold slack
+at the fast corner. The skew mend of the fifth round's session had delayed none of them. The sixth
+round (``make eco6``, ``flow/scripts/eco_capture.tcl`` of e12f1b9) runs the fifth round's stage
+with a capture delay ahead of its setup repair: each register whose data pin ends a path with less
+than 0.1 ns of setup slack gets up to two delay cells (buf_2) on its own clock pin, and a cell is
+taken out again if the register's clock then arrives later than the latest register's (2.998 ns,
+the arrival with the late derate), if its own launches fall under 0.2 ns, or if its inputs fall
+under 0.05 ns of hold slack. A session on the fifth round's database and SPEF (slow corner only)
+tried it first: -0.015 ns before, +0.059 ns after, one cell on five registers.
+
+The round ran by hand from the fifth round's routed database and the SPEF of its
+``--only parasitics,slack,electrical`` run, with the settings that ``make eco6`` gives it, on 10
+threads (29 minutes to the reroute's end):
+
+.. code-block:: text
+
+   eco: before slow setup WNS -0.015 ns TNS -0.0 ns, fast hold WNS 0.055 ns
+   launch_split: u_core.u_head1.u_scheduler.second_launch[5]$_DFFE_PN0P_/Q (0.674 ns) 1 loads up to 270 um behind sg13g2_buf_1
+   capture_delay: latest register clock arrival 2.998 ns, the bound for every delayed register
+   capture_delay: u_core.u_head1.u_solver.selected_y[26]$_DFFE_PN0P_ setup 0.004 ns, 1 cells, now 0.085 ns (latest arrival)
+   capture_delay: u_core.u_head1.u_solver.selected_y[23]$_DFFE_PN0P_ setup 0.017 ns, 1 cells, now 0.095 ns (latest arrival)
+   capture_delay: u_core.u_head1.u_solver.selected_y[28]$_DFFE_PN0P_ setup 0.054 ns, 1 cells, now 0.124 ns (margin reached)
+   capture_delay: u_core.u_head1.u_stepper.target_valid$_DFF_PN0_ setup 0.080 ns, 1 cells, now 0.161 ns (margin reached)
+   capture_delay: u_core.u_head1.u_solver.selected_y[24]$_DFFE_PN0P_ setup 0.083 ns, 0 cells, now 0.078 ns (latest arrival)
+   capture_delay: u_core.u_head1.u_solver.selected_y[27]$_DFFE_PN0P_ setup 0.094 ns, 1 cells, now 0.172 ns (margin reached)
+   capture_delay: 6 registers under the margin, 5 delayed, 5 delay cells
+       final |       0 |       0 |        0 |      0 |     0 |    +0.0% |    0.078 | ...
+   eco: 6 cells new, resized or moved, 12 nets to route again
+   eco: 2513 nets with extended points to route again
+   eco: after slow setup WNS 0.219 ns TNS 0.0 ns, fast hold WNS 0.053 ns
+
+The launch split moved only ``second_launch[5]``'s scan load (its data loads lie within 50 um),
+which took 0.02 ns off its paths before the capture delay. The setup repair, by sizing alone,
+found no move. The reroute ended with 0 violations and 0 antenna nets. The sign-off command's
+extraction of the round (``signoff run -D layout=eco6 --only parasitics,slack,electrical -j 4``,
+433 s):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 430 s
+   OPEN  electrical   13 of 19 items passed (spi_miso's pad pin, 10.25 pF, at every corner)
+   PASS  slack        42 of 42 items passed, 431 s
+   figures: period_ns=8.51 setup_slack_ns=0.084413 hold_slack_ns=0.055374
+
+The worst setup path now runs from ``second_launch[6]`` to ``selected_y[24]`` (+0.084 ns), the one
+register under the margin that kept no delay cell; hold is 0.055 ns at the fast corner, on the
+path from ``u_solver.selected_tag[2]`` into ``selected_x[0]``'s scan data pin.
+
+The round's finish (``make eco6``, after the fifth round's finish had run to its end): 153,491
+cells (3,048 clock, 2,946 repair, 3,025 diodes, 2,169 spare), cell area 2,161,448 um2, site use
+58.5%, 241 spare groups with the farthest flop 124.1 um from a spare, decap 11.7% of cell area;
+the metal fill took 2,422 s of the finish's 2,643 s.
+
+Whole run on the sixth round
+----------------------------
+
+``signoff run signoff/aubisque.toml -j 6 --record --out build/signoff/full`` (default layout
+``eco6``, configuration and pending rows of fa48a04), beside the own checks and the views,
+7,316 s:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (15 of 15), placement, coverage, crossings, antenna,
+         equiv, grid, parasitics, slack (42 of 42), corners, macros, constrained, clocks,
+         exceptions, sdc, power, ir, routing, gatesim (20 of 20), mutants, rtl, lvs (26 of 26),
+         drc, goals
+   OPEN  electrical   13 of 19 items passed (spi_miso's pad pin, 10.25 pF, at every corner)
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+Figures: setup +0.084 ns and hold 0.055 ns in both modes at every corner, power 123.11 mW, IR
+1.2426% on VDD (14.9 mV) and 1.2035% on VSS (14.4 mV), cell area 2.1614 mm2, wire length 8.10 m,
+77,503 timed endpoints, 18 exceptions over 891 endpoints, DRC 0 violations on 591 rules and the
+density deck (7,294 s, the longest check), LVS on 335,347 instances, 151,484 nets and 55 ports,
+mutants 29 of 30 (18 of 20 in control logic), coverage 99.774% of lines and 98.317% of branches.
+
+Own checks on the sixth round
+-----------------------------
+
+``make -k checks`` and ``make -k checks-bad`` with ``FLOW_VARIANT=eco6``, the base layout's
+floorplan database and the SPEF of the round's ``--only parasitics,slack,electrical`` run, all
+items pass, and every damaged copy fails as its case expects:
+
+.. code-block:: text
+
+   PASS scan enable qualified        11368 scan enable pins and mux selects on scan_en and test_mode
+   PASS mission chain 0 to 3         scan-out pin held at 0 for 3108 cycles with scan_en high and test_mode low
+   PASS shift chain 0 to 3           256 bits out unchanged after 2835 to 2836 cycles (479 s simulated)
+   PASS clock insertion at slow      2.705 ns at u_core.u_head1.u_stepper.target_valid$_DFF_PN0_/CLK (limit 3.5 ns)
+   PASS clock skew at slow           0.535 ns, 2.171 ns at u_core.u_head1.u_stepper.margin[12]$_DFFE_PN0P_/CLK to 2.705 ns (limit 0.6 ns)
+   PASS clock insertion at fast      1.209 ns
+   PASS clock skew at fast           0.256 ns
+   PASS utilization at floorplan     52.6%; at the end 61.9%
+   PASS decap share                  11.7%; spread: 0 of 163 tiles below 5%, worst 6.5%
+   PASS spare distance               0 of 11343 flops beyond 150 um, worst 124.1 um
+   bad inputs: scan_enable_cut (shift chain 2: 124 of 256 bits differ),
+   scan_enable_unqualified (scan enable qualified; mission chain 0: 326 of 3108 cycles),
+   gate_reset_cut, clock_detour (skew 2.001 ns), offset_unknown, scan_undone (47.8%),
+   decap_removed (20 tiles), spares_removed (770 flops)
+
+The capture delay made head 1's ``u_stepper.target_valid`` the latest register (2.705 ns against
+the fourth round's 2.700 ns): its bound holds the session's late-derated arrivals under the latest
+register's, and the check reads arrivals without the derate, in which order the registers differ.
+
+The unqualified scan enable case (``tests/cases/scan_enable_unqualified.tcl``) tied the scan gate's
+input B high until 1d0b4de; B is the ``scan_en`` input, so its copy's scan enable followed
+``test_mode`` and nothing shifted in mission mode, and ``make checks-bad`` on the fourth round
+missed the case's mission expectation. The case now ties the input on the ``test_mode`` pad's net
+and stops if there is none. Its mission items see the shift on chain 0 alone.
+
+The twelve views came from the same database and SPEF (``make views FLOW_VARIANT=eco6
+VIEWS_SPEF_DIR=build/signoff/eco6_timing/parasitics``, 284 s, 12 of 12 items); the fast
+Liberty's arcs differ from the slow one's (``head0_gate``'s rise arc: 2.66 ns against 6.36 ns at
+the smallest load). That arc names ``head0_gate`` itself as its related pin, since the constraints
+define the head's strobe clock at that port; ``irq``'s arcs name ``clk``.

@@ -648,13 +648,23 @@ Every run of the flow on the full RTL, at the slow corner (1.08 V, 125 C) with 5
      - 3030
    * - P22 eco5
      - 7f2b725
-     - fifth timing ECO round on P22 eco4 (``eco_split_sized.tcl``: sizing alone); the session's reading, the router's extraction after the reroute, and sign-off's extraction of the routed round
+     - fifth timing ECO round on P22 eco4 (``eco_split_sized.tcl``: sizing alone) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the round
      - -0.004 in the session; +0.221 after the reroute; -0.015 on sign-off's extraction (2 endpoints)
      - 0.0; 0.0; -0.02
      - 0.053 fast after the reroute; 0.055 on sign-off's extraction
      - 
-     - 0 router violations, 0 antenna nets; not finished
+     - 0 router violations, 0 antenna nets; finished (153,485 cells); no other sign-off check run
+     - 2.161
+     - 3030
+   * - P22 eco6
+     - 7f2b725
+     - sixth timing ECO round on P22 eco5 (``eco_capture.tcl``: capture clocks of registers under 0.1 ns delayed, then the fifth round's stage) and its finish; the session's reading, the router's extraction after the reroute, and sign-off's extraction of the round
+     - +0.078 in the session; +0.219 after the reroute; +0.084 on sign-off's extraction
+     - 0.0; 0.0; 0.0
+     - 0.053 fast after the reroute; 0.055 on sign-off's extraction
      - 
+     - 0 router violations, 0 antenna nets; electrical open on ``spi_miso`` alone; own checks and their bad inputs pass; whole run: SIGNOFF OPEN on ``spi_miso``'s pending row alone, DRC and LVS pass
+     - 2.161
      - 3030
 
 Two trials on P6's database are not flow stages but decided the next step. Each ran ``repair_timing -setup`` for three passes on the placed database at the slow corner (``build/lead``, not part of the flow).

@@ -2,18 +2,18 @@
 
 Aubisque-PSO is a two-head pulse-on-position trigger controller for galvo micromachining, on IHP SG13G2 at 117.5 MHz. It sits between two galvo servo drives and a pulse-picked laser. For each head it reads X and Y position frames, estimates position, velocity and acceleration, steps a target along line and arc records held in SRAM, solves the time at which the spot crosses the target, and fires a gate with a 6-bit fine code for an external delay line, so the pulse pitch holds while the mirrors accelerate. The chip has eight SRAM macros in a 71-pad ring.
 
-![Routed layout P22 after its fourth ECO round: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
+![Routed layout P22 after its sixth ECO round: segment memories along the north edge with their channels closed to placement, log memories in the south corners, head 0 cells red (east), head 1 cells green (west), other cells yellow, pads grey; fill and decap left out](runs/layout_routed.png)
 
-The picture is P22 after its fourth ECO round and the finish, drawn from its final database by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` (the commands of `make picture FLOW_VARIANT=eco4`). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
+The picture is P22 after its sixth ECO round and the finish, drawn from its final database by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` (the commands of `make picture FLOW_VARIANT=eco6`). The three channels between the segment memory pairs are closed to placement except a 15 um strip beside each memory's pins, which holds its tie cells, pin diodes and clock buffer, and so are the strips between the outer memories and the core's east and west edges. The timing ECO opens 20 um of each channel beside its strips for the cells it adds or sizes there.
 
 ## Status
 
-**Not signed off.** The RTL was changed at commit 7f2b725 for two mission-mode bugs, and no layout of it has yet passed setup at sign-off:
+**Not signed off: SIGNOFF OPEN on one pending row.** P22, the layout of RTL 7f2b725 after six rounds of the timing ECO, passes every check of the sign-off command except the electrical row of `spi_miso`'s pad pin, which is pending (10.25 pF against 10 pF; see Open). The RTL was changed at commit 7f2b725 for two mission-mode bugs:
 
 - `scan_en` acted with `test_mode` low. It was the test enable of the segment FIFO's and segment writer's clock gates and of each head's datapath gate, and the flow hung the SCE pin of every scan flop and the select of the four scan-out muxes on its pad, so a `scan_en` pulse in mission mode damaged records in flight (RTL) and shifted every flop along the chains (netlist). One kit AND cell (`u_scan_gate`) now gives `scan_en` AND `test_mode` to all of them, scan replacement and stitching check its inputs, and the functional constraints hold `test_mode` alone at 0.
 - A `TIME` write loaded the time base the heads schedule against, so queued pulse times and the estimators' stamps met a jump and pulses fired far from their targets. Each time base copy now keeps a free-running count for the heads and, beside it, the host's time, which `TIME` writes load and `TIME` reads and log entries show.
 
-**P22**, in progress, is the layout of this RTL: the base layout by the flow and constraints of 7f2b725 on 12 threads from an empty build folder, and rounds of the timing ECO on its routed database on 10 threads, the first three by the ECO stage of ab64971 (`make eco` to `make eco3`), the fourth by `flow/scripts/eco_split.tcl` of b855b8d with the settings of f6ac3b8 (`make eco4`) and the fifth by `flow/scripts/eco_split_sized.tcl` of 263894c (`make eco5`); `runs/rebuild_p22.rst` records every stage. Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s). Every ECO round's reroute also ended with 0 router violations and 0 antenna nets.
+**P22** is the layout of this RTL: the base layout by the flow and constraints of 7f2b725 on 12 threads from an empty build folder, and rounds of the timing ECO on its routed database on 10 threads, the first three by the ECO stage of ab64971 (`make eco` to `make eco3`), the fourth by `flow/scripts/eco_split.tcl` of b855b8d with the settings of f6ac3b8 (`make eco4`), the fifth by `flow/scripts/eco_split_sized.tcl` of 263894c (`make eco5`) and the sixth by `flow/scripts/eco_capture.tcl` of e12f1b9 (`make eco6`); `runs/rebuild_p22.rst` records every stage. Placement read -0.013 ns (ideal clocks), the tree stage -0.187 ns and global route -0.779 ns (TNS -48.7 ns, overflow 0). Detailed routing reached 0 violations and, after two antenna repairs, 0 antenna nets (8,966 s). Every ECO round's reroute also ended with 0 router violations and 0 antenna nets.
 
 Setup on the sign-off command's extraction of each layout (`--only parasitics,slack,electrical`, slow corner, functional mode) against the round's own session:
 
@@ -25,10 +25,11 @@ Setup on the sign-off command's extraction of each layout (`--only parasitics,sl
 | third round | +0.097 ns | -0.216 ns | 17 |
 | fourth round | +0.009 ns | -0.025 ns | 2 (TNS -0.037 ns) |
 | fifth round | -0.004 ns | -0.015 ns | 2 (TNS -0.017 ns) |
+| sixth round | +0.078 ns | +0.084 ns | 0 |
 
-The sessions of the second and third rounds read their results 0.3 ns better than sign-off did. A session on the second round showed why: a net whose pins are reconnected, as a pin swap does, loses its SPEF annotation and is timed with no wire (5.4 fF to 0 on the compare net `_076623_`, 0.071 ns on its stage), and those rounds swapped 32 and 27 pins on head 1's worst paths. After the third round every failing path started at head 1's `u_scheduler.second_launch[9]`, the kit's strongest scan flop, driving 214 fF to loads 238 to 280 um away in 0.85 ns. The fourth round repairs without pin swaps, after putting the far loads of such a launch register behind buffers beside it (a buf_8 for the three compare gates, a buf_1 for its scan successor) and giving the new nets an estimated wire; its session came within 0.034 ns of sign-off. Its two misses start at head 1's time base bit `now[10]` and join the same compare one gate earlier. The fifth round repeats the fourth on the fourth's extraction with the setup repair sizing cells alone (`flow/scripts/eco_split_sized.tcl`), since buffering stopped its first session (RSZ-0074) and buffer removal or cloning crashed its second (signal 11). Its session split no register, sized 2 cells up and ended at -0.004 ns, so sizing cannot close the last 0.025 ns: that needs a change to head 1's paths from its time base and queue compare into the solver's entry select, or to their capture clocks, which no round of the present stage makes. The sign-off command's extraction of the routed fifth round read -0.015 ns on 2 endpoints (now from head 1's `second_launch[5]`), hold 0.055 ns and electrical open on `spi_miso` alone; its finish, own checks and whole run have not run to their end, so the fourth round is the layout that the figures below describe.
+The sessions of the second and third rounds read their results 0.3 ns better than sign-off did. A session on the second round showed why: a net whose pins are reconnected, as a pin swap does, loses its SPEF annotation and is timed with no wire (5.4 fF to 0 on the compare net `_076623_`, 0.071 ns on its stage), and those rounds swapped 32 and 27 pins on head 1's worst paths. After the third round every failing path started at head 1's `u_scheduler.second_launch[9]`, the kit's strongest scan flop, driving 214 fF to loads 238 to 280 um away in 0.85 ns. The fourth round repairs without pin swaps, after putting the far loads of such a launch register behind buffers beside it (a buf_8 for the three compare gates, a buf_1 for its scan successor) and giving the new nets an estimated wire; its session came within 0.034 ns of sign-off. Its two misses start at head 1's time base bit `now[10]` and join the same compare one gate earlier. The fifth round repeats the fourth on the fourth's extraction with the setup repair sizing cells alone (`flow/scripts/eco_split_sized.tcl`), since buffering stopped its first session (RSZ-0074) and buffer removal or cloning crashed its second (signal 11). Its session split no register, sized 2 cells up and ended at -0.004 ns, so sizing alone does not close the last paths; the sign-off command's extraction of the round read -0.015 ns on 2 endpoints, now from head 1's `second_launch[5]` into the solver's `selected_y[26]` and `[23]`, registers clocked through head 1's datapath gate 0.32 ns before that launch, whose own launches have 6.9 ns of setup slack and whose inputs 0.34 ns of hold slack at the fast corner. The sixth round runs the fifth's stage with a capture delay ahead of its setup repair (`flow/scripts/eco_capture.tcl`): each register whose data pin ends a path with less than 0.1 ns of setup slack gets up to two buf_2 delay cells on its own clock pin, and a cell is taken out again if the register's clock then arrives later than the latest register's (2.998 ns, judged on the session's late-derated arrivals), if its own launches fall under 0.2 ns of setup slack or its inputs under 0.05 ns of hold slack. Five registers took one cell each (a second broke the latest-arrival bound on three of them), the launch split moved `second_launch[5]`'s scan load behind a buf_1, and the sizing repair found no move; the session read +0.078 ns and the sign-off command's extraction +0.084 ns, on the path from `second_launch[6]` into `selected_y[24]`, the one register under the margin that kept no cell.
 
-On the fourth round's database (153,484 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), with the SPEF of its sign-off extraction: hold 0.055 ns at the fast corner; electrical open on `spi_miso`'s pending row alone (10.25 pF); the own checks all pass (`make checks FLOW_VARIANT=eco4`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.700 ns slow and 1.195 ns fast, skew 0.529 ns slow and 0.242 ns fast, utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away. `make checks-bad` on it fails in one case: on the copy whose scan gate ignores `test_mode`, the structural item fails as it must, but the mission simulation shows no shift on any of the four chains (it showed one on chain 0 at P22's global placement), so the case's second expectation is missed; it is listed below. The whole sign-off run on the fourth round (`signoff run signoff/aubisque.toml -D layout=eco4 -j 6`, configuration and pending rows of f6ac3b8) ended after 80 minutes with `SIGNOFF FAIL aubisque (not signed off): 27 passed; failed: slack, record; open: electrical; not applicable: frozen, rebuilt, levels, faults`. Slack fails on the setup miss above; electrical is open on `spi_miso`'s pending row; record fails because `runs/signoff.csv` holds P20P2's figures, 19 exceptions over 890 endpoints, where the constraints of 7f2b725 give 18 over 891 (functional mode now holds `test_mode` alone), and no run of the mended design has been recorded yet. Everything else passes: DRC (the kit's decks and its density deck, extra rules left out as for a release above 10,000 cells), LVS, routing, antenna, macros, grid, power (123.09 mW on the workload at the typical corner), IR (1.24% on VDD, 1.20% on VSS, limit 1.6%), hold and the fine-code window in both modes at every corner, clocks, constraints, the bench (15 of 15 items), mutants (the three survivors listed below), coverage, equivalence, rtl (with `test_mode` alone held at 0), gate-level simulation (20 of 20 items), crossings, structure and placement.
+On the sixth round's database (153,491 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), the whole sign-off run (`signoff run signoff/aubisque.toml -j 6 --record`, configuration and pending rows of fa48a04, 122 minutes) ended with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. Electrical is open on `spi_miso`'s pending row alone; record wrote the run's 21 figures to `runs/signoff.csv` (18 exceptions over 891 endpoints, where P20P2's row had 19 over 890, since functional mode now holds `test_mode` alone) and compared none. Everything else passes: setup +0.084 ns and hold 0.055 ns in both modes at every corner, the fine-code window, DRC (591 rules of the kit's decks and its density deck, 0 violations, extra rules left out as for a release above 10,000 cells), LVS (335,347 instances, 151,484 nets, 55 ports), routing, antenna, macros, grid, power (123.11 mW on the workload at the typical corner), IR (1.24% on VDD, 1.20% on VSS, limit 1.6%), clocks, constraints, the bench (15 of 15 items), mutants (29 of 30 caught, 18 of 20 in control logic; the survivors listed below), coverage (99.774% of lines, 98.317% of branches), equivalence, rtl (with `test_mode` alone held at 0), gate-level simulation (20 of 20 items), crossings, structure and placement. The own checks pass on the same database with the SPEF of the round's `--only parasitics,slack,electrical` run, the same extraction (`make checks FLOW_VARIANT=eco6`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.705 ns slow and 1.209 ns fast, skew 0.535 ns slow and 0.256 ns fast (the sixth round's capture delay made `u_head1.u_stepper.target_valid` the latest register, 0.005 ns past the latest arrival that the check read on the fourth round, 2.700 ns, since the delay's bound is judged on the session's late-derated arrivals and the check reads arrivals without the derate), utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away; and `make checks-bad` passes, every damaged copy failing as it must. The twelve hand-off views were built from the same database and SPEF (`make views FLOW_VARIANT=eco6`, 12 of 12 items, not committed). `make signoff` did not run as one target: its parts ran one by one as above.
 
 Parts of the sign-off command pass on P22's base layout (`-D layout=base`, configuration and pending rows of 7810c8f): structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
@@ -57,26 +58,26 @@ Closed:
 - bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends
 - wrap check on 7f2b725 (`make check-wrap`): head 1's path crosses its count's wrap at 2^26 with every pulse equal to the model, and the check fails on its bad input
 - mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of 3fe391c); coverage 99.774% of lines and 98.317% of branches in the same run
-- CI (34 minutes 33 seconds on a clean clone of 3fe391c with an empty HOME beside a layout run, 13 of 13 steps, stopping at the legalized global placement)
+- CI (38 minutes 41 seconds on a clean clone of fa48a04 with an empty HOME beside the sixth round's finish and own checks, 13 of 13 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
-- timing ECO on the routed database, in rounds (`make eco` to `make eco5`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers
+- timing ECO on the routed database, in rounds (`make eco` to `make eco6`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers; from the fifth on, by sizing alone; in the sixth, delay cells first on the clock pins of registers that capture paths with under 0.1 ns of setup slack, kept within the latest register's arrival, their own launches' 0.2 ns and their inputs' hold margin
 - on P20P2, the layout of the RTL before the mends: setup and hold in both modes at every corner (+0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread
-- DRC, including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, hold, the fine-code window, clocks, power and IR on P22's fourth round, in its whole run; the own checks on its database
-- hand-off: the twelve views from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
+- on P22's sixth round, in its whole run (SIGNOFF OPEN on `spi_miso`'s pending row alone, figures recorded in `runs/signoff.csv`): setup and hold in both modes at every corner (+0.084 ns and 0.055 ns), the fine-code window, DRC including the Metal2 density (fill patterns centred in their footprints, keep-out 0.21 um), LVS, routing, antenna, clocks, power, IR, the bench, mutants, coverage, equivalence, rtl and gate-level simulation; the own checks and their bad inputs on its database
+- hand-off: the twelve views from P22's sixth round (`make views FLOW_VARIANT=eco6` with the SPEF of its sign-off extraction, 12 of 12 items, not committed), from P20P2 (`make views FLOW_VARIANT=eco2`, not committed) and from P17E (`make views FLOW_VARIANT=eco`); the pad table (unchanged since P17) and spare map (241 groups, farthest flop 124.1 um) regenerated from P22's floorplan and clock-tree databases; IR note and integration notes of release 1.0
 
 Open (each miss has its row in `signoff/pending`):
 - electrical: `spi_miso`'s pad pin at 10.25 pF at every corner (no tristate or bidirectional pad in the kit takes 10 pF within its tables, each adding its own 0.17 to 0.37 pF pin). `scripts/miso_pad_swap.tcl` put the kit's tristate pad with the smallest pin, sg13g2_IOPadTriOut4mA, in a copy of P22's finished base layout, and the sign-off command read 10.17 pF there (10.16 pF at the fast corner), so no pad swap clears the row (`runs/rebuild_p22.rst`)
-- P22: setup at sign-off. The fourth round misses by 0.025 ns on 2 endpoints at the slow corner in functional mode, the fifth by 0.015 ns on 2 (its session ended at -0.004 ns), both on head 1's paths from its time base and queue compare into the solver's entry select; sizing alone does not close them, and the repair's buffering and cloning stop or crash the session on this database (RSZ-0074, signal 11). The whole run's record item fails until a run of the mended design is recorded (`--record`). `make signoff` and the views have not run on P22
+- `make signoff` has not run as one target on P22's sixth round: its parts ran one by one on the same database (the whole run with `--record`, `make checks` and `make checks-bad` with the SPEF of the round's `--only parasitics,slack,electrical` run, which is the same extraction, and `make views`)
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
-- `make checks-bad` fails on P22's fourth round: on the copy whose scan gate ignores `test_mode` (`tests/cases/scan_enable_unqualified.tcl`), the structural item fails as it must, but the mission simulation holds all four scan-out pins at 0 for 3,108 cycles, so the case's expectation of a failing mission item is missed. At P22's global placement it showed the shift on chain 0 alone (326 of 3,108 cycles). The reason given there is that the reset synchronizers' own flops take scan data and hold most of the core in reset; that was not traced on the fourth round. The mission items thus cannot be relied on to see a shift, and only the structural item names the fault on every enable pin
+- the scan shift check's mission items see a shift on one chain only: on the copy whose scan gate ignores `test_mode` (`tests/cases/scan_enable_unqualified.tcl`), mission chain 0 leaves 0 in 326 of 3,108 cycles while chains 1 to 3 stay at 0 (P22's fourth and sixth rounds). The reason given at P22's global placement, that the reset synchronizers' own flops take scan data and hold most of the core in reset, was not traced. Only the structural item names the fault on every enable pin. Until 1d0b4de the case tied the scan gate's `scan_en` input instead of its `test_mode` input, so its copy's scan enable followed `test_mode` and its mission items could not fail; on P22's fourth round `make checks-bad` therefore missed the case's mission expectation
 - `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
-- a later ECO round reads a net whose loads an earlier mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 to 2,513 nets on P22), so memory pin loads move from round to round. In every round the cells that a session adds have no extraction: the launch split gives its new nets 0.35 fF of wire for each um to the farthest load, a figure taken from the one net it was made for. The comment in `flow/scripts/eco_split.tcl` puts the stage that lost its wire at 0.09 ns faster; the session measured 0.071 ns on that stage and 0.092 ns on the path one gate on
+- a later ECO round reads a net whose loads an earlier mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 to 2,513 nets on P22), so memory pin loads move from round to round. In every round the cells that a session adds have no extraction: the launch split gives its new nets 0.35 fF of wire for each um to the farthest load, a figure taken from the one net it was made for. The comment in `flow/scripts/eco_split.tcl` puts the stage that lost its wire at 0.09 ns faster; the session measured 0.071 ns on that stage and 0.092 ns on the path one gate on. The comment in `flow/scripts/eco_capture.tcl` says its bound keeps the clock insertion and the spread of register arrivals from growing; that holds for the session's late-derated arrivals, while the own check, which reads arrivals without the derate, found 0.005 ns more insertion and 0.006 ns more skew on the sixth round than on the fourth. Each comment is part of its round's stamp, so it is left as it ran
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
 
 ## Targets and results
 
-Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P22's fourth ECO round (RTL, flow and constraints of 7f2b725, ECO rounds as in the Status), from its whole sign-off run and the own checks on its database; P20P2 (RTL ff74f64 before the mends) and release 1.0 (P17E) are given beside them.
+Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's whole run on 0cf7960). Flow figures name their run in `runs/runs.rst`; placed timing is at the slow corner with ideal clocks, after the flow's repair. Routed figures are P22's sixth ECO round (RTL, flow and constraints of 7f2b725, ECO rounds as in the Status), from its whole sign-off run and the own checks on its database; P20P2 (RTL ff74f64 before the mends) and release 1.0 (P17E) are given beside them.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -87,16 +88,16 @@ Bench figures are from the bench on RTL 7f2b725 (the same figures as P20P2's who
 | die area | at most 9,180,900 um2 (3030 um square) | 3030 x 3030 um | met |
 | start utilization | 52% on the scan-inserted netlist | 52.6% of the core less macros, halos, channel and band-end keep-outs, in the frozen outline (P22's floorplan, own check; P20: 52.2%; P17: 52.4%) | met |
 | placed WNS, slow corner | no worse than -0.43 ns | -0.013 ns, TNS -0.0 ns (P22; P20: -0.020 ns; P17: -0.142 ns) | met |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.700 ns slow, 1.195 ns fast; skew 0.529 ns slow, 0.242 ns fast, with the three status-output flops that are clocked early on purpose set apart (P22's fourth round on its sign-off SPEF; P20P2: 0.589 ns slow; P17E: 0.583 ns slow) | met |
-| static IR drop at peak | 1.6% | 1.24% on VDD, 1.20% on VSS at 123.09 mW, fed from the pads (P22's fourth round, whole run; P20P2: 1.274% and 1.226% at 124.3 mW; P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
-| decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 6.5% (P22's fourth round; P20P2: worst 7.2%; P17E 0.5%) | met |
-| spares within 150 um of every flop | yes | 241 groups, farthest flop 124.1 um (P22's fourth round; P20P2: 238, 127.8 um) | met |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.705 ns slow, 1.209 ns fast; skew 0.535 ns slow, 0.256 ns fast, with the three status-output flops that are clocked early on purpose set apart (P22's sixth round on its sign-off SPEF; fourth round: 2.700 and 0.529 ns slow; P20P2: 0.589 ns slow; P17E: 0.583 ns slow) | met |
+| static IR drop at peak | 1.6% | 1.24% on VDD, 1.20% on VSS at 123.11 mW, fed from the pads (P22's sixth round, whole run; P20P2: 1.274% and 1.226% at 124.3 mW; P17E: 1.250% and 1.201% at 121.9 mW, `doc/ir_result.rst`) | met |
+| decap | at least 10% of cell area, spread | 11.7%; 0 of 163 tiles of 151.2 um under 5%, worst 6.5% (P22's sixth round; P20P2: worst 7.2%; P17E 0.5%) | met |
+| spares within 150 um of every flop | yes | 241 groups, farthest flop 124.1 um (P22's sixth round; P20P2: 238, 127.8 um) | met |
 | global route overflow | none | 0 (P22) | met |
-| routed setup and hold, slow and fast | no negative slack | P22's fourth round: setup -0.025 ns on 2 endpoints (TNS -0.037 ns) at the slow corner in functional mode, met in every other mode and corner; hold 0.055 ns; the fine-code window met (P20P2: +0.029 ns and 0.051 ns; P17E: -0.744 ns on 136) | not met |
-| router violations, antenna | none | 0 and 0 (P22's detailed route and every ECO round's reroute; routing and antenna checks pass on P22's base layout) | met |
-| port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check on P22's base layout) | met |
-| density | kit's rules | every layer in range (P22's fourth round, whole run; P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
-| DRC, LVS | clean | DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells, and LVS clean (P22's fourth round, whole run; P22's base layout: 328,060 instances, 149,842 nets, 55 ports; P20P2: 335,112 instances) | met |
+| routed setup and hold, slow and fast | no negative slack | P22's sixth round: setup +0.084 ns, hold 0.055 ns, in both modes at every corner; the fine-code window met (fourth round: -0.025 ns on 2 endpoints; P20P2: +0.029 ns and 0.051 ns; P17E: -0.744 ns on 136) | met |
+| router violations, antenna | none | 0 and 0 (P22's detailed route and every ECO round's reroute; routing and antenna checks pass on P22's sixth round, whole run) | met |
+| port pins | Metal5 and below | every port pin on its pad's Metal5 pad pin (routing check on P22's sixth round) | met |
+| density | kit's rules | every layer in range (P22's sixth round, whole run; P17E: Metal2 under 25% in 12 windows of 800 um, 21.66% to 24.94%) | met |
+| DRC, LVS | clean | DRC clean on the kit's decks and its density deck, the extra rules left out as for a release above 10,000 cells, and LVS clean (P22's sixth round, whole run: 335,347 instances, 151,484 nets, 55 ports; P22's base layout: 328,060 instances, 149,842 nets, 55 ports; P20P2: 335,112 instances) | met |
 
 ## Use
 
@@ -104,7 +105,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 34 minutes 33 seconds on a clean clone of commit 3fe391c with an empty HOME, beside the finish of P22's first ECO round, with 13 steps passed and none failed (model 20 s, bench 91 s, rotation assertion's bad input 97 s, wrap check 82 s and its bad input 82 s, equivalence 1 s and 4 s, mutants 316 s, coverage 123 s, global placement 1,060 s, early sign-off 120 s, floorplan check 22 s, bad inputs 55 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 38 minutes 41 seconds on a clean clone of commit fa48a04 with an empty HOME, beside the finish of P22's sixth ECO round and its own checks, with 13 steps passed and none failed (model 25 s, bench 133 s, rotation assertion's bad input 110 s, wrap check 97 s and its bad input 90 s, equivalence 1 s and 5 s, mutants 373 s, coverage 140 s, global placement 1,155 s, early sign-off 113 s, floorplan check 27 s, bad inputs 52 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -116,15 +117,15 @@ It runs the model's self-test, the bench, the rotation assertion's bad input, th
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes (the stamps name files from the checkout's root); `global-place` ends at the legalized global placement, `place` adds the timing repair |
 | `make cts`, `make groute`, `make route`, `make final` | the layout stages after placement, to the filled GDS |
-| `make eco` to `make eco4` | the four rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` to `build/flow/eco4`: the first on the sign-off command's extraction of the finished base layout, each later one on the extraction of the round before it finished (`signoff run --only parasitics` first, each); the fourth (`flow/scripts/eco_split.tcl`) repairs setup without pin swaps, after putting the far loads of slow launch registers on failing paths behind buffers; `signoff run signoff/aubisque.toml` (whose default layout is `eco4`) signs off the fourth (`runs/rebuild_p22.rst`, `runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
+| `make eco` to `make eco6` | the six rounds of the timing ECO on the routed layout, each finished to its own filled GDS under `build/flow/eco` to `build/flow/eco6`: the first on the sign-off command's extraction of the finished base layout, each later one on the extraction of the round before it finished (`signoff run --only parasitics` first, each); the fourth (`flow/scripts/eco_split.tcl`) repairs setup without pin swaps, after putting the far loads of slow launch registers on failing paths behind buffers, the fifth (`flow/scripts/eco_split_sized.tcl`) repairs by sizing alone, and the sixth (`flow/scripts/eco_capture.tcl`) first delays the clocks of registers that capture paths with under 0.1 ns of setup slack; `signoff run signoff/aubisque.toml` (whose default layout is `eco6`) signs off the sixth (`runs/rebuild_p22.rst`, `runs/eco_p20.rst`, `runs/eco_p17.rst`, `runs/eco_p15.rst`) |
 | `make early` | `signoff run --early` on the legalized global placement |
 | `make check-floorplan` | the floorplan and scan check on the legalized global placement |
 | `make checks` | the project's own sign-off checks on the final database; `make checks-bad` (or `make check-NAME-bad` for one) runs each on its damaged copy, where it must fail |
-| `make signoff` | builds the fourth ECO round's filled GDS (`SIGNOFF_LAYOUT`, `eco4` unless set), then runs `signoff run signoff/aubisque.toml -D layout=eco4`, and `make checks` and `make checks-bad` on the same database with that run's SPEF, and fails if any of them fails; when all pass it builds the views from it |
-| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco4` for the fourth ECO round's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
+| `make signoff` | builds the sixth ECO round's filled GDS (`SIGNOFF_LAYOUT`, `eco6` unless set), then runs `signoff run signoff/aubisque.toml -D layout=eco6`, and `make checks` and `make checks-bad` on the same database with that run's SPEF, and fails if any of them fails; when all pass it builds the views from it |
+| `make views` | the hand-off views in `build/views/` from the final database (`FLOW_VARIANT=eco6` for the sixth ECO round's): merged GDS, LEF abstract, Liberty at the three corners, netlist with supply pins, sign-off's SPEF at each corner, and the func and scan SDC; each view is checked for a body, and `make views-check-bad` shows the check failing |
 | `make pad-table`, `make spare-map`, `make unit-cells` | regenerate `doc/pad_table.rst`, `doc/spare_map.rst` and the specification's cells-per-unit table from the database or a synthesis of their own |
 | `make model-test` | the model's self-test, with its listed misses |
-| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco4` for the fourth ECO round's) |
+| `make picture` | the layout picture from the final database (`FLOW_VARIANT=eco6` for the sixth ECO round's) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
