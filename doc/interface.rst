@@ -123,7 +123,7 @@ Mode 0 (``spi_sclk`` idle low, data sampled on the rising edge, changed on the f
      - ``1``, address[6:0], 8 turnaround bits (ignored), 32 ignored bits
      - zero for 16 clocks, then data[31:0]
 
-A write takes effect in the ``clk`` domain at most 6 ``clk`` cycles after the 40th rising edge, even if ``spi_cs_n`` rises right after that edge. A frame cut short by ``spi_cs_n`` rising earlier has no effect. A read samples its register at the end of the command byte, so the value returned is the one held 8 ``spi_sclk`` periods before the data starts. Read side effects (a log pop) happen only for a frame that reaches its 16th clock. ``spi_miso`` is high impedance while ``spi_cs_n`` is high. Between frames ``spi_cs_n`` stays high for at least one ``spi_sclk`` period.
+A write takes effect in the ``clk`` domain at most 6 ``clk`` cycles after the 40th rising edge, even if ``spi_cs_n`` rises right after that edge. A frame cut short by ``spi_cs_n`` rising earlier has no effect. A read samples its register in the ``clk`` domain at most 6 ``clk`` cycles after the 8th rising edge, which ends the command byte, and not before it, so the value returned is the one held about 8 ``spi_sclk`` periods before the data starts. Read side effects (a log pop) happen only for a frame that reaches its 16th clock. ``spi_miso`` is high impedance while ``spi_cs_n`` is high. Between frames ``spi_cs_n`` stays high for at least one ``spi_sclk`` period.
 
 Registers
 ---------

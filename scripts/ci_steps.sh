@@ -25,6 +25,7 @@ run_step() {
 run_step model make model-test
 run_step bench make bench
 run_step rotation-assertion-bad-input make bench-assert-bad
+run_step read-sample-bad-input make bench-read-bad
 run_step wrap make check-wrap
 run_step wrap-bad-input make check-wrap-bad
 run_step divider-equiv make equiv-divider

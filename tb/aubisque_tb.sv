@@ -433,8 +433,10 @@ module aubisque_tb;
   longint load_effect [8];
   longint load_not_before [8];
 
-  // TIME reads to hold against the offsets once the logs have shown them, each with the cycle counts at
-  // the end of its command byte and at the falling edge that puts out its first data bit
+  // TIME reads to hold against the offsets once the logs have shown them. A read samples TIME within
+  // READ_WINDOW cycles after the 8th rising edge of spi_sclk, which ends the command byte, and not
+  // before it, so each read keeps the first and last cycle in which its sample may be taken.
+  localparam int READ_WINDOW = 6;
   int          time_reads = 0;
   logic [25:0] read_value [16];
   longint      read_first [16];
@@ -2295,8 +2297,8 @@ module aubisque_tb;
   endtask
 
   // TIME LOADS
-  // Reads TIME and keeps the value with the cycle counts between which the register is sampled: the end
-  // of the command byte and the falling edge that puts out the first data bit.
+  // Reads TIME and keeps the value with the cycle counts between which the register is sampled: from
+  // one to READ_WINDOW cycles after the end of the command byte.
   task automatic read_time(output logic [25:0] value, output longint sampled);
     logic [47:0] captured;
     spi_frame({1'b1, REG_TIME, 8'h00, 32'h0}, 48, 0.0, captured);
@@ -2308,8 +2310,8 @@ module aubisque_tb;
     sampled = spi_rise_cycle[7];
     if (time_reads < 16) begin
       read_value[time_reads] = value;
-      read_first[time_reads] = spi_rise_cycle[7];
-      read_last[time_reads] = spi_fall_cycle[15];
+      read_first[time_reads] = spi_rise_cycle[7] + 1;
+      read_last[time_reads] = spi_rise_cycle[7] + READ_WINDOW;
       time_reads++;
     end
   endtask
