@@ -42,38 +42,18 @@ equiv-divider-bad:
 # cycles, on the ground that rotate_shift holds still in each cycle that loads them; the RTL's
 # assertion rotate_shift_held holds the bench to that. A copy of the sources whose rotate_shift
 # moves inside a rotation must fail the bench on that assertion.
-ASSERT_CASE := build/cases/rotate_shift_moves
 .PHONY: bench-assert-bad
 bench-assert-bad:
-	rm -rf $(ASSERT_CASE)
-	mkdir -p $(ASSERT_CASE)
-	cp -r design.json rtl tb signoff doc model flow $(ASSERT_CASE)/
-	mkdir -p $(ASSERT_CASE)/tests && cp -r tests/cases $(ASSERT_CASE)/tests/
-	sed -f tests/cases/rotate_shift_moves.sed rtl/path_stepper.sv > $(ASSERT_CASE)/rtl/path_stepper.sv
-	! cmp -s rtl/path_stepper.sv $(ASSERT_CASE)/rtl/path_stepper.sv
-	cd $(ASSERT_CASE) && signoff run $(CONFIG) --only design,bench --out $(abspath $(ASSERT_CASE))/out \
-	  > $(abspath $(ASSERT_CASE))/signoff.log 2>&1; test $$? -ne 0
-	grep "^PASS  design" $(ASSERT_CASE)/signoff.log
-	grep "^FAIL  bench" $(ASSERT_CASE)/signoff.log
-	grep "fail run/.*Assertion failed in .*u_stepper.rotate_shift_held" $(ASSERT_CASE)/signoff.log
+	CONFIG=$(CONFIG) scripts/bench_bad.sh build/cases/rotate_shift_moves tests/cases/rotate_shift_moves.sed rtl/path_stepper.sv \
+	  "fail run/.*Assertion failed in .*u_stepper.rotate_shift_held"
 
 # A read samples its register at most 6 clk cycles after the command byte's last edge, and the
 # bench's time_load run holds each TIME read to that window. A copy of the sources whose SPI slave
 # asks for the read again on every later edge of the frame must fail the bench on a TIME read.
-READ_CASE := build/cases/read_every_clock
 .PHONY: bench-read-bad
 bench-read-bad:
-	rm -rf $(READ_CASE)
-	mkdir -p $(READ_CASE)
-	cp -r design.json rtl tb signoff doc model flow $(READ_CASE)/
-	mkdir -p $(READ_CASE)/tests && cp -r tests/cases $(READ_CASE)/tests/
-	sed -f tests/cases/read_every_clock.sed rtl/spi_slave.sv > $(READ_CASE)/rtl/spi_slave.sv
-	! cmp -s rtl/spi_slave.sv $(READ_CASE)/rtl/spi_slave.sv
-	cd $(READ_CASE) && signoff run $(CONFIG) --only design,bench --out $(abspath $(READ_CASE))/out \
-	  > $(abspath $(READ_CASE))/signoff.log 2>&1; test $$? -ne 0
-	grep "^PASS  design" $(READ_CASE)/signoff.log
-	grep "^FAIL  bench" $(READ_CASE)/signoff.log
-	grep "TIME read [0-9]*: .* for a sample in cycles" $(READ_CASE)/signoff.log
+	CONFIG=$(CONFIG) scripts/bench_bad.sh build/cases/read_every_clock tests/cases/read_every_clock.sed rtl/spi_slave.sv \
+	  "TIME read [0-9]*: .* for a sample in cycles"
 
 # The heads' free-running count wraps at 2^26 only after 0.57 s of operation, so the wrap check runs
 # the bench's timing run with head 1's count kept on the host's time after each TIME load
