@@ -31,6 +31,8 @@ The sessions of the second and third rounds read their results 0.3 ns better tha
 
 On the sixth round's database (153,491 cells, 2.161 mm2 of cells, site use 58.5%, decap 11.7%), the whole sign-off run (`signoff run signoff/aubisque.toml -j 6 --record`, configuration and pending rows of fa48a04, 122 minutes) ended with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. Electrical is open on `spi_miso`'s pending row alone; record wrote the run's 21 figures to `runs/signoff.csv` (18 exceptions over 891 endpoints, where P20P2's row had 19 over 890, since functional mode now holds `test_mode` alone) and compared none. Everything else passes: setup +0.084 ns and hold 0.055 ns in both modes at every corner, the fine-code window, DRC (591 rules of the kit's decks and its density deck, 0 violations, extra rules left out as for a release above 10,000 cells), LVS (335,347 instances, 151,484 nets, 55 ports), routing, antenna, macros, grid, power (123.11 mW on the workload at the typical corner), IR (1.24% on VDD, 1.20% on VSS, limit 1.6%), clocks, constraints, the bench (15 of 15 items), mutants (29 of 30 caught, 18 of 20 in control logic; the survivors listed below), coverage (99.774% of lines, 98.317% of branches), equivalence, rtl (with `test_mode` alone held at 0), gate-level simulation (20 of 20 items), crossings, structure and placement. The own checks pass on the same database with the SPEF of the round's `--only parasitics,slack,electrical` run, the same extraction (`make checks FLOW_VARIANT=eco6`): scan shift through all four chains with no shift in mission mode, four-state reset, clock insertion 2.705 ns slow and 1.209 ns fast, skew 0.535 ns slow and 0.256 ns fast (the sixth round's capture delay made `u_head1.u_stepper.target_valid` the latest register, 0.005 ns past the latest arrival that the check read on the fourth round, 2.700 ns, since the delay's bound is judged on the session's late-derated arrivals and the check reads arrivals without the derate), utilization 52.6% at the floorplan and 61.9% at the end, decap 11.7% with the worst tile at 6.5%, 241 spare groups with the farthest flop 124.1 um away; and `make checks-bad` passes, every damaged copy failing as it must. The twelve hand-off views were built from the same database and SPEF (`make views FLOW_VARIANT=eco6`, 12 of 12 items, not committed). `make signoff` did not run as one target: its parts ran one by one as above.
 
+Since commit 6c4aa1c the bench's `time_load` run holds each `TIME` read to the latency that `doc/interface.rst` now states: a read samples its register at most 6 `clk` cycles after the 8th rising edge of `spi_sclk`, which ends the command byte, and not before it. Before, the run allowed a sample in any cycle up to the falling edge that puts out the first data bit, about 100 cycles later. On 7f2b725 each of the run's seven reads shows the count of the third cycle after that edge. A copy of the sources whose SPI slave asks for the read again on every later edge of a read frame passed every test before; it now fails all seven reads, each taken 85 cycles after that edge (`make bench-read-bad`, in CI). With this bench, on 7f2b725, `make bench` passes 15 of 15 items, `make mutants` catches 29 of 30 (18 of 20 in control logic, the same three survivors) and `make coverage` reads 99.774% of lines and 98.317% of branches. The whole run above used the bench before this change; its gate-level simulation has not run with the new window, since it needs P22's final netlist, which was not built again for this change.
+
 Parts of the sign-off command pass on P22's base layout (`-D layout=base`, configuration and pending rows of 7810c8f): structure, crossings, equivalence of the final netlist to the synthesized one and to the RTL with `test_mode` alone held at 0 (so `scan_en` is free in the proof), gate-level simulation of all ten bench runs on both netlists from four starts, size, placement, grid, macros, antenna, routing, and LVS (328,060 instances, 149,842 nets, 55 ports compared; 0 opens, 0 shorts). The scan shift check on P22's global placement passes, the new items included (11,368 scan enable pins and selects on the scan gate, no shift on any chain in 3,108 cycles with `test_mode` low and `scan_en` high).
 
 **P20P2**, the last finished layout of the RTL before the mends: P20's layout (RTL ff74f64, flow of commit e2209d4) and two rounds of the timing ECO (ECO stage of commit ab64971), finished with the fill of ca23c80 and timed with the constraints of commit 0cf7960, which give the stepper's `rotate_shift` paths two cycles on the ground of the RTL assertion `rotate_shift_held` (`runs/eco_p20.rst`). Its whole run (`signoff run signoff/aubisque.toml -D layout=eco2 -j 8 --record`, configuration and pending rows of commit d84329c) ended after 41 minutes with `SIGNOFF OPEN aubisque (not signed off): 28 passed; open: electrical`, the `spi_miso` row alone: setup +0.029 ns and hold 0.051 ns in both modes at every corner, DRC and LVS clean (335,112 instances), power 124.3 mW, IR 1.274% on VDD and 1.226% on VSS, and the own checks passed on its database (clock skew 0.589 ns slow, decap 11.7%, 238 spare groups). The twelve hand-off views were built from it (`make views FLOW_VARIANT=eco2`, not committed).
@@ -55,9 +57,9 @@ Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`)
 - bit-accurate reference model with its self-test (53 tests pass, 8 listed misses in `model/known_misses.txt`), and the generated expected values (`tests/cases/`)
 - RTL of every unit, two multipliers a head; frozen at commit 7f2b725
-- bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends
+- bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends; `time_load` holds each `TIME` read to a sample 1 to 6 `clk` cycles after the command byte ends, and fails on a copy that samples again on later edges (`make bench-read-bad`)
 - wrap check on 7f2b725 (`make check-wrap`): head 1's path crosses its count's wrap at 2^26 with every pulse equal to the model, and the check fails on its bad input
-- mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; CI dry run on a clean clone of 3fe391c); coverage 99.774% of lines and 98.317% of branches in the same run
+- mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; `make mutants` with the bench of 6c4aa1c); coverage 99.774% of lines and 98.317% of branches (`make coverage`, same bench)
 - CI (38 minutes 41 seconds on a clean clone of fa48a04 with an empty HOME beside the sixth round's finish and own checks, 13 of 13 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in rounds (`make eco` to `make eco6`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers; from the fifth on, by sizing alone; in the sixth, delay cells first on the clock pins of registers that capture paths with under 0.1 ns of setup slack, kept within the latest register's arrival, their own launches' 0.2 ns and their inputs' hold margin
@@ -70,7 +72,8 @@ Open (each miss has its row in `signoff/pending`):
 - `make signoff` has not run as one target on P22's sixth round: its parts ran one by one on the same database (the whole run with `--record`, `make checks` and `make checks-bad` with the SPEF of the round's `--only parasitics,slack,electrical` run, which is the same extraction, and `make views`)
 - the sign-off bench no longer reaches the heads' time base wrap: the timing run's `wrap_h1` loads `TIME` to bring the count near 2^26, and a load now moves only the host's time, so the heads' count would need 2^26 cycles (0.57 s) of simulation to wrap, and the sign-off bench may not reach inside the design. The project's wrap check (`make check-wrap`, in CI since cc59ef0) puts the wrap back for head 1 alone: it runs the bench's timing run with head 1's count set equal to the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so `wrap_h1`'s path crosses the count's wrap; it passes on 7f2b725 (31 pulses, 0.000 cycles from the model) and fails on a copy whose scheduler compares pulse times as plain numbers (`make check-wrap-bad`: 8 misses, pulse 10 fired 185 cycles early). Head 0's count is not run across its wrap, and the check sets a register from outside the design, which the chip never does
 - the scan shift check's mission items see a shift on one chain only: on the copy whose scan gate ignores `test_mode` (`tests/cases/scan_enable_unqualified.tcl`), mission chain 0 leaves 0 in 326 of 3,108 cycles while chains 1 to 3 stay at 0 (P22's fourth and sixth rounds). The reason given at P22's global placement, that the reset synchronizers' own flops take scan data and hold most of the core in reset, was not traced. Only the structural item names the fault on every enable pin. Until 1d0b4de the case tied the scan gate's `scan_en` input instead of its `test_mode` input, so its copy's scan enable followed `test_mode` and its mission items could not fail; on P22's fourth round `make checks-bad` therefore missed the case's mission expectation
-- `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do. `time_load` bounds a `TIME` read to about 100 cycles around its sampling, since the documents give no latency for the read's crossing into the `clk` domain
+- `scan_enable`: only 6 to 8 of about 75 `scan_en` pulses land on a segment transfer, since SPI traffic fills most of the run; the run fails if fewer than 5 do
+- the bad-input copy of `make bench-read-bad` also asks for a read on the last edge of each write frame's command byte. No test sees that request, and by reasoning, not by proof, no pin can show it: a read's only side effect, the log pop, waits for the 16th clock of a read frame, whose own read request comes first and replaces any pop that the extra request left pending
 - a later ECO round reads a net whose loads an earlier mend moved to a new buffer with its old extraction, so it buffered head 0's segment memory 2 `A_DOUT[21]` twice on P20P2 (one extra stage, sign-off passes); and each round routes again every net whose wire ends off the grid at memory and pad pins (2,508 to 2,513 nets on P22), so memory pin loads move from round to round. In every round the cells that a session adds have no extraction: the launch split gives its new nets 0.35 fF of wire for each um to the farthest load, a figure taken from the one net it was made for. The comment in `flow/scripts/eco_split.tcl` puts the stage that lost its wire at 0.09 ns faster; the session measured 0.071 ns on that stage and 0.092 ns on the path one gate on. The comment in `flow/scripts/eco_capture.tcl` says its bound keeps the clock insertion and the spread of register arrivals from growing; that holds for the session's late-derated arrivals, while the own check, which reads arrivals without the derate, found 0.005 ns more insertion and 0.006 ns more skew on the sixth round than on the fourth. Each comment is part of its round's stamp, so it is left as it ran
 - model misses: arc end point (6.7 counts after 256 steps), rounding build-up (1.02 counts), arc entry (7.6 times the bound), crossing time (1.4/64 and 1.9/64 cycle), Newton step far ahead at low speed, the dropped delta-squared term (3.3 counts), and a receiver that loses a third bad frame in a row to its hold-off (`test_receiver_rejects_bad_frames`); the specification states what the pins guarantee for each
 - mutants, three survivors. The heads' free-running count with its reset lost (`time_base.sv`, `u_time_base_head1.now`), new with the mend: by reasoning, not by proof, no pin or register shows that count's value, since every use is a difference modulo 2^26 against a stamp or pulse time taken from the same count after reset, and `TIME` and the log show the host's time, so no test can see where the count starts. The segment memory's read enable held on during writes: the macro then writes through to its data output, but the stepper registers that output only in the cycle after one of its own reads, and a read never shares a cycle with a write, so no pin or register can see it. The datapath clock enable with its queue term inverted (`queue_count != 4'd0` in `head.sv`), a survivor since the mutant sample changed with ff74f64's netlist: by reasoning, not by proof, the queue is never non-empty while the head is idle, since busy falls only with an empty queue and a stop or clear empties the queue in the same cycle, so the term is redundant and no test can see it
@@ -105,7 +108,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 38 minutes 41 seconds on a clean clone of commit fa48a04 with an empty HOME, beside the finish of P22's sixth ECO round and its own checks, with 13 steps passed and none failed (model 25 s, bench 133 s, rotation assertion's bad input 110 s, wrap check 97 s and its bad input 90 s, equivalence 1 s and 5 s, mutants 373 s, coverage 140 s, global placement 1,155 s, early sign-off 113 s, floorplan check 27 s, bad inputs 52 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the bad input of the bench's read sampling window, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 38 minutes 41 seconds on a clean clone of commit fa48a04 with an empty HOME, beside the finish of P22's sixth ECO round and its own checks, with 13 steps passed and none failed (model 25 s, bench 133 s, rotation assertion's bad input 110 s, wrap check 97 s and its bad input 90 s, equivalence 1 s and 5 s, mutants 373 s, coverage 140 s, global placement 1,155 s, early sign-off 113 s, floorplan check 27 s, bad inputs 52 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
@@ -113,6 +116,7 @@ It runs the model's self-test, the bench, the rotation assertion's bad input, th
 | `make mutants`, `make coverage` | mutant and coverage runs |
 | `make check-wrap` | runs the bench's timing run with head 1's free-running count kept on the host's time after each `TIME` load (`scripts/wrap_tb.sv`), so that the `wrap_h1` path crosses the count's wrap at 2^26; `make check-wrap-bad` runs it on a copy whose pulse scheduler compares times as plain numbers, where it must fail |
 | `make equiv-divider` | proves the divider equal to release 1.0's divider (RTL f42e9f7) with Yosys's equivalence passes; `make equiv-divider-bad` runs it on a copy that never takes digit 15, where it must fail |
+| `make bench-read-bad` | runs the bench on a copy of the sources whose SPI slave asks for the read again on every later edge of a read frame, where the `time_load` run must fail on its `TIME` reads, each sampled far past the 6 `clk` cycles after the command byte that the interface allows |
 | `make bench-assert-bad` | runs the bench on a copy of the sources whose stepper `rotate_shift` moves inside a rotation, where the assertion `rotate_shift_held` (the ground of the constraints' two-cycle rotation paths) must fail the bench |
 | `make cases` | regenerates the bench's expected values in `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saved under `build/flow/` and rerun when its inputs' content changes (the stamps name files from the checkout's root); `global-place` ends at the legalized global placement, `place` adds the timing repair |
