@@ -60,7 +60,7 @@ Closed:
 - bench: ten runs through `signoff run --only lock,design,bench`; every pulse matches the model to 1/64 cycle; a receiver run releases `rst_n` inside frames on constant positions and fails on the old receiver (no pulses, 16 to 17 bad frames against 0 to 2); `scan_enable` and `time_load` fail on the RTL before the mends; `time_load` holds each `TIME` read to a sample 1 to 6 `clk` cycles after the command byte ends, and fails on a copy that samples again on later edges (`make bench-read-bad`)
 - wrap check on 7f2b725 (`make check-wrap`): head 1's path crosses its count's wrap at 2^26 with every pulse equal to the model, and the check fails on its bad input
 - mutants on 7f2b725: 29 of 30 caught, 18 of 20 in control logic (bars 26 and 14; `make mutants` with the bench of 6c4aa1c); coverage 99.774% of lines and 98.317% of branches (`make coverage`, same bench)
-- CI (38 minutes 41 seconds on a clean clone of fa48a04 with an empty HOME beside the sixth round's finish and own checks, 13 of 13 steps, stopping at the legalized global placement)
+- CI (32 minutes 6 seconds on a clean clone of b9a57e9 with an empty HOME, 14 of 14 steps, stopping at the legalized global placement)
 - floorplan in the frozen 3030 um outline, pad ring with a bond pad on every pad and port pins on Metal5, power grid, scan, placement with timing repair, tree stage with rebuffer chains removed and early leaves delayed, repair at global route without rebuffer chains and with a full reroute after setup and hold repair
 - timing ECO on the routed database, in rounds (`make eco` to `make eco6`, each on the sign-off extraction of the round before it): window balance ahead of the pad drivers, electrical mend (memory pins at 90% of their limits, memory outputs far from their loads buffered), bounded capture clock mend, clock skew floor, setup repair, weak-driver buffers, hold repair, room beside the memories' pin strips, resized cells kept within 100 um, decap top-up, reroute of the changed nets, decap and the router's patches kept, the electrical mend again after repair; from the fourth round on, setup repair without pin swaps after the far loads of slow launch registers on failing paths go behind buffers; from the fifth on, by sizing alone; in the sixth, delay cells first on the clock pins of registers that capture paths with under 0.1 ns of setup slack, kept within the latest register's arrival, their own launches' 0.2 ns and their inputs' hold margin
 - on P20P2, the layout of the RTL before the mends: setup and hold in both modes at every corner (+0.029 ns and 0.051 ns), the fine-code window at every corner, the clock skew (0.589 ns slow, 0.290 ns fast) and the decap spread
@@ -108,7 +108,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the bench, the bad input of the bench's read sampling window, the rotation assertion's bad input, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 38 minutes 41 seconds on a clean clone of commit fa48a04 with an empty HOME, beside the finish of P22's sixth ECO round and its own checks, with 13 steps passed and none failed (model 25 s, bench 133 s, rotation assertion's bad input 110 s, wrap check 97 s and its bad input 90 s, equivalence 1 s and 5 s, mutants 373 s, coverage 140 s, global placement 1,155 s, early sign-off 113 s, floorplan check 27 s, bad inputs 52 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
+It runs the model's self-test, the bench, the rotation assertion's bad input, the bad input of the bench's read window, the wrap check and its bad input, the divider's equivalence proof against release 1.0's divider (RTL f42e9f7) and its bad input, the mutants and coverage through the sign-off command, synthesis through the legalized global placement (no timing repair), the early sign-off on that database, and the floorplan check with its bad-input cases, and ends with a line of passed and failed steps. It took 32 minutes 6 seconds on a clean clone of commit b9a57e9 with an empty HOME, with 14 steps passed and none failed (model 20 s, bench 107 s, rotation assertion's bad input 108 s, read window's bad input 107 s, wrap check 92 s and its bad input 91 s, equivalence 1 s and 5 s, mutants 307 s, coverage 112 s, global placement 811 s, early sign-off 102 s, floorplan check 20 s, bad inputs 43 s); on the machine before, ae209a4 took 16 minutes 26 seconds. Threads are pinned so that a layout repeats: the base layout, CI's global placement among it, runs on 12 (`FLOW_CORES`) and the ECO rounds on 10 (`ECO_CORES`). Other targets:
 
 | target | what it does |
 |---|---|
